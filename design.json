@@ -1,0 +1,26 @@
+{
+  "top": "chert_ct",
+  "files": ["rtl/*.v"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 8.47, "target_ns": 8.47},
+    {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "chert_ct_tb",
+    "files": ["tb/*.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/chert_ct_model.py",
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.tcl", "sdc": ["flow/sdc/chert_ct.sdc"]},
+  "goal": {"figure": "bench_loop_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

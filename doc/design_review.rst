@@ -1,0 +1,89 @@
+Chert-CT design review
+======================
+
+The plan was reviewed against the requirements before design work began, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second review of the plan and requirements added S1 to S3. Each finding below has a failing case, the fix taken into the specification, and the bench run or flow run that covers it. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - In back-to-back operation frame N+1 completes about 700 cycles into search N and waits about 3,000 cycles for the predictor, a loop delay of about 6,700 cycles against 3,800.
+     - serious
+     - ``cam_ready`` holds a frame's last word until the correlator can start on it at once, and the loop delay is taken over every frame.
+     - ``workload`` (``FIGURE loop_cycles`` over every frame), and the same measurement on the final netlist
+   * - R2
+     - With no reference or with tracking off, two frames fill both buffers and ``cam_ready`` stays low, so a capture deadlocks or takes a stale frame.
+     - serious
+     - A complete frame that no search or copy claims is released at once and its buffer refilled.
+     - ``review`` (capture after a long pause with the camera running, tracking stopped and restarted on the newest frame)
+   * - R3
+     - ``A_DIN`` and ``A_ADDR`` need about 1.0 and 0.85 ns of hold at the slow corner, against a clock-to-output of 0.15 to 0.4 ns, so 478 macro inputs miss hold by up to 0.7 ns.
+     - serious
+     - About 500 delay cells budgeted in the channels, ``A_BM`` tied high, each macro clock balanced to its own address and data registers.
+     - hold slack at both corners in the first routed sign-off run, with the hold buffer count recorded
+   * - R4
+     - A synthesis clock gate without a test enable, or with it tied low, stops its registers during shift and breaks the chain.
+     - serious
+     - Fine gates mapped to ``sg13g2_slgcp_1`` with every test enable on ``scan_en``, checked by the flow.
+     - flow check after synthesis; scan shift simulation through every chain on the final netlist
+   * - R5
+     - Tracking cleared mid-frame does not stop that frame's score writes and neighbour reads, so a ring score read meets them on the single-port ``u_score``.
+     - serious
+     - The core serves a score read only while no frame is in its passes, drain or fit, and answers ``CORE_BUSY`` otherwise.
+     - ``review`` (score reads in every phase of a frame, responses and that frame's command checked)
+   * - R6
+     - A ring reset just before the core captures the configuration clears the ring registers while the core's load is in flight, so the core keeps a mixed set.
+     - serious
+     - Each crossing's holding register has no reset; only request and acknowledge are reset.
+     - ``reset_ring``, ``reset_core`` (each reset in each cycle of a configuration and a status transfer)
+   * - R7
+     - At 46% utilization the estimated core is 1,249 µm tall and the three-pair column needs 1,243 µm, so 2% less cell area leaves the column short.
+     - serious
+     - The outline is checked against the column at the trial floorplan, with the reference pair moving to the south edge of the lane region if it does not fit.
+     - trial floorplan run, utilization from the project's script, placed layout picture
+   * - R8
+     - The reference channel carried 128 write and 128 read bits across its mouth, 272 wires against 284 horizontal tracks in 60 µm.
+     - serious
+     - One 64-bit write bus shared by both reference macros, written on alternate cycles, so a copy takes 288 cycles.
+     - global-route overflow at the channel mouths in the trial placement
+   * - R9
+     - In idle the memory branch is gated while ``cam_ready`` is high, so the first word after a pause is lost and the frame fails its format check.
+     - serious
+     - ``cam_ready`` is low while the memory branch is stopped, and ``cam_valid`` restarts it.
+     - ``review`` (a frame starting in the first cycle after idle)
+   * - R10
+     - An apply between the x axis ``B2`` and ``A1`` products computes one command from a set that was never written.
+     - minor
+     - The core takes a new set only while the filter unit is idle. A set taken before a frame's predictor update is used from that frame on.
+     - ``review`` (applies at many phases of a frame, every command matching one whole set)
+   * - R11
+     - A status read cut by a reset, or sent while the core is in reset, gets no response on a ring with no time-out.
+     - minor
+     - Every core access completes, with ``CORE_RESET`` where a reset prevented or cut it.
+     - ``reset_core``
+   * - R12
+     - ``u_score`` was placed on the memory branch in one part of the plan and on the score branch in another.
+     - minor
+     - ``u_score`` is on the score branch, and the memory branch feeds the six frame and reference macros.
+     - structure of the synthesized netlist
+   * - S1
+     - The host has written two of a biquad's five coefficients when ``rst_n`` pulses. Reloading the holding register from the ring registers at the end of the reset would start the core with a set that was never applied.
+     - serious
+     - At the end of a core reset the holding register is offered again unchanged. It is loaded only by an apply, or with the defaults after a ring reset.
+     - ``reset_core`` (core reset after partial writes, following commands checked against the applied set)
+   * - S2
+     - A read result must leave as a new packet, but a ring without flow control has no free slot for it, and a second read can arrive while the first is in the crossing.
+     - serious
+     - The node never inserts bytes. The host collects a result with a ``FETCH`` packet that the node fills in passing. One result is held, a second access is refused with ``BUSY`` and an early ``FETCH`` gets ``NOT_READY``.
+     - ``ring`` (every status code, every forwarded byte)
+   * - S3
+     - A second apply while the core has not yet taken the first set reloads the holding register during the core's capture, or is silently ignored.
+     - serious
+     - The holding register is frozen from the offer until the handshake ends, and an ``APPLY`` in that time is refused with ``BUSY``, including during the offer after a core reset.
+     - ``ring`` and ``review`` (apply while a transfer is in progress)

@@ -1,0 +1,274 @@
+Chert-CT specification
+======================
+
+Chert-CT is the correlation tracker engine of a solar image-stabilization controller. It stores each 80 by 80 pixel camera frame, finds the shift of a 48 by 48 pixel reference within plus or minus 7 pixels of a predicted position by the sum of absolute differences, refines the best shift to a sub-pixel offset, predicts the next position, and turns the offset into tip and tilt commands for a steering mirror. It is one hard macro in IHP SG13G2, implemented flat as the level ``chert_ct`` with top module ``chert_ct``. The core clock is 118 MHz (8.47 ns) and the configuration ring runs at 25 MHz on its own clock. What is visible at the ports is specified in the interface document.
+
+Data flow
+---------
+
+A camera word is registered in ``cam_if``, checked against the frame format and written by ``frame_writer`` into one of two frame buffers. Each buffer is a pair of RM_IHPSG13_1P_512x64_c2_bm_bist macros, one for the even and one for the odd words of each line, so that one address holds 16 adjacent pixels. Word ``w`` of line ``y`` is at address ``5y + w/2`` of the even macro when ``w`` is even, and of the odd macro otherwise. A buffer holds 400 words in each macro.
+
+When a frame's last word is accepted, the frame is claimed for a search, for a reference copy, or released (interface document, section Camera interface). ``corr_seq`` then reads the claimed buffer. A copy moves the central 48 by 48 pixels, which are line 16 to 63 and word pairs 1 to 3 of each line, into the reference macros ``u_ref_even`` and ``u_ref_odd`` (RM_IHPSG13_1P_256x64_c2_bm_bist). Reference row ``r`` and group ``g`` (pixels ``16g`` to ``16g+15`` of the row) lie at address ``3r + g``. The two reference macros share one write bus and are written on alternate cycles, so a copy takes 288 cycles. The reference is never written from the camera, so no single-port macro sees two accesses in one cycle.
+
+A search compares the frame with the reference at 225 shifts. Fifteen ``corr_lane`` instances each take one horizontal shift. ``rotator`` aligns the live pixels with the reference, every lane reduces 16 absolute differences per cycle into a 20-bit accumulator, and ``score_unit`` writes the 225 scores into ``u_score`` (RM_IHPSG13_1P_256x32_c2_bm_bist) and keeps the first minimum. ``subpix_fit`` reads the minimum's four neighbours and computes a fraction per axis. ``filter_unit`` runs the predictor and the two controllers on a shared ``mac18`` and drives the mirror outputs.
+
+``ring_node`` serves the register ring in the ``ring_clk`` domain. ``cfg_xfer`` carries a whole configuration set into the core, and ``sts_xfer`` carries core register accesses and score reads and their results.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - module
+     - clock branch
+     - function
+   * - ``cam_if``
+     - root
+     - camera registers, format check, buffer selection, ``cam_ready``
+   * - ``frame_writer``
+     - memory
+     - live write addresses and enables
+   * - ``corr_seq``
+     - root
+     - frame claims, pass sequencing, read addresses, reference copy
+   * - ``rotator``
+     - array
+     - capture of the live pairs, byte alignment of the 240-bit window, reference broadcast
+   * - ``corr_lane`` (×15)
+     - array
+     - 16 absolute differences, reduction tree, accumulate-and-clear
+   * - ``score_unit``
+     - score
+     - score writes, running minimum, score reads for the ring
+   * - ``subpix_fit``
+     - score
+     - neighbour reads, parabolic fit, two dividers
+   * - ``filter_unit``, ``mac18``
+     - filter
+     - predictor and controllers
+   * - ``ring_node``
+     - ring
+     - forwarding, packet decode, ring registers, result holder
+   * - ``cfg_xfer``, ``sts_xfer``
+     - root and ring
+     - handshakes between the domains
+
+Search geometry
+---------------
+
+Let ``R[r][c]`` be the reference (``r``, ``c`` from 0 to 47) and ``L[y][x]`` the live frame. The predicted centre ``(px, py)`` is an integer pair in the range −9 to 9. The score at shift ``(dx, dy)``, each from −7 to 7, is
+
+    ``S(dx, dy) = Σ |R[r][c] − L[16 + r + py + dy][16 + c + px + dx]|``
+
+over all 2,304 reference pixels. The live rows and columns used lie in 0 to 79 for every prediction in range, and the largest score is 2,304 · 255 = 587,520, which fits 20 bits. Score ``(dx, dy)`` is stored at address ``i = 15·(dy + 7) + (dx + 7)``, which is raster order.
+
+A search runs 15 passes, ``dy`` = −7 to 7. Pass ``dy`` takes the reference rows in order, and for row ``r`` reads all five word pairs ``k`` = 0 to 4 of live line ``16 + r + py + dy``, one pair per cycle. A pass therefore takes 240 cycles and a search 3,600, with the passes back to back.
+
+The rotator keeps the last three pairs, 48 pixels. Let ``base = 9 + px`` (0 to 18), ``p0 = 1`` if ``base`` is at most 2 and ``p0 = 2`` otherwise, and ``rot = base + 32 − 16·p0`` (3 to 18). When pair ``p0 + g`` of a row has been captured, the window for reference group ``g`` is the 30 pixels from offset ``rot`` of the kept 48, which are live columns ``base + 16g`` to ``base + 16g + 29``. Lane ``j`` (0 to 14) then adds ``Σ |window[j + n] − R[r][16g + n]|`` over ``n`` = 0 to 15, and so accumulates the score for ``dx = j − 7``. The lanes accumulate on three cycles of each five, 144 times a pass. The reference word for row ``r`` and group ``g`` is read in the same cycle as live pair ``p0 + g``, so both reach the lanes together.
+
+The first accumulation of a pass clears the accumulator, and the last one also loads the lane's holding register with the complete score. ``score_unit`` writes the 15 held scores to ``u_score`` during the next pass, lane 0 first, and compares each with the running minimum. A score replaces the minimum only if it is strictly lower, so ties go to the first score in raster order.
+
+The ``LANES`` parameter of ``chert_ct`` sets the lane count. A search takes ``15·ceil(15/LANES)`` passes, which is 30 for every count from 8 to 14. Only 15 lanes meet the loop delay of 3,800 cycles, since 30 passes take 7,200 cycles, so ``LANES`` is 15 and the RTL accepts no other value.
+
+Correlator pipeline
+-------------------
+
+Each step is one register stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - register
+     - placed
+   * - 0
+     - read address and enables
+     - ``corr_seq``
+   * - 1
+     - macro read
+     - macro
+   * - 2
+     - read data capture
+     - beside each macro's pins
+   * - 3
+     - transport and buffer selection
+     - rotator input
+   * - 4
+     - rotated window and reference broadcast
+     - rotator, one broadcast copy per five lanes
+   * - 5
+     - 16 absolute differences
+     - lane
+   * - 6
+     - two sums of eight
+     - lane
+   * - 7
+     - final sum and accumulator
+     - lane
+
+The accumulate-and-clear is one cycle by construction. The broadcast registers are kept as three copies, each marked so that synthesis does not merge them.
+
+Arithmetic
+----------
+
+All quantities are two's complement integers. Positions, measurements and errors are Q8.8 pixels in 16 bits, and gains and coefficients are Q2.14 in 16 bits. ``sat16(x)`` limits ``x`` to −32,768 to 32,767. ``rnd14(x) = floor((x + 8192) / 16384)``, which rounds a product to Q8.8 with halves upward. Every product is formed exactly, rounded by ``rnd14``, and summed exactly in an accumulator of at least 21 bits.
+
+**Minimum.** ``m`` is the lowest index with the least score, and ``mx = m mod 15 − 7``, ``my = m div 15 − 7``.
+
+**Fit.** For the x axis, ``C = S(mx, my)``, ``A = S(mx − 1, my)`` and ``B = S(mx + 1, my)``; the y axis uses ``my ± 1`` alike. The curvature is ``D = A + B − 2C``. If the axis lies on the search edge (``mx`` is −7 or 7) or ``D`` is 0, the fraction is 0 and the axis is flagged as an edge. Otherwise the fraction is ``f = trunc(128·(A − B) / D)``, truncated toward zero, and lies in −128 to 128 because ``C`` is the least score. The measurement is ``meas = 256·(px + mx) + f``.
+
+**Predictor.** Each axis keeps a position ``p`` and a velocity ``v``, both zero after a core reset and after every reference copy. For each measurement:
+
+.. code-block:: text
+
+   prior = sat16(p + v)
+   e     = sat16(meas - prior)
+   p     = sat16(prior + rnd14(K_POS * e))
+   v     = sat16(v + rnd14(K_VEL * e))
+   next  = sat16(p + v)
+   pred  = min(9, max(-9, floor((next + 128) / 256)))
+
+``pred`` is the axis's predicted centre for the next search. It is 0 after a core reset and after a copy.
+
+**Controllers.** Each axis has a direct-form biquad with input ``meas`` and state ``x1``, ``x2``, ``y1``, ``y2``, all zero after a core reset and kept through a copy:
+
+.. code-block:: text
+
+   y  = sat16(rnd14(B0*meas) + rnd14(B1*x1) + rnd14(B2*x2) + rnd14(A1*y1) + rnd14(A2*y2))
+   x2 = x1;  x1 = meas;  y2 = y1;  y1 = y
+
+The x result drives ``mir_tip`` and the y result ``mir_tilt``. ``A1`` and ``A2`` are added, so they hold the negated denominator coefficients.
+
+**Multiplier.** ``mac18`` multiplies two 18-bit signed operands (the 16-bit values sign-extended) in two pipeline stages, rounds with ``rnd14`` and adds to its accumulator. The predictor and both controllers take 14 products per frame.
+
+Cycle budget
+------------
+
+The loop delay is counted from a frame's last accepted camera word to its ``mir_valid``. It is bounded for every frame because the last word waits until the correlator can start at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles, at most
+   * - last camera word to first read
+     - 4
+   * - 15 passes
+     - 3,600
+   * - pipeline drain and last score writes
+     - 25
+   * - neighbour reads and fit
+     - 40
+   * - predictor and controllers
+     - 60
+   * - margin
+     - 71
+   * - loop delay
+     - 3,800
+
+The next search can start once the predictor has produced ``pred``, and the controllers finish while it runs. The sustained frame interval is therefore the search time plus the drain, the fit and the predictor, about 3,700 cycles, within the same bound of 3,800.
+
+Clocks and clock gating
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional
+     - scan shift
+     - setup uncertainty
+     - hold uncertainty
+   * - ``clk``
+     - 8.47 ns
+     - 50 ns
+     - 0.2541 ns
+     - 0.05 ns
+   * - ``ring_clk``
+     - 40 ns
+     - 50 ns
+     - 1.2 ns
+     - 0.05 ns
+
+The sign-off modes are ``func``, with ``scan_en`` and ``test_mode`` low, and ``shift``, with both high. There are no generated clocks.
+
+Four coarse gates, each an ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper with its test enable on ``scan_en``, sit next to the clock root. Their enables come from registers beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch
+     - contents
+     - running while
+   * - memory
+     - six frame and reference macros, their capture registers, ``frame_writer``
+     - a camera word arrived within 16 cycles, or a search or copy reads
+   * - array
+     - ``rotator``, lanes
+     - passes and drain
+   * - score
+     - ``u_score``, ``score_unit``, ``subpix_fit``
+     - score writes, fit, and a score read from the ring
+   * - filter
+     - ``filter_unit``, ``mac18``
+     - predictor and controller updates
+
+Registers with enables inside the branches get fine gates in synthesis, mapped to ``sg13g2_slgcp_1`` with every test enable on ``scan_en``. A gate whose test enable is tied low would stop its registers during shift. Between frames only ``cam_if``, ``corr_seq``, the crossings' core halves, the port registers and the clock trunk are clocked, which keeps idle standard-cell power below 15% of full load.
+
+``cam_ready`` is low while the memory branch is stopped. A ``cam_valid`` sets the branch's enable register, and ``cam_ready`` rises once the gated clock runs, so the first word after a pause is written.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` each reach their domain through ``reset_sync``, two flip-flops that clear asynchronously and release on the second rising edge. Each reset also clears, through a ``reset_sync`` of the other domain, that domain's half of both crossings. In ``test_mode`` the synchronizer output is held inactive, so scan shift is not disturbed by the reset pins.
+
+Every register that holds control state is cleared asynchronously, so no clock edge is needed to assert a reset. The minimum length comes from the clock gates: the latch inside ``sg13g2_slgcp_1`` follows its cleared enable only during a low phase of its clock. A pulse of 1.5 periods always contains one whole low phase, so two periods of the domain's own clock are specified, 17 ns for ``rst_n`` and 80 ns for ``ring_rst_n``. The other domain needs no length of its own from the pulse, because its copy of the reset is asserted asynchronously and stays asserted until two of its own edges have passed after the pin rises. The four-phase handshakes are cleared on both sides by the same pulse, and the outstanding side of a cut transfer sees the other domain's reset for at least two of its own cycles, which is long enough for ``ring_node`` to turn an outstanding access into a ``CORE_RESET`` result.
+
+A reset of one domain alone leaves the other domain's state as it was (interface document, section Resets). The holding registers of both crossings have no reset, and only their request and acknowledge are reset, so a reset on one side cannot change data that the other side is capturing.
+
+Crossings
+---------
+
+Both crossings use a four-phase request and acknowledge, each synchronized by two flip-flops, and a holding register that is loaded before the request rises and stays unchanged until the acknowledge has fallen.
+
+``cfg_xfer`` carries the 12 configuration words and ``TRACK`` into the core. The core half captures them in one cycle when the request is seen, the filter unit is idle and the acknowledge is low. An ``APPLY`` during a transfer is refused. At the end of a core reset the ring half offers the unchanged holding register again. After a ring reset it loads the defaults into the holding register and does not offer them.
+
+``sts_xfer`` carries one access (kind, address and write data) into the core and one result (status and 24 data bits) back. The core half answers a register access in the cycle after it sees the request. A score read is served through ``score_unit`` when no frame is in its passes, drain or fit, and answered with ``CORE_BUSY`` otherwise.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop. Chains 0 to 7 hold the core domain, balanced in length and stitched in placement order, and chain 8 holds the ring domain, so no chain changes clock. No chain ends on the first stage of a synchronizer. The scan ports are declared in the RTL with the outputs driven low, and scan insertion connects them.
+
+Memories
+--------
+
+Each macro sits in its own wrapper with ``A_BIST_EN`` and the other BIST inputs tied low, ``A_BM`` tied high and ``A_DLY`` tied high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - words used
+   * - ``u_live_b0_even``, ``u_live_b0_odd``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 400
+   * - ``u_live_b1_even``, ``u_live_b1_odd``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 400
+   * - ``u_ref_even``, ``u_ref_odd``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 144
+   * - ``u_score``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 225
+
+At the slow corner the 512-word macro's read access is 6.4 to 6.6 ns and the 256-word macros' 5.0 to 5.3 ns, against 8.22 ns after uncertainty, so every read bit lands in a register beside its pin and is used one cycle later. Address and write data have several nanoseconds of setup to spare, but need about 1.0 ns (data) and 0.85 ns (address) of hold at the slow corner and 0.4 and 0.34 ns at the fast corner, against a clock-to-output of 0.15 to 0.4 ns. About 500 delay cells are budgeted in the channels for this, and each macro's clock pin is balanced to its own address, write-data and capture registers.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.4 to 1 at 46% starting utilization, counted as standard-cell area with scan flip-flops over the core area outside the macros. The six 784 µm wide macros form a column on the west edge in three facing pairs, frame buffer 0 to the north, the reference in the middle and frame buffer 1 to the south. Each pair is mirrored, the lower macro MX and the upper R0, so that both macros' pins face a shared 60 µm channel. With 20 µm between pairs and 10 µm at the core edges the column is 1,243 µm tall. If the outline is shorter, the reference pair moves to the south edge of the lane region as a facing pair whose channel opens west, and ``u_score`` moves to the north-east corner.
+
+A 50 µm strip of rows between the column and the west edge holds the camera registers and carries the write bus to the frame-buffer channels, since only Metal5 crosses a macro. The channels open east onto the rotator and the broadcast registers near the middle of the column. The lanes are stacked north to south east of the column, as strips running west to east, with the window and reference buses along their west ends and each score leaving from the east end. ``u_score`` is in the south-east corner, MX, with its pins facing north, and the fit and filter units fill the east side near the mirror and status pins. The ring node and its synchronizers are at the north edge.
+
+Macros have a 10 µm halo except on their pin edges. Signals use Metal1 to Metal5. The power grid has Metal1 followpins, horizontal Metal5 straps that also cross the macros' Metal4 supply pins, and vertical TopMetal1 straps that carry the block's supply pins. TopMetal2 is left to the chip. The static drop limit is 3% on each of VDD and VSS.
