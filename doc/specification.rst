@@ -218,7 +218,7 @@ Registers with enables inside the branches get fine gates in synthesis, mapped t
 Resets
 ------
 
-``rst_n`` and ``ring_rst_n`` each reach their domain through ``reset_sync``, two flip-flops that clear asynchronously and release on the second rising edge. Each reset also clears, through a ``reset_sync`` of the other domain, that domain's half of both crossings. In ``test_mode`` the synchronizer output is held inactive, so scan shift is not disturbed by the reset pins.
+``rst_n`` and ``ring_rst_n`` each reach their domain through ``reset_sync``, two flip-flops that clear asynchronously and release on the second rising edge. Each reset also clears, through a ``reset_sync`` of the other domain, the request or acknowledge register and the state machine of that domain's half of both crossings. The two-stage synchronizers that receive a request or an acknowledge are cleared only by their own domain's reset, because clearing them from the other domain could cut the core's one-cycle capture enable part-way through a capture. In ``test_mode`` the synchronizer output is held inactive, so the resets of the logic stay released during scan shift. The synchronizers' own flip-flops are on the chains, so the reset pins must be held high while shifting.
 
 Every register that holds control state is cleared asynchronously, so no clock edge is needed to assert a reset. The minimum length comes from the clock gates: the latch inside ``sg13g2_slgcp_1`` follows its cleared enable only during a low phase of its clock. A pulse of 1.5 periods always contains one whole low phase, so two periods of the domain's own clock are specified, 17 ns for ``rst_n`` and 80 ns for ``ring_rst_n``. The other domain needs no length of its own from the pulse, because its copy of the reset is asserted asynchronously and stays asserted until two of its own edges have passed after the pin rises. The four-phase handshakes are cleared on both sides by the same pulse, and the outstanding side of a cut transfer sees the other domain's reset for at least two of its own cycles, which is long enough for ``ring_node`` to turn an outstanding access into a ``CORE_RESET`` result.
 

@@ -1,0 +1,71 @@
+module corr_lane (
+  input clk,
+  input [127:0] window_pixels,
+  input [127:0] reference_pixels,
+  input difference_enable,
+  input sum_enable,
+  input accumulate,
+  input clear,
+  input load_score,
+  output [19:0] score
+);
+
+  reg [127:0] difference_q;
+  reg [10:0] sum_low_q;
+  reg [10:0] sum_high_q;
+  reg [19:0] accumulator_q;
+  reg [19:0] score_q;
+
+  wire [127:0] difference;
+  wire [11:0] total;
+  wire [19:0] accumulator_base;
+  wire [19:0] accumulator_next;
+
+  function [10:0] sum_of_eight;
+    input [63:0] values;
+    integer i;
+    begin
+      sum_of_eight = 11'd0;
+      for (i = 0; i < 8; i = i + 1)
+        sum_of_eight = sum_of_eight + {3'd0, values[8*i +: 8]};
+    end
+  endfunction
+
+  // absolute differences
+  genvar n;
+  generate
+    for (n = 0; n < 16; n = n + 1) begin : pixel
+      wire [8:0] signed_difference = {1'b0, window_pixels[8*n +: 8]} - {1'b0, reference_pixels[8*n +: 8]};
+      wire [7:0] magnitude = signed_difference[8] ? 8'd0 - signed_difference[7:0] : signed_difference[7:0];
+      assign difference[8*n +: 8] = magnitude;
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (difference_enable)
+      difference_q <= difference;
+  end
+
+  // two sums of eight
+  always @(posedge clk) begin
+    if (sum_enable) begin
+      sum_low_q <= sum_of_eight(difference_q[63:0]);
+      sum_high_q <= sum_of_eight(difference_q[127:64]);
+    end
+  end
+
+  // final sum, accumulate and clear
+  assign total = {1'b0, sum_low_q} + {1'b0, sum_high_q};
+  assign accumulator_base = clear ? 20'd0 : accumulator_q;
+  assign accumulator_next = accumulator_base + {8'd0, total};
+
+  always @(posedge clk) begin
+    if (accumulate)
+      accumulator_q <= accumulator_next;
+    if (load_score)
+      score_q <= accumulator_next;
+  end
+
+  assign score = score_q;
+
+endmodule

@@ -1,0 +1,130 @@
+module rotator (
+  input clk,
+  input rst_n,
+  input read_buffer,
+  input [3:0] window_shift,
+  input [63:0] live_b0_even,
+  input [63:0] live_b0_odd,
+  input [63:0] live_b1_even,
+  input [63:0] live_b1_odd,
+  input [63:0] reference_even,
+  input [63:0] reference_odd,
+  input accumulate_tag,
+  input first_tag,
+  input last_tag,
+  output [239:0] window,
+  output [383:0] reference_broadcast,
+  output difference_enable,
+  output sum_enable,
+  output accumulate,
+  output clear,
+  output load_score
+);
+
+  reg [127:0] pair_q;
+  reg [127:0] pair_previous_q;
+  reg [127:24] pair_oldest_q;
+  reg [127:0] reference_q;
+  reg [239:0] window_q;
+  reg [127:0] broadcast_0_q;
+  reg [127:0] broadcast_1_q;
+  reg [127:0] broadcast_2_q;
+
+  reg accumulate_3_q;
+  reg first_3_q;
+  reg last_3_q;
+  reg accumulate_4_q;
+  reg first_4_q;
+  reg last_4_q;
+  reg accumulate_5_q;
+  reg first_5_q;
+  reg last_5_q;
+  reg accumulate_6_q;
+  reg first_6_q;
+  reg last_6_q;
+
+  wire [359:0] kept;
+  wire [239:0] aligned;
+
+  // transport and buffer selection
+  always @(posedge clk) begin
+    if (read_buffer)
+      pair_q <= {live_b1_odd, live_b1_even};
+    else
+      pair_q <= {live_b0_odd, live_b0_even};
+    pair_previous_q <= pair_q;
+    pair_oldest_q <= pair_previous_q[127:24];
+    if (accumulate_tag)
+      reference_q <= {reference_odd, reference_even};
+  end
+
+  // window alignment
+  // the three oldest pixels are left out because the window offset is at least 3
+  assign kept = {pair_q, pair_previous_q, pair_oldest_q};
+  assign aligned = kept[{2'd0, window_shift, 3'b000} +: 240];
+
+  always @(posedge clk) begin
+    if (accumulate_3_q)
+      window_q <= aligned;
+  end
+
+  // reference broadcast, one copy for every five lanes
+  // the keep attribute stops synthesis from merging the three identical copies
+  (* keep *)
+  always @(posedge clk) begin
+    if (accumulate_3_q)
+      broadcast_0_q <= reference_q;
+  end
+
+  (* keep *)
+  always @(posedge clk) begin
+    if (accumulate_3_q)
+      broadcast_1_q <= reference_q;
+  end
+
+  (* keep *)
+  always @(posedge clk) begin
+    if (accumulate_3_q)
+      broadcast_2_q <= reference_q;
+  end
+
+  // lane control
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accumulate_3_q <= 1'b0;
+      first_3_q <= 1'b0;
+      last_3_q <= 1'b0;
+      accumulate_4_q <= 1'b0;
+      first_4_q <= 1'b0;
+      last_4_q <= 1'b0;
+      accumulate_5_q <= 1'b0;
+      first_5_q <= 1'b0;
+      last_5_q <= 1'b0;
+      accumulate_6_q <= 1'b0;
+      first_6_q <= 1'b0;
+      last_6_q <= 1'b0;
+    end else begin
+      accumulate_3_q <= accumulate_tag;
+      first_3_q <= first_tag;
+      last_3_q <= last_tag;
+      accumulate_4_q <= accumulate_3_q;
+      first_4_q <= first_3_q;
+      last_4_q <= last_3_q;
+      accumulate_5_q <= accumulate_4_q;
+      first_5_q <= first_4_q;
+      last_5_q <= last_4_q;
+      accumulate_6_q <= accumulate_5_q;
+      first_6_q <= first_5_q;
+      last_6_q <= last_5_q;
+    end
+  end
+
+  assign window = window_q;
+  assign reference_broadcast = {broadcast_2_q, broadcast_1_q, broadcast_0_q};
+  assign difference_enable = accumulate_4_q;
+  assign sum_enable = accumulate_5_q;
+  assign accumulate = accumulate_6_q;
+  assign clear = first_6_q;
+  assign load_score = last_6_q;
+
+endmodule
