@@ -1,26 +1,81 @@
 {
   "top": "chert_ct",
-  "files": ["rtl/*.v"],
+  "files": [
+    "rtl/*.v"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.47, "target_ns": 8.47},
-    {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 8.47,
+      "target_ns": 8.47
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "chert_ct_tb",
-    "files": ["tb/*.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/chert_ct_tb_pkg.sv",
+      "tb/chert_ct_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=roles",
+      "+test=apply",
+      "+test=scores",
+      "+test=camera",
+      "+test=ring",
+      "+test=reset",
+      "+test=reset_read",
+      "+test=reset_apply",
+      "+test=cases_a",
+      "+test=cases_b"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/chert_ct_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.tcl", "sdc": ["flow/sdc/chert_ct.sdc"]},
-  "goal": {"figure": "bench_loop_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "flow/sdc/chert_ct.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_loop_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

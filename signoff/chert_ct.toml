@@ -14,3 +14,11 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/shift.sdc"]

@@ -1,0 +1,114 @@
+# kit
+set kit(name) ihp-sg13g2
+set kit(cells) $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+set kit(srams) $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set kit(tech_lef) $kit(cells)/lef/sg13g2_tech.lef
+set kit(cell_lef) $kit(cells)/lef/sg13g2_stdcell.lef
+set kit(slow_lib) $kit(cells)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set kit(fast_lib) $kit(cells)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set kit(macros) {
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+    RM_IHPSG13_1P_256x64_c2_bm_bist
+    RM_IHPSG13_1P_256x32_c2_bm_bist
+}
+set kit(macro_lefs) [lmap macro $kit(macros) { string cat $kit(srams)/lef/$macro.lef }]
+set kit(macro_slow_libs) [lmap macro $kit(macros) { string cat $kit(srams)/lib/${macro}_slow_1p08V_125C.lib }]
+set kit(macro_fast_libs) [lmap macro $kit(macros) { string cat $kit(srams)/lib/${macro}_fast_1p32V_m55C.lib }]
+set kit(site) CoreSite
+set kit(tie_high) {sg13g2_tiehi L_HI}
+set kit(tie_low) {sg13g2_tielo L_LO}
+set kit(buffer) {sg13g2_buf_1 A X}
+set kit(clock_gate) sg13g2_slgcp_1
+
+# sdfbbp is the only set-reset flop and has no plain twin, latches have no scan twin,
+# and the pads must never serve as buffers
+set kit(dont_use) {
+    sg13g2_sdfbbp_1
+    sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+    sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+    sg13g2_IOPad*
+}
+
+# design
+set design(top) chert_ct
+set design(json) [expr {[info exists ::env(DESIGN_JSON)] ? $::env(DESIGN_JSON) : "design.json"}]
+set design(build) build/flow
+set design(threads) 6
+set design(core_clock) clk
+set design(ring_clock) ring_clk
+set design(scan_enable) scan_en
+
+# synthesis
+set synth(clock_period_ps) 8470
+set synth(abc_script) {+strash;dch,-f;map,-D,8470;topo;stime,-c;upsize,-c,-D,8470;dnsize,-c,-D,8470;stime,-c}
+set synth(abc_driver) sg13g2_buf_4
+set synth(abc_load_ff) 6
+set synth(clock_gate_pins) GATE:CLK:GCLK
+set synth(clock_gate_test_pin) SCE
+set synth(clock_gate_min_flops) 4
+
+# scan
+set scan(twins) {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set scan(enable_pin) SCE
+set scan(data_pin) SCD
+set scan(core_chains) 8
+set scan(ring_chain) 8
+set scan(sync_first_stage) {*stage1_q*}
+set scan(band_height) 15.12
+
+# floorplan
+set floorplan(utilization) 0.46
+set floorplan(aspect_ratio) 1.4
+set floorplan(core_margin) {10.08 11.34}
+set floorplan(track_x) 0.48
+set floorplan(track_y) 0.42
+set floorplan(west_strip) 50.0
+set floorplan(channel) 60.0
+set floorplan(pair_gap) 20.0
+set floorplan(edge_gap) 10.0
+set floorplan(halo) 10.0
+set floorplan(frame_macro) RM_IHPSG13_1P_512x64_c2_bm_bist
+set floorplan(reference_macro) RM_IHPSG13_1P_256x64_c2_bm_bist
+set floorplan(score_macro) RM_IHPSG13_1P_256x32_c2_bm_bist
+set floorplan(pin_layer_vertical) Metal4
+set floorplan(pin_pitch_tracks) 3
+set floorplan(pin_layer_horizontal) Metal3
+
+# power grid
+set pdn(rail_width) 0.44
+set pdn(m5_width) 2.0
+set pdn(m5_pitch) 45.36
+set pdn(m5_offset) 11.34
+set pdn(tm1_width) 3.2
+set pdn(tm1_pitch) 60.0
+set pdn(tm1_offset) 15.0
+set pdn(macro_m5_width) 2.0
+set pdn(macro_m5_pitch) 20.0
+set pdn(macro_m5_offset) 5.0
+
+# placement
+set place(density) 0.60
+set place(timing_driven) 0
+set place(routability_driven) 1
+set place(layer_adjustment) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set place(max_slew_ns) 1.2
+set place(slew_margin) 20
+set place(cap_margin) 20
+set place(wns_limit_ns) -0.42
+set place(repair_tns) 100
+set place(repair_passes) 10
+set place(min_routing_layer) Metal2
+set place(max_routing_layer) Metal5
+set place(mouth_depth) 40.0
+set place(congestion_iterations) 10
+
+# wire estimates before routing, in kohm/um and pF/um. They lie between the tech LEF's
+# ground capacitance and the kit's extraction rules with a neighbour at twice the pitch,
+# and are to be checked against extraction once the block is routed.
+set place(signal_rc) {1.0e-3 2.0e-4}
+set place(clock_rc) {8.0e-4 1.8e-4}
