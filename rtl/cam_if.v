@@ -111,10 +111,11 @@ module cam_if (
   wire claim_search_next = frame_complete & correlator_free & ~capture_pending & track & reference_valid;
 
   // last word hold
-  // cam_ready is a register, so it falls one word early when the word that may arrive
-  // at this edge would bring the frame to its last word
-  wire last_is_next = in_frame_next & (line_address_next == LAST_LINE_ADDRESS) & (word_next == LAST_WORD);
-  wire last_is_after_next = in_frame_next & (line_address_next == LAST_LINE_ADDRESS) & (word_next == LAST_WORD - 4'd1) & ready_q;
+  // the frame counters lag the pins by one word, so the word taken at this edge is counted
+  // from cam_valid and cam_ready directly
+  wire taken_now = cam_valid & ready_q;
+  wire last_is_next = in_frame_next & (line_address_next == LAST_LINE_ADDRESS) & (word_next == LAST_WORD) & ~taken_now;
+  wire last_is_after_next = in_frame_next & (line_address_next == LAST_LINE_ADDRESS) & (word_next == LAST_WORD - 4'd1) & taken_now;
   wire held_word = valid_q & ~ready_seen_q;
   wire held_word_cannot_complete = held_word & (sof_q | ~eol_q);
   wire last_word_due = last_is_after_next | (last_is_next & ~held_word_cannot_complete);
