@@ -52,8 +52,11 @@ module cfg_xfer (
 
   // no reset on the holding register, because a reset on either side must not change a set that the core is taking.
   // in the first cycle after a ring reset the ring registers still hold their defaults, and those are loaded.
+  // the load waits for the reset to end, because the core may still take the old set during the reset.
+  wire load_defaults = load_defaults_q & ring_rst_n;
+
   always @(posedge ring_clk) begin
-    if (load_defaults_q | cfg_apply) begin
+    if (load_defaults | cfg_apply) begin
       holding_q <= cfg_set;
     end
   end
