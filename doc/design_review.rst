@@ -21,7 +21,7 @@ The plan was reviewed against the requirements before design work began, by work
      - With no reference or with tracking off, two frames fill both buffers and ``cam_ready`` stays low, so a capture deadlocks or takes a stale frame.
      - serious
      - A complete frame that no search or copy claims is released at once and its buffer refilled.
-     - ``review`` (capture after a long pause with the camera running, tracking stopped and restarted on the newest frame)
+     - ``roles`` (capture after a long pause with the camera running, tracking stopped and restarted on the newest frame)
    * - R3
      - ``A_DIN`` and ``A_ADDR`` need about 1.0 and 0.85 ns of hold at the slow corner, against a clock-to-output of 0.15 to 0.4 ns, so 478 macro inputs miss hold by up to 0.7 ns.
      - serious
@@ -36,12 +36,12 @@ The plan was reviewed against the requirements before design work began, by work
      - Tracking cleared mid-frame does not stop that frame's score writes and neighbour reads, so a ring score read meets them on the single-port ``u_score``.
      - serious
      - The core serves a score read only while no frame is in its passes, drain or fit, and answers ``CORE_BUSY`` otherwise.
-     - ``review`` (score reads in every phase of a frame, responses and that frame's command checked)
+     - ``scores`` (score reads in every phase of a frame, responses and that frame's command checked)
    * - R6
      - A ring reset just before the core captures the configuration clears the ring registers while the core's load is in flight, so the core keeps a mixed set.
      - serious
      - Each crossing's holding register has no reset; only request and acknowledge are reset.
-     - ``reset_ring``, ``reset_core`` (each reset in each cycle of a configuration and a status transfer)
+     - ``reset_read`` and ``reset_apply`` (each reset in each cycle of a status and a configuration transfer)
    * - R7
      - At 46% utilization the estimated core is 1,249 µm tall and the three-pair column needs 1,243 µm, so 2% less cell area leaves the column short.
      - serious
@@ -56,17 +56,17 @@ The plan was reviewed against the requirements before design work began, by work
      - In idle the memory branch is gated while ``cam_ready`` is high, so the first word after a pause is lost and the frame fails its format check.
      - serious
      - ``cam_ready`` is low while the memory branch is stopped, and ``cam_valid`` restarts it.
-     - ``review`` (a frame starting in the first cycle after idle)
+     - ``idle`` (a frame starting in the first cycle after idle)
    * - R10
      - An apply between the x axis ``B2`` and ``A1`` products computes one command from a set that was never written.
      - minor
      - The core takes a new set only while the filter unit is idle. A set taken before a frame's predictor update is used from that frame on.
-     - ``review`` (applies at many phases of a frame, every command matching one whole set)
+     - ``apply`` (applies at many phases of a frame, every command matching one whole set)
    * - R11
      - A status read cut by a reset, or sent while the core is in reset, gets no response on a ring with no time-out.
      - minor
      - Every core access completes, with ``CORE_RESET`` where a reset prevented or cut it.
-     - ``reset_core``
+     - ``ring`` and ``reset_read`` (accesses while the core is in reset, and cut by either reset)
    * - R12
      - ``u_score`` was placed on the memory branch in one part of the plan and on the score branch in another.
      - minor
@@ -76,7 +76,7 @@ The plan was reviewed against the requirements before design work began, by work
      - The host has written two of a biquad's five coefficients when ``rst_n`` pulses. Reloading the holding register from the ring registers at the end of the reset would start the core with a set that was never applied.
      - serious
      - At the end of a core reset the holding register is offered again unchanged. It is loaded only by an apply, or with the defaults after a ring reset.
-     - ``reset_core`` (core reset after partial writes, following commands checked against the applied set)
+     - ``reset_apply`` (core reset in every cycle of a configuration transfer, following commands checked against the applied set)
    * - S2
      - A read result must leave as a new packet, but a ring without flow control has no free slot for it, and a second read can arrive while the first is in the crossing.
      - serious
@@ -86,4 +86,4 @@ The plan was reviewed against the requirements before design work began, by work
      - A second apply while the core has not yet taken the first set reloads the holding register during the core's capture, or is silently ignored.
      - serious
      - The holding register is frozen from the offer until the handshake ends, and an ``APPLY`` in that time is refused with ``BUSY``, including during the offer after a core reset.
-     - ``ring`` and ``review`` (apply while a transfer is in progress)
+     - ``ring`` and ``apply`` (apply while a transfer is in progress)

@@ -22,3 +22,9 @@ sdc = ["flow/sdc/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/sdc/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan replacement and stitching are done after floorplanning, and the RTL declares the scan ports with the outputs driven low"
