@@ -86,4 +86,4 @@ test-bench:
 test-early: $(FLOW)/place.odb
 	signoff run signoff/chert_ct.toml --early $(FLOW)/place.odb -j 8 --out build/signoff/ci_early
 
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,mutants
