@@ -104,8 +104,9 @@ module chert_ct #(
   wire [383:0] reference_broadcast;
   wire difference_enable;
   wire sum_enable;
-  wire accumulate;
-  wire clear;
+  wire accumulate_early;
+  wire clear_early;
+  wire load_score_early;
   wire load_score;
   wire [20*LANES-1:0] lane_scores;
 
@@ -413,8 +414,9 @@ module chert_ct #(
     .reference_broadcast(reference_broadcast),
     .difference_enable(difference_enable),
     .sum_enable(sum_enable),
-    .accumulate(accumulate),
-    .clear(clear),
+    .accumulate_early(accumulate_early),
+    .clear_early(clear_early),
+    .load_score_early(load_score_early),
     .load_score(load_score)
   );
 
@@ -423,13 +425,14 @@ module chert_ct #(
     for (lane = 0; lane < LANES; lane = lane + 1) begin : lanes
       corr_lane u_lane (
         .clk(array_clk),
+        .rst_n(core_rst_n),
         .window_pixels(window[8*lane +: 128]),
         .reference_pixels(reference_broadcast[128*(lane/5) +: 128]),
         .difference_enable(difference_enable),
         .sum_enable(sum_enable),
-        .accumulate(accumulate),
-        .clear(clear),
-        .load_score(load_score),
+        .accumulate_early(accumulate_early),
+        .clear_early(clear_early),
+        .load_score_early(load_score_early),
         .score(lane_scores[20*lane +: 20])
       );
     end

@@ -1,12 +1,13 @@
 module corr_lane (
   input clk,
+  input rst_n,
   input [127:0] window_pixels,
   input [127:0] reference_pixels,
   input difference_enable,
   input sum_enable,
-  input accumulate,
-  input clear,
-  input load_score,
+  input accumulate_early,
+  input clear_early,
+  input load_score_early,
   output [19:0] score
 );
 
@@ -15,6 +16,9 @@ module corr_lane (
   reg [10:0] sum_high_q;
   reg [19:0] accumulator_q;
   reg [19:0] score_q;
+  reg accumulate;
+  reg clear;
+  reg load_score;
 
   wire [127:0] difference;
   wire [11:0] total;
@@ -55,6 +59,18 @@ module corr_lane (
   end
 
   // final sum, accumulate and clear
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accumulate <= 1'b0;
+      clear <= 1'b0;
+      load_score <= 1'b0;
+    end else begin
+      accumulate <= accumulate_early;
+      clear <= clear_early;
+      load_score <= load_score_early;
+    end
+  end
+
   assign total = {1'b0, sum_low_q} + {1'b0, sum_high_q};
   assign accumulator_base = clear ? 20'd0 : accumulator_q;
   assign accumulator_next = accumulator_base + {8'd0, total};

@@ -16,8 +16,9 @@ module rotator (
   output [383:0] reference_broadcast,
   output difference_enable,
   output sum_enable,
-  output accumulate,
-  output clear,
+  output accumulate_early,
+  output clear_early,
+  output load_score_early,
   output load_score
 );
 
@@ -39,8 +40,6 @@ module rotator (
   reg accumulate_5_q;
   reg first_5_q;
   reg last_5_q;
-  reg accumulate_6_q;
-  reg first_6_q;
   reg last_6_q;
 
   wire [359:0] kept;
@@ -100,8 +99,6 @@ module rotator (
       accumulate_5_q <= 1'b0;
       first_5_q <= 1'b0;
       last_5_q <= 1'b0;
-      accumulate_6_q <= 1'b0;
-      first_6_q <= 1'b0;
       last_6_q <= 1'b0;
     end else begin
       accumulate_3_q <= accumulate_tag;
@@ -113,8 +110,6 @@ module rotator (
       accumulate_5_q <= accumulate_4_q;
       first_5_q <= first_4_q;
       last_5_q <= last_4_q;
-      accumulate_6_q <= accumulate_5_q;
-      first_6_q <= first_5_q;
       last_6_q <= last_5_q;
     end
   end
@@ -123,8 +118,11 @@ module rotator (
   assign reference_broadcast = {broadcast_2_q, broadcast_1_q, broadcast_0_q};
   assign difference_enable = accumulate_4_q;
   assign sum_enable = accumulate_5_q;
-  assign accumulate = accumulate_6_q;
-  assign clear = first_6_q;
+  // each lane registers its own accumulate, clear and load flags, since one register
+  // could not reach all fifteen accumulators in the cycle
+  assign accumulate_early = accumulate_5_q;
+  assign clear_early = first_5_q;
+  assign load_score_early = last_5_q;
   assign load_score = last_6_q;
 
 endmodule
