@@ -1,0 +1,42 @@
+Chert-CT runs
+=============
+
+One row for each run that decided something. Slack is at the slow corner (1.08 V, 125 °C) in ``func``, with scan flip-flops, clock gates, 5% derates and the setup uncertainty in, and with ideal clocks before the clock tree. Area is standard-cell area without fill. Overflow is the global router's count over the whole block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - worst hold (ns)
+     - overflow
+     - DRC
+     - cell area (µm²)
+   * - `trial placement <trial_placement.rst>`_
+     - e5984a0
+     - placement
+     - −0.235
+     - −1.109
+     - −0.551, not repaired
+     - 2,398 (estimate at placement)
+     - not routed
+     - 836,337
+
+Bench figures come from ``signoff run signoff/chert_ct.toml --only lock,design,bench``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - runs passing
+     - ``loop_cycles``
+     - ``frame_cycles``
+     - mutants caught
+   * - e5984a0
+     - 12 of 12
+     - 3,663
+     - 3,656
+     - 25 of 30 (control: passed)

@@ -1,19 +1,49 @@
 # Chert-CT
 
-Chert-CT is the correlation tracker engine of a solar image-stabilization controller, built as one hard macro in IHP SG13G2 at 118 MHz. It stores 80 by 80 pixel camera frames in double-buffered SRAM, finds the shift of a 48 by 48 pixel reference at 225 integer positions by the sum of absolute differences in fifteen correlator lanes, refines it to a Q8.8 sub-pixel offset, predicts the next search centre with a steady-state Kalman filter and drives the tip and tilt mirror through two biquad controllers. Configuration and status travel over an 8-bit register ring on its own 25 MHz clock.
+Chert-CT is the correlation tracker engine of a solar image-stabilization controller, built as one flat hard macro in IHP SG13G2 at 118 MHz. It stores 80 by 80 pixel camera frames in double-buffered SRAM, finds the shift of a 48 by 48 pixel reference at 225 integer positions by the sum of absolute differences in fifteen correlator lanes, refines it to a Q8.8 sub-pixel offset, predicts the next search centre with a steady-state Kalman filter and drives the tip and tilt mirror through two biquad controllers on one shared 18x18 multiply-accumulate. Configuration and status travel over an 8-bit register ring on its own 25 MHz clock.
 
-The specification is in `doc/specification.rst`, the ports and registers in `doc/interface.rst`, and the design review in `doc/design_review.rst`.
+![Trial placement](runs/place_trial.png)
 
-## Status
+The specification is `doc/specification.rst`, the ports, registers and ring protocol are in `doc/interface.rst`, and the design review is `doc/design_review.rst`. Runs and their records are in `runs/`.
 
-Work in progress: RTL, testbench and flow through placement are being brought up. No figure below is signed off.
+## Targets and results
+
+Figures come from the run named in each row. Nothing here is signed off: the design has been taken through placement only.
+
+| target | specification | measured | run, commit |
+| --- | --- | --- | --- |
+| core clock | 8.47 ns, slow corner with OCV | WNS −0.235 ns at placement, ideal clocks | trial placement, e5984a0 |
+| loop delay | 3,800 cycles at most | 3,663 cycles (RTL bench, every frame) | bench `test=workload`, e5984a0 |
+| frame interval | 3,800 cycles at most | 3,656 cycles (RTL bench) | bench `test=workload`, e5984a0 |
+| cells | about 31,000 (ceiling 62,000) | 41,367 logic cells plus 6,619 ties and buffers, `LANES` = 15 | trial synthesis, e5984a0 |
+| starting utilization | 46% | 46.00% (core 1,885.92 × 1,349.46 µm) | trial floorplan, e5984a0 |
+| channel-mouth overflow (R8) | none | 21 and 62 at the reference mouths | trial placement, e5984a0 |
+| hold at the fast corner | met | not yet repaired | |
+| idle power | 15% of full load at most | not measured | |
+| static IR drop | 3% per rail | not measured | |
+| DRC, LVS, antennas | clean | not routed | |
+
+`LANES` is 15 because a search with fewer lanes takes 30 passes (7,200 cycles), which misses the loop-delay goal. The cell count is therefore 33% over the plan and stays within the ceiling (`runs/trial_placement.rst`).
+
+## Closed and open
+
+Closed: the specification, interface and review documents; the bit-exact model and its cases; the whole RTL at full size; the self-checking testbench, whose 12 runs pass; the constraints by mode; the flow through placement with scan, the macro column, pins by edge and the power grid; CI.
+
+Open:
+- mutants: 25 of 30 caught against a bar of 26 (`signoff/pending`). The five survivors change no functional output.
+- the reference channel's mouths overflow at global routing (R8).
+- clock tree, routing, GDS and the full sign-off run; hold repair at the SRAM inputs (R3).
+- the project's own sign-off scripts (scan shift, four-state reset, loop delay and idle power on the final netlist, clock tree, TopMetal2).
+- flat timing across levels does not apply, because the design is one level.
 
 ## Tools
 
-The project needs the installed `signoff` command (the project's sign-off), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3.11 with numpy and pytest, GNU make, and the IHP SG13G2 kit in `$PDK_ROOT`.
+The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS is signed off. It also needs Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3.11 with numpy and pytest, GNU make, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Test
 
     make test
 
-runs the model's unit tests, `signoff run signoff/chert_ct.toml --only lock,design,bench`, the flow through placement, and `signoff run --early` on the placed database.
+runs the model's unit tests, `signoff run signoff/chert_ct.toml --only lock,design,bench,mutants`, the flow through placement with its floorplan, scan and constraint checks (`make ci-flow`), and `signoff run --early` on the placed database. On this machine it takes about 12 minutes.
+
+The flow's stages are `make synth`, `scan`, `floorplan`, `pdn` and `place`; each writes a checkpoint database under `build/flow/`.
