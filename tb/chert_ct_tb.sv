@@ -4,9 +4,9 @@ module chert_ct_tb;
   import chert_ct_tb_pkg::*;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic ring_clk = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic ring_rst_n = 1'b1;
   logic [63:0] cam_data = '0;
   logic cam_valid = 1'b0;
   logic cam_sof = 1'b0;
@@ -90,11 +90,17 @@ module chert_ct_tb;
   real ring_phase_ns = 0.0;
   int errors = 0;
   bit debug = 0;
-  longint trace_from = -1;
-  longint trace_to = -1;
   longint cycle = 0;
   longint ring_cycle = 0;
   int unsigned random_state = 32'h1234_5678;
+
+  // every wait on bench state loops on these, because each wait on an expression costs Verilator a trigger per call site
+  event core_tick;
+  event ring_tick;
+  event ring_answer;
+  event ring_request;
+  event camera_request;
+  event pulse_request;
 
   // figures
   longint loop_max = 0;
@@ -105,7 +111,7 @@ module chert_ct_tb;
 
   function automatic void fail(string message);
     errors++;
-    if (errors <= 40)
+    if (errors <= 20)
       $display("ERROR cycle %0d ring cycle %0d (%0.3f ns): %s", cycle, ring_cycle, $realtime, message);
     if (errors == 20) begin
       $display("BENCH FAIL after %0d errors", errors);
@@ -116,12 +122,13 @@ module chert_ct_tb;
   // a condition that persists is reported once, until it clears
   bit latched [16];
 
-  function automatic void expect_port(int check, bit ok, string message);
+  function automatic bit new_fault(int check, bit ok);
     if (ok) latched[check] = 0;
     else if (!latched[check]) begin
       latched[check] = 1;
-      fail(message);
+      return 1;
     end
+    return 0;
   endfunction
 
   function automatic int unsigned next_random();
@@ -375,7 +382,7 @@ module chert_ct_tb;
       end
   endfunction
 
-  // the last offer surely taken by a time; a core reset leaves one behind that is taken at once
+  // the last offer surely taken by a time, where a core reset leaves one that counts as taken at once
   function automatic int offer_floor(longint at);
     for (int i = offers.size() - 1; i > 0; i--)
       if (!offers[i].may_skip && offers[i].latest < at) return i;
@@ -466,7 +473,6 @@ module chert_ct_tb;
   bit core_reset_since_edge = 1;
   longint core_reset_cycle = 0;
   longint core_up_cycle = 0;
-  real core_release_time = 0.0;
   longint core_release_ring = 0;
   logic [15:0] held_tip = '0;
   logic [15:0] held_tilt = '0;
@@ -492,8 +498,6 @@ module chert_ct_tb;
 
   int strobe_count = 0;
   int drop_count = 0;
-  int drops_total = 0;
-  int released_count = 0;
   int claims_total = 0;
 
   // camera frame format
@@ -546,7 +550,6 @@ module chert_ct_tb;
       model_copy(record.tag);
       foreach (hypotheses[i]) hypotheses[i].restart_predictor();
       foreach (hypotheses[i]) record.states.push_back(hypotheses[i].copy());
-      record.done = 1;
       history_push(record);
     end
   endfunction
@@ -555,7 +558,7 @@ module chert_ct_tb;
     int role;
     frame_record record;
     role = decide_role(cycle);
-    if (debug) $display("DEBUG cycle %0d frame %0d complete, role %0d, capture state %0d", cycle, tag, role, capture_state);
+    if (debug) $display("debug cycle %0d: frame %0d complete, role %0d", cycle, tag, role);
     claims_total++;
     last_frame_accept = cycle;
     if (tag < 0) begin
@@ -580,22 +583,20 @@ module chert_ct_tb;
         copy_start = cycle;
         process_copies();
       end
-      ROLE_RELEASE: released_count++;
+      ROLE_RELEASE: ;
       default: fail("bench: a frame completed while its role was undecided");
     endcase
   endfunction
 
   function automatic void frame_dropped(string reason);
-    if (debug) $display("DEBUG cycle %0d frame %0d dropped at word %0d: %s", cycle, fw_tag, fw_count, reason);
+    if (debug) $display("debug cycle %0d: frame %0d dropped at word %0d, %s", cycle, fw_tag, fw_count, reason);
     drop_count++;
-    drops_total++;
     last_drop_cycle = cycle;
     error_expect = 1;
     if (error_either_until < cycle + 5) error_either_until = cycle + 5;
   endfunction
 
   function automatic void camera_word(logic sof, logic eol, int tag, bit restarted);
-    if (debug && (sof || fw_count < 2 || fw_count > 797)) $display("DEBUG cycle %0d word sof %b eol %b tag %0d count %0d", cycle, sof, eol, tag, fw_count);
     last_accept_cycle = cycle;
     // a word that ends a pause at the 16-cycle limit may meet the branch stopping
     cam_awake = valid_gap < 14 || restarted;
@@ -663,7 +664,7 @@ module chert_ct_tb;
     return 0;
   endfunction
 
-  // strobe: compare with every hypothesis that the transfers allow
+  // each strobe is compared with every hypothesis that the transfers allow
   function automatic void evaluate_strobe(frame_record record);
     model_state results [$];
     model_state searched;
@@ -675,10 +676,7 @@ module chert_ct_tb;
     low = offer_floor(record.accept + 3600);
     high = offer_ceiling(cycle);
     seen = "";
-    if (debug) begin
-      $display("DEBUG strobe frame %0d accept %0d candidates %0d..%0d hypotheses %0d", record.tag, record.accept, low, high, hypotheses.size());
-      foreach (offers[i]) $display("DEBUG   offer %0d ctrl %h b0 %h earliest %0d latest %0d skip %0d", i, offers[i].set[0], offers[i].set[3], offers[i].earliest, offers[i].latest, offers[i].may_skip);
-    end
+    if (debug) $display("debug cycle %0d: strobe of frame %0d, sets %0d to %0d possible", cycle, record.tag, low, high);
     foreach (hypotheses[h]) begin
       searched = hypotheses[h].copy();
       model_search(record.tag, searched);
@@ -710,8 +708,8 @@ module chert_ct_tb;
       end
     end
     hypotheses = results;
-    if (debug) $display("DEBUG   pred after frame %0d: x %0d y %0d, min index %0d, edge %0d%0d", record.tag, hypotheses[0].pred[0],
-                        hypotheses[0].pred[1], hypotheses[0].min_index, hypotheses[0].edge_flag[0], hypotheses[0].edge_flag[1]);
+    if (debug) $display("debug cycle %0d: prediction after frame %0d is x %0d y %0d", cycle, record.tag, hypotheses[0].pred[0],
+                        hypotheses[0].pred[1]);
   endfunction
 
   function automatic void on_strobe();
@@ -735,7 +733,6 @@ module chert_ct_tb;
       interval_max = cycle - last_strobe_cycle;
     evaluate_strobe(record);
     foreach (hypotheses[i]) record.states.push_back(hypotheses[i].copy());
-    record.done = 1;
     history_push(record);
     if (case_mode) case_check_strobe();
     held_tip = mir_tip;
@@ -761,7 +758,6 @@ module chert_ct_tb;
     foreach (flights[i])
       if (flights[i].kind == KIND_SEARCH) begin
         if (cycle > flights[i].accept + 200) scores_lost = 1;
-        flights[i].aborted = 1;
         flights[i].strobe = cycle;
         aborted_frames.push_back(flights[i]);
         if (aborted_frames.size() > 4) void'(aborted_frames.pop_front());
@@ -773,7 +769,6 @@ module chert_ct_tb;
 
     record = new(-1, KIND_RESET, cycle);
     record.strobe = cycle;
-    record.done = 1;
     if (history.size() > 0) begin
       foreach (history[history.size() - 1].states[i]) begin
         fresh = new();
@@ -814,10 +809,7 @@ module chert_ct_tb;
 
   always @(negedge rst_n) core_reset_begin();
 
-  always @(posedge rst_n) begin
-    core_release_time = $realtime;
-    core_release_ring = ring_cycle;
-  end
+  always @(posedge rst_n) core_release_ring = ring_cycle;
 
   // core-domain monitor
   always @(posedge clk) begin
@@ -829,14 +821,14 @@ module chert_ct_tb;
     cycle++;
     zero_expected = core_reset_since_edge || core_high_edges < 3;
     core_reset_since_edge = 0;
-    if (cycle >= trace_from && cycle <= trace_to)
-      $display("TRACE %0d valid %b ready %b sof %b eol %b tag %0d gap %0d awake %0d fw %0d/%0d flights %0d strobe %0d refvalid %b", cycle, cam_valid, cam_ready, cam_sof, cam_eol, cam_word_tag, valid_gap, cam_awake, fw_tag, fw_count, flights.size(), last_strobe_cycle, sts_ref_valid);
 
-    if (zero_expected) begin
-      expect_port(0, mir_valid === 1'b0 && mir_tip === 16'h0 && mir_tilt === 16'h0 && sts_ref_valid === 1'b0
-                     && sts_tracking === 1'b0 && sts_edge === 1'b0 && sts_error === 1'b0 && cam_ready === 1'b0,
-        $sformatf("outputs not zero during core reset: cam_ready %b mir_valid %b tip %h tilt %h sts %b%b%b%b (interface, Resets)",
-                  cam_ready, mir_valid, mir_tip, mir_tilt, sts_ref_valid, sts_tracking, sts_edge, sts_error));
+    // a random start may hold the synchronized reset low without an edge, so that it acts only at the first clock edge
+    if (zero_expected && cycle <= 2) refused_run = 0;
+    else if (zero_expected) begin
+      if (new_fault(0, mir_valid === 1'b0 && mir_tip === 16'h0 && mir_tilt === 16'h0 && sts_ref_valid === 1'b0
+                       && sts_tracking === 1'b0 && sts_edge === 1'b0 && sts_error === 1'b0 && cam_ready === 1'b0))
+        fail($sformatf("outputs not zero during core reset: cam_ready %b mir_valid %b tip %h tilt %h sts %b%b%b%b (interface, Resets)",
+                       cam_ready, mir_valid, mir_tip, mir_tilt, sts_ref_valid, sts_tracking, sts_edge, sts_error));
       refused_run = 0;
     end else begin
       // mirror outputs
@@ -844,10 +836,11 @@ module chert_ct_tb;
         if (last_mir_valid === 1'b1) fail("mir_valid high for two cycles (interface, Mirror and status outputs)");
         else on_strobe();
       end else begin
-        expect_port(1, mir_valid === 1'b0 && mir_tip === held_tip && mir_tilt === held_tilt,
-          $sformatf("mir_tip/mir_tilt changed to %04h/%04h without mir_valid, held %04h/%04h (interface, Mirror and status outputs)",
-                    mir_tip, mir_tilt, held_tip, held_tilt));
-        expect_port(2, sts_edge === held_edge, "sts_edge changed without mir_valid (interface, Mirror and status outputs)");
+        if (new_fault(1, mir_valid === 1'b0 && mir_tip === held_tip && mir_tilt === held_tilt))
+          fail($sformatf("mir_tip/mir_tilt changed to %04h/%04h without mir_valid, held %04h/%04h (interface, Mirror and status outputs)",
+                         mir_tip, mir_tilt, held_tip, held_tilt));
+        if (new_fault(2, sts_edge === held_edge))
+          fail("sts_edge changed without mir_valid (interface, Mirror and status outputs)");
       end
       if (flights.size() > 0 && flights[0].kind == KIND_SEARCH && cycle == flights[0].accept + LOOP_LIMIT + 1)
         fail($sformatf("no mir_valid within %0d cycles of frame %0d's last word (interface, Mirror and status outputs)",
@@ -868,30 +861,23 @@ module chert_ct_tb;
         copy_running = 0;
         ref_expect = 1;
       end
-      if (copy_running)
-        expect_port(3, cycle <= ref_either_until || sts_ref_valid === 1'b0,
-                    "sts_ref_valid high during a reference copy (interface, Mirror and status outputs)");
-      else
-        expect_port(3, cycle <= ref_either_until || sts_ref_valid === ref_expect,
-                    $sformatf("sts_ref_valid is %b, expected %b (interface, Mirror and status outputs)", sts_ref_valid, ref_expect));
+      if (new_fault(3, cycle <= ref_either_until || sts_ref_valid === (copy_running ? 1'b0 : ref_expect)))
+        fail($sformatf("sts_ref_valid is %b, expected %b (interface, Mirror and status outputs)", sts_ref_valid,
+                       copy_running ? 1'b0 : ref_expect));
 
       // tracking flag
       track = track_at(cycle, 3);
-      if (track >= 0)
-        expect_port(4, sts_tracking === (track[0] & sts_ref_valid),
-                    $sformatf("sts_tracking is %b with TRACK %0d and sts_ref_valid %b (interface, Mirror and status outputs)",
-                              sts_tracking, track, sts_ref_valid));
-      else
-        expect_port(4, !(sts_tracking === 1'b1 && sts_ref_valid !== 1'b1),
-                    "sts_tracking high without sts_ref_valid (interface, Mirror and status outputs)");
+      if (new_fault(4, (track >= 0) ? sts_tracking === (track[0] & sts_ref_valid) : !(sts_tracking === 1'b1 && sts_ref_valid !== 1'b1)))
+        fail($sformatf("sts_tracking is %b with TRACK %s and sts_ref_valid %b (interface, Mirror and status outputs)",
+                       sts_tracking, (track < 0) ? "changing" : (track == 1) ? "1" : "0", sts_ref_valid));
 
       // error flag
       if (adopt_error_at >= 0 && cycle >= adopt_error_at) begin
         error_expect = sts_error;
         adopt_error_at = -1;
       end
-      expect_port(5, clear_pending || adopt_error_at >= 0 || cycle <= error_either_until || sts_error === error_expect,
-                  $sformatf("sts_error is %b, expected %b (interface, Mirror and status outputs)", sts_error, error_expect));
+      if (new_fault(5, clear_pending || adopt_error_at >= 0 || cycle <= error_either_until || sts_error === error_expect))
+        fail($sformatf("sts_error is %b, expected %b (interface, Mirror and status outputs)", sts_error, error_expect));
 
       // camera handshake
       hold = hold_allowed();
@@ -920,7 +906,7 @@ module chert_ct_tb;
         if (cam_valid === 1'b1) camera_word(cam_sof, cam_eol, cam_word_tag, refused_run > 0);
         refused_run = 0;
       end
-      expect_port(6, ready_ok, why);
+      if (new_fault(6, ready_ok)) fail(why);
       if (cam_valid === 1'b1) valid_gap = 0;
       else begin
         refused_run = 0;
@@ -938,6 +924,7 @@ module chert_ct_tb;
 
     record_history();
     evaluate_pending();
+    ->core_tick;
   end
 
   function automatic void record_history();
@@ -1137,7 +1124,6 @@ module chert_ct_tb;
   int ring_high_edges = 0;
   bit ring_reset_since_edge = 1;
   int core_high_at_ring = 0;
-  longint ring_up_cycle = 0;
 
   bit expect_valid = 0;
   logic expect_sop = 1'b0;
@@ -1182,11 +1168,6 @@ module chert_ct_tb;
   bit access_reset_overlap = 0;
   bit access_reset_at_issue = 0;
 
-  logic [7:0] last_fetch_status = '0;
-  logic [23:0] last_fetch_data = '0;
-  logic [7:0] last_access_status = '0;
-  logic [23:0] last_access_data = '0;
-  int access_results = 0;
 
   function automatic void ring_regs_default();
     config_t set;
@@ -1387,8 +1368,6 @@ module chert_ct_tb;
         end
       end
       ACT_FETCH: begin
-        last_fetch_status = status;
-        last_fetch_data = fetch_data;
         if (fetch_mode == FETCH_HIT_RING) begin
           if (holder_is_xfer) begin
             if (fetch_data[0] == 1'b0) begin
@@ -1412,11 +1391,8 @@ module chert_ct_tb;
 
   function automatic void core_result(logic [23:0] data, logic [7:0] status);
     read_check check;
-    if (debug) $display("DEBUG cycle %0d result op %02h address %02h: %s %06h", cycle, access_op, access_address, status_name(status), data);
+    if (debug) $display("debug cycle %0d: op %02h address %02h answered %s %06h", cycle, access_op, access_address, status_name(status), data);
     access_active = 0;
-    last_access_status = status;
-    last_access_data = data;
-    access_results++;
     if (status != ST_OK && data !== '0)
       fail($sformatf("result with status %s carries data %06h (interface, Register ring)", status_name(status), data));
     if (status == ST_OK) begin
@@ -1567,15 +1543,12 @@ module chert_ct_tb;
     ring_item_t item;
     ring_cycle++;
 
-    ring_check();
+    if (ring_cycle > 2) ring_check();
     if (ring_sampled.serial > items_checked) items_checked = ring_sampled.serial;
     ring_reset_since_edge = 0;
 
     if (!ring_rst_n) ring_high_edges = 0;
-    else if (ring_high_edges < 3) begin
-      ring_high_edges++;
-      if (ring_high_edges == 3) ring_up_cycle = ring_cycle;
-    end
+    else if (ring_high_edges < 3) ring_high_edges++;
     if (!rst_n) begin
       core_high_at_ring = 0;
       xfer_reset_since = 1;
@@ -1603,6 +1576,7 @@ module chert_ct_tb;
     ring_in_sop <= item.sop;
     ring_in_data <= item.valid ? item.data : 8'h00;
     ring_driven <= item;
+    ->ring_tick;
   end
 
   // ring host: one process sends every packet, and the tasks below only post requests to it
@@ -1669,7 +1643,7 @@ module chert_ct_tb;
       queue_item(1'b1, i == 0, bytes[i], id, i);
     end
     last = item_next - 1;
-    wait (items_checked >= last);
+    while (items_checked < last) @(ring_tick);
     status = packet_out[id & 255][6];
     data = {packet_out[id & 255][3], packet_out[id & 255][4], packet_out[id & 255][5]};
   endtask
@@ -1690,7 +1664,7 @@ module chert_ct_tb;
     logic [23:0] data;
     int id;
     forever begin
-      wait (ring_requests.size() > 0);
+      while (ring_requests.size() == 0) @(ring_request);
       request = ring_requests.pop_front();
       status = '0;
       data = '0;
@@ -1715,6 +1689,7 @@ module chert_ct_tb;
       answer_status[ring_answered & 255] = status;
       answer_data[ring_answered & 255] = data;
       ring_answered++;
+      ->ring_answer;
     end
   endtask
 
@@ -1727,7 +1702,8 @@ module chert_ct_tb;
     ticket = ring_tickets;
     ring_tickets++;
     ring_requests.push_back(request);
-    wait (ring_answered > ticket);
+    ->ring_request;
+    while (ring_answered <= ticket) @(ring_answer);
     status = answer_status[ticket & 255];
     data = answer_data[ticket & 255];
   endtask
@@ -1770,9 +1746,9 @@ module chert_ct_tb;
 
   task automatic ring_drain();
     longint last;
-    wait (ring_answered == ring_tickets);
+    while (ring_answered != ring_tickets) @(ring_answer);
     last = item_next - 1;
-    wait (items_checked >= last);
+    while (items_checked < last) @(ring_tick);
   endtask
 
   task automatic register_read(logic [7:0] address, output logic [7:0] status, output logic [23:0] data);
@@ -1874,6 +1850,7 @@ module chert_ct_tb;
     job.pause_cycles = pause_cycles;
     camera_jobs.push_back(job);
     camera_jobs_queued++;
+    ->camera_request;
   endtask
 
   // camera pins change on the falling edge, so that no monitor sampling on the rising edge races with them
@@ -1936,7 +1913,7 @@ module chert_ct_tb;
         @(negedge clk);
         cam_valid = 1'b0;
       end
-      wait (camera_jobs.size() > 0);
+      while (camera_jobs.size() == 0) @(camera_request);
       job = camera_jobs[0];
       camera_send(job);
       if (camera_abort) begin
@@ -1953,15 +1930,15 @@ module chert_ct_tb;
   task automatic camera_abort_queue();
     if (camera_jobs.size() == 0) return;
     camera_abort = 1;
-    wait (!camera_abort);
+    while (camera_abort) @(core_tick);
   endtask
 
   task automatic wait_camera_done();
-    wait (camera_jobs_done == camera_jobs_queued);
+    while (camera_jobs_done != camera_jobs_queued) @(core_tick);
   endtask
 
   task automatic wait_strobes(longint count);
-    wait (strobes_seen >= count);
+    while (strobes_seen < count) @(core_tick);
   endtask
 
   task automatic wait_cycles(int count);
@@ -1987,7 +1964,7 @@ module chert_ct_tb;
     while (posedge_gap($realtime) < 0.3 || posedge_gap($realtime + length_ns) < 0.3) #0.117;
   endtask
 
-  // reset pulses, all from one process: a length of zero leaves that pin alone
+  // reset pulses come from one process, and a length of zero leaves that pin alone
   real pulse_core_ns = 0.0;
   real pulse_ring_ns = 0.0;
   real pulse_skew_ns = 0.0;
@@ -1997,7 +1974,7 @@ module chert_ct_tb;
 
   task automatic reset_agent();
     forever begin
-      wait (pulse_requests > pulses_done);
+      while (pulse_requests == pulses_done) @(pulse_request);
       fork
         if (pulse_core_ns > 0.0) begin
           if (pulse_skew_ns < 0.0) #(-pulse_skew_ns);
@@ -2007,7 +1984,7 @@ module chert_ct_tb;
           rst_n = 1'b1;
         end
         if (pulse_core_ns > 0.0 && pulse_abort) begin
-          wait (rst_n === 1'b0);
+          if (rst_n !== 1'b0) @(negedge rst_n);
           camera_abort_queue();
         end
         if (pulse_ring_ns > 0.0) begin
@@ -2029,15 +2006,16 @@ module chert_ct_tb;
     pulse_skew_ns = skew_ns;
     pulse_abort = abort;
     pulse_requests++;
-    wait (pulses_done == pulse_requests);
+    ->pulse_request;
+    while (pulses_done != pulse_requests) @(core_tick);
   endtask
 
   task automatic wait_core_up();
-    wait (rst_n === 1'b1 && core_high_edges >= 3);
+    while (!(rst_n === 1'b1 && core_high_edges >= 3)) @(core_tick);
   endtask
 
   task automatic wait_ring_up();
-    wait (ring_rst_n === 1'b1 && ring_high_edges >= 3 && core_high_at_ring >= 3);
+    while (!(ring_rst_n === 1'b1 && ring_high_edges >= 3 && core_high_at_ring >= 3)) @(ring_tick);
   endtask
 
   task automatic bring_up();
@@ -2068,10 +2046,13 @@ module chert_ct_tb;
     end
     if (flights.size() > 0 && flights[0].kind == KIND_SEARCH)
       fail($sformatf("frame %0d was claimed for a search but gave no mir_valid", flights[0].tag));
+    $display("simulated %0.1f us, %0d core cycles", $realtime / 1000.0, cycle);
     $display("FIGURE loop_cycles %0d", loop_max);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish;
+    // the simulator completes the time step after $finish, so the caller must not resume
+    forever @(posedge clk);
   endtask
 
   `include "chert_ct_tb_tests.svh"
@@ -2081,8 +2062,6 @@ module chert_ct_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     debug = $test$plusargs("debug");
-    void'($value$plusargs("trace_from=%d", trace_from));
-    void'($value$plusargs("trace_to=%d", trace_to));
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.47;
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 32'd7);
     void'(next_random());
@@ -2114,7 +2093,13 @@ module chert_ct_tb;
       fresh = new();
       hypotheses.push_back(fresh);
     end
+    // both resets fall before the first clock edge, so that they act at once on a random start
     fork
+      begin
+        #0.5;
+        rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+      end
       forever #(period_ns / 2.0) clk = ~clk;
       begin
         #(ring_phase_ns);
@@ -2125,8 +2110,6 @@ module chert_ct_tb;
       reset_agent();
     join_none
 
-    core_reset_begin();
-    ring_reset_begin();
     watchdog_us = watchdog_for(test_name);
     fork
       begin

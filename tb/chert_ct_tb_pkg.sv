@@ -197,7 +197,7 @@ package chert_ct_tb_pkg;
     endfunction
   endclass
 
-  // one transfer offered to the core: taken somewhere in [earliest, latest], or possibly never
+  // a transfer offered to the core, taken somewhere in [earliest, latest] or possibly never
   class config_offer;
     config_t set;
     longint earliest;
@@ -217,16 +217,12 @@ package chert_ct_tb_pkg;
     int kind;
     longint accept;
     longint strobe;
-    bit done;
-    bit aborted;
     model_state states [$];
     function new(int frame_tag, int frame_kind, longint at);
       tag = frame_tag;
       kind = frame_kind;
       accept = at;
       strobe = 0;
-      done = 0;
-      aborted = 0;
     endfunction
   endclass
 

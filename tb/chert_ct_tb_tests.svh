@@ -2,12 +2,10 @@
 
   bit background_stop = 0;
   bit background_running = 0;
-  int background_scores = 0;
 
   task automatic background_reads();
     logic [7:0] status;
     logic [23:0] data;
-    logic [7:0] address;
     background_running = 1;
     while (!background_stop) begin
       case (pick(0, 7))
@@ -19,7 +17,6 @@
         6: register_read(REG_DROP_COUNT, status, data);
         default: ring_op(OP_NOP, 8'h00, 16'h0000, status);
       endcase
-      background_scores++;
       if (!background_stop && pick(0, 3) == 0) ring_idle(pick(1, 8));
     end
     background_running = 0;
@@ -30,12 +27,12 @@
     fork
       background_reads();
     join_none
-    wait (background_running);
+    while (!background_running) @(core_tick);
   endtask
 
   task automatic background_end();
     background_stop = 1;
-    wait (!background_running);
+    while (background_running) @(core_tick);
   endtask
 
   // helpers
@@ -44,8 +41,12 @@
     while (cycle < target) @(posedge clk);
   endtask
 
+  task automatic wait_flights();
+    while (flights.size() > 0) @(core_tick);
+  endtask
+
   task automatic wait_claims(int count);
-    wait (claims_total >= count);
+    while (claims_total < count) @(core_tick);
   endtask
 
   task automatic read_core_registers();
@@ -63,7 +64,7 @@
   // CAPTURE for a frame that is already streaming, with its last word held until the command is in
   task automatic capture_streaming(int frame);
     cam_hold_frame = frame;
-    wait (fw_tag == frame && fw_count >= 10);
+    while (!(fw_tag == frame && fw_count >= 10)) @(core_tick);
     capture_next();
     cam_hold_frame = HOLD_NONE;
   endtask
@@ -82,9 +83,9 @@
     wait_xfer_idle();
   endtask
 
-  // reset pulses placed relative to the sampling of a packet's STATUS byte; the packet must have no gaps
-  task automatic reset_after_status(int packet, real delay_ns, real core_ns, real ring_ns, real skew_ns = 0.0);
-    wait (first_packet == packet);
+  // reset pulses timed from the sampling of a packet's STATUS byte, for a packet sent without gaps
+  task automatic reset_after_status(int packet_id, real delay_ns, real core_ns, real ring_ns, real skew_ns = 0.0);
+    while (first_packet != packet_id) @(ring_tick);
     #(6.0 * ring_period_ns + delay_ns);
     reset_pulse(core_ns, ring_ns, skew_ns);
   endtask
@@ -95,7 +96,7 @@
     return config_a;
   endfunction
 
-  task automatic stream_case_roles(bit continuous);
+  task automatic stream_case_roles();
     config_t track_off;
     track_off = config_a;
     track_off[0] = 16'h0000;
@@ -114,7 +115,7 @@
           wait_claims(claims_total + camera_jobs.size());
           apply_gated(config_a);
         end
-        default: queue_frame(frame, ERR_NONE, 0, 0, continuous ? 0 : 5);
+        default: queue_frame(frame);
       endcase
     end
   endtask
@@ -287,9 +288,9 @@
 
     // random coefficients and gains, applied between frames
     base = claims_total;
-    for (int round = 0; round < 2; round++)
+    for (int round = 0; round < 16; round++)
       for (int frame = 1; frame < case_frames; frame++) queue_frame(frame);
-    for (int k = 0; k < 2 * (case_frames - 1); k++) begin
+    for (int k = 0; k < 16 * (case_frames - 1); k++) begin
       for (int i = 1; i < 13; i++)
         case (pick(0, 5))
           0: target[i] = 16'h8000;
@@ -304,9 +305,10 @@
       wait_until_cycle(last_frame_accept + 200);
       apply_now(status);
       wait_xfer_idle();
+      read_core_registers();
     end
     wait_camera_done();
-    wait (flights.size() == 0);
+    wait_flights();
     read_core_registers();
   endtask
 
@@ -344,6 +346,22 @@
       end
     join
     wait_camera_done();
+
+    // one read per frame, its STATUS byte stepping a few cycles at a time through the end of passes, drain and fit
+    case_mode = 0;
+    for (int step = 0; step < 48; step++) begin
+      logic [7:0] status;
+      logic [23:0] data;
+      int claims;
+      claims = claims_total;
+      queue_frame(1 + step % (case_frames - 1));
+      while (claims_total == claims) @(core_tick);
+      wait_until_cycle(last_frame_accept + 3530 + 4 * step - 33);
+      score_read(pick(0, 224), status, data);
+      if (status != ST_OK && status != ST_CORE_BUSY)
+        fail($sformatf("score read returned %s (interface, Where requests meet)", status_name(status)));
+      wait_flights();
+    end
     wait_cycles(200);
 
     // every score of the last search, so that each lane and row is seen
@@ -361,7 +379,7 @@
       begin
         logic [7:0] status;
         logic [23:0] data;
-        wait (copy_running);
+        while (!copy_running) @(core_tick);
         for (int i = 0; i < 4; i++) begin
           score_read(pick(0, 224), status, data);
           if (status != ST_OK)
@@ -425,14 +443,14 @@
     wait_camera_done();
     wait_strobes(13);
 
-    // a drop landing near a clear: the flag may end either way, but must then hold
+    // a drop landing near a clear may leave the flag either way, but it must then hold
     for (int k = 0; k < 6; k++) begin
-      int packet;
-      packet = packet_next;
+      int packet_id;
+      packet_id = packet_next;
       fork
         send_command(CMD_CLEAR_ERROR, status);
         begin
-          wait (status_packet == packet);
+          while (status_packet != packet_id) @(ring_tick);
           repeat (k) @(posedge clk);
           queue_frame(10, ERR_MISSING_EOL, 9, 0, 0, 0, 10);
         end
@@ -641,13 +659,14 @@
       wait_claims(claims_total + 3);
       wait_cycles(pick(0, 3700));
       reset_pulse((round == 0) ? 17.0 : pick(17, 400) * 1.0, 0.0);
-      wait (rst_n === 1'b1 && core_high_edges == 2);
+      while (!(rst_n === 1'b1 && core_high_edges == 2)) @(core_tick);
       cam_hold_frame = 4 + round;
       queue_frame(4 + round);
       background_end();
       capture_next();
       cam_hold_frame = HOLD_NONE;
       recover_after_reset(0);
+      for (int i = 0; i < 8; i++) score_read(pick(0, 224), status, data);
       queue_frame(6 + round);
       queue_frame(8 + round);
       wait_camera_done();
@@ -666,7 +685,7 @@
 
       // a packet in the first ring cycle after a ring reset
       reset_pulse(0.0, 80.0 + pick(0, 30));
-      wait (ring_high_edges == 1);
+      while (ring_high_edges != 1) @(ring_tick);
       ring_op(OP_READ, REG_K_POS, 16'h0000, status);
       ring_result(status, data);
       if (data[15:0] !== 16'h2000) fail("K_POS not back to its default after a ring reset (interface, Resets)");
@@ -679,7 +698,7 @@
     queue_frame(0);
     queue_frame(1);
     wait_claims(claims_total + 1);
-    wait (fw_count >= 300);
+    while (fw_count < 300) @(core_tick);
     reset_pulse(17.0 + pick(0, 40), 0.0, 0.0, 0);
     wait_camera_done();
     recover_after_reset(0);
@@ -687,7 +706,7 @@
     queue_frame(2);
     queue_frame(3);
     wait_camera_done();
-    wait (flights.size() == 0);
+    wait_flights();
 
     // ring bytes keep arriving through a ring reset and its release
     for (int round = 0; round < 3; round++) begin
@@ -728,7 +747,7 @@
       end
       queue_frame(pick(1, 11));
       wait_camera_done();
-      wait (flights.size() == 0);
+      wait_flights();
     end
     read_core_registers();
   endtask
@@ -741,11 +760,11 @@
 
     // core reset in every core cycle around a status transfer
     for (int offset = -8; offset <= 64; offset++) begin
-      int packet;
-      packet = packet_next;
+      int packet_id;
+      packet_id = packet_next;
       fork
         ring_op(OP_READ, (offset % 2) ? REG_FRAME_COUNT : REG_STATUS, 16'h0000, status);
-        reset_after_status(packet, offset * period_ns + (pick(0, 99) / 100.0) * period_ns, 17.0 + pick(0, 12), 0.0);
+        reset_after_status(packet_id, offset * period_ns + (pick(0, 99) / 100.0) * period_ns, 17.0 + pick(0, 12), 0.0);
       join
       ring_result(status, data);
       wait_core_up();
@@ -756,11 +775,11 @@
 
     // ring reset in every ring cycle around a status transfer
     for (int offset = -2; offset <= 14; offset++) begin
-      int packet;
-      packet = packet_next;
+      int packet_id;
+      packet_id = packet_next;
       fork
         ring_op(OP_READ, REG_DROP_COUNT, 16'h0000, status);
-        reset_after_status(packet, offset * ring_period_ns + pick(1, 38) * 1.0, 0.0, 80.0 + pick(0, 40));
+        reset_after_status(packet_id, offset * ring_period_ns + pick(1, 38) * 1.0, 0.0, 80.0 + pick(0, 40));
       join
       wait_ring_up();
       ring_fetch(status, data);
@@ -772,11 +791,11 @@
 
     // both together
     for (int round = 0; round < 8; round++) begin
-      int packet;
-      packet = packet_next;
+      int packet_id;
+      packet_id = packet_next;
       fork
         ring_op(OP_SCORE_READ, pick(0, 224), 16'h0000, status);
-        reset_after_status(packet, pick(-40, 300) * 1.0 + 0.3, 17.0 + pick(0, 30), 80.0 + pick(0, 30), pick(-100, 100) * 1.0);
+        reset_after_status(packet_id, pick(-40, 300) * 1.0 + 0.3, 17.0 + pick(0, 30), 80.0 + pick(0, 30), pick(-100, 100) * 1.0);
       join
       wait_core_up();
       wait_ring_up();
@@ -794,14 +813,14 @@
       for (int frame = 1; frame < case_frames; frame++) queue_frame(frame);
     wait_strobes(strobes_seen + 1);
     for (int delay = -20; delay <= 220; delay += 10) begin
-      int packet;
+      int packet_id;
       target = other_set();
       write_set(target);
       wait_cycles(pick(0, 2500));
-      packet = packet_next;
+      packet_id = packet_next;
       fork
         apply_now(status);
-        reset_after_status(packet, delay + 0.5, 0.0, 80.0 + pick(0, 20));
+        reset_after_status(packet_id, delay + 0.5, 0.0, 80.0 + pick(0, 20));
       join
       wait_ring_up();
       wait_strobes(strobes_seen + 1);
@@ -818,15 +837,15 @@
     int frames_after;
     apply_set(config_a);
 
-    // core reset in every core cycle of a configuration transfer; the next frames show which set the core holds
+    // core reset in every core cycle of a configuration transfer, with the next frames showing which set the core holds
     for (int offset = -4; offset <= 40; offset++) begin
-      int packet;
+      int packet_id;
       target = (holding == config_a) ? config_b : config_a;
       write_set(target);
-      packet = packet_next;
+      packet_id = packet_next;
       fork
         apply_now(status);
-        reset_after_status(packet, offset * period_ns + (pick(0, 99) / 100.0) * period_ns, 17.0 + pick(0, 8), 0.0);
+        reset_after_status(packet_id, offset * period_ns + (pick(0, 99) / 100.0) * period_ns, 17.0 + pick(0, 8), 0.0);
       join
       wait_core_up();
       cam_hold_frame = 0;
@@ -837,7 +856,7 @@
       frames_after = (offset % 8 == 0) ? 3 : 1;
       for (int i = 0; i < frames_after; i++) queue_frame(1 + (offset + 6 + i) % (case_frames - 1));
       wait_camera_done();
-      wait (flights.size() == 0);
+      wait_flights();
     end
   endtask
 
@@ -845,7 +864,7 @@
     foreach (names[i]) begin
       if (i > 0) begin
         wait_camera_done();
-        wait (flights.size() == 0);
+        wait_flights();
         reset_pulse(60.0 + pick(0, 40), 100.0 + pick(0, 40), pick(-30, 30) * 1.0);
       end
       if (i > 0) begin
@@ -853,12 +872,31 @@
         recover_after_reset(1);
       end else apply_set(config_a);
       case_mode_start();
-      stream_case_roles(1);
+      stream_case_roles();
       wait_camera_done();
-      wait (flights.size() == 0);
+      wait_flights();
       read_core_registers();
       if (case_index != case_searched)
         fail($sformatf("case %s: %0d of %0d searched frames checked", names[i], case_index, case_searched));
+
+      // unity position gain and no velocity make the prediction the measurement, which these cases put on a rounding tie
+      if (names[i] == "ties" || names[i] == "halfpixel") begin
+        config_t unity;
+        unity = config_a;
+        unity[1] = 16'h4000;
+        unity[2] = 16'h0000;
+        case_mode = 0;
+        apply_set(unity);
+        capture_next();
+        queue_frame(0);
+        for (int frame = 1; frame < case_frames; frame++) begin
+          queue_frame(frame);
+          wait_strobes(strobes_seen + 1);
+          read_core_registers();
+        end
+        wait_camera_done();
+        apply_set(config_a);
+      end
 
       // the motion played backwards drives both axes to the other end of their range
       if (names[i] == "clamp" || names[i] == "edge") begin
@@ -868,7 +906,7 @@
         capture_streaming(case_frames - 1);
         for (int frame = case_frames - 2; frame > 0; frame--) queue_frame(frame);
         wait_camera_done();
-        wait (flights.size() == 0);
+        wait_flights();
         read_core_registers();
       end
     end
@@ -907,16 +945,16 @@
   // simulated time allowed, in microseconds
   function automatic real watchdog_for(string name);
     case (name)
-      "workload": return 2000.0;
+      "workload": return 1500.0;
       "idle": return 2500.0;
-      "roles": return 2500.0;
-      "apply": return 4000.0;
-      "scores": return 3000.0;
+      "roles": return 1500.0;
+      "apply": return 10000.0;
+      "scores": return 10000.0;
       "camera": return 3000.0;
       "ring": return 3000.0;
-      "reset": return 6000.0;
-      "reset_read": return 6000.0;
-      "reset_apply": return 12000.0;
+      "reset": return 5000.0;
+      "reset_read": return 5000.0;
+      "reset_apply": return 10000.0;
       "cases_a": return 5000.0;
       "cases_b": return 5000.0;
       default: return 100.0;
