@@ -40,3 +40,8 @@ Bench figures come from ``signoff run signoff/chert_ct.toml --only lock,design,b
      - 3,663
      - 3,656
      - 25 of 30 (control: passed)
+   * - 471a7ee
+     - 12 of 12
+     - 3,663
+     - 3,656
+     - 26 of 30 (control: passed), coverage 100%

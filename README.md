@@ -27,10 +27,9 @@ Figures come from the run named in each row. Nothing here is signed off: the des
 
 ## Closed and open
 
-Closed: the specification, interface and review documents; the bit-exact model and its cases; the whole RTL at full size; the self-checking testbench, whose 12 runs pass; the constraints by mode; the flow through placement with scan, the macro column, pins by edge and the power grid; CI.
+Closed: the specification, interface and review documents; the bit-exact model and its cases; the whole RTL at full size; the self-checking testbench, whose 12 runs pass with 100% line and branch coverage and 26 of 30 mutants caught (control mutants: bar met) at 471a7ee; the constraints by mode; the flow through placement with scan, the macro column, pins by edge and the power grid; CI.
 
 Open:
-- mutants: 25 of 30 caught against a bar of 26 (`signoff/pending`). The five survivors change no functional output.
 - the reference channel's mouths overflow at global routing (R8).
 - clock tree, routing, GDS and the full sign-off run; hold repair at the SRAM inputs (R3).
 - the project's own sign-off scripts (scan shift, four-state reset, loop delay and idle power on the final netlist, clock tree, TopMetal2).
