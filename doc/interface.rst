@@ -454,6 +454,8 @@ Where requests meet
      - the capture wins: the next complete frame is copied and gives no command
    * - ``CAPTURE`` during a search
      - the search ends normally, and the next frame to complete is copied
+   * - ``CAPTURE`` or ``TRACK`` taking effect in the two cycles before a frame's last word is accepted, with the correlator busy
+     - that frame is released, and the command applies to the next frame
    * - ``TRACK`` cleared during a search
      - the search ends normally with its ``mir_valid``; later frames are released
    * - score read during a frame's passes, drain or fit
