@@ -25,13 +25,23 @@ module corr_lane (
   wire [19:0] accumulator_base;
   wire [19:0] accumulator_next;
 
+  // a balanced tree, since a running sum synthesizes as a chain of eight adders
   function [10:0] sum_of_eight;
     input [63:0] values;
-    integer i;
+    reg [8:0] pair_0;
+    reg [8:0] pair_1;
+    reg [8:0] pair_2;
+    reg [8:0] pair_3;
+    reg [9:0] quad_0;
+    reg [9:0] quad_1;
     begin
-      sum_of_eight = 11'd0;
-      for (i = 0; i < 8; i = i + 1)
-        sum_of_eight = sum_of_eight + {3'd0, values[8*i +: 8]};
+      pair_0 = {1'b0, values[7:0]} + {1'b0, values[15:8]};
+      pair_1 = {1'b0, values[23:16]} + {1'b0, values[31:24]};
+      pair_2 = {1'b0, values[39:32]} + {1'b0, values[47:40]};
+      pair_3 = {1'b0, values[55:48]} + {1'b0, values[63:56]};
+      quad_0 = {1'b0, pair_0} + {1'b0, pair_1};
+      quad_1 = {1'b0, pair_2} + {1'b0, pair_3};
+      sum_of_eight = {1'b0, quad_0} + {1'b0, quad_1};
     end
   endfunction
 
