@@ -90,6 +90,14 @@
     reset_pulse(core_ns, ring_ns, skew_ns);
   endtask
 
+  // the frames since the last capture admit only this set
+  function automatic void check_restart_set(config_t set, string where);
+    if (hypotheses.size() == 0) return;
+    foreach (hypotheses[i])
+      if (offers[hypotheses[i].set_index].set != set)
+        fail($sformatf("%s: the frames are explained by a set other than the expected one (interface, Configuration transfer)", where));
+  endfunction
+
   // the set that the core is known to hold after the last frame, and the other one
   function automatic config_t other_set();
     if (hypotheses.size() > 0 && offers[hypotheses[0].set_index].set == config_a) return config_b;
@@ -833,8 +841,12 @@
 
   task automatic test_reset_apply();
     logic [7:0] status;
+    logic [23:0] data;
     config_t target;
+    config_t ring_expected;
+    logic [7:0] partial [4];
     int frames_after;
+    int delay;
     apply_set(config_a);
 
     // core reset in every core cycle of a configuration transfer, with the next frames showing which set the core holds
@@ -858,6 +870,60 @@
       wait_camera_done();
       wait_flights();
     end
+
+    // coefficients written without APPLY, then a core reset: the core restarts with the whole applied set
+    apply_set(config_a);
+    ring_expected = config_a;
+    partial = '{REG_X_B0, REG_X_B1, REG_Y_A1, REG_K_POS};
+    for (int round = 0; round < 3; round++) begin
+      longint base;
+      base = strobes_seen;
+      capture_next();
+      for (int frame = 0; frame < 3; frame++) queue_frame(frame);
+      wait_strobes(base + 1);
+
+      for (int i = (round == 0) ? 0 : round + 1; i <= round + 1; i++) begin
+        register_write(partial[i], config_b[partial[i]]);
+        ring_expected[partial[i]] = config_b[partial[i]];
+      end
+      delay = pick(0, 4000);
+      wait_cycles(delay);
+      #((pick(0, 99) / 100.0) * period_ns);
+      reset_pulse(17.0, 0.0);
+      $display("core reset at cycle %0d, %0d cycles after the writes without APPLY", cycle, delay);
+      wait_camera_done();
+
+      wait_core_up();
+      cam_hold_frame = 0;
+      queue_frame(0);
+      wait_xfer_idle();
+      capture_next();
+      cam_hold_frame = HOLD_NONE;
+      for (int i = 0; i < 3; i++) queue_frame(1 + (round + i) % (case_frames - 1));
+      wait_camera_done();
+      wait_flights();
+      read_core_registers();
+      check_restart_set(config_a, $sformatf("core reset after partial writes, round %0d", round));
+
+      for (int i = 0; i < 13; i++) begin
+        register_read(i[7:0], status, data);
+        if (status != ST_OK || data !== {8'h00, ring_expected[i]})
+          fail($sformatf("ring register 0x%02h read %s %06h after a core reset, expected %04h (interface, Resets)",
+                         i, status_name(status), data, ring_expected[i]));
+      end
+    end
+
+    // one APPLY then takes every ring register, the partial writes included
+    apply_now(status);
+    if (status != ST_OK) fail($sformatf("APPLY after the core resets returned %s (interface, Configuration transfer)", status_name(status)));
+    wait_xfer_idle();
+    if (holding != ring_expected) fail("bench: the holding register model differs from the ring registers written");
+    capture_next();
+    for (int frame = 0; frame < 4; frame++) queue_frame(frame);
+    wait_camera_done();
+    wait_flights();
+    read_core_registers();
+    check_restart_set(ring_expected, "APPLY after the partial writes");
   endtask
 
   task automatic run_cases(string names [$]);
