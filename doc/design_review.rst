@@ -76,7 +76,7 @@ The plan was reviewed against the requirements before design work began, by work
      - The host has written two of a biquad's five coefficients when ``rst_n`` pulses. Reloading the holding register from the ring registers at the end of the reset would start the core with a set that was never applied.
      - serious
      - At the end of a core reset the holding register is offered again unchanged. It is loaded only by an apply, or with the defaults after a ring reset.
-     - ``reset_apply`` (core reset in every cycle of a configuration transfer, following commands checked against the applied set)
+     - ``reset_apply`` (core reset after partial writes with no apply, and in every cycle of a configuration transfer; following commands checked against the applied set)
    * - S2
      - A read result must leave as a new packet, but a ring without flow control has no free slot for it, and a second read can arrive while the first is in the crossing.
      - serious
