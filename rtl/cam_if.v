@@ -43,6 +43,8 @@ module cam_if (
   reg claim_copy_q;
   reg claim_buffer_q;
   reg [15:0] drop_count_q;
+  reg sof_error_q;
+  reg eol_error_q;
 
   reg in_frame_next;
   reg [3:0] word_next;
@@ -140,6 +142,8 @@ module cam_if (
       claim_copy_q <= 1'b0;
       claim_buffer_q <= 1'b0;
       drop_count_q <= 16'd0;
+      sof_error_q <= 1'b0;
+      eol_error_q <= 1'b0;
     end else begin
       ready_q <= ready_next;
       idle_count_q <= idle_count_next;
@@ -151,7 +155,11 @@ module cam_if (
       claim_buffer_q <= fill_buffer_q;
       if (claim_search_next | claim_copy_next)
         fill_buffer_q <= ~fill_buffer_q;
-      drop_count_q <= drop_count_q + {15'd0, sof_error} + {15'd0, eol_error};
+      // the count follows the format check by one cycle, to keep the check and the
+      // 16-bit add out of one cycle after the port registers
+      sof_error_q <= sof_error;
+      eol_error_q <= eol_error;
+      drop_count_q <= drop_count_q + {15'd0, sof_error_q} + {15'd0, eol_error_q};
     end
   end
 
