@@ -69,6 +69,8 @@ module corr_lane (
   end
 
   // final sum, accumulate and clear
+  // kept apart in every lane, so that synthesis does not merge the fifteen copies
+  (* keep *)
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       accumulate <= 1'b0;
