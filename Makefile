@@ -27,17 +27,39 @@ pdn_inputs = flow/scripts/pdn.tcl $(COMMON)
 pdn_settings = kit design pdn
 place_inputs = flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/congestion.tcl $(COMMON) $(SDC)
 place_settings = kit design scan floorplan place
+cts_inputs = flow/scripts/cts.tcl $(COMMON) $(SDC)
+cts_settings = kit design place cts
+grt_inputs = flow/scripts/grt.tcl $(COMMON) $(SDC)
+grt_settings = kit design place grt
+route_inputs = flow/scripts/route.tcl $(COMMON)
+route_settings = kit design place route
+fill_inputs = flow/scripts/fill.tcl $(COMMON)
+fill_settings = kit design fill
+final_inputs = flow/scripts/final.tcl $(COMMON)
+final_settings = kit design fill final
+report_inputs = flow/scripts/final_report.tcl $(COMMON) $(SDC)
+report_settings = kit design place
+gds_inputs = flow/scripts/stream_gds.py flow/scripts/kit_files.tcl $(COMMON)
+gds_settings = kit design
+eco_inputs = flow/scripts/eco.tcl $(COMMON) $(SDC)
+eco_settings = kit design place grt route fill eco
 
 # run a stage with its log, and show the end of the log if it fails
 run = mkdir -p $(FLOW) && timeout $(1) $(2) > $(3) 2>&1 || { tail -n 40 $(3); echo "failed: see $(3)"; exit 1; }
 
-.PHONY: synth scan floorplan pdn place ci-flow check-flow clean-flow FORCE
+.PHONY: synth scan floorplan pdn place cts grt route fill final layout eco ci-flow check-flow clean-flow FORCE
 
 synth: $(FLOW)/synth.v
 scan: $(FLOW)/scan.odb
 floorplan: $(FLOW)/floorplan.odb
 pdn: $(FLOW)/pdn.odb
 place: $(FLOW)/place.odb
+cts: $(FLOW)/cts.odb
+grt: $(FLOW)/grt.odb
+route: $(FLOW)/route.odb
+fill: $(FLOW)/fill.odb
+final: $(FLOW)/final.gds $(FLOW)/reports/final.txt
+layout: final
 
 $(SIGNATURES)/%.sig: FORCE
 	@mkdir -p $(@D)
@@ -59,6 +81,38 @@ $(FLOW)/pdn.odb: $(FLOW)/floorplan.odb $(SIGNATURES)/pdn.sig
 $(FLOW)/place.odb: $(FLOW)/pdn.odb $(SIGNATURES)/place.sig
 	$(call run,40m,$(OPENROAD) flow/scripts/place.tcl,$(FLOW)/place.log)
 
+$(FLOW)/cts.odb: $(FLOW)/place.odb $(SIGNATURES)/cts.sig
+	$(call run,60m,$(OPENROAD) flow/scripts/cts.tcl,$(FLOW)/cts.log)
+
+$(FLOW)/grt.odb: $(FLOW)/cts.odb $(SIGNATURES)/grt.sig
+	$(call run,60m,$(OPENROAD) flow/scripts/grt.tcl,$(FLOW)/grt.log)
+
+$(FLOW)/route.odb: $(FLOW)/grt.odb $(SIGNATURES)/route.sig
+	$(call run,180m,$(OPENROAD) flow/scripts/route.tcl,$(FLOW)/route.log)
+
+$(FLOW)/fill.odb: $(FLOW)/route.odb $(SIGNATURES)/fill.sig
+	$(call run,20m,$(OPENROAD) flow/scripts/fill.tcl,$(FLOW)/fill.log)
+
+$(FLOW)/final.odb: $(FLOW)/fill.odb $(SIGNATURES)/final.sig
+	$(call run,40m,$(OPENROAD) flow/scripts/final.tcl,$(FLOW)/final.log)
+
+# the kit's layer map and cell layouts, and the LEF views the DEF was written with
+GDS_ARGS = --top chert_ct --map $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map \
+	$(foreach lef,$(shell tclsh flow/scripts/kit_files.tcl lef),--lef $(lef)) \
+	$(foreach gds,$(shell tclsh flow/scripts/kit_files.tcl gds),--gds $(gds))
+
+$(FLOW)/final.gds: $(FLOW)/final.odb $(SIGNATURES)/gds.sig
+	$(call run,30m,$(KLAYOUT_PYTHON) flow/scripts/stream_gds.py --def $(FLOW)/final.def --out $@ $(GDS_ARGS),$(FLOW)/gds.log)
+	@tail -n 1 $(FLOW)/gds.log
+
+$(FLOW)/reports/final.txt: $(FLOW)/final.odb $(SIGNATURES)/report.sig
+	$(call run,30m,$(OPENROAD) flow/scripts/final_report.tcl,$(FLOW)/final_report.log)
+
+# setup and hold repair on the routed block, which replaces final.odb in place
+eco: $(FLOW)/final.odb $(SIGNATURES)/eco.sig
+	$(call run,120m,$(OPENROAD) flow/scripts/eco.tcl,$(FLOW)/eco.log)
+	$(call run,30m,$(KLAYOUT_PYTHON) flow/scripts/stream_gds.py --def $(FLOW)/final.def --out $(FLOW)/final.gds $(GDS_ARGS),$(FLOW)/gds.log)
+
 check-flow: $(FLOW)/place.odb
 	$(call run,10m,$(OPENROAD) flow/scripts/check_flow.tcl,$(FLOW)/check_flow.log)
 	@grep -E '^(FAIL|CHECK)' $(FLOW)/check_flow.log
@@ -70,7 +124,7 @@ check-flow: $(FLOW)/place.odb
 ci-flow: check-flow
 
 clean-flow:
-	rm -rf $(FLOW)/*.odb $(FLOW)/*.v $(FLOW)/*.def $(FLOW)/*.log $(FLOW)/reports $(SIGNATURES)
+	rm -rf $(FLOW)/*.odb $(FLOW)/*.v $(FLOW)/*.def $(FLOW)/*.gds $(FLOW)/*.log $(FLOW)/reports $(SIGNATURES)
 
 # continuous integration: model tests, bench checks, flow through placement, early sign-off
 .PHONY: test test-model test-bench test-early
@@ -87,3 +141,51 @@ test-early: $(FLOW)/place.odb
 	signoff run signoff/chert_ct.toml --early $(FLOW)/place.odb -j 8 --out build/signoff/ci_early
 
 BENCH_CHECKS ?= lock,design,bench,mutants
+
+# own sign-off scripts, on the final netlist and layout. CHECK_NETLIST, CHECK_DB, CHECK_GDS and
+# CHECK_CHAINS name other inputs, and CHECK_PARASITICS=placement allows an unrouted database.
+CHECKS := build/signoff_scripts
+SIGNOFF_SCRIPTS := scan-shift reset-x loop-delay idle-power utilization clock-tree no-topmetal2 clock-slew
+
+# each script leaves one verdict line in CHECKS/NAME.result, and one that ends without it fails
+signoff_check = mkdir -p $(CHECKS) && { $(2) > $(CHECKS)/$(1).log 2>&1; echo $$? > $(CHECKS)/$(1).status; }; \
+	grep -E '^(PASS|FAIL|N/A) ' $(CHECKS)/$(1).log | tail -n 1 > $(CHECKS)/$(1).result; \
+	[ -s $(CHECKS)/$(1).result ] || echo "FAIL $(1): no verdict, see $(CHECKS)/$(1).log" > $(CHECKS)/$(1).result; \
+	cat $(CHECKS)/$(1).result; \
+	[ "$$(cat $(CHECKS)/$(1).status)" = 0 ] && ! grep -q '^FAIL' $(CHECKS)/$(1).result
+
+.PHONY: signoff-scripts $(addprefix signoff-,$(SIGNOFF_SCRIPTS))
+
+# one after the other, because each takes 4 threads
+signoff-scripts:
+	@$(MAKE) --no-print-directory -j1 -k $(addprefix signoff-,$(SIGNOFF_SCRIPTS)); status=$$?; \
+	echo "sign-off scripts:"; cat $(foreach name,$(subst -,_,$(SIGNOFF_SCRIPTS)),$(CHECKS)/$(name).result); \
+	exit $$status
+
+signoff-scan-shift:
+	@$(call signoff_check,scan_shift,tests/signoff/scan_shift.sh)
+
+signoff-reset-x:
+	@$(call signoff_check,reset_x,tests/signoff/reset_x.sh)
+
+signoff-loop-delay:
+	@$(call signoff_check,loop_delay,tests/signoff/loop_delay.sh)
+
+signoff-idle-power:
+	@$(call signoff_check,idle_power,tests/signoff/idle_power.sh)
+
+signoff-utilization:
+	@$(call signoff_check,utilization,tests/signoff/utilization.sh)
+
+signoff-clock-tree:
+	@$(call signoff_check,clock_tree,tests/signoff/clock_tree.sh)
+
+signoff-no-topmetal2:
+	@$(call signoff_check,no_topmetal2,$(KLAYOUT_PYTHON) tests/signoff/no_topmetal2.py)
+
+signoff-clock-slew:
+	@$(call signoff_check,clock_slew,tests/signoff/clock_slew.sh)
+
+# a netlist of the placed database, to try the scripts before the layout is finished
+$(CHECKS)/place.v: $(FLOW)/place.odb tests/signoff/netlist.tcl
+	$(call run,10m,env CHECK_DB=$< CHECK_NETLIST=$@ $(OPENROAD) tests/signoff/netlist.tcl,$(CHECKS)/netlist.log)

@@ -33,7 +33,7 @@ set kit(dont_use) {
 set design(top) chert_ct
 set design(json) [expr {[info exists ::env(DESIGN_JSON)] ? $::env(DESIGN_JSON) : "design.json"}]
 set design(build) build/flow
-set design(threads) 6
+set design(threads) 8
 set design(core_clock) clk
 set design(ring_clock) ring_clk
 set design(scan_enable) scan_en
@@ -67,11 +67,15 @@ set floorplan(aspect_ratio) 1.4
 set floorplan(core_margin) {10.08 11.34}
 set floorplan(track_x) 0.48
 set floorplan(track_y) 0.42
-set floorplan(west_strip) 50.0
+set floorplan(west_strip) 80.0
 set floorplan(channel) 60.0
+set floorplan(reference_channel) 75.0
 set floorplan(pair_gap) 20.0
 set floorplan(edge_gap) 10.0
 set floorplan(halo) 10.0
+set floorplan(mouth_depth) 40.0
+set floorplan(channel_density) 60
+set floorplan(column_units) {u_live_* u_ref_*}
 set floorplan(frame_macro) RM_IHPSG13_1P_512x64_c2_bm_bist
 set floorplan(reference_macro) RM_IHPSG13_1P_256x64_c2_bm_bist
 set floorplan(score_macro) RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -95,7 +99,10 @@ set pdn(macro_m5_offset) 5.0
 set place(density) 0.60
 set place(timing_driven) 0
 set place(routability_driven) 1
-set place(layer_adjustment) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set place(strip_units) {u_cam_if.* u_frame_writer.*}
+set place(pair_buffer) sg13g2_buf_4
+set place(layer_adjustment) {Metal2 0.3 Metal3 0.0 Metal4 0.0 Metal5 0.0}
+set place(lane_adjustment) {Metal2 0.5 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set place(max_slew_ns) 1.2
 set place(slew_margin) 20
 set place(cap_margin) 20
@@ -104,11 +111,56 @@ set place(repair_tns) 100
 set place(repair_passes) 10
 set place(min_routing_layer) Metal2
 set place(max_routing_layer) Metal5
-set place(mouth_depth) 40.0
-set place(congestion_iterations) 10
+set place(congestion_iterations) 40
 
 # wire estimates before routing, in kohm/um and pF/um. They lie between the tech LEF's
 # ground capacitance and the kit's extraction rules with a neighbour at twice the pitch,
 # and are to be checked against extraction once the block is routed.
 set place(signal_rc) {1.0e-3 2.0e-4}
 set place(clock_rc) {8.0e-4 1.8e-4}
+
+# clock tree
+# the kit's fanout limit of 8 binds clock nets too. Leaf clusters stop at 7, so that each
+# macro's clock pin can join the leaf of its own capture registers afterwards.
+set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8}
+set cts(root_buffer) sg13g2_buf_16
+set cts(cluster_size) 7
+set cts(cluster_diameter) 60
+set cts(buffer_distance) 100
+set cts(coarse_gates) {u_cg_*}
+set cts(macro_clock_pin) A_CLK
+set cts(setup_margin_ns) 0.0
+set cts(hold_margin_ns) 0.04
+set cts(repair_tns) 100
+set cts(repair_passes) 10
+set cts(max_buffer_pct) 10
+
+# global route
+# layer resistance is the tech LEF's sheet resistance at minimum width, in kohm/um, and
+# capacitance the placement estimate, in pF/um, until extraction is correlated
+set grt(layer_rc) {
+    Metal1 8.4e-4 2.0e-4
+    Metal2 4.9e-4 2.0e-4
+    Metal3 4.9e-4 2.0e-4
+    Metal4 4.9e-4 2.0e-4
+    Metal5 4.9e-4 2.0e-4
+}
+set grt(congestion_iterations) 40
+set grt(diode) sg13g2_antennanp
+set grt(antenna_iterations) 3
+set grt(antenna_margin) 20
+
+# detailed route
+set route(end_iteration) 64
+
+# fill
+set fill(cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# layout
+set final(image_width) 800
+
+# change on the routed block
+set eco(setup_margin_ns) 0.0
+set eco(hold_margin_ns) 0.03
+set eco(repair_passes) 5
+set eco(max_buffer_pct) 2

@@ -116,14 +116,15 @@ foreach upper $placed_macros {
         if {[$lower getOrient] ne "MX" || [$lower getMaster] ne [$upper getMaster]} continue
         if {[[$lower getBBox] xMin] != [[$upper getBBox] xMin]} continue
         set channel [um [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]]
-        if {[within $channel $floorplan(channel) [expr {$floorplan(channel) + 3.78}]]} {
+        set width [expr {[[$upper getMaster] getName] eq $floorplan(reference_macro) ? $floorplan(reference_channel) : $floorplan(channel)}]
+        if {[within $channel $width [expr {$width + 3.78}]]} {
             incr pairs
             pass [format "pair %s over %s, channel %.2f um" [$upper getName] [$lower getName] $channel]
         }
     }
 }
 if {$pairs != 3} {
-    fail "$pairs facing pairs with a $floorplan(channel) um channel, 3 expected"
+    fail "$pairs facing pairs with their channel width, 3 expected"
 }
 foreach macro $placed_macros {
     if {[[$macro getMaster] getName] ne $floorplan(score_macro)} continue
@@ -373,6 +374,30 @@ if {[dict size $on_chain] != [dict size $scan_flops]} {
 }
 if {![llength $failures]} {
     pass "[llength $lengths] scan chains, lengths $lengths"
+}
+
+# channel mouths, from the global route of the placement
+set congestion [expr {[info exists ::env(CHECK_CONGESTION)] ? $::env(CHECK_CONGESTION) : "$out/reports/congestion.txt"}]
+set mouths 0
+set crowded 0
+if {[catch {open $congestion} handle]} {
+    fail "no congestion report $congestion"
+} else {
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^(\S+) (west|east)\s+[\d.]+\s+[\d.]+\s+(\d+)$} $line -> pair side overflow]} {
+            incr mouths
+            if {$overflow} {
+                fail "$overflow global-route overflow markers at the $side mouth of $pair"
+                incr crowded
+            }
+        }
+    }
+    close $handle
+    if {$mouths != 6} {
+        fail "$mouths channel mouths in $congestion, 6 expected"
+    } elseif {!$crowded} {
+        pass "no global-route overflow at the $mouths channel mouths"
+    }
 }
 
 if {[llength $failures]} {

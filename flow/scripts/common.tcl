@@ -1,8 +1,8 @@
 source flow/config.tcl
 
-set out $design(build)
+set out [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : $design(build)}]
 file mkdir $out/reports
-set_thread_count $design(threads)
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : $design(threads)}]
 
 proc read_libraries {} {
     global kit
@@ -71,4 +71,182 @@ proc cell_utilization {} {
     set core [[block] getCoreArea]
     set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
     return [list $cells [expr {$cells / ($core_area - $macros)}] $core_area $macros]
+}
+
+# both corners, with the macros' own views in each
+proc read_corners {} {
+    global kit
+    define_corners slow fast
+    foreach lib [concat [list $kit(slow_lib)] $kit(macro_slow_libs)] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat [list $kit(fast_lib)] $kit(macro_fast_libs)] {
+        read_liberty -corner fast $lib
+    }
+}
+
+proc set_dont_use_cells {} {
+    global kit
+    foreach cell $kit(dont_use) {
+        set cells [get_lib_cells -quiet $cell]
+        if {[llength $cells]} {
+            set_dont_use $cells
+        }
+    }
+}
+
+proc set_layer_parasitics {} {
+    global grt
+    foreach {layer resistance capacitance} $grt(layer_rc) {
+        set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    }
+}
+
+# the column, its strip, its channels and the mouths keep most of their tracks. East of them
+# the lanes lose more, which keeps detailed routing fast there. A region adjustment takes its
+# share of what the layer adjustment left.
+proc set_routing_adjustments {} {
+    global place floorplan
+    foreach {layer adjustment} $place(layer_adjustment) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    set die [[block] getDieArea]
+    lassign [column_box] xl yl xh yh
+    set lanes [list [um [expr {$xh + [dbu [expr {$floorplan(halo) + $floorplan(mouth_depth)}]]}]] 0 \
+        [um [$die xMax]] [um [$die yMax]]]
+    foreach {layer adjustment} $place(lane_adjustment) {
+        set_global_routing_region_adjustment $lanes -layer $layer -adjustment $adjustment
+    }
+    set_routing_layers -signal $place(min_routing_layer)-$place(max_routing_layer)
+}
+
+# worst setup and hold slack and setup TNS at each corner
+proc corner_slacks {} {
+    set figures {}
+    foreach corner {slow fast} {
+        lappend figures $corner \
+            [sta::worst_slack -scene $corner -max] \
+            [sta::total_negative_slack -scene $corner -max] \
+            [sta::worst_slack -scene $corner -min]
+    }
+    return $figures
+}
+
+# summary of a stage, one figure a line
+proc write_summary {stage extra} {
+    global out
+    lassign [cell_utilization] cell_area utilization
+    set summary [open $out/reports/$stage.txt w]
+    foreach {corner wns tns hold} [corner_slacks] {
+        puts $summary [format "setup_wns_%s_ns %.3f" $corner $wns]
+        puts $summary [format "setup_tns_%s_ns %.3f" $corner $tns]
+        puts $summary [format "hold_wns_%s_ns %.3f" $corner $hold]
+    }
+    puts $summary [format "cell_area_um2 %.0f" $cell_area]
+    puts $summary [format "utilization_pct %.2f" [expr {100 * $utilization}]]
+    puts $summary "instances [llength [[block] getInsts]]"
+    foreach {key value} $extra {
+        puts $summary "$key $value"
+    }
+    close $summary
+    puts [exec cat $out/reports/$stage.txt]
+}
+
+proc report_paths {stage} {
+    global out
+    foreach corner {slow fast} {
+        report_checks -path_delay max -scenes $corner -group_path_count 5 -format full_clock_expanded \
+            -fields {slew cap fanout} -digits 3 > $out/reports/${stage}_setup_$corner.txt
+        report_checks -path_delay min -scenes $corner -group_path_count 5 -format full_clock_expanded \
+            -digits 3 > $out/reports/${stage}_hold_$corner.txt
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/${stage}_electrical.txt
+}
+
+proc path_groups {} {
+    group_path -name core -from [get_clocks clk] -to [get_clocks clk]
+    group_path -name ring -from [get_clocks ring_clk] -to [get_clocks ring_clk]
+    group_path -name inputs -from [all_inputs]
+    group_path -name outputs -to [all_outputs]
+    group_path -name sram_read -from [get_cells [lmap macro [macros] { $macro getName }]]
+}
+
+proc matches {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# the macros of the column, and the box around them
+proc column {} {
+    set west [tcl::mathfunc::min {*}[lmap macro [macros] { [$macro getBBox] xMin }]]
+    return [lmap macro [macros] { expr {[[$macro getBBox] xMin] == $west ? $macro : [continue]} }]
+}
+
+proc column_box {} {
+    set boxes [lmap macro [column] { $macro getBBox }]
+    return [list [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]] \
+        [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]] \
+        [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]] \
+        [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]]
+}
+
+# the macros' own logic, and any cell that drives a macro pin or that logic
+proc serves_macro {inst} {
+    global floorplan
+    if {[matches [$inst getName] $floorplan(column_units)]} {
+        return 1
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+        foreach other [$net getITerms] {
+            set load [$other getInst]
+            if {[[$load getMaster] isBlock] || [matches [$load getName] $floorplan(column_units)]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# the side of the column where most of a cell's other pins lie
+proc west_side {inst middle} {
+    set west 0
+    set east 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        foreach other [$net getITerms] {
+            if {[$other getInst] eq $inst} continue
+            lassign [$other getAvgXY] found x
+            if {$x < $middle} { incr west } else { incr east }
+        }
+    }
+    return [expr {$west > $east}]
+}
+
+# cells that serve no macro leave the column for the side where their nets go, the strip or
+# the lanes. Placed freely, they fill the channels and gaps, and every net that joins them to
+# the rest of the block must then leave through a channel mouth or cross a macro.
+proc clear_column {} {
+    global floorplan
+    set halo [dbu $floorplan(halo)]
+    lassign [column_box] xl yl xh yh
+    set middle [expr {($xl + $xh) / 2}]
+    set moved 0
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+        lassign [$inst getLocation] x y
+        if {$x + [$master getWidth] <= $xl - $halo || $x >= $xh + $halo || $y < $yl || $y >= $yh} continue
+        if {[serves_macro $inst]} continue
+        $inst setLocation [expr {[west_side $inst $middle] ? $xl - $halo - [$master getWidth] : $xh + $halo}] $y
+        incr moved
+    }
+    puts "macro column: $moved cells moved out"
+    return $moved
 }

@@ -9,7 +9,7 @@ proc channel_mouths {depth} {
             if {[$lower getOrient] ne "MX"} continue
             set bottom_box [$lower getBBox]
             set channel [expr {[$top_box yMin] - [$bottom_box yMax]}]
-            if {$channel <= 0 || $channel > [dbu [expr {$floorplan(channel) + 10}]]} continue
+            if {$channel <= 0 || $channel > [dbu [expr {max($floorplan(channel), $floorplan(reference_channel)) + 10}]]} continue
             set xl [expr {max([$top_box xMin], [$bottom_box xMin])}]
             set xh [expr {min([$top_box xMax], [$bottom_box xMax])}]
             if {$xl >= $xh} continue
@@ -83,7 +83,7 @@ proc track_supply {} {
     return $supply
 }
 
-set mouths [channel_mouths [dbu $place(mouth_depth)]]
+set mouths [channel_mouths [dbu $floorplan(mouth_depth)]]
 set demand [mouth_rudy $mouths]
 set supply [track_supply]
 

@@ -116,8 +116,7 @@ proc place {inst x y orientation} {
 }
 
 # facing pair below a given upper pin edge, returning the bottom of the lower macro
-proc place_pair {upper lower x upper_pins} {
-    global floorplan channel
+proc place_pair {upper lower x upper_pins channel} {
     set lower_height [um [[$lower getMaster] getHeight]]
     place $upper [macro_x $upper $x ceil] $upper_pins R0
     set lower_pins [expr {$upper_pins - $channel}]
@@ -139,9 +138,10 @@ set reference [list [find_macro $floorplan(reference_macro) *ref_odd*] [find_mac
 set score [find_macro $floorplan(score_macro) *]
 
 set channel [expr {ceil($floorplan(channel) / $row_height - 1e-9) * $row_height}]
+set reference_channel [expr {ceil($floorplan(reference_channel) / $row_height - 1e-9) * $row_height}]
 set frame_height [height [lindex $frame_b0 0]]
 set reference_height [height [lindex $reference 0]]
-set column_height [expr {4 * $frame_height + 2 * $reference_height + 3 * $floorplan(channel) \
+set column_height [expr {4 * $frame_height + 2 * $reference_height + 2 * $floorplan(channel) + $floorplan(reference_channel) \
     + 2 * $floorplan(pair_gap) + 2 * $floorplan(edge_gap)}]
 set column_x [expr {$x0 + $floorplan(west_strip)}]
 set top [expr {$y1 - $floorplan(edge_gap)}]
@@ -151,15 +151,16 @@ if {$y1 - $y0 >= $column_height} {
     # frame buffer 0 hangs from the top edge, frame buffer 1 stands on the bottom edge and
     # the reference pair is centred between them
     set arrangement column
-    set b0_bottom [place_pair {*}$frame_b0 $column_x [row_floor [expr {$top - $frame_height}]]]
+    set b0_bottom [place_pair {*}$frame_b0 $column_x [row_floor [expr {$top - $frame_height}]] $channel]
     set b1_pins [expr {[row_ceil [expr {$floor + $frame_height}]] + $channel}]
-    place_pair {*}$frame_b1 $column_x $b1_pins
+    place_pair {*}$frame_b1 $column_x $b1_pins $channel
     set b1_top [expr {$b1_pins + $frame_height}]
-    set reference_pair [expr {2 * $reference_height + $channel}]
+    set reference_pair [expr {2 * $reference_height + $reference_channel}]
     set reference_bottom [expr {($b0_bottom + $b1_top - $reference_pair) / 2}]
-    set reference_pins [row_floor [expr {$reference_bottom + $reference_height + $channel}]]
-    set reference_bottom [place_pair {*}$reference $column_x $reference_pins]
+    set reference_pins [row_floor [expr {$reference_bottom + $reference_height + $reference_channel}]]
+    set reference_bottom [place_pair {*}$reference $column_x $reference_pins $reference_channel]
     set gaps [list [expr {$b0_bottom - $reference_pins - $reference_height}] [expr {$reference_bottom - $b1_top}]]
+    set camera_y [expr {($b0_bottom + $reference_pins + $reference_height) / 2.0}]
     if {[tcl::mathfunc::min {*}$gaps] < $floorplan(pair_gap)} {
         error "macro column gaps $gaps are below $floorplan(pair_gap) um"
     }
@@ -170,10 +171,11 @@ if {$y1 - $y0 >= $column_height} {
     # the core is shorter than the three-pair column. The reference pair moves to the south
     # edge of the lane region with its channel opening west, and u_score to the north-east.
     set arrangement fallback
-    place_pair {*}$frame_b0 $column_x [row_floor [expr {$top - $frame_height}]]
-    place_pair {*}$frame_b1 $column_x [expr {[row_ceil [expr {$floor + $frame_height}]] + $channel}]
+    place_pair {*}$frame_b0 $column_x [row_floor [expr {$top - $frame_height}]] $channel
+    place_pair {*}$frame_b1 $column_x [expr {[row_ceil [expr {$floor + $frame_height}]] + $channel}] $channel
     set reference_x [expr {$column_x + [width [lindex $frame_b1 0]] + $floorplan(pair_gap)}]
-    place_pair {*}$reference $reference_x [expr {[row_ceil [expr {$floor + $reference_height}]] + $channel}]
+    place_pair {*}$reference $reference_x [expr {[row_ceil [expr {$floor + $reference_height}]] + $reference_channel}] \
+        $reference_channel
     place $score [macro_x $score [expr {$x1 - $floorplan(edge_gap) - [width $score]}] floor] \
         [row_floor [expr {$top - [height $score]}]] R0
 }
@@ -225,6 +227,42 @@ foreach row [[block] getRows] {
     }
 }
 
+# channels and gaps
+# nothing but Metal5 crosses a macro, so logic in the gap between two pairs reaches a
+# channel only around the column's east end, and the global router takes the short way over
+# the macro instead. The gaps are closed to the global placer, and left to repair buffers on
+# nets that pass over the column.
+set mouth_depth [dbu $floorplan(mouth_depth)]
+foreach lower [macros] {
+    set low_box [$lower getBBox]
+    foreach upper [macros] {
+        set up_box [$upper getBBox]
+        set xl [expr {max([$low_box xMin], [$up_box xMin])}]
+        set xh [expr {min([$low_box xMax], [$up_box xMax])}]
+        set gap [expr {[$up_box yMin] - [$low_box yMax]}]
+        if {$xl >= $xh || $gap <= 0} continue
+        set facing [expr {[$lower getOrient] eq "MX" && [$upper getOrient] eq "R0"}]
+        set back_to_back [expr {[$lower getOrient] eq "R0" && [$upper getOrient] eq "MX"}]
+        if {$back_to_back && $arrangement eq "column" && $gap < [dbu [expr {3 * $floorplan(channel)}]]} {
+            set gap_blockage [odb::dbBlockage_create [block] $xl [$low_box yMax] $xh [$up_box yMin]]
+            $gap_blockage setSoft
+        }
+        if {!$facing || $gap > [dbu [expr {max($floorplan(channel), $floorplan(reference_channel)) + 10}]]} continue
+
+        # the global placer keeps other logic out of the mouths and leaves the channel
+        # mostly to the macros' own registers and ties. Legalization and repair ignore soft
+        # blockages, so buffers may still land there.
+        set channel_blockage [odb::dbBlockage_create [block] $xl [$low_box yMax] $xh [$up_box yMin]]
+        $channel_blockage setSoft
+        $channel_blockage setMaxDensity $floorplan(channel_density)
+        set mouths [list $xl [expr {$xl + $mouth_depth}] [expr {$xh - $mouth_depth}] [expr {$xh + $mouth_depth}]]
+        foreach {mxl mxh} $mouths {
+            set mouth [odb::dbBlockage_create [block] $mxl [$low_box yMax] $mxh [$up_box yMin]]
+            $mouth setSoft
+        }
+    }
+}
+
 # pins
 proc bus {pattern} {
     set names {}
@@ -271,7 +309,14 @@ proc place_edge_pins {side names centre} {
 
 set lane_west [expr {$column_x + [width [lindex $frame_b0 0]] + $floorplan(halo)}]
 set middle_y [expr {($y0 + $y1) / 2.0}]
-place_edge_pins west [concat [bus cam_ready] [bus cam_eol] [bus cam_sof] [bus cam_valid] [bus cam_data*]] $middle_y
+
+# in the column the camera pins face the gap above the reference pair, so that the camera
+# logic's nets to the lanes cross the column there and leave the reference channel to its
+# own buses
+if {![info exists camera_y]} {
+    set camera_y $middle_y
+}
+place_edge_pins west [concat [bus cam_ready] [bus cam_eol] [bus cam_sof] [bus cam_valid] [bus cam_data*]] $camera_y
 place_edge_pins east [concat [bus mir_tip*] [bus mir_valid] [bus mir_tilt*] [bus sts_*]] $middle_y
 place_edge_pins north [concat [bus ring_clk] [bus ring_rst_n] [bus ring_in_*] [bus ring_out_*]] \
     [expr {$x1 - ($x1 - $lane_west) / 4.0}]

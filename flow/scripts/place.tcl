@@ -13,10 +13,7 @@ foreach cell $kit(dont_use) {
         set_dont_use $cells
     }
 }
-foreach {layer adjustment} $place(layer_adjustment) {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-set_routing_layers -signal $place(min_routing_layer)-$place(max_routing_layer)
+set_routing_adjustments
 
 # global placement
 set options [list -density $place(density)]
@@ -27,6 +24,84 @@ if {$place(routability_driven)} {
     lappend options -routability_driven
 }
 global_placement {*}$options
+
+# camera strip
+# the global placer pulls the camera registers and the frame writer in between the two
+# frame-buffer channels that their bus feeds, into the reference channel, and the bus then
+# crosses the reference macros. They move west into the strip at their own height and in
+# their own order, so that the bus runs north and south there. A fence region made the
+# placer diverge (GPL-0305).
+lassign [column_box] column_west column_south column_east column_north
+set strip_west [[[block] getCoreArea] xMin]
+set strip_east [expr {$column_west - [dbu $floorplan(halo)]}]
+set moved 0
+foreach inst [[block] getInsts] {
+    if {![matches [$inst getName] $place(strip_units)]} continue
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    if {$x + $width <= $strip_east} continue
+    set share [expr {min(1.0, double($x - $strip_west) / ($column_east - $strip_west))}]
+    $inst setLocation [expr {$strip_west + round($share * ($strip_east - $width - $strip_west))}] $y
+    incr moved
+}
+puts "camera strip: $moved instances moved west"
+
+# nets into two pairs
+# a net that feeds macros of two pairs gets a buffer for each pair at the mouth of its
+# channel, on the driver's side of the column. Its trunk then runs outside the column, where
+# repair buffers can't end up between the pairs with a straight path over a macro.
+proc facing_pair {macro} {
+    if {[$macro getOrient] eq "MX"} {
+        return $macro
+    }
+    set below ""
+    foreach other [column] {
+        if {[$other getOrient] eq "MX" && [[$other getBBox] yMax] <= [[$macro getBBox] yMin]
+            && ($below eq "" || [[$other getBBox] yMax] > [[$below getBBox] yMax])} {
+            set below $other
+        }
+    }
+    return $below
+}
+
+proc channel_middle {lower} {
+    set upper_edge [tcl::mathfunc::min {*}[lmap macro [column] {
+        set edge [[$macro getBBox] yMin]
+        expr {$edge >= [[$lower getBBox] yMax] ? $edge : [continue]}
+    }]]
+    return [expr {([[$lower getBBox] yMax] + $upper_edge) / 2}]
+}
+
+set pair_buffers 0
+foreach net [[block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set driver ""
+    set by_channel [dict create]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[[$inst getMaster] isBlock] && [[$inst getBBox] xMin] == $column_west} {
+            dict lappend by_channel [facing_pair $inst] "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    if {[dict size $by_channel] < 2 || $driver eq ""} continue
+    if {[matches [[[$driver getInst] getMaster] getName] {sg13g2_tie*}]} continue
+    lassign [$driver getAvgXY] found driver_x
+    if {$driver_x < $column_west} {
+        set mouth_x [expr {$strip_east - [dbu 6.0]}]
+    } else {
+        set mouth_x [expr {$column_east + [dbu [expr {$floorplan(halo) + 2.0}]]}]
+    }
+    dict for {lower pins} $by_channel {
+        set name "pair_buffer_$pair_buffers"
+        insert_buffer -buffer_cell $place(pair_buffer) -net [get_nets [$net getName]] \
+            -load_pins [get_pins $pins] -location [list [um $mouth_x] [um [channel_middle $lower]]] \
+            -buffer_name $name -net_name "${name}_net"
+        incr pair_buffers
+    }
+}
+puts "nets into two pairs: $pair_buffers buffers at the channel mouths"
 
 # scan chains
 source flow/scripts/scan_stitch.tcl
@@ -42,6 +117,7 @@ repair_tie_fanout -separation 2.0 [lindex $kit(tie_high) 0]/[lindex $kit(tie_hig
 repair_timing -setup -repair_tns $place(repair_tns) -max_passes $place(repair_passes)
 
 # legalization
+clear_column
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,0 +1,14 @@
+source flow/scripts/common.tcl
+
+read_db $out/fill.odb
+read_corners
+
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog -remove_cells [lmap cell $fill(cells) { get_lib_cells -quiet $cell }] $out/final.v
+
+# picture
+set ::env(QT_QPA_PLATFORM) offscreen
+file mkdir runs
+save_image -width $final(image_width) -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    runs/layout.png

@@ -1,0 +1,44 @@
+source flow/scripts/common.tcl
+
+read_db $out/cts.odb
+read_corners
+set ::clock_tree_built 1
+read_constraints
+set_wire_parasitics
+set_layer_parasitics
+set_dont_use_cells
+set_max_transition $place(max_slew_ns) [current_design]
+set_routing_adjustments
+
+# clock nets route on default rules. With the tree's wider rules the router gives them up one
+# net at a time under congestion, with a full set of rip-up rounds for each.
+foreach net [[block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+
+set congestion_file $out/reports/grt_congestion.rpt
+file delete $congestion_file
+tee -variable routed [list global_route -congestion_iterations $grt(congestion_iterations) \
+    -congestion_report_file $congestion_file -allow_congestion -verbose]
+
+# antennas
+repair_antennas $grt(diode) -iterations $grt(antenna_iterations) -ratio_margin $grt(antenna_margin)
+
+# timing comes first, because the checks below drop the routes that the estimate reads
+estimate_parasitics -global_routing
+path_groups
+report_paths grt
+
+check_placement -verbose
+global_connect
+tee -variable antennas {check_antennas}
+
+regexp {Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $routed -> overflow
+regexp {Total wirelength: (\d+) um} $routed -> wire_length
+set violations 0
+regexp {Found (\d+) net violations} $antennas -> violations
+write_summary grt [list overflow $overflow wire_length_um $wire_length antenna_nets $violations]
+
+write_db $out/grt.odb
