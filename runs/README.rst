@@ -24,6 +24,24 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 2,398 (estimate at placement)
      - not routed
      - 836,337
+   * - `trial placement <trial_placement.rst>`_, RTL path fixes
+     - 0c56f14
+     - placement
+     - +0.197
+     - 0
+     - −0.552, not repaired
+     - 2,064 (estimate at placement)
+     - not routed
+     - 833,592
+   * - `channel mouths <channel_mouths.rst>`_
+     - a4ec24b
+     - placement
+     - +0.244
+     - 0
+     - −0.508, not repaired
+     - 0 (estimate at placement)
+     - not routed
+     - 839,726
 
 Bench figures come from ``signoff run signoff/chert_ct.toml --only lock,design,bench``.
 
