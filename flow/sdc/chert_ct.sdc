@@ -10,3 +10,11 @@ source $sdc_dir/clocks.sdc
 source $sdc_dir/environment.sdc
 source $sdc_dir/ports_func.sdc
 source $sdc_dir/crossings.sdc
+
+# scan_en and test_mode are constant in func and change only between shift sequences, which
+# the shift mode times at 50 ns. Here, at the functional period, they would take the repairs,
+# so they get four core periods, into the ring domain too, with hold at the same edge.
+set_multicycle_path -setup 4 -from [get_ports {scan_en test_mode}]
+set_multicycle_path -hold 3 -from [get_ports {scan_en test_mode}]
+set_max_delay -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks ring_clk] \
+    [expr {4 * $core_period}]
