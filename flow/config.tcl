@@ -111,6 +111,9 @@ set place(repair_tns) 100
 set place(repair_passes) 10
 set place(min_routing_layer) Metal2
 set place(max_routing_layer) Metal5
+# clock nets keep to the two upper layers, where the lanes leave most tracks free. On every
+# layer, the global router took some tree branches through the lanes at about twice their length.
+set place(clock_routing_layers) Metal4-Metal5
 set place(congestion_iterations) 40
 
 # wire estimates before routing, in kohm/um and pF/um. They lie between the tech LEF's
@@ -127,7 +130,11 @@ set cts(root_buffer) sg13g2_buf_16
 set cts(cluster_size) 7
 set cts(cluster_diameter) 60
 set cts(buffer_distance) 100
+set cts(macro_buffer) sg13g2_buf_8
+set cts(macro_buffer_offset) 4.0
 set cts(coarse_gates) {u_cg_*}
+set cts(gate_buffer) sg13g2_buf_16
+set cts(row_height) 3.78
 set cts(macro_clock_pin) A_CLK
 set cts(setup_margin_ns) 0.0
 set cts(hold_margin_ns) 0.04
@@ -151,7 +158,7 @@ set grt(antenna_iterations) 3
 set grt(antenna_margin) 20
 
 # detailed route
-set route(end_iteration) 64
+set route(end_iteration) 20
 
 # fill
 set fill(cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -64,7 +64,7 @@ proc cell_utilization {} {
         set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
         if {[$master isBlock]} {
             set macros [expr {$macros + $area}]
-        } elseif {[$master isCore]} {
+        } elseif {[$master isCore] && [$master getType] ne "CORE_SPACER"} {
             set cells [expr {$cells + $area}]
         }
     }
@@ -117,7 +117,8 @@ proc set_routing_adjustments {} {
     foreach {layer adjustment} $place(lane_adjustment) {
         set_global_routing_region_adjustment $lanes -layer $layer -adjustment $adjustment
     }
-    set_routing_layers -signal $place(min_routing_layer)-$place(max_routing_layer)
+    set_routing_layers -signal $place(min_routing_layer)-$place(max_routing_layer) \
+        -clock $place(clock_routing_layers)
 }
 
 # worst setup and hold slack and setup TNS at each corner

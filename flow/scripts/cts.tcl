@@ -25,17 +25,39 @@ if {[llength $gates] != 4} {
 set step [dbu 12.0]
 set x [expr {$root_x - 2 * $step}]
 foreach gate $gates {
-    $gate setLocation $x [expr {[$core yMin] + [dbu 3.78]}]
+    $gate setLocation $x [expr {[$core yMin] + [dbu $cts(row_height)]}]
     $gate setPlacementStatus PLACED
     set x [expr {$x + $step}]
 }
-detailed_placement
+
+# each gate drives only a buffer in the row above it, so that its weak output sees a few
+# microns of wire and the buffer drives the trunk to its branch. Without the buffer every
+# gate ended up in the middle of its branch once the tree was built, up to 900 um from the
+# root. The buffer is marked as netlist logic, since the tree builder leaves alone a net that
+# already has a buffer of its own making (CTS-0105).
 foreach gate $gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    lassign [$gate getLocation] gate_x gate_y
+    set name "[$gate getName]_buffer"
+    insert_buffer -buffer_cell $cts(gate_buffer) -net [get_nets [$gated getName]] \
+        -location [list [um $gate_x] [um [expr {$gate_y + [dbu $cts(row_height)]}]]] \
+        -buffer_name $name -net_name "[$gated getName]_trunk"
+    foreach inst [[block] getInsts] {
+        if {[string match "${name}*" [$inst getName]]} {
+            $inst setSourceType NETLIST
+        }
+    }
+}
+detailed_placement
+
+# and the gates stay there through the repairs below
+foreach gate $gates {
+    $gate setPlacementStatus LOCKED
     puts [format "%s at %.1f %.1f" [$gate getName] {*}[lmap value [$gate getLocation] { um $value }]]
 }
 
 # the tree builder would give the macros a tree of their own, clocked apart from their
-# registers, so their clock pins are taken off for the build and put back on a leaf
+# registers, so their clock pins are taken off for the build and put back afterwards
 set macro_clocks {}
 foreach macro [macros] {
     set iterm [$macro findITerm $cts(macro_clock_pin)]
@@ -52,25 +74,29 @@ clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
     -distance_between_buffers $cts(buffer_distance) -repair_clock_nets -dont_use_dummy_load \
     -apply_ndr none
 
-# each macro clock pin joins the nearest leaf net that clocks some of its own capture
-# registers and has room for one more pin
-proc capture_leaves {macro} {
-    set leaves {}
-    foreach iterm [$macro getITerms] {
-        if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        foreach load [$net getITerms] {
-            set inst [$load getInst]
-            set clock_pin [$inst findITerm CLK]
-            if {![$load isInputSignal] || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-            lappend leaves [$clock_pin getNet]
+# each macro clock pin goes back on its own branch, to the nearest net of that branch's
+# buffer tree with room for one more pin. A leaf of its capture registers would sit behind
+# their fine clock gate and stop the macro whenever they hold.
+proc branch_nets {root} {
+    set nets [list $root]
+    set found [list $root]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            if {[string match macro_clock_* [$inst getName]]} continue
+            set next [[$inst findITerm X] getNet]
+            if {$next ne "NULL"} {
+                lappend nets $next
+                lappend found $next
+            }
         }
     }
-    return [lsort -unique $leaves]
+    return $found
 }
 
-proc leaf_driver {net} {
+proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             return $iterm
@@ -79,15 +105,19 @@ proc leaf_driver {net} {
     return ""
 }
 
+# a branch's buffer tree has few nets, so the nearest one can be 500 um from a macro clock pin
+# and shared by four macros, which left 1.5 ns of slew at pins whose limit is 0.6 ns. Each pin
+# therefore gets a buffer of its own in the channel in front of it.
 set report [open $out/reports/cts_macros.txt w]
+set index 0
 foreach {macro branch} $macro_clocks {
     set pin [$macro findITerm $cts(macro_clock_pin)]
     lassign [$pin getAvgXY] found pin_x pin_y
     set best ""
     set best_distance 0
-    foreach leaf [capture_leaves $macro] {
+    foreach leaf [branch_nets $branch] {
         if {[llength [$leaf getITerms]] > 8} continue
-        set driver [leaf_driver $leaf]
+        set driver [net_driver $leaf]
         if {$driver eq ""} continue
         lassign [$driver getAvgXY] found x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
@@ -97,14 +127,18 @@ foreach {macro branch} $macro_clocks {
         }
     }
     if {$best eq ""} {
-        # no capture leaf has room, so the pin returns to its branch root
-        $pin connect $branch
-        puts $report [format "%s %s on %s (branch root)" [$macro getName] $cts(macro_clock_pin) [$branch getName]]
-    } else {
-        $pin connect $best
-        puts $report [format "%s %s on %s, %.1f um from its driver" [$macro getName] $cts(macro_clock_pin) \
-            [$best getName] [um $best_distance]]
+        error "no net of [$branch getName] has room for [$macro getName]/$cts(macro_clock_pin)"
     }
+    $pin connect $best
+    set step [dbu $cts(macro_buffer_offset)]
+    set buffer_y [expr {[$macro getOrient] eq "MX" ? $pin_y + $step : $pin_y - $step}]
+    set name "macro_clock_$index"
+    insert_buffer -buffer_cell $cts(macro_buffer) -net [get_nets [$best getName]] \
+        -load_pins [get_pins "[$macro getName]/$cts(macro_clock_pin)"] \
+        -location [list [um $pin_x] [um $buffer_y]] -buffer_name $name -net_name "${name}_net"
+    puts $report [format "%s %s: %s on %s, %.1f um from its driver" [$macro getName] \
+        $cts(macro_clock_pin) $name [$best getName] [um $best_distance]]
+    incr index
 }
 close $report
 puts [exec cat $out/reports/cts_macros.txt]
@@ -143,6 +177,10 @@ if {[llength $chained]} {
     repair_timing -setup -setup_margin $cts(setup_margin_ns) -repair_tns $cts(repair_tns) \
         -max_passes $cts(repair_passes) -skip_buffering
 }
+# slew and capacitance, the SRAM pins' 0.6 ns limit among them, before hold repair counts on
+# the slews
+repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
+
 set instances_before_hold [llength [[block] getInsts]]
 repair_timing -hold -hold_margin $cts(hold_margin_ns) -max_buffer_percent $cts(max_buffer_pct)
 set hold_buffers [expr {[llength [[block] getInsts]] - $instances_before_hold}]

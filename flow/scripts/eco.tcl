@@ -1,6 +1,6 @@
 source flow/scripts/common.tcl
 
-read_db $out/final.odb
+read_db $out/fill.odb
 read_corners
 set ::clock_tree_built 1
 read_constraints
@@ -27,6 +27,11 @@ foreach inst [[block] getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# the long clock wires to the SRAM clock pins, then slew and capacitance on signal nets, then
+# setup and hold, all on the extracted wires
+repair_clock_nets
+repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
 repair_timing -setup -setup_margin $eco(setup_margin_ns) -max_passes $eco(repair_passes)
 repair_timing -hold -hold_margin $eco(hold_margin_ns) -max_buffer_percent $eco(max_buffer_pct)
 
@@ -49,7 +54,9 @@ foreach inst [[block] getInsts] {
     }
 }
 
-# nets of the changed cells lose their wires and are routed again
+# every signal net loses its wires and is routed again along the new guides. The router stops
+# on its own wires where it reads them back at off-grid macro and port pins (DRT-1010,
+# non-orthogonal wire), so keeping the untouched nets' wires is not an option here.
 set touched [dict create]
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
@@ -59,39 +66,36 @@ foreach inst $changed {
         }
     }
 }
-foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+set markers 0
+if {[llength $changed]} {
+    foreach net [[block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
-}
-global_route -end_incremental
-puts "eco: [llength $changed] new or resized cells, [dict size $touched] nets routed again"
+    global_route -end_incremental -allow_congestion -congestion_iterations $grt(congestion_iterations) \
+        -congestion_report_file $out/reports/eco_congestion.rpt
 
-set drc_file $out/reports/eco_drc.rpt
-file delete $drc_file
-detailed_route -output_drc $drc_file -droute_end_iter $route(end_iteration) -verbose 1
+    set drc_file $out/reports/eco_drc.rpt
+    file delete $drc_file
+    detailed_route -output_drc $drc_file -droute_end_iter $route(end_iteration) -verbose 1
+    if {[file exists $drc_file]} {
+        set markers [regexp -all {violation type} [exec cat $drc_file]]
+    }
+} else {
+    global_route -end_incremental
+}
+puts "eco: [llength $changed] new or resized cells on [dict size $touched] nets"
 filler_placement $fill(cells)
 check_placement -verbose
 global_connect
 
-write_db $out/final.odb
-write_def $out/final.def
-write_verilog -remove_cells [lmap cell $fill(cells) { get_lib_cells -quiet $cell }] $out/final.v
-
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $out/final.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $out/final.spef
-}
-path_groups
-report_paths eco
 tee -variable antennas {check_antennas}
 set violations 0
 regexp {Found (\d+) net violations} $antennas -> violations
-set markers 0
-if {[file exists $drc_file]} {
-    set markers [regexp -all {violation type} [exec cat $drc_file]]
-}
-write_summary eco [list changed_cells [llength $changed] rerouted_nets [dict size $touched] \
+write_summary eco [list changed_cells [llength $changed] changed_nets [dict size $touched] \
     drc_markers $markers antenna_nets $violations before [join $before ,]]
+
+write_db $out/eco.odb

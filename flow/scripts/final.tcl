@@ -1,11 +1,11 @@
 source flow/scripts/common.tcl
 
-read_db $out/fill.odb
+read_db $out/eco.odb
 read_corners
 
 write_db $out/final.odb
 write_def $out/final.def
-write_verilog -remove_cells [lmap cell $fill(cells) { get_lib_cells -quiet $cell }] $out/final.v
+write_verilog -remove_cells $fill(cells) $out/final.v
 
 # picture
 set ::env(QT_QPA_PLATFORM) offscreen

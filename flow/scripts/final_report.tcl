@@ -22,4 +22,11 @@ set route_summary [read $handle]
 close $handle
 regexp {drc_markers (\d+)} $route_summary -> markers
 regexp {wire_length_um ([\d.]+)} $route_summary -> wire_length
+# the ECO's router markers where it routed again
+set handle [open $out/reports/eco.txt]
+set eco_summary [read $handle]
+close $handle
+if {[regexp {changed_cells (\d+)} $eco_summary -> changed] && $changed > 0} {
+    regexp {drc_markers (\d+)} $eco_summary -> markers
+}
 write_summary final [list drc_markers $markers wire_length_um $wire_length]

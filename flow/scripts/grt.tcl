@@ -23,6 +23,20 @@ file delete $congestion_file
 tee -variable routed [list global_route -congestion_iterations $grt(congestion_iterations) \
     -congestion_report_file $congestion_file -allow_congestion -verbose]
 
+# repair on the global route
+# its wires are longer than the placement's estimate, so slew and hold are repaired on them
+# before any wire is drawn. The block is then routed again from the start, because an
+# incremental route after the repairs ended with congestion that the antenna repair's
+# reroutes then took half an hour over.
+estimate_parasitics -global_routing
+repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
+set instances_before_hold [llength [[block] getInsts]]
+repair_timing -hold -hold_margin $cts(hold_margin_ns) -max_buffer_percent $cts(max_buffer_pct)
+set hold_buffers [expr {[llength [[block] getInsts]] - $instances_before_hold}]
+detailed_placement
+tee -variable rerouted [list global_route -congestion_iterations $grt(congestion_iterations) \
+    -congestion_report_file $out/reports/grt_repair_congestion.rpt -allow_congestion]
+
 # antennas
 repair_antennas $grt(diode) -iterations $grt(antenna_iterations) -ratio_margin $grt(antenna_margin)
 
@@ -35,10 +49,13 @@ check_placement -verbose
 global_connect
 tee -variable antennas {check_antennas}
 
+# overflow after the repairs where the incremental route reports it, else the first route's
 regexp {Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $routed -> overflow
+regexp {Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $rerouted -> overflow
 regexp {Total wirelength: (\d+) um} $routed -> wire_length
 set violations 0
 regexp {Found (\d+) net violations} $antennas -> violations
-write_summary grt [list overflow $overflow wire_length_um $wire_length antenna_nets $violations]
+write_summary grt [list overflow $overflow wire_length_um $wire_length antenna_nets $violations \
+    hold_buffers $hold_buffers]
 
 write_db $out/grt.odb

@@ -5,7 +5,10 @@ set_routing_adjustments
 
 set drc_file $out/reports/route_drc.rpt
 file delete $drc_file
-tee -variable routed [list detailed_route -output_drc $drc_file -droute_end_iter $route(end_iteration) -verbose 1]
+# the router stalls at about a hundred markers after 15 rounds on this block, so it stops
+# after route(end_iteration) rounds and leaves those to the ECO stage
+tee -variable routed [list detailed_route -output_drc $drc_file -droute_end_iter $route(end_iteration) \
+    -drc_report_iter_step 5 -verbose 1]
 
 set markers 0
 if {[file exists $drc_file]} {
