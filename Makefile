@@ -30,7 +30,7 @@ place_settings = kit design scan floorplan place
 cts_inputs = flow/scripts/cts.tcl $(COMMON) $(SDC)
 cts_settings = kit design place cts
 grt_inputs = flow/scripts/grt.tcl $(COMMON) $(SDC)
-grt_settings = kit design place grt
+grt_settings = kit design place cts grt
 route_inputs = flow/scripts/route.tcl $(COMMON)
 route_settings = kit design place route
 fill_inputs = flow/scripts/fill.tcl $(COMMON)
@@ -47,7 +47,7 @@ eco_settings = kit design place grt route fill eco
 # run a stage with its log, and show the end of the log if it fails
 run = mkdir -p $(FLOW) && timeout $(1) $(2) > $(3) 2>&1 || { tail -n 40 $(3); echo "failed: see $(3)"; exit 1; }
 
-.PHONY: synth scan floorplan pdn place cts grt route fill final layout eco ci-flow check-flow clean-flow FORCE
+.PHONY: synth scan floorplan pdn place cts grt route fill eco final layout ci-flow check-flow clean-flow FORCE
 
 synth: $(FLOW)/synth.v
 scan: $(FLOW)/scan.odb
@@ -58,6 +58,7 @@ cts: $(FLOW)/cts.odb
 grt: $(FLOW)/grt.odb
 route: $(FLOW)/route.odb
 fill: $(FLOW)/fill.odb
+eco: $(FLOW)/eco.odb
 final: $(FLOW)/final.gds $(FLOW)/reports/final.txt
 layout: final
 
@@ -93,7 +94,11 @@ $(FLOW)/route.odb: $(FLOW)/grt.odb $(SIGNATURES)/route.sig
 $(FLOW)/fill.odb: $(FLOW)/route.odb $(SIGNATURES)/fill.sig
 	$(call run,20m,$(OPENROAD) flow/scripts/fill.tcl,$(FLOW)/fill.log)
 
-$(FLOW)/final.odb: $(FLOW)/fill.odb $(SIGNATURES)/final.sig
+# slew, setup and hold repair on the extracted wires of the routed block
+$(FLOW)/eco.odb: $(FLOW)/fill.odb $(SIGNATURES)/eco.sig
+	$(call run,120m,$(OPENROAD) flow/scripts/eco.tcl,$(FLOW)/eco.log)
+
+$(FLOW)/final.odb: $(FLOW)/eco.odb $(SIGNATURES)/final.sig
 	$(call run,40m,$(OPENROAD) flow/scripts/final.tcl,$(FLOW)/final.log)
 
 # the kit's layer map and cell layouts, and the LEF views the DEF was written with
@@ -107,11 +112,6 @@ $(FLOW)/final.gds: $(FLOW)/final.odb $(SIGNATURES)/gds.sig
 
 $(FLOW)/reports/final.txt: $(FLOW)/final.odb $(SIGNATURES)/report.sig
 	$(call run,30m,$(OPENROAD) flow/scripts/final_report.tcl,$(FLOW)/final_report.log)
-
-# setup and hold repair on the routed block, which replaces final.odb in place
-eco: $(FLOW)/final.odb $(SIGNATURES)/eco.sig
-	$(call run,120m,$(OPENROAD) flow/scripts/eco.tcl,$(FLOW)/eco.log)
-	$(call run,30m,$(KLAYOUT_PYTHON) flow/scripts/stream_gds.py --def $(FLOW)/final.def --out $(FLOW)/final.gds $(GDS_ARGS),$(FLOW)/gds.log)
 
 check-flow: $(FLOW)/place.odb
 	$(call run,10m,$(OPENROAD) flow/scripts/check_flow.tcl,$(FLOW)/check_flow.log)
@@ -141,6 +141,15 @@ test-early: $(FLOW)/place.odb
 	signoff run signoff/chert_ct.toml --early $(FLOW)/place.odb -j 8 --out build/signoff/ci_early
 
 BENCH_CHECKS ?= lock,design,bench,mutants
+
+# the whole sign-off: the layout from the checkpoints, the command, and the project's own scripts.
+# Both parts run whatever the first gives, and either one failing fails the target.
+SIGNOFF_OUT ?= build/signoff/chert_ct
+.PHONY: signoff
+signoff: final
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	@status=0; signoff run signoff/chert_ct.toml -j 8 --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts || status=1; exit $$status
 
 # own sign-off scripts, on the final netlist and layout. CHECK_NETLIST, CHECK_DB, CHECK_GDS and
 # CHECK_CHAINS name other inputs, and CHECK_PARASITICS=placement allows an unrouted database.
