@@ -126,6 +126,37 @@ ci-flow: check-flow
 clean-flow:
 	rm -rf $(FLOW)/*.odb $(FLOW)/*.v $(FLOW)/*.def $(FLOW)/*.gds $(FLOW)/*.log $(FLOW)/reports $(SIGNATURES)
 
+# views for chip integration, from the final layout
+HANDOFF := build/handoff
+HANDOFF_VIEWS := chert_ct.gds chert_ct.lef chert_ct_slow.lib chert_ct_fast.lib chert_ct.v chert_ct.spef \
+	chert_ct_func.sdc chert_ct_shift.sdc
+.PHONY: handoff
+handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
+
+handoff_session = @mkdir -p $(HANDOFF) && $(call run,30m,env CORNER=$(1) MODE=$(2) HANDOFF=$(HANDOFF) $(OPENROAD) flow/scripts/handoff.tcl,$(HANDOFF)/$(1)_$(2).log)
+
+$(HANDOFF)/chert_ct_slow.lib $(HANDOFF)/chert_ct.lef $(HANDOFF)/chert_ct_func.sdc &: $(FLOW)/reports/final.txt flow/scripts/handoff.tcl $(SDC)
+	$(call handoff_session,slow,func)
+
+$(HANDOFF)/chert_ct_fast.lib: $(FLOW)/reports/final.txt flow/scripts/handoff.tcl $(SDC)
+	$(call handoff_session,fast,func)
+
+$(HANDOFF)/chert_ct_shift.sdc: $(FLOW)/reports/final.txt flow/scripts/handoff.tcl $(SDC)
+	$(call handoff_session,slow,shift)
+
+$(HANDOFF)/chert_ct.gds: $(FLOW)/final.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/chert_ct.v: $(FLOW)/final.odb
+	@mkdir -p $(HANDOFF)
+	cp $(FLOW)/final.v $@
+
+# the extraction that the final report wrote
+$(HANDOFF)/chert_ct.spef: $(FLOW)/reports/final.txt
+	@mkdir -p $(HANDOFF)
+	cp $(FLOW)/final.spef $@
+
 # continuous integration: model tests, bench checks, flow through placement, early sign-off
 .PHONY: test test-model test-bench test-early
 
