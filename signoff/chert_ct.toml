@@ -1,5 +1,7 @@
 include = "signoff/chert_ct.limits.toml"
 design = "design.json"
+# a flat block of 55,000 cells: four times the tools' default time-outs
+patience = 4
 
 [files]
 synth = "build/flow/synth.v"
