@@ -125,6 +125,11 @@ set place(clock_rc) {8.0e-4 1.8e-4}
 # clock tree
 # the kit's fanout limit of 8 binds clock nets too. Leaf clusters stop at 7, so that each
 # macro's clock pin can join the leaf of its own capture registers afterwards.
+# the mean of Metal4 and Metal5 per micron, in kohm and pF, from the platform's layer figures.
+# With the placement's clock figures (0.18 fF/um) the tree builder padded the register branch
+# with delay cells for wire that the router then made faster, and the port registers came out
+# 0.87 ns after the mean arrival at the slow corner.
+set cts(clock_rc) {6.6e-4 1.26e-4}
 set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8}
 set cts(root_buffer) sg13g2_buf_16
 set cts(cluster_size) 7
@@ -168,6 +173,6 @@ set final(image_width) 800
 
 # change on the routed block
 set eco(setup_margin_ns) 0.0
-set eco(hold_margin_ns) 0.03
+set eco(hold_margin_ns) 0.05
 set eco(repair_passes) 5
 set eco(max_buffer_pct) 2
