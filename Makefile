@@ -13,10 +13,10 @@ KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 RTL = $(shell tclsh flow/scripts/design_files.tcl $(DESIGN_JSON))
 SDC = $(wildcard flow/sdc/*.sdc)
-COMMON = flow/config.tcl flow/scripts/common.tcl
+COMMON = flow/scripts/common.tcl
 
 # a stage is remade when the contents of its scripts, inputs or settings change, not when
-# a file is merely touched.
+# a file is merely touched. flow/config.tcl counts through the settings each stage reads.
 synth_inputs = flow/scripts/synth.tcl flow/scripts/design_files.tcl $(DESIGN_JSON) $(RTL)
 synth_settings = kit design synth
 scan_inputs = flow/scripts/scan.tcl $(COMMON) $(SDC)
@@ -171,7 +171,7 @@ test-bench:
 test-early: $(FLOW)/place.odb
 	signoff run signoff/chert_ct.toml --early $(FLOW)/place.odb -j 8 --out build/signoff/ci_early
 
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 # the whole sign-off: the layout from the checkpoints, the command, and the project's own scripts.
 # Both parts run whatever the first gives, and either one failing fails the target.
