@@ -87,7 +87,9 @@ set floorplan(pin_layer_horizontal) Metal3
 set pdn(rail_width) 0.44
 set pdn(m5_width) 2.0
 set pdn(m5_pitch) 45.36
-set pdn(m5_offset) 11.34
+# half a row off the rails (rows of 3.78 um from the core edge), so that no strap lies on the
+# via stacks between the rails and TopMetal1
+set pdn(m5_offset) 13.23
 set pdn(tm1_width) 3.2
 set pdn(tm1_pitch) 60.0
 set pdn(tm1_offset) 15.0
@@ -125,11 +127,6 @@ set place(clock_rc) {8.0e-4 1.8e-4}
 # clock tree
 # the kit's fanout limit of 8 binds clock nets too. Leaf clusters stop at 7, so that each
 # macro's clock pin can join the leaf of its own capture registers afterwards.
-# the mean of Metal4 and Metal5 per micron, in kohm and pF, from the platform's layer figures.
-# With the placement's clock figures (0.18 fF/um) the tree builder padded the register branch
-# with delay cells for wire that the router then made faster, and the port registers came out
-# 0.87 ns after the mean arrival at the slow corner.
-set cts(clock_rc) {6.6e-4 1.26e-4}
 set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8}
 set cts(root_buffer) sg13g2_buf_16
 set cts(cluster_size) 7

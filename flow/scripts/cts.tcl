@@ -4,8 +4,6 @@ read_db $out/place.odb
 read_corners
 read_constraints
 set_wire_parasitics
-# clock nets route on Metal4 and Metal5, and the tree is built for their wire
-set_wire_rc -clock -resistance [lindex $cts(clock_rc) 0] -capacitance [lindex $cts(clock_rc) 1]
 set_dont_use_cells
 set_max_transition $place(max_slew_ns) [current_design]
 

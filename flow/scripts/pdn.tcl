@@ -33,6 +33,38 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
+# the rails grid joins Metal1 to TopMetal1 with stacked vias, which pdngen pads with Metal5
+# without seeing the straps grid. Straps over a rail of the other net shorted the two (595
+# stacks with the straps on the rail rows), so they sit between rails, and any overlap left
+# stops the flow.
+proc overlaps {a b} {
+    return [expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}]
+}
+proc metal5_shapes {net} {
+    set shapes {}
+    foreach swire [[[block] findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "Metal5"} {
+                lappend shapes $box
+            }
+        }
+    }
+    return $shapes
+}
+set shorts 0
+set ground [metal5_shapes VSS]
+foreach box [metal5_shapes VDD] {
+    foreach other $ground {
+        if {[overlaps $box $other]} {
+            incr shorts
+            break
+        }
+    }
+}
+if {$shorts} {
+    error "$shorts VDD shapes on Metal5 overlap VSS"
+}
+
 # every macro supply pin must meet a via from the grid
 set missing {}
 set report [open $out/reports/pdn.txt w]
