@@ -267,10 +267,10 @@ At the slow corner the 512-word macro's read access is 6.4 to 6.6 ns and the 256
 Floorplan
 ---------
 
-The outline is a rectangle of 1.4 to 1 at 46% starting utilization, counted as standard-cell area with scan flip-flops over the core area outside the macros. The six 784 µm wide macros form a column on the west edge in three facing pairs, frame buffer 0 to the north, the reference in the middle and frame buffer 1 to the south. Each pair is mirrored, the lower macro MX and the upper R0, so that both macros' pins face a shared 60 µm channel. With 20 µm between pairs and 10 µm at the core edges the column is 1,243 µm tall. If the outline is shorter, the reference pair moves to the south edge of the lane region as a facing pair whose channel opens west, and ``u_score`` moves to the north-east corner.
+The outline is a rectangle of 1.4 to 1 at 46% starting utilization, counted as standard-cell area with scan flip-flops over the core area outside the macros. The six 784 µm wide macros form a column on the west edge in three facing pairs, frame buffer 0 to the north, the reference in the middle and frame buffer 1 to the south. Each pair is mirrored, the lower macro MX and the upper R0, so that both macros' pins face a shared channel, 60 µm wide for the frame buffers and 75 µm for the reference. With 20 µm between pairs and 10 µm at the core edges the column is at least 1,258 µm tall, and the pairs are spread evenly over the core's height. If the outline is shorter, the reference pair moves to the south edge of the lane region as a facing pair whose channel opens west, and ``u_score`` moves to the north-east corner.
 
-A 50 µm strip of rows between the column and the west edge holds the camera registers and carries the write bus to the frame-buffer channels, since only Metal5 crosses a macro. The channels open east onto the rotator and the broadcast registers near the middle of the column. The lanes are stacked north to south east of the column, as strips running west to east, with the window and reference buses along their west ends and each score leaving from the east end. ``u_score`` is in the south-east corner, MX, with its pins facing north, and the fit and filter units fill the east side near the mirror and status pins. The ring node and its synchronizers are at the north edge.
+An 80 µm strip of rows between the column and the west edge holds the camera interface and the frame writer and carries the write bus to the frame-buffer channels, since only Metal5 crosses a macro. The channels open east onto the rotator and the broadcast registers near the middle of the column. The lanes are stacked north to south east of the column, as strips running west to east, with the window and reference buses along their west ends and each score leaving from the east end. ``u_score`` is in the south-east corner, MX, with its pins facing north, and the fit and filter units fill the east side near the mirror and status pins. The ring node and its synchronizers are at the north edge.
 
-The trial synthesis gave 785,965 µm² of standard cells with scan flip-flops and 836,259 µm² of macros, so 46% utilization gives a core of 1,885.92 by 1,349.46 µm and a die of 1,906.08 by 1,372.14 µm. The core is 107 µm taller than the column, which therefore fits. The outline is fixed at RTL freeze.
+The outline is fixed at RTL freeze. The frozen RTL gives 784,928 µm² of standard cells with scan flip-flops and 836,259 µm² of macros, so 46% utilization gives a core of 1,884.00 by 1,349.46 µm (1.40 to 1) and a die of 1,904.16 by 1,372.14 µm, 2,612,774 µm². The core is 91 µm taller than the shortest column, which therefore fits.
 
 Macros have a 10 µm halo except on their pin edges. Signals use Metal1 to Metal5. The power grid has Metal1 followpins, horizontal Metal5 straps that also cross the macros' Metal4 supply pins, and vertical TopMetal1 straps that carry the block's supply pins. TopMetal2 is left to the chip. The static drop limit is 3% on each of VDD and VSS.
