@@ -175,11 +175,13 @@ BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 # the whole sign-off: the layout from the checkpoints, the command, and the project's own scripts.
 # Both parts run whatever the first gives, and either one failing fails the target.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff/chert_ct
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: final
 	@mkdir -p $(dir $(SIGNOFF_OUT))
-	@status=0; signoff run signoff/chert_ct.toml -j 8 --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log || status=1; \
+	@status=0; signoff run signoff/chert_ct.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; exit $$status
 
 # own sign-off scripts, on the final netlist and layout. CHECK_NETLIST, CHECK_DB, CHECK_GDS and
