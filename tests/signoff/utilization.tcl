@@ -4,20 +4,26 @@ set_thread_count 4
 set database $::env(CHECK_DB)
 read_db $database
 
-# the flow's figure counts every core cell, so fill and decap, which the kit's LEF makes
-# spacers, are taken out again
-lassign [cell_utilization] cells ratio core_area macros
+# standard cells over the core outside the macros, with fill and decap, which the kit's LEF
+# makes spacers, left out
+set cells 0.0
 set spacers 0.0
+set macros 0.0
 set placed 1
 foreach inst [[block] getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
-        set spacers [expr {$spacers + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macros [expr {$macros + $area}]
+    } elseif {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+        set spacers [expr {$spacers + $area}]
+    } elseif {[$master isCore]} {
+        set cells [expr {$cells + $area}]
     }
     if {![$inst isPlaced]} {
         set placed 0
     }
 }
-set utilization [expr {100.0 * ($cells - $spacers) / ($core_area - $macros)}]
-puts [format "utilization %.2f %.0f %.0f %.0f %s" $utilization [expr {$cells - $spacers}] $spacers \
-    [expr {$core_area - $macros}] $placed]
+set core [[block] getCoreArea]
+set free [expr {[um [$core dx]] * [um [$core dy]] - $macros}]
+puts [format "utilization %.2f %.0f %.0f %.0f %s" [expr {100.0 * $cells / $free}] $cells $spacers $free $placed]
