@@ -59,7 +59,7 @@ grt: $(FLOW)/grt.odb
 route: $(FLOW)/route.odb
 fill: $(FLOW)/fill.odb
 eco: $(FLOW)/eco.odb
-final: $(FLOW)/final.gds $(FLOW)/reports/final.txt
+final: $(FLOW)/final.gds $(FLOW)/reports/final.txt runs/layout.png
 layout: final
 
 $(SIGNATURES)/%.sig: FORCE
@@ -109,6 +109,10 @@ GDS_ARGS = --top chert_ct --map $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg
 $(FLOW)/final.gds: $(FLOW)/final.odb $(SIGNATURES)/gds.sig
 	$(call run,30m,$(KLAYOUT_PYTHON) flow/scripts/stream_gds.py --def $(FLOW)/final.def --out $@ $(GDS_ARGS),$(FLOW)/gds.log)
 	@tail -n 1 $(FLOW)/gds.log
+
+# the committed picture, cut to 640 pixels and 64 colours
+runs/layout.png: $(FLOW)/final.odb
+	convert $(FLOW)/layout.png -resize 640x -colors 64 PNG8:$@
 
 $(FLOW)/reports/final.txt: $(FLOW)/final.odb $(SIGNATURES)/report.sig
 	$(call run,30m,$(OPENROAD) flow/scripts/final_report.tcl,$(FLOW)/final_report.log)

@@ -9,6 +9,5 @@ write_verilog -remove_cells $fill(cells) $out/final.v
 
 # picture
 set ::env(QT_QPA_PLATFORM) offscreen
-file mkdir runs
 save_image -width $final(image_width) -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    runs/layout.png
+    $out/layout.png
