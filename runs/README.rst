@@ -42,6 +42,24 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0 (estimate at placement)
      - not routed
      - 839,726
+   * - `first layout <first_layout.rst>`_
+     - a4ec24b with flow changes that were not committed as run
+     - final, no sign-off
+     - −2.778 in the flow SDC; −0.191 between registers in ``func``
+     - −1,576.2 in the flow SDC
+     - −0.989, −0.868 fast
+     - 0
+     - 0 router markers
+     - 929,154
+   * - `first whole sign-off <first_signoff.rst>`_
+     - e341aef
+     - ``make signoff``: SIGNOFF FAIL, own scripts 6 PASS, 1 FAIL, 1 N/A
+     - −11.333 (one detoured net; −0.502 before the ECO's route)
+     - 42 endpoints, −40.41 in all
+     - −0.162 fast
+     - 0
+     - 0 router markers; 93 deck markers (TV1.a)
+     - 944,593
 
 Bench figures come from ``signoff run signoff/chert_ct.toml --only lock,design,bench``.
 
