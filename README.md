@@ -24,6 +24,7 @@ Figures come from the run named in each row. The design is not signed off: the w
 | SRAM input hold (R3) | repaired, count recorded | no hold buffer at an SRAM input; 1,482 on register paths | first whole sign-off, e341aef |
 | DRC, LVS, antennas | clean | not met: 93 TV1.a markers, one VDD-to-VSS short, 91 antenna nets | first whole sign-off, e341aef |
 | TopMetal2 | unused | no shape | own script no_topmetal2, e341aef |
+| coverage | 90% of lines and branches | 100% of both, no exclusion | first whole sign-off, e341aef |
 
 `LANES` is 15 because a search with fewer lanes takes 30 passes (7,200 cycles), which misses the loop-delay goal. The cell count is therefore 30% over the plan and stays within the ceiling (`runs/trial_placement.rst`). Flat timing across levels does not apply, because the design is one level.
 
@@ -33,7 +34,7 @@ The RTL is frozen at commit 0c56f14. It gives 784,928 µm² of standard cells wi
 
 ## Closed and open
 
-Closed: the specification, interface and review documents, with the design review's R1 to R12 and S1 to S3; the bit-exact model and its cases; the whole RTL at full size; the self-checking testbench, whose 12 runs pass with 100% line and branch coverage and 26 of 30 mutants caught (control mutants: bar met); the constraints by mode; the whole flow from synthesis to GDS with its ECO stage and hand-off views; the first whole sign-off run and the project's own scripts on the final netlist and layout; RTL freeze; CI.
+Closed: the specification, interface and review documents, with the design review's R1 to R12 and S1 to S3; the bit-exact model and its cases; the whole RTL at full size; the self-checking testbench, whose 12 runs pass with 100% line and branch coverage and 26 of 30 mutants caught (control mutants: bar met); the constraints by mode; the whole flow from synthesis to GDS with its ECO stage; the hand-off views (`make handoff`, all eight written from the final database of e341aef); the first whole sign-off run and the project's own scripts on the final netlist and layout; RTL freeze; CI.
 
 Open, each with its figure in `signoff/pending`:
 - the power-grid short and the TV1.a markers, fixed in the grid since e341aef and not yet run through sign-off.
