@@ -94,6 +94,11 @@ macros, power (73.6 mW) and ir passed.
                       fail capacitance/func/slow_1p08V_125C: 13 pins over; worst wire12983/X 783.5 fF
    ERROR record       runs/signoff.csv has no row for chert_ct
 
+``signoff run signoff/chert_ct.toml --record`` was then run once more on the same database
+(24 minutes at ``-j 6``). It gave the same failures and figures and wrote the 18 figures of
+``runs/signoff.csv``. With the rows of ``signoff/pending`` read, the listed checks read OPEN
+(tried on routing and antenna).
+
 Causes
 ------
 
