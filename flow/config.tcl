@@ -170,6 +170,6 @@ set final(image_width) 800
 
 # change on the routed block
 set eco(setup_margin_ns) 0.0
-set eco(hold_margin_ns) 0.05
+set eco(hold_margin_ns) 0.03
 set eco(repair_passes) 5
 set eco(max_buffer_pct) 2

@@ -60,6 +60,15 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - 0 router markers; 93 deck markers (TV1.a)
      - 944,593
+   * - `ECO routed from a full global route <eco_reroute.rst>`_
+     - a006268
+     - ``make signoff``: SIGNOFF FAIL, the grid's short gone
+     - −3.056
+     - 17 endpoints, −8.035 in all
+     - −1.734 slow
+     - 0
+     - 17 router markers
+     - 948,039
 
 Bench figures come from ``signoff run signoff/chert_ct.toml --only lock,design,bench``.
 

@@ -26,6 +26,7 @@ foreach inst [[block] getInsts] {
 }
 
 remove_fillers
+global_route -start_incremental
 
 # the long clock wires to the SRAM clock pins, then slew and capacitance on signal nets, then
 # setup and hold, all on the extracted wires
@@ -53,11 +54,9 @@ foreach inst [[block] getInsts] {
     }
 }
 
-# where a cell changed, every signal net loses its wires and the block is routed again from
-# the global route on. The router stops on its own wires where it reads them back at off-grid
-# macro and port pins (DRT-1010, non-orthogonal wire), so the untouched nets cannot keep theirs,
-# and an incremental global route after the repairs ended congested and sent some nets 3 mm
-# round (a nand4_1 driving 0.48 pF, 10 ns of slew at sign-off).
+# every signal net loses its wires and is routed again along the new guides. The router stops
+# on its own wires where it reads them back at off-grid macro and port pins (DRT-1010,
+# non-orthogonal wire), so keeping the untouched nets' wires is not an option here.
 set touched [dict create]
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
@@ -76,10 +75,8 @@ if {[llength $changed]} {
             odb::dbWire_destroy $wire
         }
     }
-    tee -variable rerouted [list global_route -congestion_iterations $grt(congestion_iterations) \
-        -congestion_report_file $out/reports/eco_congestion.rpt -allow_congestion]
-    repair_antennas $grt(diode) -iterations $grt(antenna_iterations) -ratio_margin $grt(antenna_margin)
-    check_placement -verbose
+    global_route -end_incremental -allow_congestion -congestion_iterations $grt(congestion_iterations) \
+        -congestion_report_file $out/reports/eco_congestion.rpt
 
     set drc_file $out/reports/eco_drc.rpt
     file delete $drc_file
@@ -87,6 +84,8 @@ if {[llength $changed]} {
     if {[file exists $drc_file]} {
         set markers [regexp -all {violation type} [exec cat $drc_file]]
     }
+} else {
+    global_route -end_incremental
 }
 puts "eco: [llength $changed] new or resized cells on [dict size $touched] nets"
 filler_placement $fill(cells)

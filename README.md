@@ -8,7 +8,7 @@ The specification is `doc/specification.rst`, the ports, registers and ring prot
 
 ## Targets and results
 
-Figures come from the run named in each row. The design is not signed off: the whole sign-off was run once (`make signoff` on a clean clone of e341aef, record `runs/first_signoff.rst`) and failed, and every miss stands in `signoff/pending`. `runs/signoff.csv` holds the figures of a second run on the same database with `--record`, which gave the same verdict and figures. The later commits fix the power grid, the ECO's route and the own utilization script; they have not been through sign-off yet.
+Figures come from the run named in each row. The design is not signed off: the whole sign-off was run once (`make signoff` on a clean clone of e341aef, record `runs/first_signoff.rst`) and failed, and every miss stands in `signoff/pending`. `runs/signoff.csv` holds the figures of a second run on the same database with `--record`, which gave the same verdict and figures. The later commits fix the power grid and the own utilization script; the grid's fix was seen to hold in a run at a006268 (`runs/eco_reroute.rst`).
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
@@ -38,7 +38,7 @@ Closed: the specification, interface and review documents, with the design revie
 
 Open, each with its figure in `signoff/pending`:
 - the power-grid short and the TV1.a markers, fixed in the grid since e341aef and not yet run through sign-off.
-- setup, slew and antennas on nets that the ECO's route detoured; the ECO now routes from a full global route with antenna repair, not yet run through sign-off.
+- setup, slew and antennas on nets that the ECO's route detoured. An ECO that routed from a full global route with antenna repair was tried at a006268 and made hold worse (−1.734 ns) with 17 router markers, so the ECO is back to the incremental route of e341aef (`runs/eco_reroute.rst`). The grid's fix held in that run: sign-off found no supply short.
 - port registers 0.87 ns after the mean clock arrival (limit 0.5 ns), which also gives the fast-corner hold misses at the camera inputs, and 898 ps of clock slew on one array branch at the typical corner. The clock tree is 4.5 to 5.5 ns deep (`runs/clock_tree.rst`).
 - the own clock_tree script fails on the registers at the SRAM outputs, 1.354 ns from the mean.
 
