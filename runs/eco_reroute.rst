@@ -35,8 +35,9 @@ whose detailed route stopped after 20 rounds with 17 markers.
      - 0, 91
      - 17, 69
 
-Sign-off on a006268 no longer finds the VDD-to-VSS short in routing or lvs, so the grid's fix
-holds. The full route made the rest worse:
+Sign-off on a006268 no longer finds the VDD-to-VSS short in routing or lvs, nor any TV1.a
+marker in the kit's DRC deck, so the grid's fix holds. The deck's only markers there are four
+Metal2 to Metal4 spacings at the router's leftover markers. The full route made the rest worse:
 
 .. code-block:: text
 

@@ -37,8 +37,8 @@ The RTL is frozen at commit 0c56f14. It gives 784,928 µm² of standard cells wi
 Closed: the specification, interface and review documents, with the design review's R1 to R12 and S1 to S3; the bit-exact model and its cases; the whole RTL at full size; the self-checking testbench, whose 12 runs pass with 100% line and branch coverage and 26 of 30 mutants caught (control mutants: bar met); the constraints by mode; the whole flow from synthesis to GDS with its ECO stage; the hand-off views (`make handoff`, all eight written from the final database of e341aef); the first whole sign-off run and the project's own scripts on the final netlist and layout; RTL freeze; CI.
 
 Open, each with its figure in `signoff/pending`:
-- the power-grid short and the TV1.a markers of e341aef, fixed in the grid since; the short was gone in the run at a006268.
-- setup, slew and antennas on nets that the ECO's route detoured. An ECO that routed from a full global route with antenna repair was tried at a006268 and made hold worse (−1.734 ns) with 17 router markers, so the ECO is back to the incremental route of e341aef (`runs/eco_reroute.rst`). The grid's fix held in that run: sign-off found no supply short.
+- the power-grid short and the TV1.a markers of e341aef, fixed in the grid since; both were gone in the run at a006268.
+- setup, slew and antennas on nets that the ECO's route detoured. An ECO that routed from a full global route with antenna repair was tried at a006268 and made hold worse (−1.734 ns) with 17 router markers, so the ECO is back to the incremental route of e341aef (`runs/eco_reroute.rst`). The grid's fix held in that run: sign-off found no supply short and no TV1.a marker.
 - port registers 0.87 ns after the mean clock arrival (limit 0.5 ns), which also gives the fast-corner hold misses at the camera inputs, and 898 ps of clock slew on one array branch at the typical corner. The clock tree is 4.5 to 5.5 ns deep (`runs/clock_tree.rst`).
 - the own clock_tree script fails on the registers at the SRAM outputs, which end scan chains and so count as port registers, 1.354 ns from the mean.
 - the flow as it now stands (the ECO of e341aef with the grid's fix) has not itself been through sign-off.
