@@ -127,8 +127,9 @@ Fixes that followed
 - The Metal5 straps sit half a row off the rails, and ``pdn.tcl`` stops on any VDD shape on
   Metal5 that overlaps VSS (seen to fail with 595 at the old offset). No strap is clipped at the
   top edge any more, and the grid has no 1.22 µm TopVia1 array.
-- The ECO routes again from a full global route, with the antenna repair of the global-route
-  stage, and keeps 0.05 ns of hold margin.
+- An ECO that routes again from a full global route, with the antenna repair of the
+  global-route stage, was tried and taken back, because it made hold worse (record
+  ``eco_reroute.rst``).
 - The own utilization script counted fill twice and read 17.34%. It now reads 55.36% on this
   database, as the flow does.
 
