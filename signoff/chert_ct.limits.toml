@@ -72,3 +72,9 @@ max = 3800
 [[goal]]
 figure = "bench_frame_cycles"
 max = 3800
+
+# outline fixed at RTL freeze: die 1,904.16 x 1,372.14 um, 1.40 to 1, at 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 2612773
+max = 2612775
