@@ -102,8 +102,8 @@ module chert_ct #(
 
   wire [239:0] window;
   wire [383:0] reference_broadcast;
-  wire difference_enable;
-  wire sum_enable;
+  wire difference_enable_early;
+  wire sum_enable_early;
   wire accumulate_early;
   wire clear_early;
   wire load_score_early;
@@ -412,8 +412,8 @@ module chert_ct #(
     .last_tag(last_tag),
     .window(window),
     .reference_broadcast(reference_broadcast),
-    .difference_enable(difference_enable),
-    .sum_enable(sum_enable),
+    .difference_enable_early(difference_enable_early),
+    .sum_enable_early(sum_enable_early),
     .accumulate_early(accumulate_early),
     .clear_early(clear_early),
     .load_score_early(load_score_early),
@@ -428,8 +428,8 @@ module chert_ct #(
         .rst_n(core_rst_n),
         .window_pixels(window[8*lane +: 128]),
         .reference_pixels(reference_broadcast[128*(lane/5) +: 128]),
-        .difference_enable(difference_enable),
-        .sum_enable(sum_enable),
+        .difference_enable_early(difference_enable_early),
+        .sum_enable_early(sum_enable_early),
         .accumulate_early(accumulate_early),
         .clear_early(clear_early),
         .load_score_early(load_score_early),

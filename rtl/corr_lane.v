@@ -3,8 +3,8 @@ module corr_lane (
   input rst_n,
   input [127:0] window_pixels,
   input [127:0] reference_pixels,
-  input difference_enable,
-  input sum_enable,
+  input difference_enable_early,
+  input sum_enable_early,
   input accumulate_early,
   input clear_early,
   input load_score_early,
@@ -16,6 +16,8 @@ module corr_lane (
   reg [10:0] sum_high_q;
   reg [19:0] accumulator_q;
   reg [19:0] score_q;
+  reg difference_enable;
+  reg sum_enable;
   reg accumulate;
   reg clear;
   reg load_score;
@@ -54,6 +56,19 @@ module corr_lane (
       assign difference[8*n +: 8] = magnitude;
     end
   endgenerate
+
+  // each lane registers its own enables, so that synthesis gives every lane a clock gate of
+  // its own at the lane instead of one gate in front of all fifteen lanes' registers
+  (* keep *)
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      difference_enable <= 1'b0;
+      sum_enable <= 1'b0;
+    end else begin
+      difference_enable <= difference_enable_early;
+      sum_enable <= sum_enable_early;
+    end
+  end
 
   always @(posedge clk) begin
     if (difference_enable)

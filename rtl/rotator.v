@@ -14,8 +14,8 @@ module rotator (
   input last_tag,
   output [239:0] window,
   output [383:0] reference_broadcast,
-  output difference_enable,
-  output sum_enable,
+  output difference_enable_early,
+  output sum_enable_early,
   output accumulate_early,
   output clear_early,
   output load_score_early,
@@ -32,6 +32,11 @@ module rotator (
   reg [127:0] broadcast_2_q;
 
   reg accumulate_3_q;
+  reg window_low_enable_q;
+  reg window_high_enable_q;
+  reg broadcast_0_enable_q;
+  reg broadcast_1_enable_q;
+  reg broadcast_2_enable_q;
   reg first_3_q;
   reg last_3_q;
   reg accumulate_4_q;
@@ -62,28 +67,53 @@ module rotator (
   assign kept = {pair_q, pair_previous_q, pair_oldest_q};
   assign aligned = kept[{2'd0, window_shift, 3'b000} +: 240];
 
+  // window and broadcast enables
+  // one copy of the accumulate flag for each group of up to 128 registers below, so that each
+  // group gets a clock gate of its own. The keep attribute stops synthesis from merging them.
+  (* keep *)
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_low_enable_q <= 1'b0;
+      window_high_enable_q <= 1'b0;
+      broadcast_0_enable_q <= 1'b0;
+      broadcast_1_enable_q <= 1'b0;
+      broadcast_2_enable_q <= 1'b0;
+    end else begin
+      window_low_enable_q <= accumulate_tag;
+      window_high_enable_q <= accumulate_tag;
+      broadcast_0_enable_q <= accumulate_tag;
+      broadcast_1_enable_q <= accumulate_tag;
+      broadcast_2_enable_q <= accumulate_tag;
+    end
+  end
+
   always @(posedge clk) begin
-    if (accumulate_3_q)
-      window_q <= aligned;
+    if (window_low_enable_q)
+      window_q[119:0] <= aligned[119:0];
+  end
+
+  always @(posedge clk) begin
+    if (window_high_enable_q)
+      window_q[239:120] <= aligned[239:120];
   end
 
   // reference broadcast, one copy for every five lanes
   // the keep attribute stops synthesis from merging the three identical copies
   (* keep *)
   always @(posedge clk) begin
-    if (accumulate_3_q)
+    if (broadcast_0_enable_q)
       broadcast_0_q <= reference_q;
   end
 
   (* keep *)
   always @(posedge clk) begin
-    if (accumulate_3_q)
+    if (broadcast_1_enable_q)
       broadcast_1_q <= reference_q;
   end
 
   (* keep *)
   always @(posedge clk) begin
-    if (accumulate_3_q)
+    if (broadcast_2_enable_q)
       broadcast_2_q <= reference_q;
   end
 
@@ -116,8 +146,9 @@ module rotator (
 
   assign window = window_q;
   assign reference_broadcast = {broadcast_2_q, broadcast_1_q, broadcast_0_q};
-  assign difference_enable = accumulate_4_q;
-  assign sum_enable = accumulate_5_q;
+  // each lane registers these once more
+  assign difference_enable_early = accumulate_3_q;
+  assign sum_enable_early = accumulate_4_q;
   // each lane registers its own accumulate, clear and load flags, since one register
   // could not reach all fifteen accumulators in the cycle
   assign accumulate_early = accumulate_5_q;
