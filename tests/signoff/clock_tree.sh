@@ -1,23 +1,55 @@
 #!/usr/bin/env bash
+# Clock tree by branch at the slow and the fast corner: insertion delay, the part below the
+# coarse gates, branch means against sign-off's mean of all clk registers, single-fanout buffers
+# in series, and SRAM clock pins against their driving and capturing registers.
+#
+#   tests/signoff/clock_tree.sh [LEAD_NS]
+#
+# LEAD_NS (or CHECK_SRAM_LEAD_NS) is the least lead of each SRAM clock pin over every register
+# that drives its inputs, default 0.0: the clock pin no later than any of them. CHECK_DB names
+# the database, CHECK_SPEF_SLOW and CHECK_SPEF_FAST a SPEF for each corner instead of an
+# extraction, and CHECK_PARASITICS=placement allows an unrouted database.
 check=clock_tree
 source tests/signoff/common.sh
 
 database=${CHECK_DB:-build/flow/final.odb}
+sdc=flow/sdc/func.sdc
+lead=${1:-${CHECK_SRAM_LEAD_NS:-0.0}}
+[[ $lead =~ ^-?[0-9]+(\.[0-9]*)?$ ]] || fail "the SRAM lead is no number: $lead"
 need_tools openroad
-need_files "$database" flow/sdc/func.sdc
+need_files "$database" "$sdc"
+if [ -n "${CHECK_SPEF_SLOW:-}${CHECK_SPEF_FAST:-}" ]; then
+    need_files "${CHECK_SPEF_SLOW:-CHECK_SPEF_SLOW}" "${CHECK_SPEF_FAST:-CHECK_SPEF_FAST}"
+fi
 
 table=$checks/clock_tree.txt
-lines=()
-for corner in slow fast; do
-    log=$checks/clock_tree.$corner.log
-    CHECK_DB=$database CHECK_CORNER=$corner CHECK_TABLE=$checks/clock_tree.$corner.txt \
-        timeout 30m openroad -no_init -exit -threads 4 tests/signoff/clock_tree.tcl > $log 2>&1
-    line=$(grep -E "^(PASS|FAIL) $check" $log | tail -n 1)
-    [ -n "$line" ] || fail "$corner gave no verdict, see $log"
-    lines+=("$line")
-done
-cat $checks/clock_tree.slow.txt <(tail -n +2 $checks/clock_tree.fast.txt) > $table
-cat $table
-summary=$(printf '%s\n' "${lines[@]}" | sed "s/^\(PASS\|FAIL\) $check: //" | paste -sd ';' | sed 's/;/; /g')
-printf '%s\n' "${lines[@]}" | grep -q '^FAIL' && fail "$summary; table in $table"
-echo "PASS $check: $summary; table in $table"
+fine=$checks/clock_tree_fine.txt
+log=$checks/clock_tree.openroad.log
+rm -f "$table" "$fine"
+CHECK_DB=$database CHECK_SDC=$sdc CHECK_TABLE=$table CHECK_FINE_TABLE=$fine CHECK_WORK=$checks/clock_tree \
+    CHECK_SRAM_LEAD_NS=$lead FLOW_THREADS=4 \
+    timeout 30m openroad -no_init -exit -threads 4 tests/signoff/clock_tree.tcl > $log 2>&1
+status=$?
+line=$(grep -E "^(PASS|FAIL) $check" $log | tail -n 1)
+[ -n "$line" ] || fail "openroad ended with status $status and no verdict, see $log"
+[[ $line == PASS* && $status != 0 ]] && fail "openroad ended with status $status after a pass, see $log"
+
+# the table must hold both corners' lines for every branch and SRAM
+if [ -s "$table" ]; then
+    cat $table
+    for corner in slow fast; do
+        for row in all_clk root memory array score filter ring \
+            u_live_b0_even u_live_b0_odd u_live_b1_even u_live_b1_odd u_ref_even u_ref_odd u_score; do
+            grep -Eq "^$corner +$row +" $table || fail "no $corner line for $row in $table; $line"
+        done
+    done
+elif [[ $line == PASS* ]]; then
+    fail "a pass without the table $table, see $log"
+fi
+grep "^  missed: " $log
+if [[ $line == PASS* || $line == *"limits missed"* ]]; then
+    echo "$line; table in $table"
+else
+    echo "$line; see $log"
+fi
+[[ $line == PASS* ]]
