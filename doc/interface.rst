@@ -1,7 +1,7 @@
 Chert-CT interface
 ==================
 
-Chert-CT is seen through five interfaces: the camera stream on the west edge, the mirror command and status outputs on the east edge, the register ring on the north edge, and the clock, reset and test pins on the south edge. This document gives everything that can be observed at those ports, and it is the reference for verification. The arithmetic behind each result is defined in the specification, section Arithmetic.
+Chert-CT is seen through five interfaces: the camera stream on the west edge, the mirror command and status outputs on the east edge, the register ring with its own clock and reset on the north edge, and the core clock, core reset and test pins on the south edge. This document gives everything that can be observed at those ports, and it is the reference for verification. The arithmetic behind each result is defined in the specification, section Arithmetic.
 
 Ports
 -----

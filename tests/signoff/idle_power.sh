@@ -55,7 +55,7 @@ traced_run() {
 traced_run idle idle
 traced_run load workload
 
-CHECK_DB=$database CHECK_TRACED=$netlist CHECK_SCOPE=replay_tb/dut CHECK_IDLE_TRACE=$work/idle.vcd CHECK_LOAD_TRACE=$work/load.vcd \
+CHECK_DB=$database CHECK_WORK=$work CHECK_TRACED=$netlist CHECK_SCOPE=replay_tb/dut CHECK_IDLE_TRACE=$work/idle.vcd CHECK_LOAD_TRACE=$work/load.vcd \
     timeout 60m openroad -no_init -exit -threads 4 tests/signoff/idle_power.tcl > $work/power.log 2>&1
 status=$?
 grep -E "^(PASS|FAIL|$work)" $work/power.log
