@@ -28,7 +28,7 @@ pdn_settings = kit design pdn
 place_inputs = flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/congestion.tcl $(COMMON) $(SDC)
 place_settings = kit design scan floorplan place
 cts_inputs = flow/scripts/cts.tcl $(COMMON) $(SDC)
-cts_settings = kit design place cts
+cts_settings = kit design synth floorplan place cts
 grt_inputs = flow/scripts/grt.tcl $(COMMON) $(SDC)
 grt_settings = kit design place cts grt
 route_inputs = flow/scripts/route.tcl $(COMMON)
@@ -132,20 +132,25 @@ clean-flow:
 
 # views for chip integration, from the final layout
 HANDOFF := build/handoff
-HANDOFF_VIEWS := chert_ct.gds chert_ct.lef chert_ct_slow.lib chert_ct_fast.lib chert_ct.v chert_ct.spef \
-	chert_ct_func.sdc chert_ct_shift.sdc
-.PHONY: handoff
+HANDOFF_VIEWS := chert_ct.gds chert_ct.lef chert_ct_slow.lib chert_ct_fast.lib chert_ct.v \
+	chert_ct_slow.spef chert_ct_fast.spef chert_ct_func.sdc chert_ct_shift.sdc
+.PHONY: handoff handoff-check
 handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 
 handoff_session = @mkdir -p $(HANDOFF) && $(call run,30m,env CORNER=$(1) MODE=$(2) HANDOFF=$(HANDOFF) $(OPENROAD) flow/scripts/handoff.tcl,$(HANDOFF)/$(1)_$(2).log)
 
-$(HANDOFF)/chert_ct_slow.lib $(HANDOFF)/chert_ct.lef $(HANDOFF)/chert_ct_func.sdc &: $(FLOW)/reports/final.txt flow/scripts/handoff.tcl $(SDC)
+# sign-off's extraction corners: the final report's nominal extraction with the capacitance
+# times 1.12 (slow) and 0.88 (fast)
+$(HANDOFF)/chert_ct_%.spef: $(FLOW)/reports/final.txt flow/scripts/handoff.tcl
+	$(call handoff_session,$*,spef)
+
+$(HANDOFF)/chert_ct_slow.lib $(HANDOFF)/chert_ct.lef $(HANDOFF)/chert_ct_func.sdc &: $(HANDOFF)/chert_ct_slow.spef flow/scripts/handoff.tcl $(SDC)
 	$(call handoff_session,slow,func)
 
-$(HANDOFF)/chert_ct_fast.lib: $(FLOW)/reports/final.txt flow/scripts/handoff.tcl $(SDC)
+$(HANDOFF)/chert_ct_fast.lib: $(HANDOFF)/chert_ct_fast.spef flow/scripts/handoff.tcl $(SDC)
 	$(call handoff_session,fast,func)
 
-$(HANDOFF)/chert_ct_shift.sdc: $(FLOW)/reports/final.txt flow/scripts/handoff.tcl $(SDC)
+$(HANDOFF)/chert_ct_shift.sdc: $(HANDOFF)/chert_ct_slow.spef flow/scripts/handoff.tcl $(SDC)
 	$(call handoff_session,slow,shift)
 
 $(HANDOFF)/chert_ct.gds: $(FLOW)/final.gds
@@ -156,10 +161,14 @@ $(HANDOFF)/chert_ct.v: $(FLOW)/final.odb
 	@mkdir -p $(HANDOFF)
 	cp $(FLOW)/final.v $@
 
-# the extraction that the final report wrote
-$(HANDOFF)/chert_ct.spef: $(FLOW)/reports/final.txt
-	@mkdir -p $(HANDOFF)
-	cp $(FLOW)/final.spef $@
+# every view read back once as chip integration reads it (tests/handoff/README.rst); nothing is
+# built first. CHECK_HANDOFF names another folder of views, CHECK_HANDOFF_DB the database they
+# came from, CHECK_HANDOFF_OUT the folder for logs and facts.
+CHECK_HANDOFF ?= $(HANDOFF)
+CHECK_HANDOFF_DB ?= $(FLOW)/final.odb
+CHECK_HANDOFF_OUT ?= build/handoff_check
+handoff-check:
+	$(KLAYOUT_PYTHON) tests/handoff/readback.py --views $(CHECK_HANDOFF) --db $(CHECK_HANDOFF_DB) --out $(CHECK_HANDOFF_OUT)
 
 # continuous integration: model tests, bench checks, flow through placement, early sign-off
 .PHONY: test test-model test-bench test-early

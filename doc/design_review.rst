@@ -87,3 +87,48 @@ The plan was reviewed against the requirements before design work began, by work
      - serious
      - The holding register is frozen from the offer until the handshake ends, and an ``APPLY`` in that time is refused with ``BUSY``, including during the offer after a core reset.
      - ``ring`` and ``apply`` (apply while a transfer is in progress)
+
+Clock-tree closure
+------------------
+
+The clock tree of the first layout was 4.5 to 5.5 ns deep and padded with up to 35 delay cells a branch. The plan for a shallow tree was reviewed the same way before it was built, and so was each change to the architecture that the closure made. The runs named below are recorded in ``runs/clock_tree_closure.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The reference macros take address, enables and write data from ``corr_seq`` on the ungated clock, about one level from the root in a shallow tree, while ``A_CLK`` comes through the memory gate, its buffer and about 400 µm of wire. The pin then lags its drivers by about 0.3 ns, and ``A_DIN`` hold fails by 0.7 to 1.1 ns at the slow corner on about 75 nets.
+     - serious
+     - The ungated branch is balanced to the gated ones at the same mean arrival, and every SRAM clock pin hangs on its branch at the coarse gate, ahead of the register tree. The lead of each pin over the registers that drive its inputs is measured at both corners.
+     - own clock-tree script (lead per macro, both corners) and sign-off hold at the macro pins
+   * - C2
+     - Chains stitched by placement cross branches. A root register at about 0.4 to 0.8 ns into the scan input of a gated register at about 1.6 to 1.8 ns misses shift hold by 0.3 to 0.5 ns at the fast corner.
+     - serious
+     - Every branch reaches the same mean within 0.15 ns by its own levels, hold on chain links is repaired at both corners with the scan enable free in the flow, and each chain begins and ends on an ungated register next to its scan ports.
+     - sign-off hold in ``shift`` at the fast and slow corners, own scan-shift script, own clock-tree script (branch means)
+   * - C3
+     - The own clock-tree script held port registers to 2% of the period around their own mean, while the sign-off allows 0.5 ns around the mean of all flip-flops. Camera registers 0.2 ns late and mirror registers 0.2 ns early pass the sign-off and fail the script, and the script checked no insertion limit or macro lead.
+     - serious
+     - The script measures what the sign-off does not (insertion, the part below the coarse gates, branch means and skew, delay cells, each SRAM clock's lead) with the sign-off's mean, and leaves port registers to the sign-off.
+     - the script failing on the padded tree of e341aef (``runs/clock_tree_script.rst``)
+   * - K1
+     - One fine gate drove the 1,920 difference registers of all lanes. Giving each lane its own gate by registering the enable in the lane delays every difference and sum enable by one cycle unless the rotator hands it over a stage earlier.
+     - serious
+     - The rotator exports its accumulate flags one stage earlier, and each lane registers its difference and sum enables once more. Each copy is kept from merging in synthesis.
+     - bench 16 of 16 and equivalence on the synthesized netlist
+   * - K2
+     - A gate with its enable tied high in front of the ungated registers must pass every edge in ``func`` and in ``shift``, or the camera, sequencer and port registers stop.
+     - minor
+     - Its enable and test enable are both tied high by a tie cell, so the latch is always transparent to a high enable.
+     - gate-level simulation of the final netlist and the own scan-shift script
+   * - K3
+     - A scan chain that ends on a coarse gate's enable register runs from the south ports to the clock root and back, and one that ends on an SRAM capture register presents a register off the mean to the scan port.
+     - minor
+     - Chain ends are ungated registers that enable no gate, chosen nearest each port.
+     - ``scan_chains.txt`` of the placement, the own scan-shift script and the sign-off's clocks check

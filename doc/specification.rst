@@ -211,9 +211,22 @@ Four coarse gates, each an ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper 
      - ``filter_unit``, ``mac18``
      - predictor and controller updates
 
-Registers with enables inside the branches get fine gates in synthesis, mapped to ``sg13g2_slgcp_1`` with every test enable on ``scan_en``. A gate whose test enable is tied low would stop its registers during shift. Between frames only ``cam_if``, ``corr_seq``, the crossings' core halves, the port registers and the clock trunk are clocked, which keeps idle standard-cell power below 15% of full load.
+Registers with enables inside the branches get fine gates in synthesis, mapped to ``sg13g2_slgcp_1`` with every test enable on ``scan_en``. A gate whose test enable is tied low would stop its registers during shift. Synthesis gives one gate to each enable signal, so no enable is shared by more than about 200 registers. Each lane registers its own difference and sum enables one stage after the rotator's accumulate flags, and the rotator keeps one copy of its window and broadcast enable for each half of the window and each broadcast copy. Each of these copies is marked so that synthesis does not merge it. The largest fine gates then drive 128 registers (one lane's differences, a window half has 120), instead of one gate in front of all 1,920 difference registers and one in front of 624 window and broadcast registers. Between frames only ``cam_if``, ``corr_seq``, the crossings' core halves, the port registers and the clock trunk are clocked, which keeps idle standard-cell power below 15% of full load.
 
 ``cam_ready`` is low while the memory branch is stopped. A ``cam_valid`` sets the branch's enable register, and ``cam_ready`` rises with it, one cycle before the first gated edge, so the first word after a pause is accepted at an edge at which the branch runs and is written.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built shallow and common at the top, so that every branch meets the others at the same mean arrival by its own levels rather than by delay chains.
+
+- A trunk of ``sg13g2_buf_16`` runs from the ``clk`` port to the clock root, one buffer every 400 µm. The root is the point with the least longest Manhattan distance to every sink of ``clk`` (about 1,008 by 726 µm, east of the channel mouths at the middle of the column).
+- One ``sg13g2_buf_16`` at the root drives the four coarse gates and a fifth gate whose enable and test enable are tied high, in front of the ungated registers. Every branch therefore leaves the root through the same two cells, a gate and its ``sg13g2_buf_16``, and follows them over the corners. The gates and the buffers are placed in two rows beside the root and locked there, and each coarse gate's enable register stands beside its gate.
+- Every fine gate is moved to the centre of its registers before the tree is built, so that it drives the first buffer of its tree over a few microns. The lanes' own registers without an enable get a ``sg13g2_buf_16`` of their own at their centre, apart from the rotator's registers at the mouths.
+- The tree builder balances the branches below the gate buffers, with sink clusters of at most 7 within 60 µm, a buffer every 300 µm, and ``sg13g2_buf_16`` delay cells where a branch is short. The buffers that it puts between the root and the gates, common to every path, are removed again.
+- Each SRAM clock pin hangs on its branch at the coarse gate, behind a ``sg13g2_buf_16`` beside the gate's own buffer and one at the mouth of its channel for the two facing pins (``u_score`` has its own). The pin then arrives earlier than the registers of its branch and than the ``corr_seq`` registers on the ungated branch that drive its address, enables and write data.
+
+Clock nets are routed on Metal2 to Metal5 like signal nets, because held to Metal4 and Metal5 the nets to the channels had to detour along the mouths.
 
 Resets
 ------
@@ -236,7 +249,7 @@ Both crossings use a four-phase request and acknowledge, each synchronized by tw
 Scan
 ----
 
-Every flip-flop is a scan flip-flop. Chains 0 to 7 hold the core domain, balanced in length and stitched in placement order, and chain 8 holds the ring domain, so no chain changes clock. No chain ends on the first stage of a synchronizer. The scan ports are declared in the RTL with the outputs driven low, and scan insertion connects them.
+Every flip-flop is a scan flip-flop. Chains 0 to 7 hold the core domain, balanced in length and stitched in placement order, and chain 8 holds the ring domain, so no chain changes clock. No chain ends on the first stage of a synchronizer. Each core chain begins and ends on a register of the ungated branch, the one nearest its scan input or output port, so the scan ports see registers at the mean clock arrival and never an SRAM capture register or a clock gate's enable register. The scan ports are declared in the RTL with the outputs driven low, and scan insertion connects them.
 
 Memories
 --------

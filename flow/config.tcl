@@ -19,6 +19,8 @@ set kit(tie_high) {sg13g2_tiehi L_HI}
 set kit(tie_low) {sg13g2_tielo L_LO}
 set kit(buffer) {sg13g2_buf_1 A X}
 set kit(clock_gate) sg13g2_slgcp_1
+# sign-off scales the nominal extraction's capacitance by corner
+set kit(capacitance_scale) {slow 1.12 typ 1.0 fast 0.88}
 
 # sdfbbp is the only set-reset flop and has no plain twin, latches have no scan twin,
 # and the pads must never serve as buffers
@@ -105,6 +107,7 @@ set place(strip_units) {u_cam_if.* u_frame_writer.*}
 set place(pair_buffer) sg13g2_buf_4
 set place(layer_adjustment) {Metal2 0.3 Metal3 0.0 Metal4 0.0 Metal5 0.0}
 set place(lane_adjustment) {Metal2 0.5 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set place(spine_width) 72.0
 set place(max_slew_ns) 1.2
 set place(slew_margin) 20
 set place(cap_margin) 20
@@ -113,16 +116,17 @@ set place(repair_tns) 100
 set place(repair_passes) 10
 set place(min_routing_layer) Metal2
 set place(max_routing_layer) Metal5
-# clock nets keep to the two upper layers, where the lanes leave most tracks free. On every
-# layer, the global router took some tree branches through the lanes at about twice their length.
-set place(clock_routing_layers) Metal4-Metal5
+# clock nets use every signal layer. Held to Metal4 and Metal5, whose vertical tracks stop at
+# the column, the tree's nets to the channels and some leaves took detours of three to five
+# times their length at global route, and hold at the memory capture registers read -0.41 ns
+# against -0.20 ns on all layers from the same tree.
+set place(clock_routing_layers) Metal2-Metal5
 set place(congestion_iterations) 40
 
-# wire estimates before routing, in kohm/um and pF/um. They lie between the tech LEF's
-# ground capacitance and the kit's extraction rules with a neighbour at twice the pitch,
-# and are to be checked against extraction once the block is routed.
-set place(signal_rc) {1.0e-3 2.0e-4}
-set place(clock_rc) {8.0e-4 1.8e-4}
+# wire estimates before routing, kohm/um and pF/um: correlated with sign-off's extraction at
+# e341aef (runs/wire_model.rst)
+set place(signal_rc) {9.85e-4 2.05e-4}
+set place(clock_rc) {1.08e-3 1.68e-4}
 
 # clock tree
 # the kit's fanout limit of 8 binds clock nets too. Leaf clusters stop at 7, so that each
@@ -131,10 +135,16 @@ set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8}
 set cts(root_buffer) sg13g2_buf_16
 set cts(cluster_size) 7
 set cts(cluster_diameter) 60
-set cts(buffer_distance) 100
-set cts(macro_buffer) sg13g2_buf_8
+set cts(buffer_distance) 300
+set cts(balance_levels) 0
+set cts(macro_buffer) sg13g2_buf_16
 set cts(macro_buffer_offset) 4.0
 set cts(coarse_gates) {u_cg_*}
+set cts(gate_step) 12.0
+set cts(array_gate) u_cg_array.u_icg
+# instance names keep the escaped brackets of the netlist
+set cts(lane_registers) {lanes\\\[*}
+set cts(trunk_spacing) 400.0
 set cts(gate_buffer) sg13g2_buf_16
 set cts(row_height) 3.78
 set cts(macro_clock_pin) A_CLK
@@ -145,14 +155,13 @@ set cts(repair_passes) 10
 set cts(max_buffer_pct) 10
 
 # global route
-# layer resistance is the tech LEF's sheet resistance at minimum width, in kohm/um, and
-# capacitance the placement estimate, in pF/um, until extraction is correlated
+# kohm/um and pF/um per layer, from the same correlation (runs/wire_model.rst)
 set grt(layer_rc) {
     Metal1 8.4e-4 2.0e-4
-    Metal2 4.9e-4 2.0e-4
-    Metal3 4.9e-4 2.0e-4
-    Metal4 4.9e-4 2.0e-4
-    Metal5 4.9e-4 2.0e-4
+    Metal2 4.43e-4 1.25e-4
+    Metal3 4.41e-4 1.87e-4
+    Metal4 4.37e-4 1.82e-4
+    Metal5 4.41e-4 1.68e-4
 }
 set grt(congestion_iterations) 40
 set grt(diode) sg13g2_antennanp
@@ -161,6 +170,11 @@ set grt(antenna_margin) 20
 
 # detailed route
 set route(end_iteration) 20
+# diodes on the detailed wires where a ratio comes within the margin (percent) of its limit,
+# then a detailed route of the nets they join, until check_antennas is clean or the rounds run out
+set route(diode) sg13g2_antennanp
+set route(antenna_iterations) 3
+set route(antenna_margin) 10
 
 # fill
 set fill(cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -173,3 +187,10 @@ set eco(setup_margin_ns) 0.0
 set eco(hold_margin_ns) 0.03
 set eco(repair_passes) 5
 set eco(max_buffer_pct) 2
+# diodes on the routed wires where a ratio comes within the margin (percent) of its limit, then
+# a detailed route of the nets they join, until check_antennas is clean or the rounds run out
+set eco(antenna_iterations) 3
+set eco(antenna_margin) 10
+# the wires the ECO keeps fixed for the router: clock, the clock nets', or all. With all, the
+# router could not finish a new net among fixed signal wires in the camera pins' strip.
+set eco(keep_wires) clock

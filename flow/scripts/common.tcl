@@ -1,5 +1,10 @@
 source flow/config.tcl
 
+# a trial changes settings from a file of its own, outside the stage signatures
+if {[info exists ::env(FLOW_TRIAL_SETTINGS)]} {
+    source $::env(FLOW_TRIAL_SETTINGS)
+}
+
 set out [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : $design(build)}]
 file mkdir $out/reports
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : $design(threads)}]
@@ -27,10 +32,28 @@ proc read_constraints {{sdc flow/sdc/chert_ct.sdc}} {
     }
 }
 
+# the estimates are the slow corner's, and the fast corner gets the same wires with the
+# capacitance that sign-off's extraction gives it there
+proc corner_options {} {
+    global kit
+    if {![info exists ::flow_corners]} {
+        return [list [list {} 1.0]]
+    }
+    return [lmap corner $::flow_corners {
+        list [list -corner $corner] \
+            [expr {[dict get $kit(capacitance_scale) $corner] / [dict get $kit(capacitance_scale) slow]}]
+    }]
+}
+
 proc set_wire_parasitics {} {
     global place
-    set_wire_rc -signal -resistance [lindex $place(signal_rc) 0] -capacitance [lindex $place(signal_rc) 1]
-    set_wire_rc -clock -resistance [lindex $place(clock_rc) 0] -capacitance [lindex $place(clock_rc) 1]
+    foreach option [corner_options] {
+        lassign $option corner scale
+        foreach kind {signal clock} {
+            lassign $place(${kind}_rc) resistance capacitance
+            set_wire_rc {*}$corner -$kind -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+        }
+    }
 }
 
 proc block {} {
@@ -77,6 +100,7 @@ proc cell_utilization {} {
 proc read_corners {} {
     global kit
     define_corners slow fast
+    set ::flow_corners {slow fast}
     foreach lib [concat [list $kit(slow_lib)] $kit(macro_slow_libs)] {
         read_liberty -corner slow $lib
     }
@@ -97,8 +121,11 @@ proc set_dont_use_cells {} {
 
 proc set_layer_parasitics {} {
     global grt
-    foreach {layer resistance capacitance} $grt(layer_rc) {
-        set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    foreach option [corner_options] {
+        lassign $option corner scale
+        foreach {layer resistance capacitance} $grt(layer_rc) {
+            set_layer_rc {*}$corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+        }
     }
 }
 
@@ -112,8 +139,15 @@ proc set_routing_adjustments {} {
     }
     set die [[block] getDieArea]
     lassign [column_box] xl yl xh yh
-    set lanes [list [um [expr {$xh + [dbu [expr {$floorplan(halo) + $floorplan(mouth_depth)}]]}]] 0 \
-        [um [$die xMax]] [um [$die yMax]]]
+
+    # the lanes' adjustment begins east of the window and reference spine, where the buses from
+    # the channel mouths turn into the lanes; with it at the mouths the first column of tiles
+    # overflowed on Metal3 and Metal5. The global router's tiles are 15 tracks wide, and the
+    # region begins on a tile edge.
+    set tile [dbu [expr {15 * $floorplan(track_x)}]]
+    set west [expr {$xh + [dbu [expr {$floorplan(halo) + $floorplan(mouth_depth) + $place(spine_width)}]]}]
+    set west [expr {int(ceil(double($west) / $tile)) * $tile}]
+    set lanes [list [um $west] 0 [um [$die xMax]] [um [$die yMax]]]
     foreach {layer adjustment} $place(lane_adjustment) {
         set_global_routing_region_adjustment $lanes -layer $layer -adjustment $adjustment
     }

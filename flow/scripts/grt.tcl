@@ -26,8 +26,8 @@ tee -variable routed [list global_route -congestion_iterations $grt(congestion_i
 # repair on the global route
 # its wires are longer than the placement's estimate, so slew and hold are repaired on them
 # before any wire is drawn. The block is then routed again from the start, because an
-# incremental route after the repairs ended with congestion that the antenna repair's
-# reroutes then took half an hour over.
+# incremental route after the repairs ended with congestion, and antennas are repaired on the
+# detailed wires in the route stage.
 estimate_parasitics -global_routing
 repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
 set instances_before_hold [llength [[block] getInsts]]
@@ -36,9 +36,6 @@ set hold_buffers [expr {[llength [[block] getInsts]] - $instances_before_hold}]
 detailed_placement
 tee -variable rerouted [list global_route -congestion_iterations $grt(congestion_iterations) \
     -congestion_report_file $out/reports/grt_repair_congestion.rpt -allow_congestion]
-
-# antennas
-repair_antennas $grt(diode) -iterations $grt(antenna_iterations) -ratio_margin $grt(antenna_margin)
 
 # timing comes first, because the checks below drop the routes that the estimate reads
 estimate_parasitics -global_routing

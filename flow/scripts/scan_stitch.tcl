@@ -125,7 +125,59 @@ foreach inst [[block] getInsts] {
     }
 }
 
-set chains [split_balanced [serpentine [scan_units [dict get $domain_flops $design(core_clock)]]] $scan(core_chains)]
+# chain ends
+# each core chain begins and ends on a flip-flop of the ungated clock next to its scan ports,
+# so that the ports see registers at the mean clock arrival, never one behind a gate or at an
+# SRAM output. The clock root is not built yet, so these are the flip-flops on the port's net.
+proc port_distance {flop port} {
+    lassign [$flop getLocation] x y
+    set box [[port_net $port] getBBox]
+    return [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+}
+
+# a register that enables a clock gate is left out, since it moves beside its gate later
+proc enables_gate {flop} {
+    global kit
+    set net [[$flop findITerm Q] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $kit(clock_gate)} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set root_net [[port_net $design(core_clock)] getNet]
+set ends {}
+set core_flops {}
+foreach flop [dict get $domain_flops $design(core_clock)] {
+    set name [$flop getName]
+    if {[[$flop findITerm CLK] getNet] eq $root_net && ![string match *stage?_q* $name] && ![enables_gate $flop]} {
+        lappend ends $flop
+    } else {
+        lappend core_flops $flop
+    }
+}
+set heads {}
+set tails {}
+for {set index 0} {$index < $scan(core_chains)} {incr index} {
+    foreach {port list} [list "scan_in\[$index\]" heads "scan_out\[$index\]" tails] {
+        if {![llength $ends]} {
+            error "too few flip-flops of the ungated clock to begin and end every chain"
+        }
+        set keyed [lmap flop $ends { list [port_distance $flop $port] $flop }]
+        set nearest [lindex [lsort -integer -index 0 $keyed] 0 1]
+        lappend $list $nearest
+        set ends [lsearch -all -inline -not -exact $ends $nearest]
+    }
+}
+lappend core_flops {*}$ends
+
+set chains [split_balanced [serpentine [scan_units $core_flops]] $scan(core_chains)]
+set chains [lmap head $heads chain $chains tail $tails { list [list $head] {*}$chain [list $tail] }]
 lappend chains [lmap unit [serpentine [scan_units [dict get $domain_flops $design(ring_clock)]]] { join $unit }]
 set chains [lmap chain $chains { concat {*}$chain }]
 if {[llength $chains] != $scan(core_chains) + 1} {
