@@ -69,6 +69,33 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - 17 router markers
      - 948,039
+   * - `baseline sign-off <baseline_signoff.rst>`_
+     - 936ffbe
+     - ``make signoff``: SIGNOFF FAIL, own scripts 5 PASS, 1 FAIL, 1 N/A
+     - −3.762
+     - 14 endpoints, −20.27 in all
+     - −0.032 fast
+     - 0
+     - 8 router markers in sign-off; 1 deck marker (M5.b)
+     - 946,112
+   * - `clock tree for closure <clock_tree_closure.rst>`_, clock-tree stage
+     - 57827f8
+     - clock tree, placement estimate
+     - +0.071
+     - 0
+     - +0.020 fast
+     - not routed
+     - not routed
+     - 934,632
+   * - `clock tree for closure <clock_tree_closure.rst>`_, global route
+     - 57827f8
+     - global route
+     - −0.124
+     - −0.186
+     - −0.248 fast
+     - 0
+     - not routed
+     - 942,022
 
 Bench figures come from ``signoff run signoff/chert_ct.toml --only lock,design,bench``.
 

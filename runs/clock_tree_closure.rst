@@ -1,0 +1,180 @@
+Clock tree for closure
+======================
+
+The first routed tree (e341aef, ``runs/clock_tree.rst``) was 4.5 to 5.5 ns deep. One synthesized
+fine gate drove the 1,920 difference registers of all lanes, eleven buffer levels below it, and
+the tree builder padded every other branch to that depth with up to 35 ``sg13g2_buf_16``. The own
+clock-tree script, rewritten to measure against sign-off's mean (``runs/clock_tree_script.rst``),
+read it as follows at the slow corner:
+
+.. code-block:: text
+
+   slow   root   mean 5.157 (+0.440)  ins 5.585  pure 4.062 ns / 40 cells (run 36)
+   slow   memory mean 5.143 (+0.425)  ins 5.455  below gate 3.832  pure 2.970
+   slow   array  mean 4.595 (-0.123)  ins 5.328  below gate 4.088  pure 2.467
+   FAIL clock_tree: 21 limits missed
+
+Trials at the clock-tree stage
+------------------------------
+
+Each trial ran the clock-tree stage alone (``FLOW_TRIAL_SETTINGS``, 4 threads) from one placement
+of fb23103, and was read by the own script on the placement estimate. A change was kept when it
+shortened the tree without padding.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - mean, slow (ns)
+     - latest register (ns)
+     - delay cells inserted
+     - hold buffers
+   * - e341aef
+     - one gate before all lanes, gates at the root's row
+     - 4.72
+     - 5.59
+     - 306
+     - 796
+   * - 1
+     - a gate for each lane (fb23103); root at the point nearest all sinks, trunk from the port
+     - 3.86
+     - 4.22
+     - 267
+     - 549
+   * - b
+     - tree buffers every 300 µm instead of 100, trunk buffers every 400 µm
+     - not read
+     - not read
+     - 211
+     - 460
+   * - d
+     - fine gates moved to the centre of their registers
+     - 2.72
+     - 3.08
+     - 112
+     - 363
+   * - f
+     - a gate tied on in front of the ungated registers; the tree builder's two shared levels at the root removed
+     - 2.55
+     - 2.89
+     - 108
+     - 360
+   * - g
+     - the lanes' ungated registers on a buffer of their own, apart from the rotator's
+     - 2.54
+     - 2.79
+     - 115
+     - 358
+
+Trial b was read only by its delay-cell count. With 100 µm between buffers the tree builder put a
+buffer at every 100 µm of wire, and the ungated branch, which spans the whole core, had nine levels
+of ``sg13g2_buf_8`` below its own padding. A fine gate left where the placer put it drove its first
+buffer over up to 60 µm in 0.40 ns with a 0.39 ns slew; at the centre of its registers it took 0.22
+to 0.32 ns. ``-balance_levels`` gave the same tree to the cell.
+
+The deepest branch is now a lane's: trunk and root 0.8 ns, coarse gate and buffer 0.4 ns, three
+levels to the lane, the lane's gate and three levels below it. The fine-gate sub-branches are tight
+(skew 0.03 to 0.09 ns each); the largest skew left is in the tree of the rotator's ungated
+registers, where one buffer drives 0.32 pF to six leaves.
+
+SRAM clocks
+-----------
+
+With the macro clock pins on the nearest net of their branch's tree, the lead over the registers
+that drive their inputs ranged from 0.10 to 1.6 ns and was least at ``u_ref_odd`` at the fast
+corner. Hung on the branch's gate buffer, the memory branch came out 0.20 ns late, because the
+macro wires loaded its register tree. The pins now hang on a buffer of their own beside the gate's
+buffer, with one buffer at each channel mouth for the channel's two pins. At the clock-tree stage
+of 57827f8 (placement estimate) every SRAM clock pin leads all its driving registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - ``A_CLK``, slow (ns)
+     - least lead, slow (ns)
+     - least lead, fast (ns)
+   * - ``u_live_b0_even``, ``u_live_b0_odd``
+     - 1.817
+     - 0.964
+     - 0.409
+   * - ``u_live_b1_even``, ``u_live_b1_odd``
+     - 1.833
+     - 0.947
+     - 0.394
+   * - ``u_ref_even``, ``u_ref_odd``
+     - 1.802
+     - 0.660
+     - 0.250
+   * - ``u_score``
+     - 2.082
+     - 0.796
+     - 0.300
+
+The capture registers of each macro are clocked 0.93 to 0.99 ns after its pin at the slow corner,
+which adds that much to the 6.4 to 6.6 ns read.
+
+Global route
+------------
+
+With clock nets held to Metal4 and Metal5, the first global route overflowed at the channel mouths
+(39, then 72 after re-placement), and antenna repair then ran on one thread for over ten minutes in
+the congested incremental route before the run was stopped, twice. The overflow sat in one column of
+tiles at a time, where the lanes' layer adjustment began inside a tile at the mouths:
+
+.. code-block:: text
+
+   violation type: Horizontal congestion
+       comment: capacity:8 usage:9 overflow:1
+       bbox = (921.6000, 583.2000) - (928.8000, 590.4000) on Layer -
+
+The adjustment now begins 72 µm further east, beyond the spine where the buses turn into the lanes,
+and on a tile edge; the first route then had no overflow. Nets of the tree to the channels still
+detoured: the net from the memory gate to the three channel buffers had 4,000 µm of guides for
+1,400 µm of half-perimeter, since no vertical Metal4 track crosses the column. From the same tree,
+a trial on every signal layer gave hold -0.196 ns (slow) and -0.225 ns (fast) against -0.411 and
+-0.393, and clock nets now use Metal2 to Metal5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route
+     - overflow
+     - setup, slow (ns)
+     - hold, slow (ns)
+     - hold, fast (ns)
+     - hold buffers
+   * - e341aef
+     - 0
+     - -0.846
+     - not recorded
+     - not recorded
+     - 424
+   * - Metal4-5 clocks, adjustment at the mouths
+     - 72
+     - +0.214
+     - +0.004
+     - -0.305
+     - 572
+   * - Metal4-5 clocks, adjustment beyond the spine
+     - 0
+     - -0.075
+     - -0.411
+     - -0.393
+     - 359
+   * - Metal2-5 clocks (57827f8)
+     - 0
+     - -0.124
+     - -0.089
+     - -0.248
+     - 293
+
+Not met at the clock-tree stage
+-------------------------------
+
+On the placement estimate of 57827f8 the own script still reports four misses: the latest ungated
+register at 3.123 ns (limit 3.0), 2.278 ns below the array gate at one rotator register (limit 2.0),
+and the score branch 0.276 ns (slow) and 0.166 ns (fast) after the mean of all registers (limit
+0.15). The tree builder balances latest arrivals, not means, and the score branch reaches the
+south-east corner. No step trims branch means yet.
