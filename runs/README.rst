@@ -96,6 +96,15 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - not routed
      - 942,022
+   * - `clock tree for closure <clock_tree_closure.rst>`_, detailed route
+     - 57827f8, route stage of 18dc72e
+     - detailed route, first antenna round
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 router markers after 20 rounds; 221 antenna nets, 14 after one round of diodes
+     - not read
 
 Bench figures come from ``signoff run signoff/chert_ct.toml --only lock,design,bench``.
 

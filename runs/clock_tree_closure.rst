@@ -170,6 +170,17 @@ a trial on every signal layer gave hold -0.196 ns (slow) and -0.225 ns (fast) ag
      - -0.248
      - 293
 
+Detailed route
+--------------
+
+The route stage of 18dc72e ran on this global route with 8 threads. The first detailed route
+stalled near a hundred markers for some rounds and ended with none after 20 rounds, in about
+50 minutes. The antenna check then found 221 nets; one round of diodes (353) and the router's
+second pass over the nets they join left 14 nets and no marker, in about 40 minutes more. Each
+round re-routes far more than the nets it touches (1,959 markers in its first pass), so a wider
+margin that catches every net in one round is the next change. The stage was stopped during its
+second round, so no routed database of this tree exists yet.
+
 Not met at the clock-tree stage
 -------------------------------
 

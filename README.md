@@ -40,7 +40,7 @@ The RTL is frozen at commit 0c56f14. It gives 784,928 µm² of standard cells wi
 Closed: the specification, interface and review documents, with the design review's R1 to R12, S1 to S3, and C1 to C3 and K1 to K3 for the clock-tree closure; the bit-exact model and its cases; the whole RTL at full size, with one clock gate for each lane since fb23103; the self-checking testbench, whose 16 runs pass with 100% line and branch coverage and 26 of 30 mutants caught (control mutants: bar met); the constraints by mode; the whole flow from synthesis to GDS; the hand-off views and their read-back; the power grid's fix, confirmed on the committed flow (no supply short, no TV1.a at 936ffbe); RTL freeze; CI.
 
 Open, each with its figure in `signoff/pending`:
-- the shallow clock tree (57827f8) has been built and routed globally but not through sign-off. At the clock-tree stage its latest register is 3.12 ns (limit 3.0), one rotator register is 2.28 ns below the array gate (limit 2.0), and the score branch's mean is 0.28 ns after the mean of all registers (limit 0.15). No step trims branch means yet.
+- the shallow clock tree (57827f8) has been built and routed globally without overflow, and the route stage of 18dc72e laid it with no router marker and 14 antenna nets after one round of diodes (`runs/clock_tree_closure.rst`); that run was stopped in its second antenna round, and the tree has not been through the ECO, fill or sign-off. At the clock-tree stage its latest register is 3.12 ns (limit 3.0), one rotator register is 2.28 ns below the array gate (limit 2.0), and the score branch's mean is 0.28 ns after the mean of all registers (limit 0.15). No step trims branch means yet.
 - the ECO: at 936ffbe it destroys and re-routes every signal wire, which left three signal shorts, an M5.b error, 79 antenna nets and detoured nets with 7.7 ns of slew and −3.762 ns of setup. The route stage now repairs antennas on the detailed wires and keeps the others; an ECO that keeps untouched wires is being written and is not yet part of the flow.
 - hold at the fast corner (−0.032 ns) and removal at the core reset synchronizer (−0.005 ns) at 936ffbe.
 - the own clock_tree script as now committed fails on the e341aef tree (21 limits) and on the new tree at the clock-tree stage (4 limits).
