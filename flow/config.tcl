@@ -191,6 +191,8 @@ set eco(max_buffer_pct) 2
 # a detailed route of the nets they join, until check_antennas is clean or the rounds run out
 set eco(antenna_iterations) 3
 set eco(antenna_margin) 10
-# the wires the ECO keeps fixed for the router: clock, the clock nets', or all. With all, the
-# router could not finish a new net among fixed signal wires in the camera pins' strip.
-set eco(keep_wires) clock
+# the wires the ECO fixes for the router: none, clock or all. With clock, 19 shorts between new
+# signal wires and fixed clock wires were left at e341aef; with all, the router could not finish
+# a new net among fixed wires in the camera pins' strip. With none, the router edits a kept
+# wire only where a new one meets it.
+set eco(keep_wires) none

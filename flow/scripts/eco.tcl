@@ -1,5 +1,10 @@
 source flow/scripts/common.tcl
 
+# Incremental ECO on the routed block: repair on extracted wires, legalize only what the repair
+# changed, route again only the nets whose pins changed or moved, and keep every other wire,
+# the clock nets' among them; the router edits a kept wire only where a new one meets it.
+# Antenna repair with diodes follows on the routed wires. Record: runs/eco_incremental.rst.
+
 read_db $out/fill.odb
 read_corners
 set ::clock_tree_built 1
@@ -10,92 +15,345 @@ set_dont_use_cells
 set_max_transition $place(max_slew_ns) [current_design]
 set_routing_adjustments
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $out/eco_before.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $out/eco_before.spef
-}
-set before [corner_slacks]
-puts "before the change: $before"
-
-# every instance's master, to find what the repair added or resized
-set placed [dict create]
-foreach inst [[block] getInsts] {
-    dict set placed [$inst getName] [[$inst getMaster] getName]
+set eco_start [clock seconds]
+proc minutes {} {
+    return [format %.1f [expr {([clock seconds] - $::eco_start) / 60.0}]]
 }
 
-remove_fillers
-global_route -start_incremental
-
-# the long clock wires to the SRAM clock pins, then slew and capacitance on signal nets, then
-# setup and hold, all on the extracted wires
-repair_clock_nets
-repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
-repair_timing -setup -setup_margin $eco(setup_margin_ns) -max_passes $eco(repair_passes)
-repair_timing -hold -hold_margin $eco(hold_margin_ns) -max_buffer_percent $eco(max_buffer_pct)
-
-# only new and resized cells move in legalization
-set changed {}
-foreach inst [[block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    } elseif {![[$inst getMaster] isBlock]} {
-        lappend changed $inst
+# extraction with the kit's rules, read into both corners. It runs in an openroad of its own
+# on a database file: extract_parasitics orders every net's wire into long paths, and the
+# router reads a turn into a point with an extension in such a path as one diagonal segment
+# and stops (DRT-1010, non-orthogonal wire, at the off-track macro and port pins where its own
+# wires end with an extension). The wires this session routes must never pass the extractor.
+proc extract {odb spef} {
+    global out
+    set script $out/eco_extract.tcl
+    set handle [open $script w]
+    puts $handle [list read_db $odb]
+    puts $handle "define_process_corner -ext_model_index 0 X"
+    puts $handle [list extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules]
+    puts $handle [list write_spef $out/$spef]
+    close $handle
+    exec {*}[auto_execok openroad] -no_init -exit $script > $out/[file rootname $spef].log 2>@1
+    foreach corner {slow fast} {
+        read_spef -corner $corner $out/$spef
     }
 }
-detailed_placement
-foreach inst [[block] getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
+
+proc signal_net {net} {
+    return [expr {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]}]
+}
+
+# the nets' connections and the cells' masters and places, to find what the repair changed
+proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+    lappend pins {*}[lmap bterm [$net getBTerms] { $bterm getName }]
+    return [lsort $pins]
+}
+
+proc snapshot {} {
+    set cells [dict create]
+    foreach inst [[block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    set nets [dict create]
+    foreach net [[block] getNets] {
+        if {[signal_net $net]} {
+            dict set nets [$net getName] [net_pins $net]
+        }
+    }
+    return [list $cells $nets]
+}
+
+# a wire's coordinates as encoded, to tell afterwards which wires the ECO left as they were
+proc wire_prints {} {
+    set prints [dict create]
+    foreach net [[block] getNets] {
+        if {![signal_net $net]} continue
+        set wire [$net getWire]
+        set data {}
+        if {$wire ne "NULL"} {
+            for {set i 0} {$i < [$wire length]} {incr i} {
+                lappend data [$wire getData $i]
+            }
+        }
+        dict set prints [$net getName] $data
+    }
+    return $prints
+}
+
+proc unrouted_nets {} {
+    set found {}
+    foreach net [[block] getNets] {
+        if {[signal_net $net] && [$net getWire] eq "NULL" && [llength [net_pins $net]] > 1} {
+            lappend found [$net getName]
+        }
+    }
+    return $found
+}
+
+# a wire written again with every path of the given type, FIXED or ROUTED, and the same shapes.
+# The router neither rips up nor rewrites a net whose wire is FIXED. Only the router's own
+# encoding is taken (paths of two points, vias, patches); any other wire is left as it is.
+proc set_wire_type {net type} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set ops {}
+    while {[set op [$decoder next]] != 12} {
+        switch $op {
+            0 { lappend ops [list path [$decoder getLayer]] }
+            4 { lappend ops [list point {*}[$decoder getPoint]] }
+            5 { lappend ops [list point {*}[$decoder getPoint_ext]] }
+            6 { lappend ops [list via [$decoder getVia]] }
+            7 { lappend ops [list techvia [$decoder getTechVia]] }
+            8 {
+                set at [$decoder getJunctionId]
+                lappend ops [list rect {*}[lmap i {0 1 2 3} { $wire getData [expr {$at + $i}] }]]
+            }
+            default {
+                $decoder -delete
+                return 0
+            }
+        }
+    }
+    $decoder -delete
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    foreach op $ops {
+        switch [lindex $op 0] {
+            path { $encoder newPath [lindex $op 1] $type }
+            point { $encoder addPoint {*}[lrange $op 1 end] }
+            via { $encoder addVia [lindex $op 1] }
+            techvia { $encoder addTechVia [lindex $op 1] }
+            rect { $encoder addRect {*}[lrange $op 1 end] }
+        }
+    }
+    $encoder end
+    $encoder -delete
+    return 1
+}
+
+# every routed signal net's wire, or only the clock nets' with -clock
+proc set_wire_types {type {which all}} {
+    set count 0
+    foreach net [[block] getNets] {
+        if {![signal_net $net] || [$net getWire] eq "NULL"} continue
+        if {$which eq "clock" && [$net getSigType] ne "CLOCK"} continue
+        if {$which eq "signal" && [$net getSigType] eq "CLOCK"} continue
+        incr count [set_wire_type $net $type]
+    }
+    return $count
+}
+
+proc lock_placed {} {
+    set locked {}
+    foreach inst [[block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    return $locked
+}
+
+proc unlock {locked} {
+    foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
 }
 
-# every signal net loses its wires and is routed again along the new guides. The router stops
-# on its own wires where it reads them back at off-grid macro and port pins (DRT-1010,
-# non-orthogonal wire), so keeping the untouched nets' wires is not an option here.
+# detailed route of the nets that have no wire; the markers are counted from the router's
+# report of each run, and the last one is also eco_drc.rpt
+set route_runs 0
+proc route_unrouted {} {
+    global out route
+    set drc_file $out/reports/eco_drc_[incr ::route_runs].rpt
+    file delete $drc_file $out/reports/eco_drc.rpt
+    detailed_route -output_drc $drc_file -droute_end_iter $route(end_iteration) -verbose 1
+    set markers 0
+    if {[file exists $drc_file]} {
+        set markers [regexp -all {violation type} [exec cat $drc_file]]
+        file copy $drc_file $out/reports/eco_drc.rpt
+    }
+    return $markers
+}
+
+proc antenna_nets {} {
+    tee -variable report {check_antennas}
+    set violations 0
+    regexp {Found (\d+) net violations} $report -> violations
+    return $violations
+}
+
+proc master_count {master} {
+    set count 0
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# timing on the routed wires as fill.odb has them. The global route's estimate goes in first,
+# so that a net the repair changes is estimated again from its incremental global route
+# instead of no wire at all; the extraction then replaces it on every net.
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -global_routing
+extract $out/fill.odb eco_before.spef
+set before [corner_slacks]
+puts "eco: before the change, extracted: $before"
+lassign [snapshot] cells_before nets_before
+set prints_before [wire_prints]
+
+# every cell stays locked in place through the repair. One pass of the detailed placer moves
+# nothing but sets the placer up: with the global route's estimate the repair legalizes each
+# new buffer at once, and in a session without a placer pass that stops openroad with signal 8
+# in dpl::Opendp::pointOffMacro. Hold repair then runs the placer over every cell that is not
+# locked (336 cells moved at e341aef when they were not). Locked cells are still resized.
+set locked [lock_placed]
+detailed_placement
+
+# slew and capacitance on signal nets, then setup and hold, all on the extracted wires. The
+# clock nets keep their wires: repair_clock_nets, which measured no long clock wire at e341aef,
+# finds two on the global route's estimate and would route them again. Setup repair removes
+# no buffer: that joins two routed nets, and the incremental global route, loaded from the
+# guides, stops on the join (GRT-0013, net not present in FastRouteCore structures).
+repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
+repair_timing -setup -setup_margin $eco(setup_margin_ns) -max_passes $eco(repair_passes) -skip_buffer_removal
+repair_timing -hold -hold_margin $eco(hold_margin_ns) -max_buffer_percent $eco(max_buffer_pct)
+unlock $locked
+set repaired [corner_slacks]
+puts "eco: after the repair, extracted and estimated: $repaired"
+
+# only new and resized cells move in legalization
+set changed {}
+set locked {}
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    } else {
+        lappend changed $inst
+    }
+}
+detailed_placement
+unlock $locked
+global_connect
+
+# a net is touched where a pin joined or left it, or where a cell on it changed its master,
+# place or orientation. Only these nets lose their wires; the incremental global route gives
+# them new guides and drops the wires of any net it routes again on its own.
 set touched [dict create]
-foreach inst $changed {
+foreach net [[block] getNets] {
+    if {![signal_net $net]} continue
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+        dict set touched $name $net
+    }
+}
+set moved 0
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} continue
+    if {[dict exists $cells_before $name]} {
+        incr moved
+    }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        if {[signal_net $net]} {
             dict set touched [$net getName] $net
         }
     }
 }
-set markers 0
-if {[llength $changed]} {
-    foreach net [[block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
-    global_route -end_incremental -allow_congestion -congestion_iterations $grt(congestion_iterations) \
-        -congestion_report_file $out/reports/eco_congestion.rpt
-
-    set drc_file $out/reports/eco_drc.rpt
-    file delete $drc_file
-    detailed_route -output_drc $drc_file -droute_end_iter $route(end_iteration) -verbose 1
-    if {[file exists $drc_file]} {
-        set markers [regexp -all {violation type} [exec cat $drc_file]]
-    }
-} else {
-    global_route -end_incremental
 }
-puts "eco: [llength $changed] new or resized cells on [dict size $touched] nets"
+tee -variable rerouted [list global_route -end_incremental -allow_congestion \
+    -congestion_iterations $grt(congestion_iterations) -congestion_report_file $out/reports/eco_congestion.rpt]
+set congested [regexp {GRT-0115} $rerouted]
+set to_route [unrouted_nets]
+set touched_clocks [llength [lmap name $to_route { expr {[[[block] findNet $name] getSigType] eq "CLOCK" ? $name : [continue]} }]]
+puts "eco: [llength $changed] new or resized cells, $moved cells changed, [dict size $touched] nets touched,\
+    [llength $to_route] nets to route, $touched_clocks of them clock nets ([minutes] min)"
+
+# the wires the ECO keeps may be fixed for the router, once, before its first run: the router
+# keeps the nets it has read for the whole session, so a wire set free later stays fixed
+# for it. With eco(keep_wires) clock the clock nets' wires are fixed, with all every wire,
+# with none no wire, and the router then edits a kept wire only where a new one meets it.
+set frozen 0
+if {$eco(keep_wires) ne "none"} {
+    set frozen [set_wire_types FIXED $eco(keep_wires)]
+}
+puts "eco: $frozen wires fixed"
+set markers [route_unrouted]
+puts "eco: detailed route of the touched nets, $markers markers ([minutes] min)"
+
+# antennas on the routed wires: a diode where a ratio comes within eco(antenna_margin) percent
+# of its limit, the nets it joins lose their wires to the incremental global route, and the
+# router lays them again. Every cell is locked, so that only the diodes move in legalization.
+set antennas_routed [antenna_nets]
+set antennas $antennas_routed
+set diodes_before [master_count $grt(diode)]
+set antenna_rounds 0
+while {$antennas > 0 && $antenna_rounds < $eco(antenna_iterations)} {
+    incr antenna_rounds
+    set locked [lock_placed]
+    repair_antennas $grt(diode) -iterations 1 -ratio_margin $eco(antenna_margin) -allow_congestion
+    unlock $locked
+    global_connect
+    set antenna_routed [unrouted_nets]
+    puts "eco: antenna round $antenna_rounds, [llength $antenna_routed] nets to route"
+    lappend to_route {*}$antenna_routed
+    set markers [route_unrouted]
+    set antennas [antenna_nets]
+    puts "eco: antenna round $antenna_rounds, $antennas antenna nets, $markers markers ([minutes] min)"
+}
+set diodes [expr {[master_count $grt(diode)] - $diodes_before}]
+set_wire_types ROUTED
+
 filler_placement $fill(cells)
 check_placement -verbose
 global_connect
 
-tee -variable antennas {check_antennas}
-set violations 0
-regexp {Found (\d+) net violations} $antennas -> violations
-write_summary eco [list changed_cells [llength $changed] changed_nets [dict size $touched] \
-    drc_markers $markers antenna_nets $violations before [join $before ,]]
+# which wires the ECO left as they were, and whether a clock net's wire changed
+set prints_after [wire_prints]
+set changed_wires {}
+dict for {name print} $prints_before {
+    if {![dict exists $prints_after $name] || [dict get $prints_after $name] ne $print} {
+        lappend changed_wires $name
+    }
+}
+set clock_rewired [lmap name $changed_wires {
+    set net [[block] findNet $name]
+    expr {$net ne "NULL" && [$net getSigType] eq "CLOCK" ? $name : [continue]}
+}]
+set to_route [lsort -unique $to_route]
+puts "eco: [llength $changed_wires] wires changed of [dict size $prints_before], [llength $to_route] nets routed anew;\
+    clock nets with a changed wire: [llength $clock_rewired] $clock_rewired"
+if {$markers > 0} {
+    puts "eco: $markers router markers are left, see $out/reports/eco_drc.rpt"
+}
 
+# timing on the new wires, extracted from the database as written
 write_db $out/eco.odb
+extract $out/eco.odb eco_after.spef
+set after [corner_slacks]
+puts "eco: after the change, extracted: $after"
+path_groups
+report_paths eco
+write_summary eco [list changed_cells [llength $changed] moved_cells $moved touched_nets [dict size $touched] \
+    routed_nets [llength $to_route] changed_wires [llength $changed_wires] \
+    clock_nets_changed [llength $clock_rewired] fixed_wires $frozen congested_global_route $congested \
+    drc_markers $markers antenna_nets_routed $antennas_routed antenna_nets $antennas diodes $diodes \
+    detailed_routes $route_runs minutes [minutes] before [join $before ,] repaired [join $repaired ,]]

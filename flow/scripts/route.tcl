@@ -61,7 +61,7 @@ while {$antennas > 0 && $antenna_rounds < $route(antenna_iterations)} {
             lappend locked $inst
         }
     }
-    repair_antennas $route(diode) -iterations 1 -ratio_margin $route(antenna_margin)
+    repair_antennas $route(diode) -iterations 1 -ratio_margin $route(antenna_margin) -allow_congestion
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
