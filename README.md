@@ -41,7 +41,7 @@ Closed: the specification, interface and review documents, with the design revie
 
 Open, each with its figure in `signoff/pending`:
 - the shallow clock tree (57827f8) has been built and routed globally without overflow, and the route stage of 18dc72e laid it with no router marker and 14 antenna nets after one round of diodes (`runs/clock_tree_closure.rst`); that run was stopped in its second antenna round, and the tree has not been through the ECO, fill or sign-off. At the clock-tree stage its latest register is 3.12 ns (limit 3.0), one rotator register is 2.28 ns below the array gate (limit 2.0), and the score branch's mean is 0.28 ns after the mean of all registers (limit 0.15). No step trims branch means yet.
-- the ECO: at 936ffbe it destroys and re-routes every signal wire, which left three signal shorts, an M5.b error, 79 antenna nets and detoured nets with 7.7 ns of slew and −3.762 ns of setup. The route stage now repairs antennas on the detailed wires and keeps the others; an ECO that keeps untouched wires is being written and is not yet part of the flow.
+- the ECO: at 936ffbe it destroys and re-routes every signal wire, which left three signal shorts, an M5.b error, 79 antenna nets and detoured nets with 7.7 ns of slew and −3.762 ns of setup. The route stage now repairs antennas on the detailed wires and keeps the others, and since 1a8af5a the ECO extracts in a separate session (an extraction in the router's session made it misread its own wires, DRT-1010), re-routes only the nets it changed and repairs antennas; on e341aef's fill database it left 0 router markers, 0 antenna nets and one endpoint each at −0.043 ns setup and hold (`runs/eco_incremental.rst`). It has not run on the new tree or through sign-off.
 - hold at the fast corner (−0.032 ns) and removal at the core reset synchronizer (−0.005 ns) at 936ffbe.
 - the own clock_tree script as now committed fails on the e341aef tree (21 limits) and on the new tree at the clock-tree stage (4 limits).
 
