@@ -31,7 +31,7 @@ cts_inputs = flow/scripts/cts.tcl $(COMMON) $(SDC)
 cts_settings = kit design synth floorplan place cts
 grt_inputs = flow/scripts/grt.tcl $(COMMON) $(SDC)
 grt_settings = kit design place cts grt
-route_inputs = flow/scripts/route.tcl $(COMMON)
+route_inputs = flow/scripts/route.tcl flow/scripts/route_antennas.tcl $(COMMON)
 route_settings = kit design place route
 fill_inputs = flow/scripts/fill.tcl $(COMMON)
 fill_settings = kit design fill
@@ -88,8 +88,10 @@ $(FLOW)/cts.odb: $(FLOW)/place.odb $(SIGNATURES)/cts.sig
 $(FLOW)/grt.odb: $(FLOW)/cts.odb $(SIGNATURES)/grt.sig
 	$(call run,60m,$(OPENROAD) flow/scripts/grt.tcl,$(FLOW)/grt.log)
 
+# the detailed route, then antenna repair on its wires in a session of its own
 $(FLOW)/route.odb: $(FLOW)/grt.odb $(SIGNATURES)/route.sig
-	$(call run,180m,$(OPENROAD) flow/scripts/route.tcl,$(FLOW)/route.log)
+	$(call run,150m,$(OPENROAD) flow/scripts/route.tcl,$(FLOW)/route.log)
+	$(call run,90m,$(OPENROAD) flow/scripts/route_antennas.tcl,$(FLOW)/route_antennas.log)
 
 $(FLOW)/fill.odb: $(FLOW)/route.odb $(SIGNATURES)/fill.sig
 	$(call run,20m,$(OPENROAD) flow/scripts/fill.tcl,$(FLOW)/fill.log)

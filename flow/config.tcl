@@ -164,17 +164,15 @@ set grt(layer_rc) {
     Metal5 4.41e-4 1.68e-4
 }
 set grt(congestion_iterations) 40
-set grt(diode) sg13g2_antennanp
-set grt(antenna_iterations) 3
-set grt(antenna_margin) 20
 
 # detailed route
 set route(end_iteration) 20
 # diodes on the detailed wires where a ratio comes within the margin (percent) of its limit,
-# then a detailed route of the nets they join, until check_antennas is clean or the rounds run out
+# then a detailed route of the nets they join, until check_antennas is clean or the rounds run out.
+# With a margin of 10, one round left 14 of 221 nets over a ratio at 57827f8.
 set route(diode) sg13g2_antennanp
 set route(antenna_iterations) 3
-set route(antenna_margin) 10
+set route(antenna_margin) 30
 
 # fill
 set fill(cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -190,7 +188,7 @@ set eco(max_buffer_pct) 2
 # diodes on the routed wires where a ratio comes within the margin (percent) of its limit, then
 # a detailed route of the nets they join, until check_antennas is clean or the rounds run out
 set eco(antenna_iterations) 3
-set eco(antenna_margin) 10
+set eco(antenna_margin) 30
 # the wires the ECO fixes for the router: none, clock or all. With clock, 19 shorts between new
 # signal wires and fixed clock wires were left at e341aef; with all, the router could not finish
 # a new net among fixed wires in the camera pins' strip. With none, the router edits a kept

@@ -285,3 +285,153 @@ proc clear_column {} {
     puts "macro column: $moved cells moved out"
     return $moved
 }
+
+# every capacitance of a SPEF times factor: the total on each *D_NET line and the last field of
+# each line in a *CAP section, ground and coupling alike
+proc scale_spef {from to factor} {
+    set in [open $from]
+    set out [open $to w]
+    fconfigure $in -buffersize 1000000
+    fconfigure $out -buffersize 1000000
+    set section ""
+    set nets 0
+    set unit ""
+    while {[gets $in line] >= 0} {
+        switch -glob -- $line {
+            {\*C_UNIT *} {
+                set unit $line
+            }
+            {\*D_NET *} {
+                set fields [split $line]
+                lset fields end [format %.6g [expr {[lindex $fields end] * $factor}]]
+                set line [join $fields]
+                set section ""
+                incr nets
+            }
+            {\*CAP} {
+                set section cap
+            }
+            {\**} {
+                set section ""
+            }
+            default {
+                if {$section eq "cap" && $line ne ""} {
+                    set fields [split $line]
+                    lset fields end [format %.6g [expr {[lindex $fields end] * $factor}]]
+                    set line [join $fields]
+                }
+            }
+        }
+        puts $out $line
+    }
+    close $in
+    close $out
+    if {$unit ne "*C_UNIT 1 PF" || $nets == 0} {
+        file delete $to
+        error "$from: '$unit' and $nets nets, where '*C_UNIT 1 PF' and nets were expected"
+    }
+    puts "$to: $nets nets, capacitance times $factor of $from"
+}
+
+# the kit's nominal extraction read into each corner with sign-off's capacitance for it
+proc read_extraction {spef} {
+    global kit
+    foreach corner $::flow_corners {
+        set scaled [file rootname $spef]_$corner.spef
+        scale_spef $spef $scaled [dict get $kit(capacitance_scale) $corner]
+        read_spef -corner $corner $scaled
+    }
+}
+
+proc signal_net {net} {
+    return [expr {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]}]
+}
+
+proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+    lappend pins {*}[lmap bterm [$net getBTerms] { $bterm getName }]
+    return [lsort $pins]
+}
+
+proc unrouted_nets {} {
+    set found {}
+    foreach net [[block] getNets] {
+        if {[signal_net $net] && [$net getWire] eq "NULL" && [llength [net_pins $net]] > 1} {
+            lappend found [$net getName]
+        }
+    }
+    return $found
+}
+
+proc lock_placed {} {
+    set locked {}
+    foreach inst [[block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    return $locked
+}
+
+proc unlock {locked} {
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+proc master_count {master} {
+    set count 0
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc antenna_nets {} {
+    tee -variable report {check_antennas}
+    set violations 0
+    regexp {Found (\d+) net violations} $report -> violations
+    return $violations
+}
+
+# a detailed route with its markers written to reports/NAME.rpt; returns the marker count
+proc route_detailed {name} {
+    global out route
+    set drc_file $out/reports/$name.rpt
+    file delete $drc_file
+    tee -variable ::routed [list detailed_route -output_drc $drc_file -droute_end_iter $route(end_iteration) \
+        -drc_report_iter_step 5 -verbose 1]
+    set markers 0
+    if {[file exists $drc_file]} {
+        set markers [regexp -all {violation type} [exec cat $drc_file]]
+    }
+    return $markers
+}
+
+# antennas on the routed wires: a diode where a ratio comes within margin percent of its
+# limit, the nets it joins lose their wires to the incremental global route, and the router
+# lays them again. Every placed cell is locked, so that only the diodes move in legalization.
+# This runs in a session that read the routed database from its file: in the session of the
+# first detailed route the router lays every net again in each round.
+proc antenna_rounds {diode iterations margin name} {
+    set antennas [antenna_nets]
+    set rounds 0
+    set markers 0
+    set rerouted {}
+    while {$antennas > 0 && $rounds < $iterations} {
+        incr rounds
+        set locked [lock_placed]
+        repair_antennas $diode -iterations 1 -ratio_margin $margin -allow_congestion
+        unlock $locked
+        global_connect
+        set nets [unrouted_nets]
+        lappend rerouted {*}$nets
+        set markers [route_detailed ${name}_$rounds]
+        set antennas [antenna_nets]
+        puts "$name: antenna round $rounds, [llength $nets] nets routed again, $antennas antenna nets, $markers markers"
+    }
+    return [list $antennas $rounds $markers [lsort -unique $rerouted]]
+}

@@ -20,7 +20,7 @@ proc minutes {} {
     return [format %.1f [expr {([clock seconds] - $::eco_start) / 60.0}]]
 }
 
-# extraction with the kit's rules, read into both corners. It runs in an openroad of its own
+# extraction with the kit's rules, read into both corners with sign-off's capacitance. It runs in an openroad of its own
 # on a database file: extract_parasitics orders every net's wire into long paths, and the
 # router reads a turn into a point with an extension in such a path as one diagonal segment
 # and stops (DRT-1010, non-orthogonal wire, at the off-track macro and port pins where its own
@@ -35,34 +35,7 @@ proc extract {odb spef} {
     puts $handle [list write_spef $out/$spef]
     close $handle
     exec {*}[auto_execok openroad] -no_init -exit $script > $out/[file rootname $spef].log 2>@1
-    foreach corner {slow fast} {
-        read_spef -corner $corner $out/$spef
-    }
-}
-
-proc signal_net {net} {
-    return [expr {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]}]
-}
-
-# the nets' connections and the cells' masters and places, to find what the repair changed
-proc net_pins {net} {
-    set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
-    lappend pins {*}[lmap bterm [$net getBTerms] { $bterm getName }]
-    return [lsort $pins]
-}
-
-proc snapshot {} {
-    set cells [dict create]
-    foreach inst [[block] getInsts] {
-        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-    set nets [dict create]
-    foreach net [[block] getNets] {
-        if {[signal_net $net]} {
-            dict set nets [$net getName] [net_pins $net]
-        }
-    }
-    return [list $cells $nets]
+    read_extraction $out/$spef
 }
 
 # a wire's coordinates as encoded, to tell afterwards which wires the ECO left as they were
@@ -80,16 +53,6 @@ proc wire_prints {} {
         dict set prints [$net getName] $data
     }
     return $prints
-}
-
-proc unrouted_nets {} {
-    set found {}
-    foreach net [[block] getNets] {
-        if {[signal_net $net] && [$net getWire] eq "NULL" && [llength [net_pins $net]] > 1} {
-            lappend found [$net getName]
-        }
-    }
-    return $found
 }
 
 # a wire written again with every path of the given type, FIXED or ROUTED, and the same shapes.
@@ -145,56 +108,6 @@ proc set_wire_types {type {which all}} {
         if {$which eq "clock" && [$net getSigType] ne "CLOCK"} continue
         if {$which eq "signal" && [$net getSigType] eq "CLOCK"} continue
         incr count [set_wire_type $net $type]
-    }
-    return $count
-}
-
-proc lock_placed {} {
-    set locked {}
-    foreach inst [[block] getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    return $locked
-}
-
-proc unlock {locked} {
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-}
-
-# detailed route of the nets that have no wire; the markers are counted from the router's
-# report of each run, and the last one is also eco_drc.rpt
-set route_runs 0
-proc route_unrouted {} {
-    global out route
-    set drc_file $out/reports/eco_drc_[incr ::route_runs].rpt
-    file delete $drc_file $out/reports/eco_drc.rpt
-    detailed_route -output_drc $drc_file -droute_end_iter $route(end_iteration) -verbose 1
-    set markers 0
-    if {[file exists $drc_file]} {
-        set markers [regexp -all {violation type} [exec cat $drc_file]]
-        file copy $drc_file $out/reports/eco_drc.rpt
-    }
-    return $markers
-}
-
-proc antenna_nets {} {
-    tee -variable report {check_antennas}
-    set violations 0
-    regexp {Found (\d+) net violations} $report -> violations
-    return $violations
-}
-
-proc master_count {master} {
-    set count 0
-    foreach inst [[block] getInsts] {
-        if {[[$inst getMaster] getName] eq $master} {
-            incr count
-        }
     }
     return $count
 }
@@ -296,30 +209,20 @@ if {$eco(keep_wires) ne "none"} {
     set frozen [set_wire_types FIXED $eco(keep_wires)]
 }
 puts "eco: $frozen wires fixed"
-set markers [route_unrouted]
+set markers [route_detailed eco_drc]
 puts "eco: detailed route of the touched nets, $markers markers ([minutes] min)"
 
-# antennas on the routed wires: a diode where a ratio comes within eco(antenna_margin) percent
-# of its limit, the nets it joins lose their wires to the incremental global route, and the
-# router lays them again. Every cell is locked, so that only the diodes move in legalization.
+# antennas on the routed wires (antenna_rounds)
 set antennas_routed [antenna_nets]
-set antennas $antennas_routed
-set diodes_before [master_count $grt(diode)]
-set antenna_rounds 0
-while {$antennas > 0 && $antenna_rounds < $eco(antenna_iterations)} {
-    incr antenna_rounds
-    set locked [lock_placed]
-    repair_antennas $grt(diode) -iterations 1 -ratio_margin $eco(antenna_margin) -allow_congestion
-    unlock $locked
-    global_connect
-    set antenna_routed [unrouted_nets]
-    puts "eco: antenna round $antenna_rounds, [llength $antenna_routed] nets to route"
-    lappend to_route {*}$antenna_routed
-    set markers [route_unrouted]
-    set antennas [antenna_nets]
-    puts "eco: antenna round $antenna_rounds, $antennas antenna nets, $markers markers ([minutes] min)"
+set diodes_before [master_count $route(diode)]
+lassign [antenna_rounds $route(diode) $eco(antenna_iterations) $eco(antenna_margin) eco_antenna] \
+    antennas antenna_rounds round_markers antenna_routed
+if {$antenna_rounds > 0} {
+    set markers $round_markers
+    file copy -force $out/reports/eco_antenna_$antenna_rounds.rpt $out/reports/eco_drc.rpt
 }
-set diodes [expr {[master_count $grt(diode)] - $diodes_before}]
+lappend to_route {*}$antenna_routed
+set diodes [expr {[master_count $route(diode)] - $diodes_before}]
 set_wire_types ROUTED
 
 filler_placement $fill(cells)
@@ -356,4 +259,4 @@ write_summary eco [list changed_cells [llength $changed] moved_cells $moved touc
     routed_nets [llength $to_route] changed_wires [llength $changed_wires] \
     clock_nets_changed [llength $clock_rewired] fixed_wires $frozen congested_global_route $congested \
     drc_markers $markers antenna_nets_routed $antennas_routed antenna_nets $antennas diodes $diodes \
-    detailed_routes $route_runs minutes [minutes] before [join $before ,] repaired [join $repaired ,]]
+    antenna_rounds $antenna_rounds minutes [minutes] before [join $before ,] repaired [join $repaired ,]]

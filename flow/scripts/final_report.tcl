@@ -10,11 +10,10 @@ read_constraints
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
-# one extraction read into each corner, so that the fast corner's hold is judged on it too
+# one extraction read into each corner with sign-off's capacitance there, so that the fast
+# corner's hold is judged on it too
 write_spef $out/final.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $out/final.spef
-}
+read_extraction $out/final.spef
 path_groups
 report_paths final
 set handle [open $out/reports/route.txt]

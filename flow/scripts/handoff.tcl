@@ -14,58 +14,10 @@ file mkdir $handoff
 # the same file as the flow's rcx_patterns.rules, so its typical SPEF is final.spef but for the date)
 # and gives the slow corner (max RC) 1.12 and the fast corner (min RC) 0.88 times the capacitance,
 # resistance unchanged. It writes the factor into *C_UNIT; here the values themselves are scaled
-# and *C_UNIT stays 1 PF, which every reader takes.
-set capacitance_scale [dict create slow 1.12 fast 0.88]
-
-# every capacitance of a SPEF times factor: the total on each *D_NET line and the last field of
-# each line in a *CAP section, ground and coupling alike
-proc scale_spef {from to factor} {
-    set in [open $from]
-    set out [open $to w]
-    fconfigure $in -buffersize 1000000
-    fconfigure $out -buffersize 1000000
-    set section ""
-    set nets 0
-    set unit ""
-    while {[gets $in line] >= 0} {
-        switch -glob -- $line {
-            {\*C_UNIT *} {
-                set unit $line
-            }
-            {\*D_NET *} {
-                set fields [split $line]
-                lset fields end [format %.6g [expr {[lindex $fields end] * $factor}]]
-                set line [join $fields]
-                set section ""
-                incr nets
-            }
-            {\*CAP} {
-                set section cap
-            }
-            {\**} {
-                set section ""
-            }
-            default {
-                if {$section eq "cap" && $line ne ""} {
-                    set fields [split $line]
-                    lset fields end [format %.6g [expr {[lindex $fields end] * $factor}]]
-                    set line [join $fields]
-                }
-            }
-        }
-        puts $out $line
-    }
-    close $in
-    close $out
-    if {$unit ne "*C_UNIT 1 PF" || $nets == 0} {
-        file delete $to
-        error "$from: '$unit' and $nets nets, where '*C_UNIT 1 PF' and nets were expected"
-    }
-    puts "$to: $nets nets, capacitance times $factor of $from"
-}
+# and *C_UNIT stays 1 PF, which every reader takes (scale_spef, kit(capacitance_scale)).
 
 if {$mode eq "spef"} {
-    scale_spef $out/final.spef $handoff/chert_ct_$corner.spef [dict get $capacitance_scale $corner]
+    scale_spef $out/final.spef $handoff/chert_ct_$corner.spef [dict get $kit(capacitance_scale) $corner]
     exit
 }
 
