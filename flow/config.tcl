@@ -153,6 +153,13 @@ set cts(hold_margin_ns) 0.04
 set cts(repair_tns) 100
 set cts(repair_passes) 10
 set cts(max_buffer_pct) 10
+set cts(max_fanout) 8
+set cts(leaf_reach) 150.0
+# branch means are held within 0.15 ns of the mean of all clk registers
+set cts(mean_late_ns) 0.05
+set cts(mean_early_ns) 0.10
+set cts(mean_trim_cells) 16
+set cts(leaf_buffer) sg13g2_buf_8
 
 # global route
 # kohm/um and pF/um per layer, from the same correlation (runs/wire_model.rst)

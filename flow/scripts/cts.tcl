@@ -319,10 +319,249 @@ foreach group $groups {
 close $report
 puts [exec cat $out/reports/cts_macros.txt]
 
+# far sinks
+# where registers are sparse, the tree builder's clusters join registers up to 2.2 mm apart on
+# one leaf (0.53 pF and 0.50 ns of slew at 57827f8). A sink farther than cts(leaf_reach) from its
+# leaf buffer moves to the nearest leaf buffer of the same tree that is nearer and under the
+# fanout limit.
+# The leaves of one tree are at one depth, so the sink keeps its arrival within the tree's skew.
+proc clock_loads {net} {
+    return [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+}
+
+proc distance {iterm inst} {
+    lassign [$iterm getAvgXY] found x y
+    set box [$inst getBBox]
+    return [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
+}
+
+set leaves [dict create]
+foreach net [[block] getNets] {
+    if {[regexp {^clknet_\d+_\d+__leaf_(.+)$} [$net getName] -> tree]} {
+        dict lappend leaves $tree $net
+    }
+}
+set reach [dbu $cts(leaf_reach)]
+set moved_sinks 0
+set stranded [dict create]
+dict for {tree nets} $leaves {
+    foreach net $nets {
+        set driver [[net_driver $net] getInst]
+        foreach iterm [clock_loads $net] {
+            set from [distance $iterm $driver]
+            if {$from <= $reach || [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
+            set best ""
+            set best_distance $from
+            foreach other $nets {
+                if {$other eq $net || [llength [clock_loads $other]] >= $cts(max_fanout)} continue
+                set to [distance $iterm [[net_driver $other] getInst]]
+                if {$to < $best_distance} {
+                    set best $other
+                    set best_distance $to
+                }
+            }
+            if {$best eq ""} {
+                dict lappend stranded [$net getName] $iterm
+                continue
+            }
+            $iterm disconnect
+            $iterm connect $best
+            incr moved_sinks
+            puts [format "far sink %s: %.0f um from %s, now %.0f um on %s" [$iterm getName] [um $from] \
+                [$net getName] [um $best_distance] [$best getName]]
+        }
+    }
+}
+puts "far sinks: $moved_sinks moved"
+
+# a far sink with no leaf near it gets a buffer of its own near it, shared with the other
+# stranded sinks of its leaf within cts(leaf_reach)
+set stranded_buffers 0
+dict for {name iterms} $stranded {
+    while {[llength $iterms]} {
+        set iterms [lassign $iterms first]
+        set group [list $first]
+        set rest {}
+        foreach iterm $iterms {
+            if {[distance $iterm [$first getInst]] <= $reach} {
+                lappend group $iterm
+            } else {
+                lappend rest $iterm
+            }
+        }
+        set iterms $rest
+        set xs {}
+        set ys {}
+        foreach iterm $group {
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set x [expr {round(double([::tcl::mathop::+ {*}$xs]) / [llength $xs])}]
+        set y [expr {round(double([::tcl::mathop::+ {*}$ys]) / [llength $ys])}]
+        insert_buffer -buffer_cell $cts(leaf_buffer) -net [get_nets $name] \
+            -load_pins [lmap iterm $group { get_pins [$iterm getName] }] -location [list [um $x] [um $y]] \
+            -buffer_name "${name}_far" -net_name "${name}_far"
+        incr stranded_buffers
+        puts [format "far sinks %s on a buffer at %.0f %.0f" [join [lmap iterm $group { $iterm getName }]] [um $x] [um $y]]
+    }
+}
+puts "far sinks: $stranded_buffers buffers for stranded sinks"
+
+# clock nets over the fanout limit
+# under the larger fine gates the tree builder's first buffer drives 16 or 32 buffers. Its
+# loads are split by direction from their centre into groups of at most cts(max_fanout), each
+# behind a buffer of the same kind at the group's centre.
+set split 0
+foreach net [[block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads [clock_loads $net]
+    if {[llength $loads] <= $cts(max_fanout)} continue
+    set driver [[net_driver $net] getInst]
+    set points {}
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        lappend points [list $iterm $x $y]
+    }
+    set x0 [expr {[::tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double([llength $points])}]
+    set y0 [expr {[::tcl::mathop::+ {*}[lmap point $points { lindex $point 2 }]] / double([llength $points])}]
+    set points [lsort -real -index 3 [lmap point $points {
+        lappend point [expr {atan2([lindex $point 2] - $y0, [lindex $point 1] - $x0)}]
+    }]]
+    set groups [expr {int(ceil(double([llength $points]) / $cts(max_fanout)))}]
+    set size [expr {int(ceil(double([llength $points]) / $groups))}]
+    for {set first 0} {$first < [llength $points]} {incr first $size} {
+        set group [lrange $points $first [expr {$first + $size - 1}]]
+        set x [expr {round([::tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / double([llength $group]))}]
+        set y [expr {round([::tcl::mathop::+ {*}[lmap point $group { lindex $point 2 }]] / double([llength $group]))}]
+        set pins [lmap point $group { get_pins [[lindex $point 0] getName] }]
+        insert_buffer -buffer_cell [[$driver getMaster] getName] -net [get_nets [$net getName]] -load_pins $pins \
+            -location [list [um $x] [um $y]] -buffer_name "[$driver getName]_split" -net_name "[$net getName]_split"
+        incr split
+    }
+    puts "[$net getName]: [llength $loads] loads in $groups groups"
+}
+puts "fanout: $split buffers added"
+detailed_placement
+
 # port budgets follow the tree from here on
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# branch means
+# the tree builder balances the latest arrival of each branch, and pads the gates of branches
+# with few, close registers with delay buffers up to the deepest one. Sign-off takes the mean
+# arrival of all clk registers. While a branch's mean at the slow corner is later than that by
+# more than cts(mean_late_ns), the latest such branch loses the delay buffer nearest its gate,
+# up to cts(mean_trim_cells) in all, unless that takes a branch that shares the buffer more
+# than cts(mean_early_ns) before the mean.
+proc branch_registers {net} {
+    global kit
+    set registers {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [clock_loads $net] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master]} {
+                lappend nets [[$inst findITerm X] getNet]
+            } elseif {$master eq $kit(clock_gate)} {
+                lappend nets [[$inst findITerm GCLK] getNet]
+            } elseif {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend registers [$iterm getName]
+            }
+        }
+    }
+    return $registers
+}
+
+proc arrival {pin} {
+    return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+# a register that no clock edge reaches has no arrival
+proc mean_arrival {pins} {
+    set values [lmap pin $pins {
+        set value [arrival $pin]
+        expr {[string is double -strict $value] && abs($value) < 1e3 ? $value : [continue]}
+    }]
+    if {[llength $values] < [llength $pins]} {
+        puts "[expr {[llength $pins] - [llength $values]}] of [llength $pins] registers without an arrival"
+    }
+    return [expr {[::tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# the delay buffers that the tree builder put above a gate, nearest the gate first, and the
+# chain below the gate's buffer. One above a gate may serve other gates as well.
+proc delay_chain {gate} {
+    set chain {}
+    set net [[$gate findITerm CLK] getNet]
+    while {[string match delaybuf_* [[set driver [[net_driver $net] getInst]] getName]]} {
+        lappend chain [$driver getName]
+        set net [[$driver findITerm A] getNet]
+    }
+    foreach iterm [clock_loads [[$gate findITerm GCLK] getNet]] {
+        if {![string match *_macros* [[$iterm getInst] getName]]} {
+            set net [[[$iterm getInst] findITerm X] getNet]
+        }
+    }
+    while {1} {
+        set delays [lmap iterm [clock_loads $net] {
+            expr {[string match delaybuf_* [[$iterm getInst] getName]] ? [$iterm getInst] : [continue]}
+        }]
+        if {[llength $delays] != 1} break
+        set inst [lindex $delays 0]
+        lappend chain [$inst getName]
+        set net [[$inst findITerm X] getNet]
+    }
+    return $chain
+}
+
+set all_registers [lmap pin [get_pins -of_objects [all_registers -clock [get_clocks $design(core_clock)] -edge_triggered] \
+    -filter "is_clock == 1"] { get_full_name $pin }]
+set branches [dict create]
+foreach gate [concat $gates [list $always_on]] {
+    dict set branches [$gate getName] [branch_registers [[$gate findITerm GCLK] getNet]]
+}
+set trimmed 0
+while {$trimmed < $cts(mean_trim_cells)} {
+    set mean [mean_arrival $all_registers]
+    set offsets [dict create]
+    set chains [dict create]
+    dict for {name registers} $branches {
+        dict set offsets $name [expr {[mean_arrival $registers] - $mean}]
+        dict set chains $name [delay_chain [[block] findInst $name]]
+        puts [format "branch %s: %d registers, mean %+.3f ns" $name [llength $registers] [dict get $offsets $name]]
+    }
+
+    # the latest branch whose nearest delay buffer can go without taking a branch that shares
+    # it more than the tolerance before the mean
+    set cell ""
+    foreach {name offset} [lsort -stride 2 -index 1 -real -decreasing $offsets] {
+        if {$offset <= $cts(mean_late_ns) || ![llength [dict get $chains $name]]} continue
+        set candidate [lindex [dict get $chains $name] 0]
+        set delay [expr {[arrival $candidate/X] - [arrival $candidate/A]}]
+        set early 0
+        dict for {other chain} $chains {
+            if {[lsearch -exact $chain $candidate] >= 0 && [dict get $offsets $other] - $delay < -$cts(mean_early_ns)} {
+                set early 1
+            }
+        }
+        if {!$early} {
+            set cell $candidate
+            puts [format "branch %s: %s removed at %+.3f ns" $name $cell $offset]
+            break
+        }
+    }
+    if {$cell eq ""} break
+    remove_buffers $cell
+    estimate_parasitics -placement
+    incr trimmed
+}
+puts "branch means: $trimmed delay buffers removed"
+
 report_clock_skew -digits 3 > $out/reports/cts_skew.txt
 puts [exec cat $out/reports/cts_skew.txt]
 set before [corner_slacks]
