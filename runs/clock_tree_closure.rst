@@ -181,11 +181,83 @@ round re-routes far more than the nets it touches (1,959 markers in its first pa
 margin that catches every net in one round is the next change. The stage was stopped during its
 second round, so no routed database of this tree exists yet.
 
-Not met at the clock-tree stage
--------------------------------
+Corrections after the build
+---------------------------
+
+Read at the clock-tree stage of 57827f8, the tree had three faults of the builder's making. One
+leaf of the ungated tree drove six registers up to 2.2 mm apart (0.53 pF), so that
+``u_corr_seq.live_read_b0_q_reg`` saw 0.50 ns of clock slew and was the latest register. Fifteen
+clock pins were over 0.15 ns of slew at the slow corner. The first buffer under eight fine gates
+drove 16 or 32 buffers, against the kit's fanout limit of 8. And the builder had put delay
+buffers above the score, memory and filter gates and below the ungated gate's buffer to balance
+latest arrivals, so that the score branch's 319 registers, all close together, came 0.28 ns after
+the mean:
+
+.. code-block:: text
+
+   clock_root11709/X -> delaybuf_120_clk -> clkbuf_1_1__f_clock_trunk11699
+     -> delaybuf_38_clk ... delaybuf_42_clk -> u_cg_score.u_icg/GCLK     (0.46 ns of delay cells)
+   clkbuf_4_9__f_clock_ungated_regs/X  4 loads  0.301 pF  slew 0.357 -> u_corr_seq.live_read_b0_q_reg/CLK
+
+The clock-tree stage of 5edfd8c corrects each after the build (specification, section Clock
+tree): far registers move to a nearer leaf of their tree, or get a buffer of their own; nets over
+the fanout limit are split by direction; and the latest branch loses its delay cell nearest the
+gate while its mean is more than 0.05 ns late. Each trial ran the stage alone from the placement
+of 57827f8 with 4 threads and was read by the own script on the placement estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock-tree stage
+     - branch means from the mean, slow (ns)
+     - latest register (ns)
+     - below a coarse gate (ns)
+     - delay cells a path (ns)
+     - clock pins over 0.15 ns slew, slow
+     - hold buffers
+   * - 57827f8
+     - -0.049 to +0.276
+     - 3.123
+     - 2.278
+     - 0.855
+     - 15
+     - 361
+   * - far sinks to a leaf within half the distance, else a buffer; split; trim at 0.05 ns, shared cells not weighed
+     - -0.146 to +0.107
+     - 3.242
+     - 2.340
+     - 1.068
+     - not read
+     - 266
+   * - far sinks to any nearer leaf; trim at 0.10 ns
+     - -0.070 to +0.085
+     - 3.112
+     - 2.343
+     - 1.019
+     - not read
+     - 271
+   * - the same, trim at 0.05 ns and below the ungated gate too (5edfd8c)
+     - -0.066 to +0.053
+     - 2.902
+     - 2.343
+     - 0.934
+     - 0
+     - 240
+
+In the last trial 150 registers moved to another leaf and 66 got a buffer of their own, 22 buffers
+split eight nets, and eight delay cells came out (three above the score gate, two above the
+memory and filter gates, three below the ungated gate's buffer). The largest clock-pin slew is
+0.127 ns at the slow corner. The fast corner's branch means lie within -0.011 and +0.058 ns.
+The one limit still missed is 2.343 ns below the array gate at a lane's accumulator register
+(limit 2.0): the array's own padding below its gate (nine delay cells before the rotator's
+registers) and its deeper fine-gate trees are not trimmed, because the array branch is at the
+mean.
+
+Not met at the clock-tree stage of 57827f8
+------------------------------------------
 
 On the placement estimate of 57827f8 the own script still reports four misses: the latest ungated
 register at 3.123 ns (limit 3.0), 2.278 ns below the array gate at one rotator register (limit 2.0),
 and the score branch 0.276 ns (slow) and 0.166 ns (fast) after the mean of all registers (limit
 0.15). The tree builder balances latest arrivals, not means, and the score branch reaches the
-south-east corner. No step trims branch means yet.
+south-east corner. The corrections above were written for these misses.
