@@ -105,6 +105,15 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - 0 router markers after 20 rounds; 221 antenna nets, 14 after one round of diodes
      - not read
+   * - `clock tree for closure <clock_tree_closure.rst>`_, corrections after the build
+     - 5edfd8c, clock-tree stage alone from the placement of 57827f8
+     - clock tree, placement estimate
+     - +0.072
+     - 0
+     - +0.036 fast
+     - not routed
+     - not routed
+     - 935,897
 
 Bench figures come from ``signoff run signoff/chert_ct.toml --only lock,design,bench``.
 
