@@ -38,6 +38,21 @@ proc extract {odb spef} {
     read_extraction $out/$spef
 }
 
+# the cells' masters and places and the nets' connections, to find what the repair changed
+proc snapshot {} {
+    set cells [dict create]
+    foreach inst [[block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    set nets [dict create]
+    foreach net [[block] getNets] {
+        if {[signal_net $net]} {
+            dict set nets [$net getName] [net_pins $net]
+        }
+    }
+    return [list $cells $nets]
+}
+
 # a wire's coordinates as encoded, to tell afterwards which wires the ECO left as they were
 proc wire_prints {} {
     set prints [dict create]
