@@ -132,3 +132,8 @@ The clock tree of the first layout was 4.5 to 5.5 ns deep and padded with up to 
      - minor
      - Chain ends are ungated registers that enable no gate, chosen nearest each port.
      - ``scan_chains.txt`` of the placement, the own scan-shift script and the sign-off's clocks check
+   * - K4
+     - The tree builder balances each branch's latest arrival and pads short branches with delay cells, so a branch of close registers (score) sat 0.28 ns after the mean that the port budgets use. Removing its delay cells one at a time can also move every other branch that shares a cell above the gates, and can take one of them too early.
+     - serious
+     - After the build, the latest branch loses its delay cell nearest its gate while its mean is more than 0.05 ns late, and only if no branch sharing that cell ends more than 0.10 ns early. Far sinks and nets over the fanout limit are corrected first, so the means are read on the final leaves.
+     - own clock-tree script at the clock-tree stage (branch means −0.066 to +0.053 ns slow); sign-off clocks and hold on the routed layout

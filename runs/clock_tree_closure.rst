@@ -177,9 +177,15 @@ The route stage of 18dc72e ran on this global route with 8 threads. The first de
 stalled near a hundred markers for some rounds and ended with none after 20 rounds, in about
 50 minutes. The antenna check then found 221 nets; one round of diodes (353) and the router's
 second pass over the nets they join left 14 nets and no marker, in about 40 minutes more. Each
-round re-routes far more than the nets it touches (1,959 markers in its first pass), so a wider
-margin that catches every net in one round is the next change. The stage was stopped during its
-second round, so no routed database of this tree exists yet.
+round re-routes far more than the nets it touches (1,959 markers in its first pass). The stage
+was stopped during its second round.
+
+Since c2113f1 the rounds run in an OpenROAD session of their own that reads the routed database,
+as the ECO does, with a ratio margin of 30%. On a clean clone of c2113f1 (8 threads, beside a
+second run), the same global route gave the same first detailed route: 0 markers after 20 rounds
+in 52 minutes, 221 antenna nets. Round 1 inserted 353 diodes (as many as a margin of 10 had) and
+left 9 nets, round 2 inserted 17 and left none, with 0 markers; 288 nets were routed again in
+the two rounds, which took 51 minutes together.
 
 Corrections after the build
 ---------------------------
