@@ -259,6 +259,30 @@ The one limit still missed is 2.343 ns below the array gate at a lane's accumula
 registers) and its deeper fine-gate trees are not trimmed, because the array branch is at the
 mean.
 
+The reference channel's mouth
+-----------------------------
+
+On a clean clone of 5edfd8c (the corrected tree) the first detailed route ended its 20 rounds
+with 15 markers, and the ECO's route on the clone of c2113f1 stalled at about 40 for ten rounds.
+Every marker of both lay in one window of about 40 by 50 µm at the mouth of the reference
+channel, east of the column at (865 to 900, 650 to 700) µm, shorts on Metal2 between the
+rotator's reference registers, the channel's read-data nets and clock leaves:
+
+.. code-block:: text
+
+   violation type: Short
+       srcs: net:u_rotator.reference_q\[29\] net:net2586
+       bbox = (883.5800, 681.5600) - (883.7800, 681.7600) on Layer Metal2
+   violation type: Short
+       srcs: net:net4141 net:clknet_4_14__leaf_array_clk_regs
+       bbox = (889.8200, 695.0000) - (890.0200, 695.6200) on Layer Metal2
+
+The window holds 2,043 µm² of cells in 2,000 µm², so it is full: 23 rotator registers, 13
+repeaters of the channel's buses, two ``sg13g2_buf_16`` delay cells of the array's tree, the
+channel's clock buffer and two leaf buffers. The mouth's placement density, not the tree, is the
+cause; the next change keeps the clock tree's delay cells and the channel buffer out of the mouth
+and caps the density there.
+
 Not met at the clock-tree stage of 57827f8
 ------------------------------------------
 
