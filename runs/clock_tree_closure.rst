@@ -279,9 +279,13 @@ rotator's reference registers, the channel's read-data nets and clock leaves:
 
 The window holds 2,043 µm² of cells in 2,000 µm², so it is full: 23 rotator registers, 13
 repeaters of the channel's buses, two ``sg13g2_buf_16`` delay cells of the array's tree, the
-channel's clock buffer and two leaf buffers. The mouth's placement density, not the tree, is the
-cause; the next change keeps the clock tree's delay cells and the channel buffer out of the mouth
-and caps the density there.
+channel's clock buffer and two leaf buffers. It was already full after placement (48 cells,
+2,041 µm², six more repeaters in place of the clock cells), in the placement that both clones
+share. The soft blockage over the mouth keeps other logic out during global placement but sets no
+density, and the rotator's registers and the buses' repeaters belong there. The cause is the
+mouth's density, which the tree's cells and the ECO's changes only tip over. The next change
+gives the mouth blockages a density limit and keeps the tree's delay cells and the channel's
+clock buffer beside the mouth rather than in it.
 
 Not met at the clock-tree stage of 57827f8
 ------------------------------------------
