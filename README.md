@@ -8,13 +8,13 @@ The specification is `doc/specification.rst`, the ports, registers and ring prot
 
 ## Targets and results
 
-Figures come from the run named in each row. The design is not signed off. The latest whole sign-off is `make signoff` on a clean clone of 936ffbe (record `runs/baseline_signoff.rst`): SIGNOFF FAIL, 22 checks passing, every miss in `signoff/pending`. Since then the clock tree, the wire model, the global route and the route stage have changed (57827f8 and later, `runs/clock_tree_closure.rst`, `runs/wire_model.rst`), and that flow has been run to the global route and detailed route but not yet through sign-off. `runs/signoff.csv` still holds the figures recorded at e341aef.
+Figures come from the run named in each row. The design is not signed off, and release 1.0 has not been made. The latest whole sign-off is `make signoff` on a clean clone of 936ffbe (record `runs/baseline_signoff.rst`): SIGNOFF FAIL, 22 checks passing, every miss in `signoff/pending`. The flow has since changed at the clock tree, the wire model, the route stage and the ECO (57827f8 to 44cd29d, `runs/clock_tree_closure.rst`, `runs/wire_model.rst`, `runs/eco_incremental.rst`). Clean clones of that flow have been run through the detailed route and the ECO, but not yet through sign-off. `runs/signoff.csv` still holds the figures recorded at e341aef.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
 | core clock | 8.47 ns, slow corner with OCV | not met: setup −3.762 ns in `func` at an SRAM write-data pin on a net that the ECO's re-route detoured | baseline sign-off, 936ffbe |
 | hold at the fast corner | met | not met: −0.032 ns from `scan_in[1]`, 4 endpoints; removal −0.005 ns at the core reset synchronizer | baseline sign-off, 936ffbe |
-| clock tree (closure plan) | insertion 3.0 ns at most, branch means within 0.15 ns | mean insertion 2.65 ns, latest register 3.12 ns, score branch +0.28 ns (placement estimate at the clock-tree stage; 4.7 ns mean before) | own script clock_tree, 57827f8 |
+| clock tree (closure plan) | insertion 3.0 ns at most, 2.0 ns below the coarse gates, branch means within 0.15 ns | latest register 2.90 ns, branch means −0.066 to +0.053 ns, clock-pin slew 0.127 ns at most (slow); not met: 2.34 ns below the array gate at a lane register (placement estimate at the clock-tree stage; 4.7 ns mean insertion at e341aef) | own script clock_tree, clock-tree stage of 5edfd8c |
 | port registers | within 0.5 ns of the mean clock arrival | not met: 0.606 ns on the padded tree | baseline sign-off, 936ffbe |
 | loop delay | 3,800 cycles at most | 3,663 cycles on the final netlist, every frame | own script loop_delay, 936ffbe |
 | frame interval | 3,800 cycles at most | 3,656 cycles on the final netlist | own script loop_delay, 936ffbe |
@@ -37,13 +37,14 @@ The RTL is frozen at commit 0c56f14. It gives 784,928 µm² of standard cells wi
 
 ## Closed and open
 
-Closed: the specification, interface and review documents, with the design review's R1 to R12, S1 to S3, and C1 to C3 and K1 to K3 for the clock-tree closure; the bit-exact model and its cases; the whole RTL at full size, with one clock gate for each lane since fb23103; the self-checking testbench, whose 16 runs pass with 100% line and branch coverage and 26 of 30 mutants caught (control mutants: bar met); the constraints by mode; the whole flow from synthesis to GDS; the hand-off views and their read-back; the power grid's fix, confirmed on the committed flow (no supply short, no TV1.a at 936ffbe); RTL freeze; CI.
+Closed: the specification, interface and review documents, with the design review's R1 to R12, S1 to S3, and C1 to C3 and K1 to K4 for the clock-tree closure; the bit-exact model and its cases; the whole RTL at full size, with one clock gate for each lane since fb23103; the self-checking testbench, whose 16 runs pass with 100% line and branch coverage and 26 of 30 mutants caught (control mutants: bar met); the constraints by mode; the whole flow from synthesis to GDS; the hand-off views and their read-back; the power grid's fix, confirmed on the committed flow (no supply short, no TV1.a at 936ffbe); RTL freeze; CI.
 
 Open, each with its figure in `signoff/pending`:
-- the shallow clock tree (57827f8) has been built and routed globally without overflow, and the route stage of 18dc72e laid it with no router marker and 14 antenna nets after one round of diodes (`runs/clock_tree_closure.rst`); that run was stopped in its second antenna round, and the tree has not been through the ECO, fill or sign-off. At the clock-tree stage its latest register is 3.12 ns (limit 3.0), one rotator register is 2.28 ns below the array gate (limit 2.0), and the score branch's mean is 0.28 ns after the mean of all registers (limit 0.15). No step trims branch means yet.
-- the ECO: at 936ffbe it destroys and re-routes every signal wire, which left three signal shorts, an M5.b error, 79 antenna nets and detoured nets with 7.7 ns of slew and −3.762 ns of setup. The route stage now repairs antennas on the detailed wires and keeps the others, and since 1a8af5a the ECO extracts in a separate session (an extraction in the router's session made it misread its own wires, DRT-1010), re-routes only the nets it changed and repairs antennas; on e341aef's fill database it left 0 router markers, 0 antenna nets and one endpoint each at −0.043 ns setup and hold (`runs/eco_incremental.rst`). It has not run on the new tree or through sign-off.
-- hold at the fast corner (−0.032 ns) and removal at the core reset synchronizer (−0.005 ns) at 936ffbe.
-- the own clock_tree script as now committed fails on the e341aef tree (21 limits) and on the new tree at the clock-tree stage (4 limits).
+- sign-off of the closure flow. The clock tree now has a trunk, one root buffer, the coarse gates with a buffer each, and three corrections after the build (far sinks, fanout, branch means, 5edfd8c); at the clock-tree stage it misses only the 2.0 ns limit below the array gate. The route stage repairs antennas in a session of its own: on a clean clone of c2113f1 it left 0 router markers and 0 antenna nets, and on a clean clone of 5edfd8c its first detailed route ended with 15 markers. Every marker of both runs, and of the ECO's route on the c2113f1 clone, lies at the reference channel's mouth, a window that is full of cells from placement on (`runs/clock_tree_closure.rst`). The mouth's density comes next; then the ECO and sign-off on that layout.
+- the ECO: since 1a8af5a it keeps untouched wires and extracts in a separate session; on e341aef's fill database it left 0 router markers, 0 antenna nets and one endpoint each at −0.043 ns setup and hold (`runs/eco_incremental.rst`). On the c2113f1 clone it routed 639 changed nets in 95 minutes to 11 markers, all at the reference mouth.
+- the faults at 936ffbe, which came from the ECO's full re-route: three signal shorts, an M5.b error, 79 antenna nets, setup −3.762 ns on a detoured net, hold −0.032 ns at the fast corner, removal −0.005 ns at the core reset synchronizer, 73 slew pins, port skew 0.606 ns and clock slew 570 ps.
+- the own clock_tree script fails on the e341aef tree (21 limits) and on the tree of 5edfd8c at the clock-tree stage (1 limit).
+- hand-off: the Liberty models read up to 0.61 ns optimistic for input setup against flat timing (`runs/handoff.rst`), cause not found; the release record waits for a signed-off build.
 
 ## Tools
 
@@ -53,8 +54,8 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 
     make test
 
-runs the model's unit tests, `signoff run signoff/chert_ct.toml --only lock,design,bench,coverage,mutants`, the flow through placement with its floorplan, scan and constraint checks (`make ci-flow`), and `signoff run --early` on the placed database. On this machine it takes about 13 minutes.
+runs the model's unit tests, `signoff run signoff/chert_ct.toml --only lock,design,bench,coverage,mutants`, the flow through placement with its floorplan, scan and constraint checks (`make ci-flow`), and `signoff run --early` on the placed database. On this machine it takes about 14 minutes (831 s at 44cd29d).
 
 ## Build and sign-off
 
-The flow's stages are `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `fill`, `eco` and `final`; each writes a checkpoint database under `build/flow/` and is remade only when the contents of its inputs or settings change (`flow/README.rst`). `make signoff` builds the layout and then runs `signoff run signoff/chert_ct.toml` and the project's own scripts in `tests/signoff/` (`make signoff-scripts`); from a clean checkout it took 143 minutes on 8 threads at 936ffbe. `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make handoff` writes the GDS, an abstract LEF, Liberty views at the slow and fast corners, the netlist, SPEF at the slow and fast corners and the SDC of both modes to `build/handoff/`, and `make handoff-check` reads them back (`tests/handoff/README.rst`).
+The flow's stages are `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `fill`, `eco` and `final`; each writes a checkpoint database under `build/flow/` and is remade only when the contents of its inputs or settings change (`flow/README.rst`). `make signoff` builds the layout and then runs `signoff run signoff/chert_ct.toml` and the project's own scripts in `tests/signoff/` (`make signoff-scripts`); from a clean checkout it took 143 minutes on 8 threads at 936ffbe. The closure flow's route and ECO stages take longer: on a clean clone of c2113f1 the route stage took 103 minutes and the ECO's route of the changed nets 95. `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make handoff` writes the GDS, an abstract LEF, Liberty views at the slow and fast corners, the netlist, SPEF at the slow and fast corners and the SDC of both modes to `build/handoff/`, and `make handoff-check` reads them back (`tests/handoff/README.rst`).
