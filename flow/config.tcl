@@ -64,7 +64,10 @@ set scan(sync_first_stage) {*stage1_q*}
 set scan(band_height) 15.12
 
 # floorplan
+# the outline is fixed at RTL freeze (0c56f14): the core is sized from that RTL's cell area
+# at 46%, and later RTL fills the same outline
 set floorplan(utilization) 0.46
+set floorplan(frozen_cell_area_um2) 784928
 set floorplan(aspect_ratio) 1.4
 set floorplan(core_margin) {10.08 11.34}
 set floorplan(track_x) 0.48

@@ -3,8 +3,8 @@ source flow/scripts/common.tcl
 read_checkpoint scan
 suppress_message PPL 70
 
-# outline from the synthesized area
-lassign [cell_utilization] cell_area
+# outline from the cell area at RTL freeze
+set cell_area $floorplan(frozen_cell_area_um2)
 set macro_area 0.0
 foreach macro [macros] {
     set master [$macro getMaster]
