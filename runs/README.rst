@@ -114,6 +114,15 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - not routed
      - not routed
      - 935,897
+   * - `preview sign-off of the closure flow <closure_preview.rst>`_
+     - c2113f1 through fill, ECO and sign-off from 44cd29d's scripts
+     - sign-off: SIGNOFF FAIL, 21 passing, own scripts 6 PASS, 1 FAIL, 1 N/A
+     - −0.089
+     - one endpoint, −0.089
+     - −0.020 fast
+     - 0
+     - 1 short at the reference mouth; DRC clean; no antenna net
+     - 947,516
 
 Bench figures come from ``signoff run signoff/chert_ct.toml --only lock,design,bench``.
 
