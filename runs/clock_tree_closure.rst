@@ -263,7 +263,10 @@ The reference channel's mouth
 -----------------------------
 
 On a clean clone of 5edfd8c (the corrected tree) the first detailed route ended its 20 rounds
-with 15 markers, and the ECO's route on the clone of c2113f1 stalled at about 40 for ten rounds.
+with 15 markers after about two hours. Its first antenna round routed 227 nets again in about an hour
+and left 15 antenna nets and 13 markers, and the second round ran into the stage's 90-minute
+limit, which ended the run. The ECO's route on the clone of c2113f1 stalled at about 40 markers
+for ten rounds.
 Every marker of both lay in one window of about 40 by 50 µm at the mouth of the reference
 channel, east of the column at (865 to 900, 650 to 700) µm, shorts on Metal2 between the
 rotator's reference registers, the channel's read-data nets and clock leaves:

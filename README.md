@@ -43,7 +43,7 @@ Open, each with its figure in `signoff/pending`:
 - the reference channel's mouth. Every router marker of the closure flow, and the one short left at sign-off, lies in a 40 by 50 µm window there, which is full of cells from placement on: the step that moves logic out of the column piles 157 cells at the column's edge (`runs/closure_preview.rst`). Lowering the channels' density emptied the window to 74% but cost 3.7 ns of setup at global route, and was not kept.
 - the clock tree on the routed layout. At the clock-tree stage the tree of 5edfd8c misses only the 2.0 ns limit below the array gate, but on the routed tree of 57827f8 the memory branch came 0.645 ns after the mean (0.134 ns on the estimate), since its nets reach the channels through the mouths; the trim reads only the placement estimate. Port registers (0.531 ns) and clock-pin slew (374 ps typical) failed on that tree; the corrections estimate 0.228 ns and 0.127 ns.
 - the last timing and electrical misses of the preview: setup −0.089 ns at one endpoint, hold −0.020 ns at two, five SRAM write-data pins at 0.653 ns of slew (limit 0.595), one read-data pin at 65.8 fF (64), and eight clock buffers at a fanout of 16 or 32 (split since 5edfd8c).
-- sign-off of one commit: the corrected tree and the frozen outline have not been through a whole `make signoff` on a clean clone. The flow takes about four and a half hours now, most of it in the detailed routes at the mouth.
+- sign-off of one commit: the corrected tree and the frozen outline have not been through a whole `make signoff` on a clean clone. The clean clone of 5edfd8c stopped in its route stage, whose antenna rounds ran into the 90-minute limit at the mouth (`runs/clock_tree_closure.rst`). The flow takes four hours or more while the mouth is full, most of it in detailed routing.
 - hand-off: the Liberty models read up to 0.61 ns optimistic for input setup against flat timing (`runs/handoff.rst`), cause not found; the views, the integration figures and the release record wait for a signed-off build.
 
 ## Tools
