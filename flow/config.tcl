@@ -161,7 +161,7 @@ set cts(leaf_reach) 150.0
 # branch means are held within 0.15 ns of the mean of all clk registers
 set cts(mean_late_ns) 0.05
 set cts(mean_early_ns) 0.10
-set cts(mean_trim_cells) 40
+set cts(mean_trim_cells) 80
 set cts(leaf_buffer) sg13g2_buf_8
 set cts(strong_span) 300.0
 

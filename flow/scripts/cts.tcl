@@ -248,6 +248,149 @@ set column_moves [off_column [lmap inst [[block] getInsts] {
 }] 0]
 puts "buffers over the column: $column_moves moves"
 
+proc clock_loads {net} {
+    return [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+}
+
+# tree buffers round the column
+# the tree builder sees no column and puts the upper levels of a tree at the centre of their
+# loads, often in one channel with loads in another, so that the wire leaves by one mouth and
+# comes back by the next (clkbuf_0_memory_clk drove 0.34 pF across three channels, routed tree
+# of 3dee76c). Each tree buffer with pins in more than one part of the column moves, from the
+# gates down, to the point of least wire round the column: on one of its pins, or just outside
+# an end of the column in line with one. Buffers clear of the column stay where the builder
+# balanced them.
+set column_spans [channels]
+lassign [column_box] column_west column_south column_east column_north
+set west_edge [expr {$column_west - [dbu $floorplan(halo)]}]
+set east_edge [expr {$column_east + [dbu [expr {max($floorplan(halo), $floorplan(mouth_depth))}]]}]
+set crossings [concat [lmap span $column_spans { expr {([lindex $span 0] + [lindex $span 1]) / 2} }] \
+    [list [expr {$column_south - [dbu $floorplan(halo)]}] [expr {$column_north + [dbu $floorplan(halo)]}]]]
+
+# a wire from one side of the column to the other runs through a channel or round an end
+proc outside_length {ax ay bx by} {
+    global west_edge east_edge crossings column_south column_north
+    set a_west [expr {$ax <= $west_edge && $ay >= $column_south && $ay < $column_north}]
+    set b_west [expr {$bx <= $west_edge && $by >= $column_south && $by < $column_north}]
+    set a_east [expr {$ax >= $east_edge && $ay >= $column_south && $ay < $column_north}]
+    set b_east [expr {$bx >= $east_edge && $by >= $column_south && $by < $column_north}]
+    if {!(($a_west && $b_east) || ($a_east && $b_west))} {
+        return [expr {abs($ax - $bx) + abs($ay - $by)}]
+    }
+    return [expr {abs($ax - $bx) + [tcl::mathfunc::min {*}[lmap y $crossings { expr {abs($ay - $y) + abs($by - $y)} }]]}]
+}
+
+proc wire_length {ax ay bx by} {
+    global west_edge east_edge
+    set a [column_region $ax $ay]
+    set b [column_region $bx $by]
+    if {[llength $a] == 2 && $a eq $b} {
+        return [expr {abs($ax - $bx) + abs($ay - $by)}]
+    }
+    set ends {}
+    foreach {x region} [list $ax $a $bx $b] {
+        lappend ends [expr {[llength $region] == 2 ? [list $west_edge [expr {abs($x - $west_edge)}] $east_edge [expr {abs($x - $east_edge)}]] : [list $x 0]}]
+    }
+    set best ""
+    foreach {a_x a_cost} [lindex $ends 0] {
+        foreach {b_x b_cost} [lindex $ends 1] {
+            set length [expr {$a_cost + $b_cost + [outside_length $a_x $ay $b_x $by]}]
+            if {$best eq "" || $length < $best} {
+                set best $length
+            }
+        }
+    }
+    return $best
+}
+
+proc tree_wire {inst x y} {
+    set length 0
+    foreach name {A X} {
+        foreach iterm [[[$inst findITerm $name] getNet] getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            if {$name eq "A" && ![$iterm isOutputSignal]} continue
+            lassign [$iterm getAvgXY] found other_x other_y
+            set length [expr {$length + [wire_length $x $y $other_x $other_y]}]
+        }
+    }
+    return $length
+}
+
+set order {}
+set nets [list $root_net]
+set seen [dict create]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [clock_loads $net] {
+        set inst [$iterm getInst]
+        if {[dict exists $seen [$inst getName]]} continue
+        dict set seen [$inst getName] 1
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+            if {[string match clkbuf_* [$inst getName]]} {
+                lappend order $inst
+            }
+            lappend nets [[$inst findITerm X] getNet]
+        } elseif {$master eq $kit(clock_gate)} {
+            lappend nets [[$inst findITerm GCLK] getNet]
+        }
+    }
+}
+set moved 0
+set saved 0
+foreach inst $order {
+    lassign [$inst getLocation] x y
+    set here [tree_wire $inst $x $y]
+    set width [[$inst getMaster] getWidth]
+    set candidates {}
+    set regions [list [column_region $x $y]]
+    foreach name {A X} {
+        foreach iterm [[[$inst findITerm $name] getNet] getITerms] {
+            if {[$iterm getInst] eq $inst || ($name eq "A" && ![$iterm isOutputSignal])} continue
+            lassign [$iterm getAvgXY] found other_x other_y
+            lappend regions [column_region $other_x $other_y]
+            if {[column_region $other_x $other_y] ne "column"} {
+                lappend candidates [list $other_x $other_y]
+            }
+            if {$other_y >= $column_south && $other_y < $column_north} {
+                lappend candidates [list [expr {$west_edge - $width}] $other_y] [list $east_edge $other_y]
+            }
+        }
+    }
+    if {[llength [lsort -unique $regions]] == 1} continue
+    set best [list $here $x $y]
+    foreach point $candidates {
+        lassign $point other_x other_y
+        set length [tree_wire $inst $other_x $other_y]
+        if {$length < [lindex $best 0]} {
+            set best [list $length $other_x $other_y]
+        }
+    }
+    lassign $best length best_x best_y
+    if {$length < 0.9 * $here && $here - $length > [dbu 50.0]} {
+        $inst setLocation $best_x $best_y
+        incr moved
+        set saved [expr {$saved + $here - $length}]
+        puts [format "%s: %.0f um of wire from %.0f %.0f, %.0f um from %.0f %.0f" [$inst getName] \
+            [um $here] [um $x] [um $y] [um $length] [um $best_x] [um $best_y]]
+    }
+}
+puts [format "tree buffers round the column: %d of %d moved, %.0f um of wire saved" $moved [llength $order] [um $saved]]
+
+# a fine gate drives its tree's first buffer beside it, since its own output is weak (a
+# reference write-data gate 230 um from its buffer gave 0.52 ns of slew on the routed tree of
+# 3dee76c)
+set moved 0
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] ne $kit(clock_gate) || [lsearch -exact $root_cells $inst] >= 0} continue
+    set loads [clock_loads [[$inst findITerm GCLK] getNet]]
+    if {[llength $loads] != 1} continue
+    lassign [[[lindex $loads 0] getInst] getLocation] x y
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth]}] $y
+    incr moved
+}
+puts "fine gates: $moved moved beside their first buffer"
+
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -337,10 +480,6 @@ puts [exec cat $out/reports/cts_macros.txt]
 # leaf buffer moves to the nearest leaf buffer of the same tree that is nearer and under the
 # fanout limit.
 # The leaves of one tree are at one depth, so the sink keeps its arrival within the tree's skew.
-proc clock_loads {net} {
-    return [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-}
-
 proc distance {iterm inst} {
     lassign [$iterm getAvgXY] found x y
     set box [$inst getBBox]
@@ -416,6 +555,19 @@ dict for {name iterms} $stranded {
             -buffer_name "${name}_far" -net_name "${name}_far"
         incr stranded_buffers
         puts [format "far sinks %s on a buffer at %.0f %.0f" [join [lmap iterm $group { $iterm getName }]] [um $x] [um $y]]
+
+        # the buffer hangs beside the leaf rather than below it where the leaf's driver has room,
+        # so that the far sinks keep the leaf's depth (the latest registers of the routed tree of
+        # 3dee76c sat one level below their leaf)
+        set leaf [[net_driver [[block] findNet $name]] getInst]
+        set parent [[$leaf findITerm A] getNet]
+        if {$parent ne "NULL" && [llength [clock_loads $parent]] < $cts(max_fanout)
+            && [string match sg13g2_buf_* [[[[net_driver $parent] getInst] getMaster] getName]]} {
+            set far [[[net_driver [$first getNet]] getInst] findITerm A]
+            $far disconnect
+            $far connect $parent
+            puts "far sinks of $name beside their leaf on [$parent getName]"
+        }
     }
 }
 puts "far sinks: $stranded_buffers buffers for stranded sinks"
@@ -529,15 +681,33 @@ proc mean_arrival {pins} {
     return [expr {[::tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# the delay buffers that the tree builder put above a gate, nearest the gate first, and the
-# chain below the gate's buffer. One above a gate may serve other gates as well.
-proc delay_chain {gate} {
+# the delay buffers on a branch's path up to the root, nearest first. A coarse gate's branch
+# also takes the chain below its gate's buffer. The tree builder pads a group of fine gates
+# at any level of its tree, so the walk does not stop at the first buffer that is no delay
+# cell (the lane accumulators' chain stood two levels above their gates, routed tree of 3dee76c).
+proc path_chain {net} {
     set chain {}
-    set net [[$gate findITerm CLK] getNet]
-    while {[string match delaybuf_* [[set driver [[net_driver $net] getInst]] getName]]} {
-        lappend chain [$driver getName]
-        set net [[$driver findITerm A] getNet]
+    while {1} {
+        set driver [[net_driver $net] getInst]
+        if {[lsearch -exact $::root_cells $driver] >= 0} break
+        if {[string match delaybuf_* [$driver getName]]} {
+            lappend chain [$driver getName]
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm CLK]
+        }
+        set net [$input getNet]
     }
+    return $chain
+}
+
+proc delay_chain {gate} {
+    set chain [path_chain [[$gate findITerm CLK] getNet]]
+    if {[lsearch -exact $::root_cells $gate] < 0} {
+        return $chain
+    }
+    set below {}
     foreach iterm [clock_loads [[$gate findITerm GCLK] getNet]] {
         if {![string match *_macros* [[$iterm getInst] getName]]} {
             set net [[[$iterm getInst] findITerm X] getNet]
@@ -549,10 +719,10 @@ proc delay_chain {gate} {
         }]
         if {[llength $delays] != 1} break
         set inst [lindex $delays 0]
-        lappend chain [$inst getName]
+        lappend below [$inst getName]
         set net [[$inst findITerm X] getNet]
     }
-    return $chain
+    return [concat $chain $below]
 }
 
 # the registers that hang on a gate beside its lower gates get a tree of their own, behind a
@@ -560,20 +730,7 @@ proc delay_chain {gate} {
 # top of it. Each such tree counts as a branch whose chain is the one above it, and so does each
 # fine gate with the chain above it.
 proc register_chain {inst} {
-    set chain {}
-    set net [[$inst findITerm A] getNet]
-    while {[llength [clock_loads $net]] == 1} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "" || ![string match delaybuf_* [$driver getName]]} break
-        lappend chain [$driver getName]
-        set net [[$driver findITerm A] getNet]
-    }
-    return $chain
+    return [path_chain [[$inst findITerm A] getNet]]
 }
 
 set all_registers [lmap pin [get_pins -of_objects [all_registers -clock [get_clocks $design(core_clock)] -edge_triggered] \
@@ -595,7 +752,7 @@ foreach inst [[block] getInsts] {
         }
         continue
     }
-    if {![string match clkbuf_regs_* [$inst getName]]} continue
+    if {![string match clkbuf_regs_* [$inst getName]] && ![string match clock_lanes* [$inst getName]]} continue
     set registers [branch_registers [[$inst findITerm X] getNet]]
     if {[llength $registers] && [dict exists $clk_registers [string map {\\ ""} [lindex $registers 0]]]} {
         dict set branches [$inst getName] $registers
@@ -603,7 +760,7 @@ foreach inst [[block] getInsts] {
 }
 proc branch_chain {name} {
     set inst [[block] findInst $name]
-    if {[string match clkbuf_regs_* $name]} {
+    if {[string match clkbuf_regs_* $name] || [string match clock_lanes* $name]} {
         return [register_chain $inst]
     }
     return [delay_chain $inst]
