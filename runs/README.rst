@@ -159,6 +159,15 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - clean (routing, LVS, DRC, antennas)
      - 943,960
+   * - `first SIGNOFF PASS <closure_signoff.rst>`_, ECO buffers at SRAM inputs, fine gates trimmed
+     - 99b18c9 (flow of 3dee76c and f615761), clean clone
+     - ``make signoff``: SIGNOFF PASS, 29 passing, own scripts 6 PASS, 1 FAIL (clock_tree), 1 N/A
+     - +0.478
+     - 0
+     - +0.116 fast
+     - 0
+     - clean (routing, LVS, DRC, antennas)
+     - 949,163
 
 Bench figures come from ``signoff run signoff/chert_ct.toml --only lock,design,bench``.
 

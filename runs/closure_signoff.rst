@@ -241,3 +241,60 @@ antenna net left. Sign-off of the result:
 Every item of the four checks passed, and each check failed only on its pending row, which found
 nothing left to hold. DRC, LVS and the rest of sign-off were not run on this database, and the
 fast-corner hold margin left is 0.4 ps.
+
+Sign-off of 99b18c9
+-------------------
+
+A clean clone of 99b18c9, which holds the clock tree of 3dee76c and the ECO of f615761, ran
+``make signoff SIGNOFF_FLAGS=--record`` on 8 threads in 90 minutes, 56 of them the layout
+(detailed route 13 minutes with 0 markers, antenna rounds 10 minutes, ECO 18 minutes). The
+command's verdict:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 143 s
+   PASS  clocks       16 of 16 items passed, 324 s
+   PASS  routing      6 of 6 items passed, 453 s
+   PASS  lvs          12 of 12 items passed, 648 s
+   PASS  drc          3 of 3 items passed, 1520 s
+   SIGNOFF PASS chert_ct: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - build of 1fc5776
+     - build of 99b18c9
+   * - setup, slow
+     - +0.382 ns
+     - +0.478 ns
+   * - hold, fast / typical / slow
+     - −0.032 / −0.023 / +0.011 ns
+     - +0.116 / +0.201 / +0.312 ns
+   * - port skew, clock-pin slew (typical)
+     - 0.142 ns, 124 ps
+     - 0.132 ns, 79 ps
+   * - static IR drop
+     - 0.078%
+     - 0.079%
+   * - idle power, typical
+     - 4.4%
+     - 4.5% (3.047 of 67.512 mW)
+   * - cell area
+     - 943,960 µm²
+     - 949,163 µm²
+
+The worst hold path is now a reset synchronizer's scan link
+(``u_rst_ring_in_core.stage1_q_reg`` to ``stage2_q_reg/SCD``), and the camera inputs have moved
+off the list. Of the own scripts, scan_shift, reset_x, loop_delay (3,663 cycles), idle_power,
+utilization and no_topmetal2 pass, clock_slew does not apply, and clock_tree misses 6 limits on
+the routed tree:
+
+.. code-block:: text
+
+   slow   root     564  2.627 2.766 3.100  +0.017  u_corr_seq.reference_write_data_q[33]_reg/CLK
+   slow   memory   464  2.705 2.915 3.148  +0.165  below the gate 2.193  u_live_b1_odd.read_data_q[63]_reg/CLK
+   slow   array   4048  2.513 2.749 3.034  -0.001  below the gate 2.280  u_rotator.pair_q[95]_reg/CLK
+
+The design is therefore signed off by the command at 99b18c9, with the own clock_tree script as
+the one open item in ``signoff/pending``.
