@@ -127,9 +127,95 @@ extracted by the own script), 5 limits were missed against 7 on the routed tree 
 after the mean (limit 0.15), and the latest registers are 3.014 to 3.022 ns deep in the root,
 memory and array branches, the array's 2.263 ns below its gate.
 
+After the routed tree of 3dee76c
+--------------------------------
+
+On the detailed route of trial N three causes were read from the latest paths, each at a cost of
+0.1 to 0.5 ns:
+
+.. code-block:: text
+
+   0.336 pF  clkbuf_0_memory_clk at 273 688, in the reference channel, loads in two channels
+   0.082 pF  _71814_/GCLK, 0.521 ns slew, a fine gate 230 um from its first buffer
+   0.310     clknet_1_0__leaf_memory_clk_far11671/X, a far-sink buffer one level below its leaf
+
+The tree builder sees no column, so it puts upper tree buffers at the centre of their loads inside
+one channel and the wires leave by one mouth and come back by the next. A fine gate went to the
+centre of its registers before the build, and the builder put its first buffer elsewhere. A
+buffer for stranded far sinks hung below its leaf and added a level to exactly the sinks that were
+already latest. The trimming of branch means also looked only at delay cells directly above a
+gate, and the chains that the builder put two levels higher stayed, so twenty-register lane
+groups came out 0.2 to 0.3 ns after the mean.
+
+Four trials followed from the placement of 1fc5776, each adding one change to the last:
+
+- P: every tree buffer with pins in more than one part of the column moves to the point of least
+  wire round it (34 buffers, 8.6 mm of wire), and each fine gate stands beside its first buffer
+  (129 gates).
+- Q: branch trimming walks the whole path from a gate to the root for delay cells (61 removed,
+  up to 80 allowed).
+- R: a far-sink buffer hangs beside its leaf on the leaf's driver where that driver has room.
+- S: the lanes' own register tree is trimmed as a branch too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - clock-tree stage: mean, latest, below array gate (ns)
+     - global route: setup, hold fast (ns), hold buffers
+     - detailed route: mean, latest, below array gate (ns)
+     - routed limits missed
+   * - N (3dee76c)
+     - 2.623, 2.905, 2.149
+     - +0.084, −0.002, 47
+     - 2.743, 3.022, 2.263
+     - 5
+   * - P
+     - 2.567, 2.982, 2.133
+     - +0.257, +0.020, 157
+     - 2.671, 3.130, 2.296
+     - 3
+   * - Q
+     - 2.459, 2.883, 2.127
+     - +0.353, +0.010, 79
+     - 2.562, 2.979, 2.213
+     - 1
+   * - R
+     - 2.459, 2.753, 1.997
+     - +0.355, −0.021, 97
+     - 2.545, 2.843, 2.096
+     - 1
+   * - S (a90323e)
+     - 2.457, 2.644, 1.889
+     - +0.124, −0.031, 198
+     - 2.541, 2.890, 2.147
+     - 1
+
+The routed figures are the own script's, extracted from each trial's detailed route before
+antenna rounds and ECO. Trial S meets every limit but one on its detailed route: the latest
+register, ``u_rotator.pair_q[95]_reg``, is 2.890 ns deep (limit 3.0) and 2.147 ns below the array
+gate (limit 2.0). It is one of 30 ``pair_q`` registers that placement put in the strip, reached from
+the east mouths through the reference channel:
+
+.. code-block:: text
+
+   4    0.453    0.124    0.151    2.228 ^ clkbuf_1_0_0_array_clk_regs/X (sg13g2_buf_16)
+                 0.396    0.192    2.420 ^ clkbuf_3_2_0_array_clk_regs/A (sg13g2_buf_16)
+   2    0.125    0.081    0.273    2.693 ^ clkbuf_3_2_0_array_clk_regs/X (sg13g2_buf_16)
+
+The 0.19 ns of wire and 0.40 ns of slew at the channel's far end are about 0.25 ns more than the
+placement estimate gave that path, against 0.08 ns more on average, so the tree builder balanced
+it short. Below the array gate every path has eight to nine levels (the gate and its buffer, three
+distribution levels, a fine gate and three levels under it, or the register trees behind their
+chains), and at about 0.2 ns a routed level that leaves little room under 2.0 ns for any tail.
+Global route needed more hold buffers in S than in Q (198 against 79), since the trimmed lane
+groups now launch earlier into their neighbours.
+
 Not checked
 -----------
 
-The figures are the placement estimate of the clock-tree stage. The routed tree of 1fc5776 is
-measured by its clean-clone sign-off (runs/closure_signoff.rst and runs/README.rst). The
-rotator's register tree, the last one past both limits, has not been looked into.
+The clock-tree stage figures are the placement estimate, and the trials' routed figures come from
+the detailed route before antenna rounds and ECO. The routed trees of 1fc5776 and later commits are
+measured by their clean-clone sign-offs (runs/closure_signoff.rst and runs/README.rst). The
+trials ran their stages on 2 to 6 threads, while sign-off
+runs on 8, so their figures need not repeat exactly there.
