@@ -224,7 +224,8 @@ The tree is built shallow and common at the top, so that every branch meets the 
 - One ``sg13g2_buf_16`` at the root drives the four coarse gates and a fifth gate whose enable and test enable are tied high, in front of the ungated registers. Every branch therefore leaves the root through the same two cells, a gate and its ``sg13g2_buf_16``, and follows them over the corners. The gates and the buffers are placed in two rows beside the root and locked there, and each coarse gate's enable register stands beside its gate.
 - Every fine gate is moved to the centre of its registers before the tree is built, so that it drives the first buffer of its tree over a few microns. The lanes' own registers without an enable get a ``sg13g2_buf_16`` of their own at their centre, apart from the rotator's registers at the mouths.
 - The tree builder balances the branches below the gate buffers, with sink clusters of at most 7 within 60 µm, a buffer every 300 µm, and ``sg13g2_buf_16`` delay cells where a branch is short. The buffers that it puts between the root and the gates, common to every path, are removed again.
-- Three corrections follow the build. A register more than 150 µm from its leaf buffer moves to the nearest leaf of the same tree that is nearer and has fewer than 8 loads, and one with no such leaf gets a ``sg13g2_buf_8`` of its own beside it. A clock net with more than 8 loads is split by direction into groups of at most 8, each behind a buffer of the driver's kind. While a branch's mean arrival at the slow corner is more than 0.05 ns after the mean of all ``clk`` registers, its delay cell nearest the gate is removed, unless that takes a branch sharing the cell more than 0.10 ns before the mean. The builder balances latest arrivals, while sign-off's port budgets and the own limit of 0.15 ns refer to the mean.
+- The builder does not see the column. Every tree buffer with pins in more than one part of it (a channel, the strip or the east side) is therefore moved, from the gates down, to the point of least wire round the column, on one of its pins or just outside an end of the column in line with one, and each fine gate is moved beside the first buffer it drives, because its own output is weak. A tree buffer in a channel that drives only buffers, is fed from outside the column and has no load on its driver's side stands just outside that channel's end, so that it alone drives the channel's wire. Every tree buffer whose net spans more than 150 µm is a ``sg13g2_buf_16``.
+- Three corrections follow. A register more than 150 µm from its leaf buffer moves to the nearest leaf of the same tree that is nearer and has fewer than 8 loads, and one with no such leaf gets a ``sg13g2_buf_8`` of its own beside it, driven by the leaf's driver where that has room, so that it keeps the leaf's depth. A clock net with more than 8 loads is split by direction into groups of at most 8, each behind a buffer of the driver's kind. While a branch's mean arrival at the slow corner is more than 0.05 ns after the mean of all ``clk`` registers, the delay cell nearest its gate on the path to the root is removed, unless that takes a branch sharing the cell more than 0.10 ns before the mean. Coarse gates, fine gates, the register trees behind their delay chains and the lanes' own register tree each count as a branch. The builder balances latest arrivals, while sign-off's port budgets and the own limit of 0.15 ns refer to the mean.
 - Each SRAM clock pin hangs on its branch at the coarse gate, behind a ``sg13g2_buf_16`` beside the gate's own buffer and one at the mouth of its channel for the two facing pins (``u_score`` has its own). The pin then arrives earlier than the registers of its branch and than the ``corr_seq`` registers on the ungated branch that drive its address, enables and write data.
 
 Clock nets are routed on Metal2 to Metal5 like signal nets, because held to Metal4 and Metal5 the nets to the channels had to detour along the mouths.

@@ -163,7 +163,7 @@ set cts(mean_late_ns) 0.05
 set cts(mean_early_ns) 0.10
 set cts(mean_trim_cells) 80
 set cts(leaf_buffer) sg13g2_buf_8
-set cts(strong_span) 300.0
+set cts(strong_span) 150.0
 
 # global route
 # kohm/um and pF/um per layer, from the same correlation (runs/wire_model.rst)

@@ -248,6 +248,15 @@ set column_moves [off_column [lmap inst [[block] getInsts] {
 }] 0]
 puts "buffers over the column: $column_moves moves"
 
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "net [$net getName] has no driver"
+}
+
 proc clock_loads {net} {
     return [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
 }
@@ -377,6 +386,44 @@ foreach inst $order {
 }
 puts [format "tree buffers round the column: %d of %d moved, %.0f um of wire saved" $moved [llength $order] [um $saved]]
 
+# a tree buffer in a channel that drives only buffers, fed from outside the column and with no load
+# on its driver's side, stands just outside the channel's end towards its driver. Its driver's net then stays out of the
+# channel, and it drives the channel's wire alone (the latest register of trial S, 0.19 ns of wire
+# and 0.40 ns of slew at the far end of a net shared with two other branches).
+set mouths 0
+foreach inst $order {
+    lassign [$inst getLocation] x y
+    if {[llength [column_region $x $y]] != 2} continue
+    lassign [[net_driver [[$inst findITerm A] getNet]] getAvgXY] found driver_x driver_y
+    set side [column_region $driver_x $driver_y]
+    if {$side ni {west east}} continue
+    set spans {}
+    set near 0
+    set ys {}
+    foreach iterm [clock_loads [[$inst findITerm X] getNet]] {
+        lassign [$iterm getAvgXY] found load_x load_y
+        if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            set near 1
+        }
+        set region [column_region $load_x $load_y]
+        if {[llength $region] == 2} {
+            lappend spans $region
+            lappend ys $load_y
+        } elseif {$region eq $side} {
+            set near 1
+        }
+    }
+    if {$near || [llength [lsort -unique $spans]] != 1} continue
+    lassign [lindex $spans 0] low high
+    set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+    set y [expr {min(max($y, $low), $high - $row)}]
+    set x [expr {$side eq "east" ? $east_edge : $west_edge - [[$inst getMaster] getWidth]}]
+    $inst setLocation $x $y
+    incr mouths
+    puts [format "%s: at the %s end of the channel at %.0f" [$inst getName] $side [um $low]]
+}
+puts "tree buffers at channel ends: $mouths"
+
 # a fine gate drives its tree's first buffer beside it, since its own output is weak (a
 # reference write-data gate 230 um from its buffer gave 0.52 ns of slew on the routed tree of
 # 3dee76c)
@@ -390,15 +437,6 @@ foreach inst [[block] getInsts] {
     incr moved
 }
 puts "fine gates: $moved moved beside their first buffer"
-
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    error "net [$net getName] has no driver"
-}
 
 # SRAM clocks
 # the macro clock pins go back on their own branch at its coarse gate, through a buffer of
