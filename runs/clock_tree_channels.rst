@@ -211,6 +211,39 @@ chains), and at about 0.2 ns a routed level that leaves little room under 2.0 ns
 Global route needed more hold buffers in S than in Q (198 against 79), since the trimmed lane
 groups now launch earlier into their neighbours.
 
+Two more trials followed, again from the placement of 1fc5776:
+
+- T: a tree buffer in a channel that drives only buffers, fed from outside the column and with no
+  load on its driver's side, stands just outside the channel's end towards its driver (6 buffers).
+  Its driver's net then stays out of the channel, and it drives the channel's wire alone.
+- U: as T, with every tree buffer whose net spans more than 150 µm (300 µm before) made a
+  ``sg13g2_buf_16`` (164 buffers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - clock-tree stage: mean, latest, below array gate (ns)
+     - global route: setup, hold fast (ns), hold buffers
+     - detailed route: mean, latest, below array gate (ns)
+     - routed limits missed
+   * - T
+     - 2.457, 2.638, 1.882
+     - +0.120, −0.028, 80
+     - 2.579, 2.768, 2.015
+     - 1
+   * - U (64cad52)
+     - 2.453, 2.638, 1.882
+     - +0.144, −0.027, 24
+     - 2.538, 2.831, 1.984
+     - 0
+
+In T the rotator's strip registers came up by 0.12 ns and the latest array register became a
+``reference_q`` register 2.015 ns below the gate, behind two ``sg13g2_buf_8`` levels that drove
+0.08 and 0.11 pF. U passes every limit on its detailed route, with little room: 1.984 ns below
+the array gate (limit 2.0), the memory branch 0.126 ns after the mean (limit 0.15) and the latest
+register, ``u_frame_writer.write_data_q[62]_reg``, at 2.831 ns (limit 3.0).
+
 Not checked
 -----------
 
