@@ -168,6 +168,15 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - clean (routing, LVS, DRC, antennas)
      - 949,163
+   * - `sign-off of the column-aware tree <closure_signoff.rst>`_
+     - a90323e, clean clone
+     - ``make signoff``: SIGNOFF PASS, 29 passing, own scripts 6 PASS, 1 FAIL (clock_tree, 1 limit), 1 N/A
+     - +0.687
+     - 0
+     - +0.103 fast
+     - 0
+     - clean (routing, LVS, DRC, antennas)
+     - 947,960
 
 Bench figures come from ``signoff run signoff/chert_ct.toml --only lock,design,bench``.
 

@@ -298,3 +298,23 @@ the routed tree:
 
 The design is therefore signed off by the command at 99b18c9, with the own clock_tree script as
 the one open item in ``signoff/pending``.
+
+Sign-off of a90323e
+-------------------
+
+A clean clone of a90323e, with the tree of trial S (runs/clock_tree_channels.rst), ran
+``make signoff SIGNOFF_FLAGS=--record`` on 8 threads in 92 minutes: SIGNOFF PASS, 29 checks
+passing. Setup is +0.687 ns at the slow corner, hold +0.103 ns fast, +0.206 ns typical and
++0.322 ns slow, port skew 0.151 ns, clock-pin slew 74 ps, static IR drop 0.089%, idle power 4.2%
+at the typical corner (2.802 of 66.781 mW). The own clock_tree script missed one limit, as the
+trial's detailed route had shown:
+
+.. code-block:: text
+
+   FAIL clock_tree: 1 limits missed; insertion 2.886 ns at slow array (limit 3.0 slow, 0 missed);
+   below the coarse gate 2.143 ns at slow array (limit 2.0 slow, 1 missed); branch mean from the
+   clk mean 0.074 ns at slow score (-0.074) (limit 0.15, 0 missed)
+
+Its figures are within 5 ps of those that the own script gave on the trial's detailed route
+before antenna rounds and ECO (2.890 and 2.147 ns), so the trials' routed figures are taken as
+the prediction for sign-off.
