@@ -137,3 +137,8 @@ The clock tree of the first layout was 4.5 to 5.5 ns deep and padded with up to 
      - serious
      - After the build, the latest branch loses its delay cell nearest its gate while its mean is more than 0.05 ns late, and only if no branch sharing that cell ends more than 0.10 ns early. Far sinks and nets over the fanout limit are corrected first, so the means are read on the final leaves.
      - own clock-tree script at the clock-tree stage (branch means −0.066 to +0.053 ns slow); sign-off clocks and hold on the routed layout
+   * - K5
+     - The tree builder sees no macro column, because its obstruction handling merged the column into one box and is off. It puts upper tree buffers at the centre of their loads inside one channel while loads lie in another, so those wires leave by one mouth and come back by the next (0.34 pF on one net), and a net shared by branches into two channels ends in 0.40 ns of slew at its far end. The latest registers of the routed tree were 3.1 to 3.4 ns deep and up to 2.5 ns below the array gate.
+     - serious
+     - Every tree buffer with pins in more than one part of the column moves to the point of least wire round it, a buffer that feeds a channel from outside stands at that channel's end, fine gates stand beside their first buffer, far sinks keep their leaf's depth, every tree buffer spanning more than 150 µm is a ``sg13g2_buf_16``, and branch trimming walks the whole path to the root.
+     - own clock-tree script on the routed layout of 64cad52 (latest register 2.763 ns, 1.999 ns below the array gate, branch means −0.080 to +0.109 ns), sign-off clocks and hold (``runs/clock_tree_channels.rst``, ``runs/closure_signoff.rst``)

@@ -177,6 +177,15 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - clean (routing, LVS, DRC, antennas)
      - 947,960
+   * - `sign-off and release 1.0 <release_1_0.rst>`_, tree buffers at the channel ends
+     - 64cad52, clean clone
+     - ``make signoff``: SIGNOFF PASS, 29 passing, own scripts 7 PASS, 1 N/A
+     - +0.531
+     - 0
+     - +0.110 fast
+     - 0
+     - clean (routing, LVS, DRC, antennas)
+     - 948,958
 
 Bench figures come from ``signoff run signoff/chert_ct.toml --only lock,design,bench``.
 

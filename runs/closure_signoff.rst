@@ -318,3 +318,27 @@ trial's detailed route had shown:
 Its figures are within 5 ps of those that the own script gave on the trial's detailed route
 before antenna rounds and ECO (2.890 and 2.147 ns), so the trials' routed figures are taken as
 the prediction for sign-off.
+
+Sign-off of 64cad52
+-------------------
+
+A clean clone of 64cad52, with the tree of trial U, ran ``make signoff SIGNOFF_FLAGS=--record``
+on 8 threads in 85 minutes, 49 of them the layout: SIGNOFF PASS with 29 checks passing, and
+every own script passing (clock_slew does not apply). The own clock_tree script's figures on the
+final database:
+
+.. code-block:: text
+
+   slow   all_clk   5784  2.352 2.538 2.763
+   slow   root       564  2.369 2.511 2.740  -0.027
+   slow   memory     464  2.506 2.647 2.719  +0.109  below the gate 1.843
+   slow   array     4048  2.375 2.541 2.763  +0.003  below the gate 1.999
+   PASS clock_tree: all limits met; insertion 2.763 ns at slow array (limit 3.0 slow, 0 missed);
+   below the coarse gate 1.999 ns at slow array (limit 2.0 slow, 0 missed); branch mean from the
+   clk mean 0.109 ns at slow memory (+0.109) (limit 0.15, 0 missed)
+
+The part below the array gate meets its limit by 1 ps, at ``u_rotator.pair_q[95]_reg``, so that
+limit has no margin on this layout. ``signoff/pending`` still held the own clock_tree row in the
+clone's checkout. That row has a key of the project's own, which the command does not judge, and
+the file is empty from the commit that records this run. The run is the release record of
+release 1.0 (runs/release_1_0.rst).

@@ -1,0 +1,78 @@
+Release 1.0
+===========
+
+Release 1.0 is commit 64cad52. A clean clone of it, with the specification's locked limits
+beside it, ran ``make signoff SIGNOFF_FLAGS=--record`` with the flow and sign-off on 8 threads.
+The whole target took 85 minutes, 49 of them the layout (placement 8, clock tree 6, detailed
+route 11, antenna rounds 8 and ECO 12 minutes), and sign-off 34 minutes, 26 of them DRC.
+
+Verdict
+-------
+
+.. code-block:: text
+
+   signoff 1.6d: chert_ct (block, ihp-sg13g2); logs in build/signoff/chert_ct
+   PASS  slack        42 of 42 items passed, 154 s
+   PASS  clocks       16 of 16 items passed, 283 s
+   PASS  routing      6 of 6 items passed, 460 s
+   PASS  lvs          12 of 12 items passed, 657 s
+   PASS  drc          3 of 3 items passed, 1547 s
+   SIGNOFF PASS chert_ct: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The 29 checks that passed are lock, design, size, structure, placement, grid, antenna, equiv,
+coverage, bench, crossings, parasitics, electrical, corners, slack, constrained, clocks,
+exceptions, sdc, macros, power, gatesim, routing, ir, rtl, lvs, mutants, drc and goals.
+
+Own scripts
+-----------
+
+.. code-block:: text
+
+   PASS scan_shift: 9 chains shifted with the lengths of build/flow/scan_chains.txt
+        (measured/expected 723/723 x 8, 490/490) on build/flow/final.v
+   PASS reset_x: no control output unknown after both resets (build/flow/synth.v: 245 core
+        cycles checked; build/flow/final.v: 245 core cycles checked)
+   PASS loop_delay: loop_cycles 3663, frame_cycles 3656 (at most 3800) on build/flow/final.v
+   PASS idle_power: idle 2.958 mW, full load 67.419 mW, 4.4% (at most 15%), judged at
+        typ_1p20V_25C, slow_1p08V_125C gives idle 2.444 mW, full load 56.054 mW, 4.4%
+   PASS utilization: starting 46.13% in build/flow/floorplan.odb, 55.62% in build/flow/final.odb
+   PASS clock_tree: all limits met; insertion 2.763 ns at slow array (limit 3.0 slow, 0 missed);
+        below the coarse gate 1.999 ns at slow array (limit 2.0 slow, 0 missed); branch mean
+        from the clk mean 0.109 ns at slow memory (+0.109) (limit 0.15, 0 missed)
+   PASS no_topmetal2: 0 shapes on TopMetal2 (layer 134, every datatype) in build/flow/final.gds
+   N/A clock_slew: no file in flow/sdc limits the slew on clock paths
+
+The lines are shortened. Idle power is judged at the typical corner, because the bench's idle and
+back-to-back traces describe operation at the nominal supply and the slow corner scales idle and
+full load alike (4.4% at both).
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup, slow corner
+     - +0.531 ns (``cam_valid`` to ``memory_enable_q_reg``)
+   * - hold, fast / typical / slow
+     - +0.110 / +0.211 / +0.361 ns
+   * - port skew, ``clk``, slow / fast
+     - 0.203 / 0.107 ns (at most 0.5)
+   * - clock-pin slew, typical
+     - 75 ps (at most 150)
+   * - static IR drop
+     - 0.100% (1.20 mV)
+   * - power, typical corner, full load
+     - 74.3 mW
+   * - standard-cell area
+     - 948,958 µm²
+   * - wire length
+     - 3.55 m
+
+The part of the clock tree below the array gate meets its limit by 1 ps, so a change to the
+placement or the tree can take it over again.
+
+Hand-off views
+--------------
