@@ -4,7 +4,8 @@ Release 1.0
 Release 1.0 is commit 64cad52. A clean clone of it, with the specification's locked limits
 beside it, ran ``make signoff SIGNOFF_FLAGS=--record`` with the flow and sign-off on 8 threads.
 The whole target took 85 minutes, 49 of them the layout (placement 8, clock tree 6, detailed
-route 11, antenna rounds 8 and ECO 12 minutes), and sign-off 34 minutes, 26 of them DRC.
+route 11, antenna rounds 8 and ECO 12 minutes), and the sign-off command with the own scripts
+36 minutes, 26 of them DRC.
 
 Verdict
 -------
@@ -42,9 +43,9 @@ Own scripts
    PASS no_topmetal2: 0 shapes on TopMetal2 (layer 134, every datatype) in build/flow/final.gds
    N/A clock_slew: no file in flow/sdc limits the slew on clock paths
 
-The lines are shortened. Idle power is judged at the typical corner, because the bench's idle and
-back-to-back traces describe operation at the nominal supply and the slow corner scales idle and
-full load alike (4.4% at both).
+The lines are shortened. Idle power is judged at the typical corner, because the share describes
+normal operation at the nominal supply, where sign-off's power check also reads power. The slow
+corner gives the same 4.4%.
 
 Figures
 -------
