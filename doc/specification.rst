@@ -230,6 +230,8 @@ The tree is built shallow and common at the top, so that every branch meets the 
 
 Clock nets are routed on Metal2 to Metal5 like signal nets, because held to Metal4 and Metal5 the nets to the channels had to detour along the mouths.
 
+On the layout of release 1.0 (64cad52) the ``clk`` registers are reached between 2.352 and 2.763 ns at the slow corner, with a mean of 2.538 ns, and the branch means lie between 0.080 ns before and 0.109 ns after it. The latest register is 1.999 ns below the array gate, the most delay cells on any path come to 0.696 ns, and every SRAM clock pin leads the registers that drive it by at least 0.275 ns at the fast corner. The port registers lie within 0.203 ns of the mean, and the worst clock-pin slew is 75 ps at the typical corner (record *Release 1.0*).
+
 Resets
 ------
 
@@ -288,4 +290,4 @@ An 80 µm strip of rows between the column and the west edge holds the camera in
 
 The outline is fixed at RTL freeze. The frozen RTL gives 784,928 µm² of standard cells with scan flip-flops and 836,259 µm² of macros, so 46% utilization gives a core of 1,884.00 by 1,349.46 µm (1.40 to 1) and a die of 1,904.16 by 1,372.14 µm, 2,612,774 µm². The core is 91 µm taller than the shortest column, which therefore fits.
 
-Macros have a 10 µm halo except on their pin edges. No cell is placed in the gaps between pairs, where only Metal5 passes, or within 40 µm of a channel's east mouth, which the channel's buses cross. The channels hold at most 60% cells after global placement. Signals use Metal1 to Metal5. The power grid has Metal1 followpins, horizontal Metal5 straps that also cross the macros' Metal4 supply pins, and vertical TopMetal1 straps that carry the block's supply pins. TopMetal2 is left to the chip. The static drop limit is 3% on each of VDD and VSS.
+Macros have a 10 µm halo except on their pin edges. No cell is placed in the gaps between pairs, where only Metal5 passes, or within 40 µm of a channel's east mouth, which the channel's buses cross. The channels hold at most 60% cells after global placement. Signals use Metal1 to Metal5. The power grid has Metal1 followpins, horizontal Metal5 straps that also cross the macros' Metal4 supply pins, and vertical TopMetal1 straps that carry the block's supply pins. TopMetal2 is left to the chip. The static drop limit is 3% on each of VDD and VSS. On the layout of release 1.0 the static drop is 0.100% at the workload's 74.3 mW, and the standard cells fill 55.62% of the core outside the macros.
