@@ -89,9 +89,10 @@ with the final stage's outputs held as made (``-o``) so that nothing of the layo
 
 They took 77 and 82 seconds. The nine views are the GDS, the abstract LEF, the Liberty models at
 the slow and fast corners, the scan-inserted netlist, SPEF at both extraction corners and the SDC
-of ``func`` and ``shift``. Read back against flat timing of the netlist with its SPEF, the models
-are within +0.001 ns on input setup, +0.051 ns on input hold and −0.009 ns on output setup at
-either corner, while output hold is up to 0.156 ns optimistic at the slow corner and 0.077 ns at
-the fast one (``scan_out[8]``), the known limit of the model writer. What the read-back covers
+of ``func`` and ``shift``. Read back against flat timing of the netlist with its SPEF, the
+models are at most 0.001 ns optimistic on input setup and 0.051 ns on input hold, and pessimistic
+on output setup, at either corner (model minus flat slack up to +0.001, +0.051 and −0.021 ns).
+Output hold is up to 0.156 ns optimistic at the slow corner and 0.077 ns at the fast one
+(``scan_out[8]``), the known limit of the model writer. What the read-back covers
 and leaves out is in record *Hand-off views and their read-back*, and the integration notes are
 ``doc/integration.rst``.
