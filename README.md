@@ -41,7 +41,7 @@ The RTL is frozen at commit 0c56f14. It gives 784,928 µm² of standard cells wi
 
 Closed: the specification, interface and review documents, with the design review's R1 to R12, S1 to S3, and C1 to C3 and K1 to K5 for the clock-tree closure; the bit-exact model and its cases; the whole RTL at full size, with one clock gate for each lane since fb23103; the self-checking testbench, whose 16 runs pass with 100% line and branch coverage and 26 of 30 mutants caught (control mutants: bar met); the constraints by mode; the whole flow from synthesis to GDS; the clock tree against the closure plan's limits; SIGNOFF PASS with every own script passing on a clean clone of 64cad52; the hand-off views and their read-back; release 1.0; RTL freeze; CI. `signoff/pending` is empty.
 
-Open: nothing is listed. Known limits of the release are in `doc/integration.rst`: the Liberty models' output hold is up to 0.17 ns optimistic, a limit of the model writer, and the part of the clock tree below the array gate meets its own limit by 1 ps.
+Open: nothing is listed. Known limits of the release are in `doc/integration.rst`: the Liberty models' output hold is up to 0.156 ns optimistic (release build), a limit of the model writer, and the part of the clock tree below the array gate meets its own limit by 1 ps.
 
 ## Tools
 
