@@ -277,44 +277,118 @@ Views of 1fc5776
 ----------------
 
 The views of the build in the record *Sign-off of the flow with closed mouths*, section 1fc5776,
-were written from that build's final database in its own checkout (390f158, whose flow is that of
-1fc5776) and read back there. Every OpenROAD session of both targets used 3 threads.
+were written and read back in that build's checkout (390f158) with the same two targets and
+``FLOW_THREADS=3``, and the read-back ended ``PASS handoff_check: 40 checks``. They are superseded
+by the views of 64cad52, and their figures are in the table of the next section.
+
+Views of 64cad52
+----------------
+
+The views of release 1.0 were written from the final database of the clean clone of 64cad52 that
+ran ``make signoff SIGNOFF_FLAGS=--record`` (record *Release 1.0*). Both targets ran while the
+sign-off command was still in its DRC in the same clone, since they read only ``build/flow`` and
+write only ``build/handoff`` and ``build/handoff_check``. A dry run (``make -n``) with the three
+``-o`` options listed the nine views and nothing else, no flow stage and no stage signature.
 
 .. code-block:: text
 
-   FLOW_THREADS=3 make -o build/flow/reports/final.txt -o build/flow/final.odb -o build/flow/final.gds handoff
+   FLOW_THREADS=4 make -o build/flow/reports/final.txt -o build/flow/final.odb -o build/flow/final.gds handoff
    make handoff-check
 
-The read-back ended ``PASS handoff_check: 40 checks``. ``chert_ct.gds`` and ``chert_ct.v`` are
-byte for byte ``final.gds`` and ``final.v``, and the GDS has the SHA-256 that sign-off recorded for
-its input (``ba3722c9…``), on which DRC and LVS passed. Flat timing of the hand-off netlist with
-its SPEF and func SDC gave a worst setup slack of +0.249 ns (slow) and +2.931 ns (fast), and a worst
-hold slack of −0.073 ns (slow) and −0.092 ns (fast).
-
-Model minus flat slack (ns, ``rst_n`` and ``ring_rst_n`` left out):
+``make handoff`` took 77 s (1.3 minutes) and ``make handoff-check`` 82 s (1.4 minutes), both with
+exit status 0 and every OpenROAD session on 4 threads. The logs are ``build/handoff/*.log`` and
+``build/handoff_check/*.log`` of the clone.
 
 .. list-table::
    :header-rows: 1
 
-   * - corner
-     - input setup
-     - input hold
-     - output setup
-     - output hold
-   * - slow
+   * - view
+     - written from
+   * - ``chert_ct.gds``
+     - ``final.gds``, byte for byte, with the SHA-256 that sign-off recorded for its input
+       (``20fd5fa7…``), on which DRC and LVS passed
+   * - ``chert_ct.v``
+     - ``final.v``, byte for byte
+   * - ``chert_ct_slow.spef``, ``chert_ct_fast.spef``
+     - ``final.spef`` with the capacitance times 1.12 and 0.88
+   * - ``chert_ct_slow.lib``, ``chert_ct.lef``, ``chert_ct_func.sdc``
+     - ``final.odb`` (SHA-256 ``a4b556ab…``, sign-off's input) at the slow corner in ``func``
+   * - ``chert_ct_fast.lib``
+     - ``final.odb`` at the fast corner in ``func``
+   * - ``chert_ct_shift.sdc``
+     - ``final.odb`` at the slow corner in ``shift``
+
+From the read-back, which passed every check (``...`` marks shortened lines):
+
+.. code-block:: text
+
+   ok lib/slow/clock_pins: clk insertion 1.369 to 2.828 ns, ring_clk insertion 0.882 to 1.194 ns
+   ok lib/fast/clock_pins: clk insertion 0.615 to 1.290 ns, ring_clk insertion 0.384 to 0.535 ns
+   ok spef/corners: net capacitance 695.9 pF slow, 546.8 pF fast, ratio 1.2727 (sign-off's 1.12 to 0.88: 1.2727), nominal 621.3 pF
+   ok netlist/slow: chert_ct.v linked with the kit's slow views: 55254 instances, 6274 scan flip-flops; ... worst slack 0.4273 ns setup, 0.2954 ns hold with the func SDC
+   ok netlist/fast: chert_ct.v linked with the kit's fast views: ... worst slack 2.8438 ns setup, 0.0833 ns hold with the func SDC
+   ok model/slow/optimism: model minus flat at most +0.1 ns for input setup, input hold, output setup: input setup up to -0.009, input hold up to +0.051, output setup up to -0.025
+   ok model/fast/optimism: model minus flat at most +0.1 ns for input setup, input hold, output setup: input setup up to +0.001, input hold up to +0.013, output setup up to -0.021
+   PASS handoff_check: 40 checks on .../build/handoff, facts in .../build/handoff_check/facts.json
+
+The SPEF totals equal sign-off's wire capacitance (695.9, 621.3 and 546.8 pF). The written func SDC
+counts the port delays from ``lanes[5].u_lane.difference_q[43]_reg`` and
+``u_sts_xfer.result_reset_q_reg``. Of the 18 drivers without a wire, twelve are the unused read-data
+bits of ``u_score.u_sram`` and six are clock-tree buffers that drive nothing, three more than at
+1fc5776 (``clkbuf_1_0__f_memory_clk``, ``clkbuf_4_14__f_clock_ungated_regs`` and
+``clkbuf_4_15__f_clock_ungated_regs``).
+
+.. list-table:: Read-back of the two builds (ns unless given)
+   :header-rows: 1
+
+   * - figure
+     - 1fc5776
+     - 64cad52
+   * - flat worst setup, slow and fast
+     - +0.249, +2.931
+     - +0.427, +2.844
+   * - flat worst hold, slow and fast
+     - −0.073, −0.092
+     - +0.295, +0.083
+   * - ``clk`` insertion in the model, slow
+     - 1.557 to 3.436
+     - 1.369 to 2.828
+   * - ``clk`` insertion in the model, fast
+     - 0.703 to 1.628
+     - 0.615 to 1.290
+   * - net capacitance, slow and fast (pF)
+     - 699.1, 549.3
+     - 695.9, 546.8
+   * - model minus flat, slow: input setup
      - −0.035 to +0.014
+     - −0.037 to −0.009
+   * - model minus flat, slow: input hold
      - +0.014 to +0.051
+     - +0.016 to +0.051
+   * - model minus flat, slow: output setup
      - −0.039 to −0.022
+     - −0.033 to −0.025
+   * - model minus flat, slow: output hold
      - +0.056 to +0.148
-   * - fast
+     - +0.063 to +0.156
+   * - model minus flat, fast: input setup
      - −0.007 to +0.005
+     - −0.007 to +0.001
+   * - model minus flat, fast: input hold
      - +0.001 to +0.012
+     - +0.002 to +0.013
+   * - model minus flat, fast: output setup
      - −0.028 to −0.021
+     - −0.027 to −0.021
+   * - model minus flat, fast: output hold
      - +0.033 to +0.072
+     - +0.035 to +0.077
 
-Both ``model/CORNER/optimism`` checks passed. Output hold is optimistic for the reason that
-section `Model optimism at the ports`_ gives.
+The model-to-flat figures leave out ``rst_n`` and ``ring_rst_n``. Output hold stays optimistic, up to
+0.156 ns at ``scan_out[8]`` at the slow corner, for the reason that section `Model optimism at the
+ports`_ gives. The flat timing no longer misses hold at the camera inputs.
 
-Not read back, as for the earlier views: the GDS against DRC or LVS, the netlist against the GDS,
-antenna data (the LEF has none), power (the models have none), and timing in ``shift`` with the
-models (they are of ``func``).
+Not read back, as for the earlier views: the GDS against DRC or LVS (sign-off checked the same GDS),
+the netlist against the GDS, antenna data (the LEF has none), power (the models have none), and
+timing in ``shift`` with the models (they are of ``func``). The read-back was not made to fail again
+on this build. Its failures on bad inputs are in section `The check fails on bad inputs`_.
