@@ -24,6 +24,19 @@ The 29 checks that passed are lock, design, size, structure, placement, grid, an
 coverage, bench, crossings, parasitics, electrical, corners, slack, constrained, clocks,
 exceptions, sdc, macros, power, gatesim, routing, ir, rtl, lvs, mutants, drc and goals.
 
+The same build was then judged once more with the release bars, from a checkout of 88c838d in
+that clone (records only since 64cad52, with ``signoff/pending`` empty and ``runs/signoff.csv``
+of this run), in 14 minutes on 8 cores:
+
+.. code-block:: text
+
+   signoff run signoff/chert_ct.toml -j 8 --release --out build/signoff_release
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS chert_ct: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+With ``--release`` an open item fails, and the record check compares the run's main figures with
+``runs/signoff.csv`` instead of writing them.
+
 Own scripts
 -----------
 
