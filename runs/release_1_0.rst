@@ -84,6 +84,8 @@ Figures
      - 948,958 µm²
    * - wire length
      - 3.55 m
+   * - hold buffers, clock tree / global route / ECO
+     - 236 / 24 / 132 (1,482 in all at e341aef)
 
 The part of the clock tree below the array gate meets its limit by 1 ps, so a change to the
 placement or the tree can take it over again.
