@@ -338,7 +338,7 @@ final database:
    clk mean 0.109 ns at slow memory (+0.109) (limit 0.15, 0 missed)
 
 The part below the array gate meets its limit by 1 ps, at ``u_rotator.pair_q[95]_reg``, so that
-limit has no margin on this layout. Hold repair inserted 236 buffers at the clock-tree stage, 24 at global
+limit has only 1 ps of margin on this layout. Hold repair inserted 236 buffers at the clock-tree stage, 24 at global
 route and 132 in the ECO, 392 in all, against 1,482 on the padded tree of e341aef. ``signoff/pending`` still held the own clock_tree row in the
 clone's checkout. That row has a key of the project's own, which the command does not judge, and
 the file is empty from the commit that records this run. The run is the release record of

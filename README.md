@@ -8,7 +8,7 @@ The specification is `doc/specification.rst`, the ports, registers and ring prot
 
 ## Targets and results
 
-Release 1.0 is commit 64cad52, signed off. A clean clone of it ran `make signoff` on 8 threads in 85 minutes (`runs/release_1_0.rst`): SIGNOFF PASS with 29 checks passing, and every own script passing (clock_slew does not apply, since no SDC limits clock-path slew). The same build passes the command again with its release bars (`signoff run --release`, 30 checks). Later commits change only records. Figures come from that run unless a row says otherwise. One own limit has no margin: the part of the clock tree below the array gate is 1.999 ns against 2.0 ns.
+Release 1.0 is commit 64cad52, signed off. A clean clone of it ran `make signoff` on 8 threads in 85 minutes (`runs/release_1_0.rst`): SIGNOFF PASS with 29 checks passing, and every own script passing (clock_slew does not apply, since no SDC limits clock-path slew). The same build passes the command again with its release bars (`signoff run --release`, 30 checks). Later commits change only records. Figures come from that run unless a row says otherwise. One own limit has only 1 ps of margin: the part of the clock tree below the array gate is 1.999 ns against 2.0 ns.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
