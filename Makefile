@@ -194,6 +194,14 @@ BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_OUT ?= build/signoff/chert_ct
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
+
+# magic, which the sign-off's LVS runs, exits on signal 11 before it reads the layout when HOME
+# is unset, so the sign-off stops before the layout is built
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+ifeq ($(wildcard $(HOME)),)
+$(error HOME must name a folder (an empty one will do): magic, which the sign-off's LVS runs, fails without it)
+endif
+endif
 signoff: final
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@status=0; signoff run signoff/chert_ct.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log || status=1; \

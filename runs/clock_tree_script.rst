@@ -55,8 +55,8 @@ short of a line.
 The failing run on e341aef
 --------------------------
 
-``make signoff-clock-tree CHECK_DB=/var/cache/chert_ct_release/main/build/flow/final.odb``, the
-routed final database of e341aef, 4 threads, 47 s. The script's own extraction gave a SPEF equal
+``make signoff-clock-tree CHECK_DB=build/flow/final.odb``, in a clean clone of e341aef after its
+sign-off, on the routed final database, 4 threads, 47 s. The script's own extraction gave a SPEF equal
 byte for byte (apart from its date) to sign-off's ``slow_1p08V_125C.spef``, and a run on sign-off's
 two SPEFs gave the same table.
 
@@ -120,7 +120,7 @@ two SPEFs gave the same table.
    clk mean 0.440 ns at slow root (+0.440) (limit 0.15, 4 missed); single-fanout buffers 4.062 ns
    at slow root (limit 1.0, 10 missed); SRAM least lead 0.168 ns at fast u_score (at least 0.000,
    0 missed); clk mean 4.717 ns slow, 2.007 ns fast; extracted (rcx_patterns.rules, C x1.12 slow,
-   x0.88 fast) on /var/cache/chert_ct_release/main/build/flow/final.odb
+   x0.88 fast) on build/flow/final.odb
 
 The root branch's registers sit behind 35 ``sg13g2_buf_16`` in a row (``delaybuf_271_clk`` to
 ``delaybuf_305_clk``), right after the ``clk`` port, which give 3.56 ns of its 4.06 ns of

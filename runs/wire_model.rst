@@ -51,13 +51,13 @@ How to rebuild
 
 ``flow/scripts/correlate_rc.py`` runs ``flow/scripts/correlate_rc.tcl`` in OpenROAD and writes the
 tables below to ``OUT/correlation.rst`` and the fitted values to ``OUT/fitted_rc.tcl`` (about
-5 minutes on 4 threads)::
+5 minutes on 4 threads), from the checkout of a clean clone after ``make signoff``::
 
-    S=/var/cache/chert_ct_release/main/build/signoff/chert_ct
-    F=/var/cache/chert_ct_release/main/build/flow
+    S=build/signoff/chert_ct
+    F=build/flow
     python3 flow/scripts/correlate_rc.py --odb $S/layout/final.odb \
         --spef $S/parasitics/slow_1p08V_125C.spef --spef-fast $S/parasitics/fast_1p32V_m40C.spef \
-        --earlier-odb $F/route.odb --before e341aef --out /var/cache/h_rc/final_fresh --threads 4
+        --earlier-odb $F/route.odb --before e341aef --out build/correlation/final --threads 4
 
 For *route*, the SPEFs were made with sign-off's script on ``route.odb`` (write ``typ.spef``, then
 ``slow.spef`` and ``fast.spef`` with ``*C_UNIT 1.12 PF`` and ``0.88 PF``) and the same command run

@@ -45,7 +45,7 @@ Open: nothing is listed. Known limits of the release are in `doc/integration.rst
 
 ## Tools
 
-The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS is signed off. It also needs Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, ImageMagick's `convert` for the layout picture, Python 3.11 with numpy and pytest, GNU make, and the IHP SG13G2 kit in `$PDK_ROOT`.
+The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS is signed off. It also needs Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, ImageMagick's `convert` for the layout picture, Python 3.11 with numpy and pytest, GNU make, and the IHP SG13G2 kit in `$PDK_ROOT`. `HOME` must name a folder (an empty one will do), since Magic, which the sign-off's LVS runs, exits on signal 11 without it; `make signoff` stops at once with that message when `HOME` is unset.
 
 ## Test
 
