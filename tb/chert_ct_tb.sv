@@ -1855,10 +1855,21 @@ module chert_ct_tb;
 
   // camera pins change on the falling edge, so that no monitor sampling on the rising edge races with them
 
+  // with idle_junk set, the other camera pins change at random while cam_valid is low
+  bit idle_junk = 0;
+
   task automatic cam_idle(int count);
     @(negedge clk);
     cam_valid = 1'b0;
-    repeat (count) @(posedge clk);
+    if (!idle_junk) repeat (count) @(posedge clk);
+    else
+      for (int i = 0; i < count; i++) begin
+        if (i > 0) @(negedge clk);
+        cam_data = {next_random(), next_random()};
+        cam_sof = next_random() % 2;
+        cam_eol = next_random() % 2;
+        @(posedge clk);
+      end
   endtask
 
   // a word is withdrawn only when an abort meets the core in reset

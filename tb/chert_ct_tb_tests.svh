@@ -104,6 +104,9 @@
     return config_a;
   endfunction
 
+  // gaps inside the case frames, in percent of their words
+  int case_gap_percent = 0;
+
   task automatic stream_case_roles();
     config_t track_off;
     track_off = config_a;
@@ -112,18 +115,18 @@
       case (case_roles[frame])
         0: begin
           if (frame == 0) capture_next();
-          queue_frame(frame);
+          queue_frame(frame, ERR_NONE, 0, 0, case_gap_percent);
           if (frame != 0) capture_streaming(frame);
         end
         2: begin
           wait_claims(claims_total + camera_jobs.size());
           cam_hold_frame = HOLD_ANY;
-          queue_frame(frame);
+          queue_frame(frame, ERR_NONE, 0, 0, case_gap_percent);
           apply_gated(track_off);
           wait_claims(claims_total + camera_jobs.size());
           apply_gated(config_a);
         end
-        default: queue_frame(frame);
+        default: queue_frame(frame, ERR_NONE, 0, 0, case_gap_percent);
       endcase
     end
   endtask
@@ -1003,7 +1006,12 @@
       "reset_read": test_reset_read();
       "reset_apply": test_reset_apply();
       "cases_a": run_cases('{"clamp", "saturate", "halfpixel"});
-      "cases_b": run_cases('{"edge", "flat", "maxscore", "ties"});
+      "cases_b": begin
+        // the flat frames are searched at the (-9, -9) clamp, which reads the first word of the frame
+        idle_junk = 1;
+        case_gap_percent = 2;
+        run_cases('{"edge", "flat", "maxscore", "ties"});
+      end
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
