@@ -1,0 +1,52 @@
+#!/bin/bash
+# mutant equivalence proofs, run from the project's root: tests/formal/run.sh [NAME...]
+
+set -uo pipefail
+
+out=build/formal
+mkdir -p $out
+status=0
+
+# each proof has a task "proof" that must pass and a task "wrong" on a visible change that must fail
+proofs=${*:-fit_curvature filter_gate}
+
+# the mutant as a renamed copy of its RTL module, with the text change applied exactly once
+mutant() {
+    python3 - "$@" <<'PY' || exit 1
+import sys
+source, target, module, old, new = sys.argv[1:]
+text = open(source).read()
+if text.count(old) != 1 or text.count(f"module {module} (") != 1:
+    sys.exit(f"FAIL mutant: '{old}' is not found exactly once in {source}")
+text = text.replace(old, new).replace(f"module {module} (", f"module {module}_mutant (")
+open(target, "w").write(text)
+PY
+}
+
+mutant rtl/subpix_fit.v $out/subpix_fit_mutant.v subpix_fit \
+    "(read_data == score_q)" "((read_data | 20'h40000) == score_q)"
+mutant rtl/subpix_fit.v $out/subpix_fit_wrong.v subpix_fit \
+    "(neighbour_q == score_q)" "(neighbour_q == (score_q | 20'h40000))"
+
+command -v sby > /dev/null || { echo "FAIL formal: sby is not installed"; exit 1; }
+command -v z3 > /dev/null || { echo "FAIL formal: z3 is not installed"; exit 1; }
+
+for name in $proofs; do
+    [ -f tests/formal/$name.sby ] || { echo "FAIL $name: no tests/formal/$name.sby"; status=1; continue; }
+    for task in proof wrong; do
+        (cd tests/formal && timeout 3600 sby -f --prefix ../../$out/$name $name.sby $task) \
+            > $out/${name}_$task.log 2>&1
+        verdict=$(cut -d' ' -f1 $out/${name}_$task/status 2>/dev/null)
+        verdict=${verdict:-ERROR}
+        expected=PASS
+        [ $task = wrong ] && expected=FAIL
+        if [ "$verdict" = "$expected" ]; then
+            echo "PASS $name $task: sby $verdict, as expected"
+        else
+            echo "FAIL $name $task: sby ${verdict}, expected $expected (see $out/${name}_$task.log)"
+            status=1
+        fi
+    done
+done
+
+exit $status
