@@ -8,7 +8,7 @@ mkdir -p $out
 status=0
 
 # each proof has a task "proof" that must pass and a task "wrong" on a visible change that must fail
-proofs=${*:-fit_curvature filter_gate}
+proofs=${*:-fit_curvature filter_gate memory_cover memory_gate}
 
 # the mutant as a renamed copy of its RTL module, with the text change applied exactly once
 mutant() {
