@@ -8,17 +8,20 @@ mkdir -p $out
 status=0
 
 # each proof has a task "proof" that must pass and a task "wrong" on a visible change that must fail
-proofs=${*:-fit_curvature filter_gate memory_cover memory_gate}
+proofs=${*:-fit_curvature filter_gate memory_cover memory_gate claim_spacing copy_tail}
 
-# the mutant as a renamed copy of its RTL module, with the text change applied exactly once
+# a copy of an RTL module with one text change, applied exactly once, and the module renamed to
+# NAME_mutant unless a sixth argument keeps the name
 mutant() {
     python3 - "$@" <<'PY' || exit 1
 import sys
-source, target, module, old, new = sys.argv[1:]
+source, target, module, old, new = sys.argv[1:6]
 text = open(source).read()
 if text.count(old) != 1 or text.count(f"module {module} (") != 1:
     sys.exit(f"FAIL mutant: '{old}' is not found exactly once in {source}")
-text = text.replace(old, new).replace(f"module {module} (", f"module {module}_mutant (")
+text = text.replace(old, new)
+if len(sys.argv) == 6:
+    text = text.replace(f"module {module} (", f"module {module}_mutant (")
 open(target, "w").write(text)
 PY
 }
@@ -27,6 +30,12 @@ mutant rtl/subpix_fit.v $out/subpix_fit_mutant.v subpix_fit \
     "(read_data == score_q)" "((read_data | 20'h40000) == score_q)"
 mutant rtl/subpix_fit.v $out/subpix_fit_wrong.v subpix_fit \
     "(neighbour_q == score_q)" "(neighbour_q == (score_q | 20'h40000))"
+mutant rtl/corr_seq.v $out/corr_seq_mutant.v corr_seq \
+    "copy_last_read = (row_q == 6'd47) & (step_q == 3'd2)" "copy_last_read = 1'b0 & (step_q == 3'd2)"
+mutant rtl/corr_seq.v $out/corr_seq_wrong.v corr_seq \
+    "reference_address_q <= reference_address_q + 8'd1;" "reference_address_q <= reference_address_q + 8'd2;"
+mutant rtl/cam_if.v $out/cam_if_wrong.v cam_if \
+    "LAST_LINE_ADDRESS = 9'd395" "LAST_LINE_ADDRESS = 9'd5" keep
 
 command -v sby > /dev/null || { echo "FAIL formal: sby is not installed"; exit 1; }
 command -v z3 > /dev/null || { echo "FAIL formal: z3 is not installed"; exit 1; }
