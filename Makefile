@@ -132,42 +132,78 @@ ci-flow: check-flow
 clean-flow:
 	rm -rf $(FLOW)/*.odb $(FLOW)/*.v $(FLOW)/*.def $(FLOW)/*.gds $(FLOW)/*.log $(FLOW)/reports $(SIGNATURES)
 
-# views for chip integration, from the final layout
+# views for chip integration, from the final layout. HANDOFF_FLOW names another folder with the
+# final files (final.odb, final.v, final.def, final.spef, final.gds, scan_chains.txt, reports/),
+# which is then read as it is and never rebuilt.
 HANDOFF := build/handoff
-HANDOFF_VIEWS := chert_ct.gds chert_ct.lef chert_ct_slow.lib chert_ct_fast.lib chert_ct.v \
-	chert_ct_slow.spef chert_ct_fast.spef chert_ct_func.sdc chert_ct_shift.sdc
+HANDOFF_FLOW ?= $(FLOW)
+HANDOFF_LIBS := $(foreach mode,func shift,$(foreach corner,slow fast,$(foreach kind,late min,\
+	chert_ct_$(if $(filter shift,$(mode)),shift_)$(corner)$(if $(filter min,$(kind)),_min).lib)))
+HANDOFF_VIEWS := chert_ct.gds chert_ct.lef $(HANDOFF_LIBS) chert_ct.v chert_ct_pg.v chert_ct.cdl \
+	chert_ct_slow.spef chert_ct_fast.spef chert_ct_func.sdc chert_ct_shift.sdc chert_ct_scan.txt
 .PHONY: handoff handoff-check
 handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 
-handoff_session = @mkdir -p $(HANDOFF) && $(call run,30m,env CORNER=$(1) MODE=$(2) HANDOFF=$(HANDOFF) $(OPENROAD) flow/scripts/handoff.tcl,$(HANDOFF)/$(1)_$(2).log)
+handoff_session = @mkdir -p $(HANDOFF) && $(call run,30m,env CORNER=$(1) MODE=$(2) STEP=$(3) HANDOFF=$(HANDOFF) \
+	FLOW_OUT=$(HANDOFF_FLOW) $(OPENROAD) flow/scripts/handoff.tcl,$(HANDOFF)/$(1)_$(2)$(if $(3),_$(3)).log)
 
 # sign-off's extraction corners: the final report's nominal extraction with the capacitance
 # times 1.12 (slow) and 0.88 (fast)
-$(HANDOFF)/chert_ct_%.spef: $(FLOW)/reports/final.txt flow/scripts/handoff.tcl
+$(HANDOFF)/chert_ct_%.spef: $(HANDOFF_FLOW)/reports/final.txt flow/scripts/handoff.tcl
 	$(call handoff_session,$*,spef)
 
-$(HANDOFF)/chert_ct_slow.lib $(HANDOFF)/chert_ct.lef $(HANDOFF)/chert_ct_func.sdc &: $(HANDOFF)/chert_ct_slow.spef flow/scripts/handoff.tcl $(SDC)
-	$(call handoff_session,slow,func)
+# the block's delays for the models, with the SDC's drivers and without its output loads
+$(HANDOFF)/work/func_slow.sdf: $(HANDOFF)/chert_ct_slow.spef flow/scripts/handoff.tcl $(SDC)
+	$(call handoff_session,slow,func,sdf)
 
-$(HANDOFF)/chert_ct_fast.lib: $(HANDOFF)/chert_ct_fast.spef flow/scripts/handoff.tcl $(SDC)
-	$(call handoff_session,fast,func)
+$(HANDOFF)/work/shift_slow.sdf: $(HANDOFF)/chert_ct_slow.spef flow/scripts/handoff.tcl $(SDC)
+	$(call handoff_session,slow,shift,sdf)
 
-$(HANDOFF)/chert_ct_shift.sdc: $(HANDOFF)/chert_ct_slow.spef flow/scripts/handoff.tcl $(SDC)
-	$(call handoff_session,slow,shift)
+$(HANDOFF)/work/func_fast.sdf: $(HANDOFF)/chert_ct_fast.spef flow/scripts/handoff.tcl $(SDC)
+	$(call handoff_session,fast,func,sdf)
 
-$(HANDOFF)/chert_ct.gds: $(FLOW)/final.gds
+$(HANDOFF)/work/shift_fast.sdf: $(HANDOFF)/chert_ct_fast.spef flow/scripts/handoff.tcl $(SDC)
+	$(call handoff_session,fast,shift,sdf)
+
+# each corner's Liberty pair, late and early (_min); the slow sessions also write the mode's SDC,
+# and the slow func session the abstract
+$(HANDOFF)/chert_ct_slow.lib $(HANDOFF)/chert_ct_slow_min.lib $(HANDOFF)/work/chert_ct_abstract.lef \
+		$(HANDOFF)/chert_ct_func.sdc &: $(HANDOFF)/work/func_slow.sdf flow/scripts/handoff.tcl
+	$(call handoff_session,slow,func,model)
+
+$(HANDOFF)/chert_ct_fast.lib $(HANDOFF)/chert_ct_fast_min.lib &: $(HANDOFF)/work/func_fast.sdf flow/scripts/handoff.tcl
+	$(call handoff_session,fast,func,model)
+
+$(HANDOFF)/chert_ct_shift_slow.lib $(HANDOFF)/chert_ct_shift_slow_min.lib $(HANDOFF)/chert_ct_shift.sdc &: \
+		$(HANDOFF)/work/shift_slow.sdf flow/scripts/handoff.tcl
+	$(call handoff_session,slow,shift,model)
+
+$(HANDOFF)/chert_ct_shift_fast.lib $(HANDOFF)/chert_ct_shift_fast_min.lib &: $(HANDOFF)/work/shift_fast.sdf flow/scripts/handoff.tcl
+	$(call handoff_session,fast,shift,model)
+
+# the abstract with each signal pin's antenna data
+$(HANDOFF)/chert_ct.lef: $(HANDOFF)/work/chert_ct_abstract.lef flow/scripts/handoff_antenna.py
+	$(call run,10m,env HANDOFF=$(HANDOFF) FLOW_OUT=$(HANDOFF_FLOW) openroad -python -exit flow/scripts/handoff_antenna.py,$(HANDOFF)/antenna.log)
+
+# the netlists for chip LVS and the scan chains
+$(HANDOFF)/chert_ct_pg.v $(HANDOFF)/chert_ct.cdl $(HANDOFF)/chert_ct_scan.txt &: $(HANDOFF_FLOW)/final.odb \
+		$(HANDOFF)/chert_ct.lef flow/scripts/handoff.tcl $(SDC)
+	$(call handoff_session,slow,netlist)
+
+$(HANDOFF)/chert_ct.gds: $(HANDOFF_FLOW)/final.gds
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/chert_ct.v: $(FLOW)/final.odb
+$(HANDOFF)/chert_ct.v: $(HANDOFF_FLOW)/final.odb
 	@mkdir -p $(HANDOFF)
-	cp $(FLOW)/final.v $@
+	cp $(HANDOFF_FLOW)/final.v $@
 
 # every view read back once as chip integration reads it (tests/handoff/README.rst); nothing is
 # built first. CHECK_HANDOFF names another folder of views, CHECK_HANDOFF_DB the database they
-# came from, CHECK_HANDOFF_OUT the folder for logs and facts.
+# came from (with its final.def and scan_chains.txt beside it), CHECK_HANDOFF_OUT the folder for
+# logs and facts.
 CHECK_HANDOFF ?= $(HANDOFF)
-CHECK_HANDOFF_DB ?= $(FLOW)/final.odb
+CHECK_HANDOFF_DB ?= $(HANDOFF_FLOW)/final.odb
 CHECK_HANDOFF_OUT ?= build/handoff_check
 handoff-check:
 	$(KLAYOUT_PYTHON) tests/handoff/readback.py --views $(CHECK_HANDOFF) --db $(CHECK_HANDOFF_DB) --out $(CHECK_HANDOFF_OUT)

@@ -23,15 +23,26 @@ TOP = "chert_ct"
 VIEWS = {
     "gds": "chert_ct.gds",
     "lef": "chert_ct.lef",
-    "lib_slow": "chert_ct_slow.lib",
-    "lib_fast": "chert_ct_fast.lib",
+    "lib_func_slow": "chert_ct_slow.lib",
+    "lib_func_slow_min": "chert_ct_slow_min.lib",
+    "lib_func_fast": "chert_ct_fast.lib",
+    "lib_func_fast_min": "chert_ct_fast_min.lib",
+    "lib_shift_slow": "chert_ct_shift_slow.lib",
+    "lib_shift_slow_min": "chert_ct_shift_slow_min.lib",
+    "lib_shift_fast": "chert_ct_shift_fast.lib",
+    "lib_shift_fast_min": "chert_ct_shift_fast_min.lib",
     "netlist": "chert_ct.v",
+    "netlist_pg": "chert_ct_pg.v",
+    "cdl": "chert_ct.cdl",
     "spef_slow": "chert_ct_slow.spef",
     "spef_fast": "chert_ct_fast.spef",
     "sdc_func": "chert_ct_func.sdc",
     "sdc_shift": "chert_ct_shift.sdc",
+    "scan": "chert_ct_scan.txt",
 }
 CORNERS = ("slow", "fast")
+MODES = ("func", "shift")
+# the models of a mode and corner: the late one read as max library, the early one (_min) as min
 # the layers the block's abstract obstructs, signal pins may use, and supply pins use; none may be on
 # the layers left to the chip
 OBS_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -41,23 +52,24 @@ CHIP_LAYERS = ["TopVia2", "TopMetal2"]
 CLOCKS = ("clk", "ring_clk")
 # sign-off's spread of the nominal extraction's capacitance (signoff/sta.py: IHP_SPREAD)
 CAPACITANCE_SCALE = {"slow": 1.12, "fast": 0.88}
-# how far a model's port slack may exceed the flat one, in ns. Output hold is not judged, since
-# write_timing_model writes the late clock-to-output arrival alone and hold takes that too.
-MODEL_OPTIMISM_NS = 0.1
-JUDGED_KINDS = ("input setup", "input hold", "output setup")
+# how far a model's port slack may exceed the flat one, in ns, for any kind of check
+MODEL_OPTIMISM_NS = 0.01
+JUDGED_KINDS = ("input setup", "input hold", "output setup", "output hold")
+# scan_en and test_mode are held by case analysis in the shift SDC and left free for the shift models
+SHIFT_FREE = ("scan_en", "test_mode")
 ROOT = Path(__file__).resolve().parents[2]
 
 results = []
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import structure  # noqa: E402
+from structure import CannotRun  # noqa: E402
 
 
 def check(name, passed, text):
     results.append((name, bool(passed), text))
     print(f"{'ok' if passed else 'FAIL'} {name}: {text}", flush=True)
     return passed
-
-
-class CannotRun(Exception):
-    pass
 
 
 # ---------------------------------------------------------------- LEF
@@ -76,16 +88,23 @@ def read_lef(path):
     origin = re.search(r"\bORIGIN\s+([-\d.]+)\s+([-\d.]+)\s*;", body)
     pins = {}
     for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", body, re.M | re.S):
-        shapes, layer = [], None
+        shapes, layer, antenna, unparsed = [], None, [], []
         for line in pin_body.splitlines():
             words = line.split()
             if words[:1] == ["LAYER"]:
                 layer = words[1]
             elif words[:1] == ["RECT"]:
                 shapes.append((layer, tuple(float(value) for value in words[1:5])))
+            elif words and words[0].startswith("ANTENNA"):
+                figure = re.fullmatch(r"\s*ANTENNA(PARTIALMETALAREA|DIFFAREA|GATEAREA)\s+([\d.]+)(?:\s+LAYER\s+(\S+))?\s*;\s*", line)
+                if figure:
+                    antenna.append((figure[1], float(figure[2]), figure[3]))
+                elif not re.fullmatch(r"\s*ANTENNAMODEL\s+OXIDE1\s*;\s*", line):
+                    unparsed.append(line.strip())
         direction = re.search(r"\bDIRECTION\s+(\w+)", pin_body)
         use = re.search(r"\bUSE\s+(\w+)", pin_body)
-        pins[pin] = {"direction": direction[1] if direction else None, "use": use[1] if use else "SIGNAL", "shapes": shapes}
+        pins[pin] = {"direction": direction[1] if direction else None, "use": use[1] if use else "SIGNAL", "shapes": shapes,
+                     "antenna": antenna, "unparsed": unparsed}
     obstructions, layer = [], None
     for obs in re.findall(r"^\s*OBS\s*$(.*?)^\s*END\s*$", body, re.M | re.S):
         for line in obs.splitlines():
@@ -360,6 +379,12 @@ def read_liberty(path):
     }
 
 
+def kit_file(name):
+    """A file that flow/config.tcl names in its kit array."""
+    return Path(subprocess.run(["tclsh"], input=f"source flow/config.tcl\nputs $kit({name})\n", text=True,
+                               capture_output=True, cwd=ROOT, check=True).stdout.strip())
+
+
 def kit_corner(corner):
     """Nominal voltage and temperature of the kit's standard-cell Liberty at the corner."""
     path = subprocess.run(["tclsh"], input=f"source flow/config.tcl\nputs $kit({corner}_lib)\n", text=True,
@@ -382,11 +407,17 @@ def sdc_port_clocks(path):
     return found, constant
 
 
-def check_liberty(models, lef, signal, sdc_ports, constant):
-    for corner in CORNERS:
-        model = models[corner]
-        voltage, temperature, kit_lib = kit_corner(corner)
-        check(f"lib/{corner}/corner", model["library"] == f"{TOP}_{corner}" and model["cell"] == TOP
+def model_name(mode, corner, kind):
+    return f"chert_ct_{'shift_' if mode == 'shift' else ''}{corner}{'_min' if kind == 'min' else ''}"
+
+
+def check_liberty(models, lef, signal, sdc):
+    """models {(mode, corner, kind): model}; sdc {mode: (ports, constant)}."""
+    kits = {corner: kit_corner(corner) for corner in CORNERS}
+    for (mode, corner, kind), model in sorted(models.items()):
+        label = f"lib/{model_name(mode, corner, kind)}"
+        voltage, temperature, kit_lib = kits[corner]
+        check(f"{label}/corner", model["library"] == model_name(mode, corner, kind) and model["cell"] == TOP
               and model["voltage"] == voltage and model["temperature"] == temperature,
               f"library {model['library']}, cell {model['cell']}, {model['voltage']} V, {model['temperature']} C"
               f" (the kit's {kit_lib}: {voltage} V, {temperature} C)")
@@ -396,57 +427,85 @@ def check_liberty(models, lef, signal, sdc_ports, constant):
         lef_supply = {name for name, pin in lef["pins"].items() if pin["use"] in ("POWER", "GROUND")}
         directions = [name for name in signal if name in model["pins"]
                       and (model["pins"][name]["direction"] or "").upper() != signal[name]["direction"]]
-        check(f"lib/{corner}/pins", pins == set(signal) and pg == lef_supply and not directions
+        check(f"{label}/pins", pins == set(signal) and pg == lef_supply and not directions
               and abs((model["area"] or 0) - width * height) < 0.01,
               f"{len(pins)} pins and pg_pins {sorted(pg)} against the LEF's {len(signal)} and {sorted(lef_supply)}"
               + (f", missing {sorted(set(signal) - pins)[:6]}" if set(signal) - pins else "")
               + (f", extra {sorted(pins - set(signal))[:6]}" if pins - set(signal) else "")
               + (f", direction differs on {directions[:6]}" if directions else "")
               + f"; area {model['area']} (outline {width * height:.3f})")
+        sdc_ports, constant = sdc[mode]
+        if mode == "shift":
+            constant = constant - set(SHIFT_FREE)
         missing = []
         for port, sides in sorted(sdc_ports.items()):
             if port in constant:
                 continue
             arcs = model["pins"].get(port, {"arcs": []})["arcs"]
             for clock in sides.get("input", ()):
-                kinds = {kind for related, kind, _ in arcs if related == clock}
+                kinds = {arc_kind for related, arc_kind, _ in arcs if related == clock}
                 if not {"setup_rising", "hold_rising"} <= kinds:
                     missing.append(f"{port} setup/hold to {clock}")
             for clock in sides.get("output", ()):
-                if not any(related == clock and kind == "rising_edge" for related, kind, _ in arcs):
+                if not any(related == clock and arc_kind == "rising_edge" for related, arc_kind, _ in arcs):
                     missing.append(f"{port} from {clock}")
         arced = {port for port in sdc_ports if port not in constant}
         unconstrained = sorted(name for name in signal if name not in CLOCKS and name not in sdc_ports and name not in constant)
-        check(f"lib/{corner}/port_arcs", not missing and not unconstrained,
-              f"{len(arced)} ports with a delay in the SDC, each with its arcs relative to "
+        check(f"{label}/port_arcs", not missing and not unconstrained,
+              f"{len(arced)} ports with a delay in the {mode} SDC, each with its arcs relative to "
               f"{' or '.join(CLOCKS)} in the model" if not missing and not unconstrained else
               "; ".join(missing[:8]) + (f", ports with no delay in the SDC: {unconstrained[:8]}" if unconstrained else ""))
-        trees = {clock: {kind: values for related, kind, values in model["pins"].get(clock, {"arcs": []})["arcs"]
-                         if kind in ("min_clock_tree_path", "max_clock_tree_path")} for clock in CLOCKS}
-        check(f"lib/{corner}/clock_pins", all(model["pins"].get(clock, {}).get("clock") and len(trees[clock]) == 2
-                                              for clock in CLOCKS),
+        trees = {clock: {arc_kind: values for related, arc_kind, values in model["pins"].get(clock, {"arcs": []})["arcs"]
+                         if arc_kind in ("min_clock_tree_path", "max_clock_tree_path")} for clock in CLOCKS}
+        check(f"{label}/clock_pins", all(model["pins"].get(clock, {}).get("clock") and len(trees[clock]) == 2
+                                         for clock in CLOCKS),
               ", ".join(f"{clock} insertion {min(trees[clock].get('min_clock_tree_path', [0])):.3f} to "
                         f"{max(trees[clock].get('max_clock_tree_path', [0])):.3f} ns" for clock in CLOCKS))
-    # slow slower than fast: every delay arc, and the clock insertion, larger at the slow corner
-    slow, fast = models["slow"], models["fast"]
-    not_slower, compared = [], 0
-    for name, pin in slow["pins"].items():
-        other = fast["pins"].get(name)
-        if not other:
-            continue
-        for related, kind, values in pin["arcs"]:
-            if kind not in ("rising_edge", "falling_edge", "min_clock_tree_path", "max_clock_tree_path", "combinational"):
+
+    def arcs_of(model):
+        return {(name, related, arc_kind): values for name, pin in model["pins"].items()
+                for related, arc_kind, values in pin["arcs"]}
+
+    for mode in MODES:
+        # slow slower than fast: every delay arc, and the clock insertion, larger at the slow corner
+        for kind in ("late", "min"):
+            slow, fast = models.get((mode, "slow", kind)), models.get((mode, "fast", kind))
+            if not slow or not fast:
                 continue
-            match = [v for r, k, v in other["arcs"] if r == related and k == kind]
-            if not match or len(match[0]) != len(values):
-                not_slower.append(f"{name} {kind} missing at fast")
+            not_slower, compared = [], 0
+            fast_arcs = arcs_of(fast)
+            for (name, related, arc_kind), values in arcs_of(slow).items():
+                if arc_kind not in ("rising_edge", "falling_edge", "min_clock_tree_path", "max_clock_tree_path", "combinational"):
+                    continue
+                other = fast_arcs.get((name, related, arc_kind))
+                if not other or len(other) != len(values):
+                    not_slower.append(f"{name} {arc_kind} missing at fast")
+                    continue
+                compared += 1
+                if not all(s > f for s, f in zip(values, other)):
+                    not_slower.append(f"{name} {arc_kind} from {related}")
+            check(f"lib/{mode}/{kind}/slow_slower_than_fast", compared and not not_slower,
+                  f"{compared} delay arcs, every value larger at the slow corner" if compared and not not_slower else
+                  f"{len(not_slower)} of {compared} arcs not slower at slow: {', '.join(not_slower[:6])}")
+        # the pair: the early model is the late one but for its clock-to-output arcs, each no later
+        for corner in CORNERS:
+            late, early = models.get((mode, corner, "late")), models.get((mode, corner, "min"))
+            if not late or not early:
                 continue
-            compared += 1
-            if not all(s > f for s, f in zip(values, match[0])):
-                not_slower.append(f"{name} {kind} from {related}")
-    check("lib/slow_slower_than_fast", compared and not not_slower,
-          f"{compared} delay arcs, every value larger at the slow corner" if compared and not not_slower else
-          f"{len(not_slower)} of {compared} arcs not slower at slow: {', '.join(not_slower[:6])}")
+            late_arcs, early_arcs = arcs_of(late), arcs_of(early)
+            faults, outputs = [], 0
+            for key in sorted(set(late_arcs) | set(early_arcs)):
+                if key not in late_arcs or key not in early_arcs:
+                    faults.append(f"{key[0]} {key[2]} from {key[1]} in one model only")
+                elif key[2] in ("rising_edge", "falling_edge"):
+                    outputs += 1
+                    if not all(e <= l for e, l in zip(early_arcs[key], late_arcs[key])):
+                        faults.append(f"{key[0]} from {key[1]} later in the early model")
+                elif early_arcs[key] != late_arcs[key]:
+                    faults.append(f"{key[0]} {key[2]} from {key[1]} differs")
+            check(f"lib/{mode}/{corner}/pair", outputs and not faults,
+                  f"{model_name(mode, corner, 'min')} equals {model_name(mode, corner, 'late')} but for its {outputs} "
+                  f"clock-to-output arcs, each no later" if not faults else f"{len(faults)} faults: {'; '.join(faults[:6])}")
 
 
 # ---------------------------------------------------------------- timing sessions
@@ -475,17 +534,21 @@ def session(tool, step, corner, out, env, timeout=1200):
     return facts
 
 
-def model_sdc(source, target, arrivals):
+def model_sdc(source, target, arrivals, free=()):
     """The written SDC for the wrapper. A port delay that counts from a register's clock pin inside
     the block (-reference_pin) counts from the wrapper's clock port instead, shifted by that pin's
     clock arrival in the flat timing of the same corner (arrivals: {pin: {'min': early, 'max': late}}):
     the early arrival for an input's -min delay and the late one for the other delays, which is how
-    the flat timing takes them. current_design names the block, so it is left out. The model already
+    the flat timing takes them. current_design names the block, so it is left out, and so is the case
+    analysis of the ports in free, which the shift models leave free. The model already
     holds the block's derates, so the wrapper's derates are set to 1 on the instance, as the level
     above must do too."""
     rewritten = []
     for line in source.read_text().splitlines():
         if line.startswith("current_design"):
+            continue
+        held = re.match(r"^set_case_analysis\s+\S+\s+\[get_ports \{?(\w+)\}?\]\s*$", line)
+        if held and held[1] in free:
             continue
         match = re.match(r"^(set_input_delay|set_output_delay) ([-\d.]+) (-clock \[get_clocks \{\w+\}\] (-min|-max).*?) "
                          r"-reference_pin \[get_pins \{([^\}]+)\}\](.*)$", line)
@@ -510,10 +573,10 @@ def values(facts, name):
 
 
 def slacks(facts):
-    found = {}
-    for side, port, clock, value in values(facts, "slack"):
-        found[(side, port)] = (clock, None if value == "none" else float(value))
-    return found
+    """{(side, port, clock): slack} of the paths between a port and one clock's registers; a port
+    without any path has clock '-' and slack None."""
+    return {(side, port, clock): None if value == "none" else float(value)
+            for side, port, clock, value in values(facts, "slack")}
 
 
 def main():
@@ -559,17 +622,56 @@ def main():
                 check("netlist/ports", not wrong, f"{len(ports)} port bits, each a LEF pin of the same direction"
                       if not wrong else f"{len(wrong)} differ from the LEF: {wrong[:8]}")
 
-    sdc_ports = constant = None
-    if (views / VIEWS["sdc_func"]).is_file():
-        sdc_ports, constant = sdc_port_clocks(views / VIEWS["sdc_func"])
+    sdc = {}
+    for mode in MODES:
+        if (views / VIEWS[f"sdc_{mode}"]).is_file():
+            sdc[mode] = sdc_port_clocks(views / VIEWS[f"sdc_{mode}"])
     models = {}
-    for corner in CORNERS:
-        if (views / VIEWS[f"lib_{corner}"]).is_file():
-            models[corner] = step(f"lib/{corner}", read_liberty, views / VIEWS[f"lib_{corner}"])
-    if lef and signal is not None and sdc_ports is not None and all(models.get(corner) for corner in CORNERS):
-        step("lib", check_liberty, models, lef, signal, sdc_ports, constant)
-        facts_out["liberty"] = {corner: {name: pin for name, pin in model["pins"].items() if name in CLOCKS or pin["pg"]}
-                                for corner, model in models.items()}
+    for mode in MODES:
+        for corner in CORNERS:
+            for kind in ("late", "min"):
+                path = views / VIEWS[f"lib_{mode}_{corner}" + ("_min" if kind == "min" else "")]
+                if path.is_file():
+                    models[(mode, corner, kind)] = step(f"lib/{path.stem}", read_liberty, path)
+    if lef and signal is not None and len(sdc) == len(MODES) and all(models.values()) and len(models) == 8:
+        step("lib", check_liberty, models, lef, signal, sdc)
+        facts_out["liberty"] = {model_name(*key): {name: pin for name, pin in model["pins"].items() if name in CLOCKS or pin["pg"]}
+                                for key, model in models.items()}
+    else:
+        check("lib", False, "cannot run: a Liberty model, the LEF or an SDC is missing or unread")
+
+    # structure: antenna data, the netlists for LVS, the scan chains
+    flow = Path(args.db).resolve().parent
+    netlist = None
+    if (views / VIEWS["netlist"]).is_file():
+        netlist = step("netlist/read", structure.read_verilog, views / VIEWS["netlist"])
+    masters = step("kit/lef", lambda: structure.read_masters(structure.kit_lefs()))
+    if lef and signal is not None and netlist and masters:
+        step("lef/antenna", structure.check_antenna, check, lef, signal, netlist, masters)
+        step("lef/antenna_metal", structure.check_antenna_metal, check, signal, flow / "final.def", kit_file("tech_lef"))
+    else:
+        check("lef/antenna", False, "cannot run: no LEF, netlist or kit LEF read")
+    if netlist and masters:
+        powered = step("netlist/pg", structure.read_verilog, views / VIEWS["netlist_pg"])
+        if powered:
+            step("netlist/pg", structure.check_powered_netlist, check, netlist, powered, masters, "pg")
+        subcircuits = step("kit/cdl", lambda: structure.read_cdl_pins(structure.kit_cdls()))
+        cdl = step("netlist/cdl", structure.read_cdl, views / VIEWS["cdl"], subcircuits) if subcircuits else None
+        if cdl:
+            cdl["ports"] = {name: "inout" for name in cdl["order"]}
+            step("netlist/cdl", structure.check_powered_netlist, check, netlist, cdl, masters, "cdl")
+            order = list(lef["pins"]) if lef else []
+            check("netlist/cdl_pins", cdl["order"] == order,
+                  f"the subcircuit's {len(order)} pins in the LEF's order ({', '.join(order[:3])} ... {', '.join(order[-3:])})"
+                  if cdl["order"] == order else f"pins of .SUBCKT chert_ct differ from the LEF's order: "
+                  f"first difference at {next((n for n, (a, b) in enumerate(zip(cdl['order'], order)) if a != b), min(len(order), len(cdl['order'])))}")
+    else:
+        check("netlist/pg", False, "cannot run: no netlist or kit LEF read")
+    if netlist and (views / VIEWS["scan"]).is_file() and (views / VIEWS["sdc_shift"]).is_file():
+        step("scan/chains", structure.check_scan, check, views / VIEWS["scan"], flow / "scan_chains.txt",
+             views / VIEWS["sdc_shift"], netlist)
+    else:
+        check("scan/chains", False, "cannot run: no scan view, shift SDC or netlist")
 
     # SPEF: the corners' capacitance against each other, as sign-off spreads one extraction
     totals = {}
@@ -590,30 +692,27 @@ def main():
               f"nominal {totals['slow'] / CAPACITANCE_SCALE['slow']:.1f} pF")
         facts_out["spef_total_pf"] = totals
 
-    # timing: flat on the database, flat on the netlist, and the model in its wrapper
+    # timing: flat on the database, flat on the netlist, and the models in their wrapper
     flat, means, arrivals = {}, {}, {}
-    for corner in CORNERS:
-        env = {"VIEWS": str(views), "DB": str(Path(args.db).resolve()), "SDC": str(views / VIEWS["sdc_func"]), "MODE": "func"}
-        facts = step(f"flat/{corner}", session, "openroad", "flat", corner, out, env)
-        if facts is None:
-            continue
-        flat[corner] = facts
-        unannotated = sum(int(words[0]) for words in values(facts, "unannotated_drivers"))
-        unloaded = sum(int(words[2]) for words in values(facts, "unannotated_drivers"))
-        check(f"spef/{corner}/read", unannotated == 0, f"read_spef on {args.db}: {unannotated} drivers with a load "
-              f"unannotated ({unloaded} that drive nothing have no wire)")
-        unconstrained = int(values(facts, "unconstrained_lines")[0][0])
-        check(f"sdc/func/{corner}", unconstrained == 0, f"the written func SDC on the database: no STA warning, "
-              f"{unconstrained} lines from check_setup -unconstrained_endpoints")
-        means[corner] = {clock: float(value) for clock, value in values(facts, "mean_arrival")}
-        for pin, clock, side, value in values(facts, "reference_edge"):
-            arrivals.setdefault(corner, {}).setdefault(pin, {})[side] = float(value)
-    shift = step("flat/shift", session, "openroad", "flat", "slow", out,
-                 {"VIEWS": str(views), "DB": str(Path(args.db).resolve()), "SDC": str(views / VIEWS["sdc_shift"]), "MODE": "shift"})
-    if shift is not None:
-        unconstrained = int(values(shift, "unconstrained_lines")[0][0])
-        check("sdc/shift/slow", unconstrained == 0, f"the written shift SDC on the database: no STA warning, "
-              f"{unconstrained} lines from check_setup -unconstrained_endpoints")
+    for mode in MODES:
+        for corner in CORNERS:
+            env = {"VIEWS": str(views), "DB": str(Path(args.db).resolve()), "SDC": str(views / VIEWS[f"sdc_{mode}"]),
+                   "MODE": mode}
+            facts = step(f"flat/{mode}/{corner}", session, "openroad", "flat", corner, out, env)
+            if facts is None:
+                continue
+            flat[(mode, corner)] = facts
+            if mode == "func":
+                unannotated = sum(int(words[0]) for words in values(facts, "unannotated_drivers"))
+                unloaded = sum(int(words[2]) for words in values(facts, "unannotated_drivers"))
+                check(f"spef/{corner}/read", unannotated == 0, f"read_spef on {args.db}: {unannotated} drivers with a load "
+                      f"unannotated ({unloaded} that drive nothing have no wire)")
+            unconstrained = int(values(facts, "unconstrained_lines")[0][0])
+            check(f"sdc/{mode}/{corner}", unconstrained == 0, f"the written {mode} SDC on the database: no STA warning, "
+                  f"{unconstrained} lines from check_setup -unconstrained_endpoints")
+            means[(mode, corner)] = {clock: float(value) for clock, value in values(facts, "mean_arrival")}
+            for pin, clock, side, value in values(facts, "reference_edge"):
+                arrivals.setdefault((mode, corner), {}).setdefault(pin, {})[side] = float(value)
 
     for corner in CORNERS:
         env = {"VIEWS": str(views), "SDC": str(views / VIEWS["sdc_func"])}
@@ -632,89 +731,103 @@ def main():
 
     if ports is not None:
         wrapper(out / "wrapper.v", ports, header)
-    for corner in CORNERS:
-        if corner not in arrivals or ports is None:
-            check(f"model/{corner}", False, "cannot run: no mean clock arrival from the flat session or no netlist ports")
-            continue
-        sdc = out / f"model_func_{corner}.sdc"
-        step(f"model/{corner}/sdc", model_sdc, views / VIEWS["sdc_func"], sdc, arrivals[corner])
-        facts = step(f"model/{corner}", session, "openroad", "model", corner, out,
-                     {"VIEWS": str(views), "WRAPPER": str(out / "wrapper.v"), "SDC": str(sdc)})
-        if facts is None:
-            continue
-        lef_pins = {words[0] for words in values(facts, "lef_pin") if words[1] not in ("POWER", "GROUND")}
-        lib_pins = {words[0] for words in values(facts, "lib_pin")}
-        # a bus of the Liberty model is listed beside its bits
-        lib_pins -= {name for name in lib_pins if any(other.startswith(name + "[") for other in lib_pins)}
-        check(f"model/{corner}/link", lef_pins and lef_pins == lib_pins,
-              f"wrapper linked: LEF master {values(facts, 'lef_master')[0]}, Liberty cell {values(facts, 'model_cell')[0]}, "
-              f"{len(lef_pins)} LEF signal pins, {len(lib_pins)} Liberty pins"
-              + (f", differing {sorted(lef_pins ^ lib_pins)[:8]}" if lef_pins != lib_pins else ""))
-        clocks = {words[0]: words[1:] for words in values(facts, "clock_at_pin")}
-        starts = {words[0]: words[1:] for words in values(facts, "output_start")}
-        bad_starts = sorted(port for port, (pin, clock) in starts.items()
-                            if not pin.startswith(f"u_{TOP}/") or clock not in sdc_ports.get(port, {}).get("output", ()))
-        outputs = [name for name, direction in ports.items() if direction == "output"]
-        check(f"model/{corner}/clocks", all(clocks.get(clock, [None])[0] == clock and clocks[clock][-1] == "1" for clock in CLOCKS)
-              and not bad_starts and len(starts) == len(outputs),
-              f"clk and ring_clk propagated to the model's pins ({clocks}); {len(starts)} of {len(outputs)} outputs "
-              f"launched at the model by the clock of their SDC delay" + (f", others: {bad_starts[:6]}" if bad_starts else ""))
-        model_slacks = slacks(facts)
-        unconstrained = int(values(facts, "unconstrained_lines")[0][0])
-        loose = sorted(port for (side, port), (clock, value) in model_slacks.items()
-                       if side == "max" and value is None and port not in CLOCKS and port not in (constant or set()))
-        check(f"model/{corner}/constrained", unconstrained == 0 and not loose,
-              f"every port but the clocks and {sorted(constant or [])} has a timed path through the model; "
-              f"check_setup -unconstrained_endpoints clean" if unconstrained == 0 and not loose else
-              f"{unconstrained} check_setup lines; ports without a timed path: {loose[:8]}")
-        # the model's port slacks beside the flat block's, reported only. A port whose worst path in
-        # either goes to the other clock's registers is left out: the block bounds those crossings
-        # with set_max_delay -ignore_clock_latency, which the model does not carry.
-        flat_slacks = slacks(flat.get(corner, []))
-        groups, excepted = {}, set()
-        for (side, port), (clock, value) in model_slacks.items():
-            other_clock, other = flat_slacks.get((side, port), (None, None))
-            own = set().union(*(sdc_ports.get(port, {}).values() or [set()]))
-            if value is None or other is None:
+    for mode in MODES:
+        sdc_ports, constant = sdc.get(mode, ({}, set()))
+        free = SHIFT_FREE if mode == "shift" else ()
+        for corner in CORNERS:
+            label = f"model/{mode}/{corner}"
+            if (mode, corner) not in arrivals or ports is None:
+                check(label, False, "cannot run: no reference arrivals from the flat session or no netlist ports")
                 continue
-            if clock not in own or other_clock not in own:
-                excepted.add(port)
+            wrapper_sdc = out / f"model_{mode}_{corner}.sdc"
+            step(f"{label}/sdc", model_sdc, views / VIEWS[f"sdc_{mode}"], wrapper_sdc, arrivals[(mode, corner)], free)
+            facts = step(label, session, "openroad", "model", corner, out,
+                         {"VIEWS": str(views), "WRAPPER": str(out / "wrapper.v"), "SDC": str(wrapper_sdc), "MODE": mode,
+                          "LATE": str(views / (model_name(mode, corner, "late") + ".lib")),
+                          "EARLY": str(views / (model_name(mode, corner, "min") + ".lib"))})
+            if facts is None:
                 continue
-            kind = f"{'input' if ports.get(port) == 'input' else 'output'} {'setup' if side == 'max' else 'hold'}"
-            groups.setdefault(kind, []).append((value - other, port, value, other))
-        summary = {}
-        for kind, found in sorted(groups.items()):
-            low, high = min(found), max(found)
-            summary[kind] = {"model_minus_flat_ns": [round(low[0], 3), round(high[0], 3)], "at": [low[1], high[1]],
-                             "worst_model_ns": round(min(v for _, _, v, _ in found), 3),
-                             "worst_flat_ns": round(min(o for _, _, _, o in found), 3), "ports": len(found)}
-            print(f"   model/{corner} {kind}: model minus flat {low[0]:+.3f} ({low[1]}) to {high[0]:+.3f} ns ({high[1]}); "
-                  f"worst {summary[kind]['worst_model_ns']:.3f} ns in the model, {summary[kind]['worst_flat_ns']:.3f} ns flat",
-                  flush=True)
-        facts_out.setdefault("model", {})[corner] = {"comparison": summary, "left_out": sorted(excepted),
-                                                     "arrivals_ns": arrivals[corner]}
-        optimistic = sorted((difference, kind, port) for kind in JUDGED_KINDS for difference, port, _, _ in groups.get(kind, [])
-                            if difference > MODEL_OPTIMISM_NS)
-        missing = [kind for kind in JUDGED_KINDS if not groups.get(kind)]
-        check(f"model/{corner}/optimism", not optimistic and not missing,
-              f"model minus flat at most +{MODEL_OPTIMISM_NS} ns for {', '.join(JUDGED_KINDS)}: "
-              + ", ".join(f"{kind} up to {summary[kind]['model_minus_flat_ns'][1]:+.3f}" for kind in JUDGED_KINDS if kind in summary)
-              if not optimistic and not missing else
-              (f"no ports compared for {missing}; " if missing else "")
-              + f"{len(optimistic)} more optimistic than +{MODEL_OPTIMISM_NS} ns: "
-              + ", ".join(f"{port} {kind} {difference:+.3f}" for difference, kind, port in optimistic[::-1][:6]))
+            lef_pins = {words[0] for words in values(facts, "lef_pin") if words[1] not in ("POWER", "GROUND")}
+            lib_pins = {words[0] for words in values(facts, "lib_pin")}
+            # a bus of the Liberty model is listed beside its bits
+            lib_pins -= {name for name in lib_pins if any(other.startswith(name + "[") for other in lib_pins)}
+            check(f"{label}/link", lef_pins and lef_pins == lib_pins,
+                  f"wrapper linked: LEF master {values(facts, 'lef_master')[0]}, Liberty cell {values(facts, 'model_cell')[0]}, "
+                  f"{len(lef_pins)} LEF signal pins, {len(lib_pins)} Liberty pins"
+                  + (f", differing {sorted(lef_pins ^ lib_pins)[:8]}" if lef_pins != lib_pins else ""))
+            clocks = {words[0]: words[1:] for words in values(facts, "clock_at_pin")}
+            starts = {words[0]: words[1:] for words in values(facts, "output_start")}
+            bad_starts = sorted(port for port, (pin, clock) in starts.items()
+                                if not pin.startswith(f"u_{TOP}/") or clock not in sdc_ports.get(port, {}).get("output", ()))
+            outputs = [name for name, direction in ports.items() if direction == "output"]
+            check(f"{label}/clocks", all(clocks.get(clock, [None])[0] == clock and clocks[clock][-1] == "1" for clock in CLOCKS)
+                  and not bad_starts and len(starts) == len(outputs),
+                  f"clk and ring_clk propagated to the model's pins ({clocks}); {len(starts)} of {len(outputs)} outputs "
+                  f"launched at the model by the clock of their SDC delay" + (f", others: {bad_starts[:6]}" if bad_starts else ""))
+            model_slacks = slacks(facts)
+            unconstrained = int(values(facts, "unconstrained_lines")[0][0])
+            held = set(constant) - set(free)
+            loose = sorted(port for (side, port, clock), value in model_slacks.items()
+                           if side == "max" and value is None and port not in CLOCKS and port not in held)
+            check(f"{label}/constrained", unconstrained == 0 and not loose,
+                  f"every port but the clocks{' and ' + str(sorted(held)) if held else ''} has a timed path through the "
+                  f"model; check_setup -unconstrained_endpoints clean" if unconstrained == 0 and not loose else
+                  f"{unconstrained} check_setup lines; ports without a timed path: {loose[:8]}")
+            # the models' port slacks beside the flat block's, on the paths between each port and
+            # the registers of the clock of its SDC delay. Paths to the other clock's registers are
+            # left out: the block bounds those crossings with set_max_delay -ignore_clock_latency,
+            # which the model does not carry.
+            flat_slacks = slacks(flat.get((mode, corner), []))
+            groups, compared = {}, set()
+            for (side, port, clock), value in model_slacks.items():
+                own = set().union(*(sdc_ports.get(port, {}).values() or [set()]))
+                other = flat_slacks.get((side, port, clock))
+                if value is None or other is None or clock not in own:
+                    continue
+                compared.add(port)
+                kind = f"{'input' if ports.get(port) == 'input' else 'output'} {'setup' if side == 'max' else 'hold'}"
+                groups.setdefault(kind, []).append((value - other, port, value, other))
+            excepted = {port for (_, port, _) in model_slacks if port not in compared and port not in CLOCKS}
+            summary = {}
+            for kind, found in sorted(groups.items()):
+                low, high = min(found), max(found)
+                summary[kind] = {"model_minus_flat_ns": [round(low[0], 3), round(high[0], 3)], "at": [low[1], high[1]],
+                                 "worst_model_ns": round(min(v for _, _, v, _ in found), 3),
+                                 "worst_flat_ns": round(min(o for _, _, _, o in found), 3), "ports": len(found)}
+                print(f"   {label} {kind}: model minus flat {low[0]:+.3f} ({low[1]}) to {high[0]:+.3f} ns ({high[1]}); "
+                      f"worst {summary[kind]['worst_model_ns']:.3f} ns in the model, {summary[kind]['worst_flat_ns']:.3f} ns flat",
+                      flush=True)
+            facts_out.setdefault("model", {}).setdefault(mode, {})[corner] = {
+                "comparison": summary, "left_out": sorted(excepted), "arrivals_ns": arrivals[(mode, corner)],
+                "ports": {f"{kind} {port}": [round(model, 4), round(other, 4)]
+                          for kind, found in groups.items() for _, port, model, other in found}}
+            optimistic = sorted((difference, kind, port) for kind in JUDGED_KINDS for difference, port, _, _ in groups.get(kind, [])
+                                if difference > MODEL_OPTIMISM_NS)
+            missing = [kind for kind in JUDGED_KINDS if not groups.get(kind)]
+            check(f"{label}/optimism", not optimistic and not missing,
+                  f"model minus flat at most +{MODEL_OPTIMISM_NS} ns in every kind: "
+                  + ", ".join(f"{kind} up to {summary[kind]['model_minus_flat_ns'][1]:+.3f}" for kind in JUDGED_KINDS if kind in summary)
+                  + f"; left out {sorted(excepted)}"
+                  if not optimistic and not missing else
+                  (f"no ports compared for {missing}; " if missing else "")
+                  + f"{len(optimistic)} more optimistic than +{MODEL_OPTIMISM_NS} ns: "
+                  + ", ".join(f"{port} {kind} {difference:+.3f}" for difference, kind, port in optimistic[::-1][:6]))
 
     # facts for the integration manual
-    for corner, facts in flat.items():
+    for (mode, corner), facts in flat.items():
+        if mode != "func":
+            facts_out.setdefault("shift_port_slacks", {})[corner] = {
+                f"{side} {port} {clock}": value for (side, port, clock), value in slacks(facts).items()}
+            continue
         registers = {}
         for name, clock, value in values(facts, "port_register"):
             registers.setdefault(clock, []).append(float(value))
         facts_out.setdefault("clocks", {})[corner] = {
-            clock: {"mean_ns": means[corner].get(clock), "port_registers": len(found),
+            clock: {"mean_ns": means[(mode, corner)].get(clock), "port_registers": len(found),
                     "port_min_ns": min(found), "port_max_ns": max(found)}
             for clock, found in registers.items()}
-        facts_out.setdefault("port_slacks", {})[corner] = {f"{side} {port}": [clock, value]
-                                                           for (side, port), (clock, value) in slacks(facts).items()}
+        facts_out.setdefault("port_slacks", {})[corner] = {f"{side} {port} {clock}": value
+                                                           for (side, port, clock), value in slacks(facts).items()}
     (out / "facts.json").write_text(json.dumps(facts_out, indent=1, default=list))
 
     failed = [name for name, passed, _ in results if not passed]

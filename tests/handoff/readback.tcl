@@ -4,9 +4,10 @@
 #
 #   STEP=flat     the final database, the corner's SPEF and the written SDC of MODE (OpenROAD)
 #   STEP=netlist  the hand-off netlist, the corner's SPEF and the written SDC, no database (sta)
-#   STEP=model    the abstract LEF and the corner's Liberty model in a one-instance wrapper,
-#                 timed with the written SDC as readback.py rewrote it for the wrapper (OpenROAD)
-# CORNER (slow or fast), VIEWS, DB, WRAPPER, SDC, MODE name the inputs.
+#   STEP=model    the abstract LEF and the corner's Liberty pair (LATE as max library, EARLY as
+#                 min library) in a one-instance wrapper, timed with the written SDC as
+#                 readback.py rewrote it for the wrapper (OpenROAD)
+# CORNER (slow or fast), VIEWS, DB, WRAPPER, SDC, MODE, LATE and EARLY name the inputs.
 
 source flow/config.tcl
 set step $::env(STEP)
@@ -81,23 +82,26 @@ proc ns {seconds} {
     return [format %.4f [expr {$seconds * 1e9}]]
 }
 
-# worst slack of the paths from each input and to each output, max and min, in ns
+# worst slack of the paths from each input to each clock's registers and from each clock's
+# registers to each output, max and min, in ns
 proc port_slacks {} {
     foreach port [get_ports *] {
         set name [get_full_name $port]
         set direction [sta::port_direction $port]
         foreach side {max min} {
-            if {$direction eq "input"} {
-                set ends [find_timing_paths -from $port -path_delay $side -group_path_count 1]
-            } else {
-                set ends [find_timing_paths -to $port -path_delay $side -group_path_count 1]
+            set found 0
+            foreach clock [all_clocks] {
+                if {$direction eq "input"} {
+                    set ends [find_timing_paths -from $port -to $clock -path_delay $side -group_path_count 1]
+                } else {
+                    set ends [find_timing_paths -from $clock -to $port -path_delay $side -group_path_count 1]
+                }
+                if {[llength $ends]} {
+                    fact slack $side $name [get_name $clock] [ns [[lindex $ends 0] slack]]
+                    set found 1
+                }
             }
-            if {[llength $ends]} {
-                set end [lindex $ends 0]
-                set clock [$end target_clk]
-                set clock [expr {$clock eq "NULL" ? "-" : [get_name $clock]}]
-                fact slack $side $name $clock [ns [$end slack]]
-            } else {
+            if {!$found} {
                 fact slack $side $name - none
             }
         }
@@ -118,31 +122,35 @@ if {$step eq "flat"} {
     set messages [capture {check_setup -verbose -unconstrained_endpoints}]
     puts $messages
     fact unconstrained_lines [llength [regexp -all -inline {\n\S[^\n]*} "\n[string trim $messages]"]]
+    # the shift models leave scan_en and test_mode free, and are compared with flat timing so
+    if {$mode eq "shift"} {
+        unset_case_analysis [get_ports {scan_en test_mode}]
+    }
+    # the mean clock arrival at the registers, as the SDC's port budgets count it, and each
+    # reference pin that write_sdc named, midway between its early and late arrival
+    foreach clock {clk ring_clk} {
+        fact mean_arrival $clock [format %.4f [mean_clock_arrival $clock]]
+    }
+    set handle [open $::env(SDC)]
+    set text [read $handle]
+    close $handle
+    foreach name [lsort -unique [lmap {all pin} [regexp -all -inline {reference_pin \[get_pins \{([^\}]+)\}\]} $text] { set pin }]] {
+        set vertex [lindex [[get_pins $name] vertices] 0]
+        dict for {clock corners} [::clock_arrival::at_vertex $vertex rise 1] {
+            dict for {scene seconds} $corners {
+                fact reference_arrival $name $clock [ns $seconds]
+            }
+        }
+        foreach side {min max} {
+            dict for {key seconds} [::clock_arrival::edges $vertex rise $side] {
+                lassign $key clock scene edge
+                if {$edge eq "rise"} {
+                    fact reference_edge $name $clock $side [ns $seconds]
+                }
+            }
+        }
+    }
     if {$mode eq "func"} {
-        # the mean clock arrival at the registers, as the SDC's port budgets count it, and each
-        # reference pin that write_sdc named, midway between its early and late arrival
-        foreach clock {clk ring_clk} {
-            fact mean_arrival $clock [format %.4f [mean_clock_arrival $clock]]
-        }
-        set handle [open $::env(SDC)]
-        set text [read $handle]
-        close $handle
-        foreach name [lsort -unique [lmap {all pin} [regexp -all -inline {reference_pin \[get_pins \{([^\}]+)\}\]} $text] { set pin }]] {
-            set vertex [lindex [[get_pins $name] vertices] 0]
-            dict for {clock corners} [::clock_arrival::at_vertex $vertex rise 1] {
-                dict for {scene seconds} $corners {
-                    fact reference_arrival $name $clock [ns $seconds]
-                }
-            }
-            foreach side {min max} {
-                dict for {key seconds} [::clock_arrival::edges $vertex rise $side] {
-                    lassign $key clock scene edge
-                    if {$edge eq "rise"} {
-                        fact reference_edge $name $clock $side [ns $seconds]
-                    }
-                }
-            }
-        }
         # the registers at the ports: the clock pins of the registers that an input reaches or
         # that reach an output, with their arrival midway between early and late
         set clock_pins {}
@@ -170,8 +178,8 @@ if {$step eq "flat"} {
                 }
             }
         }
-        port_slacks
     }
+    port_slacks
     fact done flat $corner $mode
 } elseif {$step eq "netlist"} {
     foreach lib [corner_libs $corner] {
@@ -194,7 +202,8 @@ if {$step eq "flat"} {
     read_lef $views/chert_ct.lef
     # the kit's cells, for the SDC's driving cell, as at the level above
     read_liberty $kit(${corner}_lib)
-    read_liberty $views/chert_ct_$corner.lib
+    read_liberty -max $::env(LATE)
+    read_liberty -min $::env(EARLY)
     read_verilog $::env(WRAPPER)
     link_design chert_ct_wrapper
     set inst [get_cells u_chert_ct]
