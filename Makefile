@@ -129,6 +129,12 @@ check-flow: $(FLOW)/place.odb
 
 ci-flow: check-flow
 
+# every output of a database drives a load but the score SRAM's unused read-data bits, as each
+# stage checks before it writes its database (CHECK_DB names the database, final.odb by default)
+.PHONY: check-loads
+check-loads:
+	$(OPENROAD) flow/scripts/check_loads.tcl
+
 clean-flow:
 	rm -rf $(FLOW)/*.odb $(FLOW)/*.v $(FLOW)/*.def $(FLOW)/*.gds $(FLOW)/*.log $(FLOW)/reports $(SIGNATURES)
 

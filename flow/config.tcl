@@ -39,6 +39,8 @@ set design(threads) 8
 set design(core_clock) clk
 set design(ring_clock) ring_clk
 set design(scan_enable) scan_en
+# the score SRAM's read-data bits above the 20-bit score, the only outputs that may drive nothing
+set design(unloaded_outputs) [lmap bit {20 21 22 23 24 25 26 27 28 29 30 31} { list u_score.u_sram A_DOUT\[$bit\] }]
 
 # synthesis
 set synth(clock_period_ps) 8470
@@ -164,6 +166,8 @@ set cts(mean_early_ns) 0.10
 set cts(mean_trim_cells) 80
 set cts(leaf_buffer) sg13g2_buf_8
 set cts(strong_span) 150.0
+set cts(late_subtree_ns) 0.05
+set cts(late_subtree_rounds) 3
 
 # global route
 # kohm/um and pF/um per layer, from the same correlation (runs/wire_model.rst)

@@ -496,6 +496,37 @@ proc unlock {locked} {
     }
 }
 
+# every instance output drives a load but those of design(unloaded_outputs), so that no cell is
+# left that serves nothing (a clock-tree leaf whose sinks a later step moved away)
+proc check_loads {stage} {
+    global design
+    set allowed [dict create]
+    foreach pin $design(unloaded_outputs) {
+        dict set allowed [join $pin /] 1
+    }
+    set unloaded {}
+    foreach inst [[block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} continue
+            set name "[$inst getName]/[[$iterm getMTerm] getName]"
+            if {[dict exists $allowed $name]} {
+                dict unset allowed $name
+            } else {
+                lappend unloaded $name
+            }
+        }
+    }
+    if {[llength $unloaded]} {
+        error "$stage: [llength $unloaded] outputs drive nothing: [join [lrange $unloaded 0 19] {, }]"
+    }
+    if {[dict size $allowed]} {
+        error "$stage: [dict size $allowed] outputs of design(unloaded_outputs) now drive a load or are gone: [join [dict keys $allowed] {, }]"
+    }
+    puts "loads: every output drives a load but the [llength $design(unloaded_outputs)] of design(unloaded_outputs)"
+}
+
 proc master_count {master} {
     set count 0
     foreach inst [[block] getInsts] {

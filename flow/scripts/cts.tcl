@@ -563,6 +563,24 @@ dict for {tree nets} $leaves {
 }
 puts "far sinks: $moved_sinks moved"
 
+# a leaf whose sinks all moved to other leaves goes, and so does a buffer above it left with no load
+set emptied 0
+dict for {tree nets} $leaves {
+    foreach net $nets {
+        while {$net ne "NULL" && ![llength [clock_loads $net]]} {
+            set leaf [[net_driver $net] getInst]
+            if {[lsearch -exact $root_cells $leaf] >= 0 || ![string match clkbuf_* [$leaf getName]]} break
+            set parent [[$leaf findITerm A] getNet]
+            puts "empty leaf [$leaf getName] removed"
+            odb::dbInst_destroy $leaf
+            odb::dbNet_destroy $net
+            incr emptied
+            set net $parent
+        }
+    }
+}
+puts "far sinks: $emptied empty tree buffers removed"
+
 # a far sink with no leaf near it gets a buffer of its own near it, shared with the other
 # stranded sinks of its leaf within cts(leaf_reach)
 set stranded_buffers 0
@@ -588,6 +606,16 @@ dict for {name iterms} $stranded {
         }
         set x [expr {round(double([::tcl::mathop::+ {*}$xs]) / [llength $xs])}]
         set y [expr {round(double([::tcl::mathop::+ {*}$ys]) / [llength $ys])}]
+
+        # the last sinks of a leaf take the leaf itself with them, which would otherwise be left
+        # driving nothing
+        set leaf [[net_driver [[block] findNet $name]] getInst]
+        if {[llength [clock_loads [[block] findNet $name]]] == [llength $group]} {
+            $leaf setLocation $x $y
+            puts [format "far sinks %s: their leaf %s moves to %.0f %.0f" [join [lmap iterm $group { $iterm getName }]] \
+                [$leaf getName] [um $x] [um $y]]
+            continue
+        }
         insert_buffer -buffer_cell $cts(leaf_buffer) -net [get_nets $name] \
             -load_pins [lmap iterm $group { get_pins [$iterm getName] }] -location [list [um $x] [um $y]] \
             -buffer_name "${name}_far" -net_name "${name}_far"
@@ -597,7 +625,6 @@ dict for {name iterms} $stranded {
         # the buffer hangs beside the leaf rather than below it where the leaf's driver has room,
         # so that the far sinks keep the leaf's depth (the latest registers of the routed tree of
         # 3dee76c sat one level below their leaf)
-        set leaf [[net_driver [[block] findNet $name]] getInst]
         set parent [[$leaf findITerm A] getNet]
         if {$parent ne "NULL" && [llength [clock_loads $parent]] < $cts(max_fanout)
             && [string match sg13g2_buf_* [[[[net_driver $parent] getInst] getMaster] getName]]} {
@@ -848,6 +875,114 @@ while {$trimmed < $cts(mean_trim_cells)} {
 }
 puts "branch means: $trimmed delay buffers removed"
 
+# late subtrees
+# the tree builder balances on its own wire model, and the moves above lengthen some of its
+# paths. The rotator's registers in the strip, reached through the reference channel, ended
+# 0.16 ns after their tree's mean and set the depth below the array gate (1.999 ns against 2.0
+# on the routed layout of 64cad52). Below each coarse gate, the highest tree buffer whose
+# registers arrive on average more than cts(late_subtree_ns) after their branch's mean moves up
+# onto the net above its driver, one level higher, where both nets are driven by buffers, its
+# driver keeps another load and the upper net is under the fanout limit. A move that does not
+# make the subtree's latest register earlier, or makes the branch's latest register later, is
+# taken back and not tried again.
+proc subtree_registers {inst} {
+    if {[$inst findITerm X] eq "NULL"} {
+        return {}
+    }
+    return [branch_registers [[$inst findITerm X] getNet]]
+}
+
+proc latest_arrival {pins} {
+    return [tcl::mathfunc::max {*}[lmap pin $pins {
+        set value [arrival $pin]
+        expr {[string is double -strict $value] && abs($value) < 1e3 ? $value : [continue]}
+    }]]
+}
+
+proc liftable {inst} {
+    global root_cells cts
+    set driver [[net_driver [[$inst findITerm A] getNet]] getInst]
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]] || [lsearch -exact $root_cells $driver] >= 0
+        || [llength [clock_loads [[$driver findITerm X] getNet]]] < 2} {
+        return ""
+    }
+    set above [[$driver findITerm A] getNet]
+    set upper [[net_driver $above] getInst]
+    if {![string match sg13g2_buf_* [[$upper getMaster] getName]] || [llength [clock_loads $above]] >= $cts(max_fanout)} {
+        return ""
+    }
+    return $above
+}
+
+set lifted 0
+set refused [dict create]
+for {set round 0} {$round < $cts(late_subtree_rounds)} {incr round} {
+    set lifts {}
+    foreach gate $gates {
+        set registers [branch_registers [[$gate findITerm GCLK] getNet]]
+        set mean [mean_arrival $registers]
+        set latest [latest_arrival $registers]
+        set nets [list [[$gate findITerm GCLK] getNet]]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            foreach iterm [clock_loads $net] {
+                set inst [$iterm getInst]
+                if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                    if {[[$inst getMaster] getName] eq $kit(clock_gate)} {
+                        lappend nets [[$inst findITerm GCLK] getNet]
+                    }
+                    continue
+                }
+                set pins [subtree_registers $inst]
+                set above [liftable $inst]
+                if {[llength $pins] && $above ne "" && ![dict exists $refused [$inst getName]]
+                    && [mean_arrival $pins] - $mean > $cts(late_subtree_ns)} {
+                    set input [$inst findITerm A]
+                    set parent [$input getNet]
+                    lappend lifts [list $inst $parent $pins [latest_arrival $pins] $gate $latest]
+                    continue
+                }
+                lappend nets [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    if {![llength $lifts]} break
+    set applied {}
+    foreach lift $lifts {
+        set above [liftable [lindex $lift 0]]
+        if {$above eq ""} continue
+        set input [[lindex $lift 0] findITerm A]
+        $input disconnect
+        $input connect $above
+        lappend applied $lift
+    }
+    estimate_parasitics -placement
+    set returned 0
+    set branch_latest [dict create]
+    foreach lift $applied {
+        lassign $lift inst parent pins before gate latest
+        if {![dict exists $branch_latest [$gate getName]]} {
+            dict set branch_latest [$gate getName] [latest_arrival [branch_registers [[$gate findITerm GCLK] getNet]]]
+        }
+        set after [latest_arrival $pins]
+        if {$after < $before - 0.005 && [dict get $branch_latest [$gate getName]] <= $latest + 0.001} {
+            incr lifted
+            puts [format "late subtree %s: %d registers, latest %.3f ns, now %.3f ns" [$inst getName] [llength $pins] $before $after]
+            continue
+        }
+        set input [$inst findITerm A]
+        $input disconnect
+        $input connect $parent
+        dict set refused [$inst getName] 1
+        incr returned
+    }
+    if {$returned} {
+        estimate_parasitics -placement
+    }
+    puts "late subtrees, round $round: [expr {[llength $applied] - $returned}] moved up a level, $returned taken back"
+}
+puts "late subtrees: $lifted moved up"
+
 report_clock_skew -digits 3 > $out/reports/cts_skew.txt
 puts [exec cat $out/reports/cts_skew.txt]
 set before [corner_slacks]
@@ -896,5 +1031,6 @@ path_groups
 report_paths cts
 report_clock_skew -digits 3 >> $out/reports/cts_skew.txt
 write_summary cts [list hold_buffers $hold_buffers]
+check_loads cts
 
 write_db $out/cts.odb

@@ -296,6 +296,7 @@ if {$markers > 0} {
 }
 
 # timing on the new wires, extracted from the database as written
+check_loads eco
 write_db $out/eco.odb
 extract $out/eco.odb eco_after.spef
 set after [corner_slacks]

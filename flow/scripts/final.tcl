@@ -3,6 +3,7 @@ source flow/scripts/common.tcl
 read_db $out/eco.odb
 read_corners
 
+check_loads final
 write_db $out/final.odb
 write_def $out/final.def
 write_verilog -remove_cells $fill(cells) $out/final.v

@@ -63,4 +63,5 @@ regexp {Found (\d+) net violations} $antennas -> violations
 write_summary grt [list overflow $overflow wire_length_um $wire_length antenna_nets $violations \
     hold_buffers $hold_buffers]
 
+check_loads grt
 write_db $out/grt.odb

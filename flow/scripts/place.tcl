@@ -174,6 +174,7 @@ puts $summary "instances [llength [[block] getInsts]]"
 close $summary
 puts [exec cat $out/reports/place.txt]
 
+check_loads place
 write_db $out/place.odb
 write_def $out/place.def
 

@@ -36,4 +36,5 @@ puts $summary [format "utilization_pct %.2f" [expr {100 * $utilization}]]
 close $summary
 puts [exec cat $out/reports/route.txt]
 
+check_loads route
 write_db $out/route.odb
