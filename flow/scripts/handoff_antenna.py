@@ -36,6 +36,44 @@ def union_area(boxes):
     return area
 
 
+# The detailed router's patches (RECT in the DEF) are left out by dbWirePathItr, and the Python
+# dbWireDecoder cannot hand out a patch's offsets, so these are read from the wire's encoding
+# (opcode 14 and its three operands) and placed at the decoder's point before each patch.
+WIRE_RECT = 14
+
+
+def patches(wire):
+    offsets = [tuple(wire.getData(index + step) for step in range(4))
+               for index in range(wire.length()) if wire.getOpcode(index) & 0x1F == WIRE_RECT]
+    found = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layer, point = None, None
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                      odb.dbWireDecoder.VWIRE):
+            layer, point = decoder.getLayer(), None
+        elif opcode in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
+            layer = None
+        elif opcode == odb.dbWireDecoder.POINT:
+            point = decoder.getPoint()[:2]
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            point = decoder.getPoint_ext()[:2]
+        elif opcode == odb.dbWireDecoder.RECT:
+            if layer is None or point is None:
+                raise SystemExit(f"net {wire.getNet().getName()}: a patch with no layer or point before it")
+            if len(found) >= len(offsets):
+                raise SystemExit(f"net {wire.getNet().getName()}: more patches decoded than encoded")
+            x1, y1, x2, y2 = offsets[len(found)]
+            found.append((layer.getName(), (point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2)))
+    if len(found) != len(offsets):
+        raise SystemExit(f"net {wire.getNet().getName()}: {len(offsets)} patches encoded, {len(found)} decoded")
+    return found
+
+
 def metal_areas(net, bterm):
     shapes = {}
     for bpin in bterm.getBPins():
@@ -44,6 +82,8 @@ def metal_areas(net, bterm):
                 (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
     wire = net.getWire()
     if wire:
+        for layer, box in patches(wire):
+            shapes.setdefault(layer, []).append(box)
         paths = odb.dbWirePathItr()
         paths.begin(wire)
         path = odb.dbWirePath()
