@@ -7,8 +7,8 @@ out=build/formal
 mkdir -p $out
 status=0
 
-# each proof has a task "proof" that must pass and a task "wrong" on a visible change that must fail
-proofs=${*:-fit_curvature filter_gate memory_cover memory_gate claim_spacing copy_tail}
+# tasks "proof" and "same" must pass; "wrong", a visible change, and "difference" must fail
+proofs=${*:-fit_curvature filter_gate memory_cover memory_gate claim_spacing copy_tail score_gate}
 
 # a copy of an RTL module with one text change, applied exactly once, and the module renamed to
 # NAME_mutant unless a sixth argument keeps the name
@@ -34,21 +34,31 @@ mutant rtl/corr_seq.v $out/corr_seq_mutant.v corr_seq \
     "copy_last_read = (row_q == 6'd47) & (step_q == 3'd2)" "copy_last_read = 1'b0 & (step_q == 3'd2)"
 mutant rtl/corr_seq.v $out/corr_seq_wrong.v corr_seq \
     "reference_address_q <= reference_address_q + 8'd1;" "reference_address_q <= reference_address_q + 8'd2;"
+mutant rtl/subpix_fit.v $out/subpix_fit_91.v subpix_fit \
+    "else if (step_q == STEP_RESULT)" "else if (1'b0)"
+mutant rtl/subpix_fit.v $out/subpix_fit_same.v subpix_fit \
+    "else if (step_q == STEP_RESULT)" "else if (step_q == STEP_RESULT)"
 mutant rtl/cam_if.v $out/cam_if_wrong.v cam_if \
     "LAST_LINE_ADDRESS = 9'd395" "LAST_LINE_ADDRESS = 9'd5" keep
 
 command -v sby > /dev/null || { echo "FAIL formal: sby is not installed"; exit 1; }
 command -v z3 > /dev/null || { echo "FAIL formal: z3 is not installed"; exit 1; }
 
+# the tasks of one proof run side by side, two at a time
 for name in $proofs; do
     [ -f tests/formal/$name.sby ] || { echo "FAIL $name: no tests/formal/$name.sby"; status=1; continue; }
-    for task in proof wrong; do
-        (cd tests/formal && timeout 3600 sby -f --prefix ../../$out/$name $name.sby $task) \
-            > $out/${name}_$task.log 2>&1
+    tasks=$(sed -n '/^\[tasks\]/,/^\[options\]/p' tests/formal/$name.sby | grep -v '^\[' | grep .)
+    for task in $tasks; do
+        rm -rf $out/${name}_$task
+        (cd tests/formal && timeout 3600 sby --prefix ../../$out/$name $name.sby $task) \
+            > $out/${name}_$task.log 2>&1 &
+    done
+    wait
+    for task in $tasks; do
         verdict=$(cut -d' ' -f1 $out/${name}_$task/status 2>/dev/null)
         verdict=${verdict:-ERROR}
         expected=PASS
-        [ $task = wrong ] && expected=FAIL
+        [ $task = wrong -o $task = difference ] && expected=FAIL
         if [ "$verdict" = "$expected" ]; then
             echo "PASS $name $task: sby $verdict, as expected"
         else
