@@ -1,0 +1,179 @@
+Mutant survivors
+================
+
+The mutants check of sign-off draws 30 mutants over all modules and 20 more in control logic, and
+runs the twelve bench runs on each. It was run as
+``signoff run signoff/chert_ct.toml --only mutants -j 4 --out OUT`` on commit 8f6edfc, before the
+changes below, and again on 09d7f81. The RTL and the draw did not change between
+the two runs.
+
+Before
+------
+
+::
+
+   PASS  mutants      2 of 2 items passed, 424 s
+   all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent, 2 set aside)
+   control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+Six mutants survived. Each was repeated with its ``mutants/runs/NUMBER.log.cmd`` and traced
+through the RTL to decide whether a difference can reach the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - cause
+     - answer
+   * - 0
+     - ``subpix_fit.v:76``, bit 18 of ``read_data`` stuck at 1 in ``read_data == score_q``
+     - The compare can only change when the right or lower neighbour is 2\ :sup:`18` below the
+       minimum, or when both neighbours equal it. The first is impossible, and the second happens
+       only on the search edge, where the axis is flagged anyway. Scores of 2\ :sup:`18` and more
+       do not help, so the mutant is equivalent.
+     - proof ``fit_curvature``
+   * - 14
+     - ``chert_ct.v:214``, ``filter_enable_q`` stuck at 1
+     - The filter gate closes only on an idle ``filter_unit``, whose operand registers are then
+       zero and whose accumulator holds. Clocking it idle changes nothing.
+     - proof ``filter_gate``
+   * - 17
+     - ``clock_gate.v:8``, ``scan_en`` inverted at the SCE pin of the memory gate
+     - With ``scan_en`` low, as the interface requires in functional operation, the memory
+       branch runs on every edge. ``cam_if`` and ``corr_seq`` make every macro access on an edge
+       at which the gate runs anyway. Shifting through the memory branch is not part of the RTL,
+       because the chains are stitched after floorplanning, and a change that shows only with
+       ``scan_en`` high is set aside by the mutants check.
+     - proofs ``memory_cover`` and ``memory_gate``
+   * - 31
+     - ``corr_seq.v:110``, ``row_q == 6'd47`` stuck at 0 in ``copy_last_read``
+     - A copy reads on past its 144th pair, twice, and writes reference words 144 and 145. A search
+       claimed within four cycles of the copy's end would keep a reference write enable on
+       through its passes, but a claim needs a whole frame of 800 words, and the copy ends about 290
+       cycles after its claim.
+     - proofs ``claim_spacing`` and ``copy_tail``
+   * - 91
+     - ``subpix_fit.v:108``, ``step_q == STEP_RESULT`` stuck at 0
+     - The fit steps on through 17 to 31 and stays busy for 14 more cycles. Only the filter and
+       score gate enables use its busy flag. The filter gate is open in those cycles anyway, but
+       the score gate stays open, so a score read that reaches the core in those cycles is
+       answered one core cycle sooner. The interface document gives no exact answer time (normally
+       5 to 8 ring cycles after the packet), so no test written from it can tell the two apart,
+       nor is the mutant equivalent.
+     - none, listed below as a miss; ``score_gate`` shows the difference
+   * - 93
+     - ``cam_if.v:170``, ``frame_word`` stuck at 1 in the word write
+     - The frame writer also writes in cycles without an accepted word, at the place of the next
+       word, which that word then overwrites. While ``cam_sof`` is high with ``cam_valid`` low,
+       it writes over word 0 of line 0 instead. No run drove the camera pins while ``cam_valid``
+       was low, and only a search at the (−9, −9) clamp reads that word.
+     - test ``cases_b``
+
+Test for mutant 93
+------------------
+
+``cases_b`` now sends the frames of its four cases with gaps in 2% of the words, and while
+``cam_valid`` is low it drives random values on ``cam_data``, ``cam_sof`` and ``cam_eol``, which the
+interface makes meaningless then (section Ports). Its ``flat`` case searches three frames at the
+clamp. On mutant 93 the run fails with::
+
+   ERROR cycle 73958 ring cycle 15660 (626420.025 ns): frame 5 (accepted at cycle 70296):
+   mir_tip/mir_tilt/sts_edge e3c8/f000/1, the model expects db48/f000/1 (set 6) (specification, Arithmetic)
+   ERROR cycle 74041 ring cycle 15678 (627123.035 ns): register 0x13 read 00f880, expected 00f000 (interface, Registers)
+   BENCH FAIL 4 errors
+
+Proofs
+------
+
+The proofs are in ``tests/formal`` and run with ``tests/formal/run.sh`` (``tests/formal/README.rst``
+lists what each one assumes). All run on smtbmc with z3. Each has a ``wrong`` task, a visible change
+checked in the same way, which must fail, and each did. ``score_gate`` compares the score branch
+with the fit as written and with mutant 91, 27 cycles from reset::
+
+   PASS fit_curvature proof: sby PASS, as expected
+   PASS fit_curvature wrong: sby FAIL, as expected
+   PASS filter_gate proof: sby PASS, as expected
+   PASS filter_gate wrong: sby FAIL, as expected
+   PASS memory_cover proof: sby PASS, as expected
+   PASS memory_cover wrong: sby FAIL, as expected
+   PASS memory_gate proof: sby PASS, as expected
+   PASS memory_gate wrong: sby FAIL, as expected
+   PASS claim_spacing proof: sby PASS, as expected
+   PASS claim_spacing wrong: sby FAIL, as expected
+   PASS copy_tail proof: sby PASS, as expected
+   PASS copy_tail wrong: sby FAIL, as expected
+   PASS score_gate difference: sby FAIL, as expected
+   PASS score_gate same: sby PASS, as expected
+
+The counterexample of ``score_gate difference`` is a score read requested in the cycles after the
+fit's done flag, while scoring is low: the mutant answers it one cycle before the design does. The
+request there is a free input that drops between cycles, where ``sts_xfer`` would hold it until the
+answer, so the trace shows the gate's one-cycle wake-up rather than a whole ring access.
+
+The whole set took 65 minutes, most of it in ``score_gate``. With ``opt_clean`` added to its script
+after that run, its two tasks gave the same verdicts in 12 and 16 minutes.
+
+The counterexample of ``fit_curvature wrong`` shows the scores that a test would need if bit 18 of
+``score_q`` were stuck at 1 in the other compare: left neighbour 0x60202, minimum and right neighbour
+0x20202, so the left neighbour is exactly 2\ :sup:`18` above the minimum. That change is visible,
+mutant 0 is not.
+
+The first attempts at ``fit_curvature`` and ``filter_gate`` compared only the outputs and ran for
+30 minutes (smtbmc z3) and several minutes (abc pdr) without a verdict. Both close by k-induction
+once the registers of the two copies are compared as well. ``filter_gate`` then still needed the
+two copies of the multiplier's carry-save tree to be taken as one function.
+
+After
+-----
+
+::
+
+   PASS  mutants      2 of 2 items passed, 423 s
+   all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent, 2 set aside)
+   control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+   93,control,caught,"test=cases_b,seed=12","rtl/cam_if.v:170: u_cam_if.frame_word stuck at 1 ..."
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - all mutants caught
+     - 26 of 30
+     - 26 of 30
+   * - control mutants caught
+     - 18 of 20
+     - 19 of 20
+   * - survivors answered
+     - none
+     - 93 by a test; 0, 14, 17 and 31 by proofs
+   * - bench runs, simulated seconds in all (budget 40)
+     - 22.1
+     - 19.9
+   * - coverage, lines and branches
+     - not measured
+     - 100 % (958 of 958) and 100 % (447 of 447)
+
+The mutants check still counts 0, 14, 17 and 31 as survivors, since its own equivalence analysis
+does not finish on this design. The bench times are the sums of the runs' own wall times, from the
+mutants run before and from ``signoff run signoff/chert_ct.toml --only design,bench -j 4`` after,
+which reported ``PASS  bench  16 of 16 items passed, 85 s`` (12 runs, the one ``dut``, the two
+clocks and the reset). Coverage is ``signoff run signoff/chert_ct.toml --only coverage -j 4``.
+Both runs after the change, and the second mutants run, shared the machine with two solver processes
+of an abandoned proof attempt, so their times are if anything high.
+
+Open
+----
+
+- Mutant 91 is a miss. Its only effect at the ports is a score read answered one core cycle sooner
+  in the 14 cycles after a fit, which the interface leaves free, and it is not equivalent.
+  ``score_gate`` shows the earlier answer with the fit started from an input and the request held
+  for single cycles, not on the whole core.
+- ``fit_curvature`` assumes the first-minimum order of the four neighbours that the fit reads,
+  which the bench checks through ``MIN_INDEX`` and ``MIN_SCORE`` but no proof covers.
+- ``filter_gate`` takes the two multiplier trees as one function, and the memory proofs model the
+  macros by their read port alone. The two steps that rest on reading the RTL are named in
+  ``tests/formal/README.rst``.
+- The proofs are not run by ``make`` or by CI, only by ``tests/formal/run.sh``.
