@@ -214,6 +214,12 @@ CHECK_HANDOFF_OUT ?= build/handoff_check
 handoff-check:
 	$(KLAYOUT_PYTHON) tests/handoff/readback.py --views $(CHECK_HANDOFF) --db $(CHECK_HANDOFF_DB) --out $(CHECK_HANDOFF_OUT)
 
+# equivalence proofs of the mutants that no test can catch (tests/formal/README.rst), outside CI:
+# about an hour, its 14 tasks side by side
+.PHONY: formal
+formal:
+	tests/formal/run.sh
+
 # continuous integration: model tests, bench checks, flow through placement, early sign-off
 .PHONY: test test-model test-bench test-early
 
