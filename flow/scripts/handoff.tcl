@@ -243,12 +243,22 @@ set ::clock_tree_built 1
 # The model is written without the ports' driving cells, since the level above times its own
 # drivers into the model's pin capacitance. set_drive 0 does not take a driving cell back (the
 # delay calculator prefers the cell), so the SDC's driving cells are held back while it is read.
+# For the delays the output loads are held back too: set_load 0 after the SDC leaves the load in
+# the extracted nets' reduced models, and the delays kept it.
 set driving_cells {}
 rename set_driving_cell set_driving_cell_now
 proc set_driving_cell {args} { lappend ::driving_cells $args }
+if {$step eq "sdf"} {
+    rename set_load set_load_now
+    proc set_load {args} {}
+}
 read_constraints flow/sdc/$mode.sdc
 rename set_driving_cell {}
 rename set_driving_cell_now set_driving_cell
+if {$step eq "sdf"} {
+    rename set_load {}
+    rename set_load_now set_load
+}
 
 # scan_en and test_mode are held by case analysis in both modes. In shift they are left free for
 # the model, which then carries their arcs to the clocks; a superset of paths can only make an arc
@@ -264,11 +274,10 @@ if {$mode eq "shift"} {
 # The block's delays for the model, written in a session of their own. Every delay is taken with
 # the SDC's driving cells, so that the first cell behind each port sees the slew that flat timing
 # gives it, but the wires from the input ports are taken without them: OpenSTA writes a driving
-# cell's own delay into the port's INTERCONNECT, and the level above adds its own driver again
-# (0.10 ns on clk at the slow corner). The outputs lose the SDC's 20 fF load, since
-# write_timing_model adds the load that the level above puts on an output.
+# cell's own delay into the port's INTERCONNECT, and the level above adds its own driver again.
+# The outputs have no load, since write_timing_model adds the load that the level above puts on
+# an output.
 if {$step eq "sdf"} {
-    set_load 0 [all_outputs]
     set ideal $handoff/work/${mode}_$corner.ideal.sdf
     set driven $handoff/work/${mode}_$corner.driven.sdf
     write_sdf -digits 6 -no_timestamp -no_version $ideal
@@ -328,8 +337,8 @@ proc derates {file} {
 
 # The SDF with its delays derated, and with early set the late delays the early ones too. Its
 # timing checks stay as written, since they hold the setup and hold times at the slews that the
-# SDC's drivers give; with the model session's own checks an input straight into a register was
-# 0.013 ns optimistic in setup.
+# SDC's drivers give. The model session's own checks are taken at the slews of ports without
+# drivers, which makes the setup arc of an input straight into a register optimistic.
 proc derate_sdf {source target derates early} {
     set in [open $source]
     set out [open $target w]
@@ -396,10 +405,57 @@ proc pin_groups {text} {
     return $found
 }
 
+# The clock-to-output tables with their load-dependent part derated. write_timing_model adds the
+# driver's Liberty delay from the model's pin load to each load of the table, without the SDC's
+# derates, which left output hold up to 0.012 ns optimistic at the slow corner; the increment over
+# the value at the pin's own capacitance is scaled here by the cell derate of the model's side.
+proc derate_loads {text factor} {
+    set edited ""
+    set at 0
+    set starts [pin_groups $text]
+    foreach match $starts next [lrange $starts 1 end] {
+        set begin [lindex $match 0 0]
+        set end [expr {$next eq "" ? [string length $text] : [lindex $next 0 0]}]
+        set body [string range $text $begin [expr {$end - 1}]]
+        if {![regexp {capacitance\s*:\s*([\d.eE+-]+)\s*;} $body -> load]} {
+            error "pin [string range $text {*}[lindex $match 1]] has no capacitance"
+        }
+        set new ""
+        set from 0
+        foreach group [timing_groups $body] {
+            lassign $group first last related type
+            if {$type ni {rising_edge falling_edge}} continue
+            set arc [string range $body $first $last]
+            foreach table {cell_rise cell_fall} {
+                set pattern "($table\\(\\w+\\)\\s*\[\{\]\\s*index_1\\(\"(\[^\"\]*)\"\\);\\s*values\\(\")(\[^\"\]*)(\")"
+                if {![regexp $pattern $arc whole head index values tail]} {
+                    error "a $type arc without a $table table of load"
+                }
+                set index [lmap value [split $index ,] { string trim $value }]
+                set values [lmap value [split $values ,] { string trim $value }]
+                set base [lindex $values 0]
+                foreach low [lrange $index 0 end-1] high [lrange $index 1 end] lower [lrange $values 0 end-1] upper [lrange $values 1 end] {
+                    if {$load >= $low && $load <= $high} {
+                        set base [expr {$lower + ($upper - $lower) * ($load - $low) / ($high - $low)}]
+                    }
+                }
+                set scaled [lmap value $values { format %.5f [expr {$base + $factor * ($value - $base)}] }]
+                set arc [string map [list $whole "$head[join $scaled ,]$tail"] $arc]
+            }
+            append new [string range $body $from [expr {$first - 1}]] $arc
+            set from [expr {$last + 1}]
+        }
+        append edited [string range $text $at [expr {$begin - 1}]] $new [string range $body $from end]
+        set at $end
+    }
+    append edited [string range $text $at end]
+    return $edited
+}
+
 # The Liberty pair of the corner and mode. write_timing_model sets every derate aside while it
 # times the block, so the block's delays are annotated from the SDF, scaled by the SDC's derates.
 # It also writes each clock-to-output arc from the latest arrival, which the level above takes for
-# hold as well, so that output hold was up to 0.156 ns optimistic. The pair therefore has a late
+# hold as well, so that output hold was up to 0.446 ns optimistic. The pair therefore has a late
 # model (late delays, for setup) and an early model (every delay early), and the level above reads
 # them as its max and min library. Its hold arcs are margins of the late clock against early data,
 # so the early model takes its input arcs from the late one and only its clock-to-output arcs from
@@ -489,9 +545,10 @@ proc write_model {corner mode name} {
         error "$name: $replaced clock-to-output arcs replaced of [dict size $early_arcs] in the early run"
     }
     regsub {library\s*\(\s*"?[\w]+"?\s*\)} $edited "library (${name}_min)" edited
-    spill $handoff/${name}_min.lib $edited
+    lassign [dict get $derates cell] early late
+    spill $handoff/${name}_min.lib [derate_loads $edited $early]
     regsub {library\s*\(\s*"?[\w]+"?\s*\)} $text "library ($name)" text
-    spill $file $text
+    spill $file [derate_loads $text $late]
     file delete $handoff/work/$name.late.raw $handoff/work/$name.early.raw
 }
 

@@ -538,8 +538,8 @@ def model_sdc(source, target, arrivals, free=()):
     """The written SDC for the wrapper. A port delay that counts from a register's clock pin inside
     the block (-reference_pin) counts from the wrapper's clock port instead, shifted by that pin's
     clock arrival in the flat timing of the same corner (arrivals: {pin: {'min': early, 'max': late}}):
-    the early arrival for an input's -min delay and the late one for the other delays, which is how
-    the flat timing takes them. current_design names the block, so it is left out, and so is the case
+    the early arrival for a -min delay and the late one for a -max delay, which is how the flat
+    timing takes them, outputs included. current_design names the block, so it is left out, and so is the case
     analysis of the ports in free, which the shift models leave free. The model already
     holds the block's derates, so the wrapper's derates are set to 1 on the instance, as the level
     above must do too."""
@@ -556,7 +556,7 @@ def model_sdc(source, target, arrivals, free=()):
             command, delay, middle, side, pin, rest = match.groups()
             if pin not in arrivals:
                 raise CannotRun(f"no flat arrival of the reference pin {pin}")
-            arrival = arrivals[pin]["min" if command == "set_input_delay" and side == "-min" else "max"]
+            arrival = arrivals[pin]["min" if side == "-min" else "max"]
             shift = arrival if command == "set_input_delay" else -arrival
             line = f"{command} {float(delay) + shift:.4f} {middle}{rest}"
         elif "-reference_pin" in line:
