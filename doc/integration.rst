@@ -12,7 +12,9 @@ in the Chert-CT specification, and only what chip integration needs is repeated 
 
    **Release 1.0** is commit |build|. Every figure below comes from its final database, which
    passed the sign-off command and every own sign-off script of the project (section
-   `Sign-off status`_). The figures are renewed with each build.
+   `Sign-off status`_). **Release 1.1** adds hand-off views (antenna data, shift models, early
+   models, netlists for LVS, scan chains), written from a build of commit |views| with the layout
+   of |build|, and their figures come from that build. The figures are renewed with each build.
 
 .. Figures of this build. Each comes from the run named beside it; when the block is built again,
    renew them here and nowhere else:
@@ -23,6 +25,7 @@ in the Chert-CT specification, and only what chip integration needs is repeated 
    - scan chains: the own script scan_shift in ``make signoff`` (section Scan)
 
 .. |build| replace:: 64cad52
+.. |views| replace:: 8f6edfc
 .. |signoff| replace:: SIGNOFF PASS (record *Release 1.0*, section Verdict)
 
 .. |clk_mean_slow| replace:: 2.540 ns
@@ -33,19 +36,21 @@ in the Chert-CT specification, and only what chip integration needs is repeated 
 .. |clk_ports_fast| replace:: 1.066 to 1.211 ns
 .. |ring_ports_slow| replace:: 1.118 to 1.242 ns
 .. |ring_ports_fast| replace:: 0.480 to 0.538 ns
-.. |clk_tree_slow| replace:: 1.369 to 2.828 ns
-.. |clk_tree_fast| replace:: 0.615 to 1.290 ns
-.. |ring_tree_slow| replace:: 0.882 to 1.194 ns
-.. |ring_tree_fast| replace:: 0.384 to 0.535 ns
+.. |clk_tree_slow| replace:: 1.416 to 2.881 ns
+.. |clk_tree_fast| replace:: 0.626 to 1.303 ns
+.. |ring_tree_slow| replace:: 0.926 to 1.255 ns
+.. |ring_tree_fast| replace:: 0.396 to 0.550 ns
 .. |port_skew_slow| replace:: 0.203 ns
 .. |port_skew_typ| replace:: 0.151 ns
 .. |port_skew_fast| replace:: 0.107 ns
 .. |ring_skew_slow| replace:: 0.068 ns
 
-.. |model_slow| replace:: 0.051 ns
-.. |model_fast| replace:: 0.027 ns
-.. |model_hold_slow| replace:: 0.156 ns
-.. |model_hold_fast| replace:: 0.077 ns
+.. |model_slow| replace:: 0.008 ns
+.. |model_fast| replace:: 0.005 ns
+.. |model_shift_slow| replace:: 0.008 ns
+.. |model_shift_fast| replace:: 0.005 ns
+.. |model_hold_slow| replace:: 0.446 ns
+.. |model_hold_fast| replace:: 0.219 ns
 
 .. |ir_vdd| replace:: 1.20 mV (0.10%)
 .. |ir_vss| replace:: 1.06 mV (0.09%)
@@ -58,7 +63,8 @@ Hand-off views
 
 ``make handoff`` writes the views to ``build/handoff`` from the final database
 (``build/flow/final.odb`` and the files written with it), and ``make handoff-check`` reads each one
-back as this manual describes (``tests/handoff/README.rst``).
+back as this manual describes (``tests/handoff/README.rst``). The views of release 1.1 were written
+from the build of commit |views|, whose layout is that of |build|.
 
 .. list-table::
    :header-rows: 1
@@ -70,22 +76,42 @@ back as this manual describes (``tests/handoff/README.rst``).
      - layout, top cell ``chert_ct``, standard cells and SRAMs included
      - ``final.gds``, streamed by KLayout from ``final.def`` with the kit's layer map
    * - ``chert_ct.lef``
-     - abstract: outline, signal pins, supply pins on TopMetal1, obstructions on Metal1 to Metal5
-     - ``final.odb``, ``write_abstract_lef`` with the pins cut out of the obstructions
+     - abstract: outline, signal pins with their antenna data, supply pins on TopMetal1,
+       obstructions on Metal1 to Metal5
+     - ``final.odb``, ``write_abstract_lef`` with the pins cut out of the obstructions, antenna data
+       from the pins' nets (section `Antenna data`_)
    * - ``chert_ct_slow.lib``, ``chert_ct_fast.lib``
-     - timing models at 1.08 V, 125 °C and 1.32 V, −40 °C, port timing relative to ``clk`` and
-       ``ring_clk``
+     - timing models in ``func`` at 1.08 V, 125 °C and 1.32 V, −40 °C, late delays, port timing
+       relative to ``clk`` and ``ring_clk``
      - ``final.odb``, the corner's SPEF and ``flow/sdc/func.sdc``, ``write_timing_model``, one
        corner a session
+   * - ``chert_ct_slow_min.lib``, ``chert_ct_fast_min.lib``
+     - the early models of the same, to be read as min library beside the late ones
+     - the same sessions
+   * - ``chert_ct_shift_slow.lib``, ``chert_ct_shift_fast.lib`` and their ``_min`` models
+     - timing models in ``shift`` (both clocks at 50 ns), with arcs on ``scan_en`` and ``test_mode``
+     - the same with ``flow/sdc/shift.sdc``
    * - ``chert_ct.v``
      - scan-inserted gate netlist, without fill and without supply pins
      - ``final.v``
+   * - ``chert_ct_pg.v``
+     - the same netlist with ``VDD`` and ``VSS`` ports and every cell's and SRAM's supply pins
+       connected
+     - ``final.odb``, ``write_verilog -include_pwr_gnd``
+   * - ``chert_ct.cdl``
+     - CDL netlist of the block for chip LVS, subcircuit ``chert_ct`` with its pins in the LEF's
+       order
+     - ``final.odb`` and the kit's cell and SRAM CDL (section `Netlists for LVS`_)
    * - ``chert_ct_slow.spef``, ``chert_ct_fast.spef``
      - parasitics of the slow (max RC) and fast (min RC) corners
      - ``final.spef``, see `Parasitics`_
    * - ``chert_ct_func.sdc``, ``chert_ct_shift.sdc``
      - the block's constraints in its two sign-off modes, as the timer read them
      - ``flow/sdc/func.sdc`` and ``shift.sdc``, written by ``write_sdc`` at the slow corner
+   * - ``chert_ct_scan.txt``
+     - scan chains for test generation: each chain's flip-flops in order, ports, clock, edge and
+       length, and the test pins' values in shift and capture
+     - ``final.odb``, traced from each ``scan_in`` (section `Scan`_)
 
 Outline and pins
 ----------------
@@ -393,6 +419,69 @@ obstruction. Metal1 to Metal5 are otherwise obstructed over the whole outline. T
 only the supply straps, which are all pins; the gaps between them are not obstructed (section
 `Power`_). Nothing of the block is on TopVia2 or TopMetal2.
 
+Antenna data
+~~~~~~~~~~~~
+
+Every signal pin of the LEF carries the figures that the chip's router and antenna check need for
+the net that it routes to the pin, in µm²:
+
+- ``ANTENNAPARTIALMETALAREA`` on each routing layer: the metal of the pin's net inside the block on
+  that layer, the pin shape included (the union of the wire shapes, without via landings);
+- ``ANTENNAGATEAREA`` (model ``OXIDE1``): the gate area of every cell and SRAM input on the net,
+  by the kit's LEF;
+- ``ANTENNADIFFAREA``: the diffusion area on the net, by the kit's LEF, which is the driver's on an
+  output and an antenna diode's where the block placed one.
+
+Every input therefore has a gate area and every output a diffusion area. At commit |views| every
+output is driven by a ``sg13g2_buf_1`` (0.7086 µm²), and of the inputs only ``cam_data[60]`` has a
+diffusion area, that of the two antenna diodes (``sg13g2_antennanp``) that the block's antenna
+repair put on its net. The block's own antenna rules were met on its own wires at sign-off, and the
+chip's check adds its wires to these figures. Examples:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - metal by layer
+     - gate
+     - diffusion
+   * - ``clk``
+     - Metal2 0.114, Metal3 24.002, Metal4 47.392
+     - 1.4508
+     -
+   * - ``rst_n``
+     - Metal2 2.308, Metal3 0.808, Metal4 0.356
+     - 0.3146
+     -
+   * - ``cam_data[0]``
+     - Metal2 0.131, Metal3 9.013
+     - 0.1092
+     -
+   * - ``cam_data[60]``
+     - Metal2 24.853, Metal3 11.258, Metal4 10.604
+     - 0.1092
+     - 4.0308
+   * - ``scan_en``
+     - Metal2 1.216, Metal3 1.096, Metal4 1.532
+     - 0.1807
+     -
+   * - ``scan_in[8]``
+     - Metal2 2.392, Metal3 0.616, Metal4 0.272
+     - 0.3146
+     -
+   * - ``cam_ready``
+     - Metal2 4.108, Metal3 2.036
+     -
+     - 0.7086
+   * - ``mir_valid``
+     - Metal2 0.796, Metal3 2.9
+     -
+     - 0.7086
+   * - ``scan_out[8]``
+     - Metal2 0.964, Metal3 0.904, Metal4 1.532
+     -
+     - 0.7086
+
 Clocks
 ------
 
@@ -449,7 +538,7 @@ of the read-back of the hand-off views, whose means differ from sign-off's by at
      - |clk_ports_fast|
      - |ring_ports_slow|
      - |ring_ports_fast|
-   * - insertion in the Liberty model (``min_clock_tree_path`` to ``max_clock_tree_path``)
+   * - insertion in the Liberty models of |views| (``min_clock_tree_path`` to ``max_clock_tree_path``)
      - |clk_tree_slow|
      - |clk_tree_fast|
      - |ring_tree_slow|
@@ -462,9 +551,21 @@ corner (|port_skew_typ| typical, |port_skew_fast| fast), where 0.5 ns is allowed
 What the Liberty models contain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``chert_ct_slow.lib`` and ``chert_ct_fast.lib`` are ``write_timing_model`` models of the routed
-block, one corner each, written in a session of its own so that neither sees the other corner's
-delays. Each holds:
+The models are ``write_timing_model`` models of the routed block, one corner and mode a session,
+so that neither corner sees the other's delays. Each corner and mode has a pair, a late model
+(``chert_ct_slow.lib``) and an early model (``chert_ct_slow_min.lib``). Read them as the max and the
+min library of the same corner, in OpenROAD or OpenSTA for example:
+
+.. code-block:: tcl
+
+   read_liberty -corner slow -max chert_ct_slow.lib
+   read_liberty -corner slow -min chert_ct_slow_min.lib
+
+The early model is the late one but for its clock-to-output arcs, which hold the early arrival at
+each output where the late model holds the late one. A Liberty arc holds one delay, and the late
+one alone promised up to |model_hold_slow| more output hold than the layout has (release 1.0, slow
+corner, section `Timing at the ports`_). Read alone, the late model is optimistic in output hold and
+the early one in output setup. Each model holds:
 
 - on ``clk`` and ``ring_clk``: ``clock : true``, the pin capacitance, and the insertion delay of the
   tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` (the earliest and latest register,
@@ -473,15 +574,23 @@ delays. Each holds:
   ``ring_clk`` at the block's pin, which include the inner clock insertion; ``rst_n`` and
   ``ring_rst_n`` have them to both clocks, since each reaches a synchronizer in the other domain;
 - on every output: a ``rising_edge`` arc from ``clk`` or ``ring_clk``, clock-to-output at the pin,
-  as a table of load up to 0.30 pF;
+  as a table of load up to 0.30 pF, its load-dependent part derated as the block's cells are. The
+  block's own wire to the pin is in the pin's capacitance, so the table is read at the chip's load
+  on the net;
 - ``VDD`` and ``VSS`` as pg_pins with the corner's voltage, and the outline's area.
 
-The models were written with the SDC's driving cells held back, so no driving cell is counted into
-any arc, the clock pins' included. The SDC's ``sg13g2_buf_4`` driver and 20 fF load are the budgets'
-assumptions, not the model's.
-They hold the block's own 5% derates: set the cell derates of the instance to 1 at the level above,
-or its clock-to-output delays are derated twice. They have no arcs on ``scan_en`` and
-``test_mode``, which are constant in ``func``, no shift-mode timing, no power and no pin limits
+The models were written without the SDC's driving cells and output loads, so that no driver and no
+load is counted into any arc, the clock pins' included. The first cell behind each port was timed
+with the slew of the SDC's ``sg13g2_buf_4`` driver, and the SDC's driver and 20 fF load are the
+budgets' assumptions, not the model's. The models hold the block's own 5% derates: set the cell
+derates of the instance to 1 at the level above, or its clock-to-output delays are derated twice.
+
+The shift models are written from ``flow/sdc/shift.sdc`` with ``scan_en`` and ``test_mode`` left
+free, which the shift SDC holds at 1 by case analysis. They therefore hold arcs on both to both
+clocks, since both reach registers of both domains, beside the arcs of ``scan_in`` and ``scan_out``
+and of every functional port at the shift periods. With both free the timer sees more paths than in
+shift alone, which can only make an arc more pessimistic. The func models have no arcs on
+``scan_en`` and ``test_mode``, which are constant in ``func``. No model has power or pin limits
 (``max_capacitance``, ``max_transition``).
 
 The models are timed with the kit's cell views of ``libs.ref`` (revision 0.1.4), as the flow is.
@@ -545,6 +654,10 @@ For the chip this means:
      - ``clk``; ``ring_clk``
      - 3.8, 0
      -
+   * - ``cam_data[60]``
+     - Metal2 24.853, Metal3 11.258, Metal4 10.604
+     - 0.1092
+     - 4.0308
    * - ``scan_en``, ``test_mode``, ``scan_in[7:0]``; ``scan_in[8]``
      - ``clk``; ``ring_clk``
      - 3.8, 0
@@ -602,12 +715,27 @@ SPEF and SDC with the kit's views of ``libs.ref``), at commit |build|:
 Every port meets setup and hold at both corners in this timing, and sign-off meets both at all
 three corners (section `Sign-off status`_).
 
-The Liberty models in a one-instance wrapper, with these budgets moved to the wrapper's clock ports
-(``tests/handoff/README.rst``), give input and output-setup slacks within |model_slow| of flat
-timing at the slow corner (|model_fast| at the fast corner). Output hold is **optimistic** by up to
-|model_hold_slow| at the slow corner (|model_hold_fast| fast), because the model has only the late
-clock-to-output arc. Time output hold flat with the netlist, SPEF and SDC at chip sign-off, or keep
-that margin on the model (record *Hand-off views and their read-back*, section Views of 64cad52).
+The Liberty pairs in a one-instance wrapper, with these budgets moved to the wrapper's clock ports
+(``tests/handoff/README.rst``), give no port a slack more than |model_slow| above flat timing at the
+slow corner and |model_fast| at the fast corner, in input setup, input hold, output setup and output
+hold, and in ``shift`` likewise (|model_shift_slow| and |model_shift_fast|). Measured the same way on
+the same layout, release 1.0's single models promised up to |model_hold_slow| more output hold than
+the layout has at the slow corner and |model_hold_fast| at the fast corner (record *Hand-off views
+and their read-back*, section Release 1.1 views of 8f6edfc).
+
+Netlists for LVS
+----------------
+
+``chert_ct_pg.v`` is the scan-inserted netlist with a ``VDD`` and a ``VSS`` port and the supply pins
+of every cell and SRAM connected: ``VDD`` and ``VSS`` of the cells, and ``VDD!``, ``VDDARRAY!`` to
+``VDD`` and ``VSS!`` to ``VSS`` of the SRAMs. ``chert_ct.cdl`` is the same netlist as one subcircuit
+``chert_ct``, whose pins are the LEF's pins in the LEF's order, supplies last. Each instance lists
+its nets in the pin order of its master's subcircuit in the kit's CDL (``sg13g2_stdcell.cdl`` and
+the SRAMs' files), which the chip's LVS deck must include. Fill cells hold no devices and are left
+out of both, as they are of ``chert_ct.v``. The read-back compares both with ``chert_ct.v``
+instance by instance and pin by pin, and finds every supply pin on its supply net. LVS of the layout
+against this netlist was run by the sign-off command on the block, and at the chip it stays with
+the chip's sign-off.
 
 Parasitics
 ----------
@@ -729,11 +857,32 @@ enables are on ``scan_en``, so every gate is open while shifting.
   the final netlist). Chains 0 to 7 need 723 cycles and chain 8 490; the two clocks are asynchronous
   and may shift together.
 - Functional operation: ``scan_en`` and ``test_mode`` low. Both are held constant by case analysis
-  in ``func``, so the Liberty models have no arcs on them; change them only between shift
-  sequences.
+  in ``func``, so the func models have no arcs on them; change them only between shift sequences.
+  The shift models carry their arcs.
 - Capture: a capture cycle with ``test_mode`` high and ``scan_en`` low is no sign-off mode and has
   not been timed. ATPG patterns, fault coverage and the SRAMs' BIST (its inputs are tied off) are
   not part of this hand-off.
+
+``chert_ct_scan.txt`` describes the chains for test generation. It is traced on the final database
+from each ``scan_in`` through the scan data pins (``SCD``) of the flip-flops, through any buffer or
+delay cell between them, to the ``scan_out``, and the read-back compares it with the chain file
+that ``scan_shift`` shifts through. It is plain text, one record a line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - meaning
+   * - ``mode shift scan_en 1 test_mode 1 rst_n 1 ring_rst_n 1``
+     - the test pins' values while shifting
+   * - ``mode capture scan_en 0 test_mode 1 rst_n 1 ring_rst_n 1``
+     - their values in a capture cycle
+   * - ``chain 0 clock clk edge rising length 723 in scan_in[0] out scan_out[0] inversions 0``
+     - a chain: its clock and the edge its flip-flops take, its length in flip-flops, its ports,
+       and the number of inverters on its links
+   * - two spaces and an instance name
+     - the chain's flip-flops in order, the first next to ``scan_in``; each is a
+       ``sg13g2_sdfrbpq_1`` or ``sg13g2_sdfrbpq_2`` of ``chert_ct.v``, shifting from ``SCD`` to ``Q``
 
 Configuration over the ring
 ---------------------------
@@ -809,9 +958,9 @@ Sign-off status
        0.109 ns after the mean (limit 0.15 ns)
      - |build|
    * - hand-off views (``make handoff``) and their read-back (``make handoff-check``)
-     - written and read back, PASS with 40 checks (record *Hand-off views and their read-back*,
-       section Views of 64cad52)
-     - views of the final database of |build|
+     - written and read back, PASS with 87 checks (record *Hand-off views and their read-back*,
+       section Release 1.1 views of 8f6edfc)
+     - views of release 1.1, from the build of |views|
 
 Commit |build| is release 1.0 (record *Release 1.0*). Nothing is open at it: the sign-off command
 passed, with its release bars as well, and so did every own script that applies. Note that the array gate figure of clock_tree
@@ -821,9 +970,11 @@ Not checked for integration, at any commit:
 
 - the block inside a chip: chip-level DRC, LVS, antenna, density and timing with the chip's clock
   tree; the interaction with anything on TopMetal1 or TopMetal2 above it;
-- antenna data in the LEF (no ``ANTENNAGATEAREA`` or ``ANTENNADIFFAREA`` on the pins): the chip's
-  router cannot see the block's gate area on a pin net;
-- a netlist with supply pins or a CDL netlist for chip LVS; the hand-off netlist has none;
+- LVS of the layout against ``chert_ct.cdl``; the read-back compares the CDL with the scan-inserted
+  netlist only, and the sign-off command's LVS used its own netlist;
+- antenna figures beyond those written: no ``ANTENNAPARTIALCUTAREA``, no via landings in the metal
+  areas, and no ``ANTENNAMAXAREACAR`` of the block's own wires;
 - power in the Liberty models; dynamic IR drop and electromigration;
-- a Liberty model or timing of the shift mode, and any capture mode;
-- the models against flat timing beyond the ports' worst slacks above.
+- timing of any capture mode, and ATPG patterns for the scan chains;
+- the models against flat timing beyond each port's worst slack to each clock, at the typical corner,
+  and with a chip's own drivers and loads at the pins.

@@ -392,3 +392,270 @@ Not read back, as for the earlier views: the GDS against DRC or LVS (sign-off ch
 the netlist against the GDS, antenna data (the LEF has none), power (the models have none), and
 timing in ``shift`` with the models (they are of ``func``). The read-back was not made to fail again
 on this build. Its failures on bad inputs are in section `The check fails on bad inputs`_.
+
+Release 1.1 views of 8f6edfc
+----------------------------
+
+The views of release 1.1 were written from a build of commit 8f6edfc, whose layout scripts are
+those of 64cad52. Its ``final.odb`` has the SHA-256 that sign-off recorded for release 1.0
+(``a4b556ab…``); ``final.gds`` was streamed again from the same DEF (``5d61d2bd…``). The final files
+(``final.odb``, ``final.v``, ``final.def``, ``final.spef``, ``final.gds``, ``scan_chains.txt`` and
+``reports/``) were copied to a folder of their own, and the views were written from it and read back
+with the hand-off rules of the ``Makefile``, which read such a folder as it is:
+
+.. code-block:: text
+
+   FLOW_THREADS=4 make handoff HANDOFF_FLOW=DIR HANDOFF=VIEWS
+   FLOW_THREADS=4 make handoff-check HANDOFF_FLOW=DIR HANDOFF=VIEWS CHECK_HANDOFF_OUT=OUT
+
+The last ``make handoff`` took 564 s and its ``make handoff-check`` 366 s, each on 4 threads. With
+the defaults, a dry run (``make -n`` with the three ``-o`` options of section `Views of 64cad52`_)
+lists the 11 sessions of ``handoff.tcl``, the antenna step and the two copies from ``build/flow`` to
+``build/handoff``, and ``make -n handoff-check`` the read-back of ``build/handoff``.
+
+New views
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - what it adds
+   * - ``chert_ct.lef``
+     - ``ANTENNAPARTIALMETALAREA`` on each routing layer, ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA``
+       on every signal pin (``flow/scripts/handoff_antenna.py``)
+   * - ``chert_ct_CORNER_min.lib``
+     - the early model of each corner, beside the late ``chert_ct_CORNER.lib``
+   * - ``chert_ct_shift_CORNER.lib``, ``chert_ct_shift_CORNER_min.lib``
+     - the shift pairs, from ``flow/sdc/shift.sdc`` with ``scan_en`` and ``test_mode`` free
+   * - ``chert_ct_pg.v``, ``chert_ct.cdl``
+     - the netlist with supply pins, and the CDL netlist with its pins in the LEF's order
+   * - ``chert_ct_scan.txt``
+     - the scan chains traced on the database, with the test pins' values in shift and capture
+
+Output hold of the models
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scan_out[8]`` at the slow corner in ``func``, ``report_checks -path_delay min`` flat (the hand-off
+netlist's database, SPEF and written SDC), with release 1.0's model in the one-instance wrapper, and
+with the new pair there (ns, shortened, the wrapper's SDC as ``readback.py`` now writes it):
+
+.. code-block:: text
+
+   flat
+      0.072    0.072 ^ ring_clk (in)
+      0.000    1.157 ^ u_ring_node.x_b2_q[15]_reg/CLK (sg13g2_sdfrbpq_2)
+      0.566    1.724 v u_ring_node.x_b2_q[15]_reg/Q (sg13g2_sdfrbpq_2)
+      0.243    2.274 v output271/X (sg13g2_buf_1)
+               2.275   data arrival time
+      0.000    1.101 ^ u_sts_xfer.result_reset_q_reg/CLK (sg13g2_sdfrbpq_1)
+      0.050    1.151   clock uncertainty
+               1.124   slack (MET)
+   release 1.0 model
+      0.075    0.075 ^ ring_clk (in)
+      2.505    2.580 v u_chert_ct/scan_out[8] (chert_ct)
+      1.101    1.151   output external delay
+               1.428   slack (MET)
+   release 1.1 pair
+      0.075    0.075 ^ ring_clk (in)
+      2.207    2.282 v u_chert_ct/scan_out[8] (chert_ct)
+      1.101    1.151   output external delay
+               1.130   slack (MET)
+
+Release 1.0's arc is 2.505 ns, where the flat block's early arrival behind its pin is 2.203 ns
+(2.275 less the 0.072 ns of the port's driver), so its slack was 0.304 ns above the flat one; the
+early model's arc is 2.207 ns, 0.006 ns above. ``write_timing_model`` takes every clock-to-output arc from
+the latest arrival at the output, with the late clock arrival and the late derate, and a Liberty
+arc has one delay, which the level above takes for hold as well. No clock latency, derate or load
+given to the writer makes one delay both no later than the flat early arrival and no earlier than
+the flat late one.
+
+The read-back understated the fault, so that release 1.0 reported 0.156 ns. Its wrapper SDC moved
+every output delay by the reference register's late arrival (1.249 ns for ``scan_out[8]``), while
+flat timing counts an output's ``-min`` delay from the early one (1.101 ns), which hid 0.148 ns of
+the optimism at the ``ring_clk`` outputs and 0.338 ns at the ``clk`` outputs. ``readback.py`` now moves each ``-min`` delay by the early arrival
+and each ``-max`` delay by the late one, as the flat timing does.
+
+``flow/scripts/handoff.tcl`` now writes a second model at each corner and mode from the same SDF with
+every late delay replaced by its early one, and puts that run's clock-to-output groups into a copy
+of the late model, the early model ``_min``. The script says that it edits the text and why. The
+level above reads the pair as its max and min library, and OpenSTA then takes clock-to-output and
+hold checks from the early model and setup checks from the late one. The early run's own hold
+checks are not used, since they would take the capturing clock early too.
+
+Four faults of the writer's input came up on the way to 0.01 ns; three were removed at the input
+and one in the text:
+
+- OpenSTA writes a driving cell's own delay into the SDF's ``INTERCONNECT`` from the port, and the
+  wrapper, like the level above, adds its own driver again. The SDF is now written twice, with the
+  driving cells and without them, and takes the port wires from the second.
+- The setup and hold times were the model session's, at the slews of ports without drivers. The
+  SDF's timing checks, taken with the drivers, are now annotated with the delays.
+- The SDF kept the SDC's 20 fF on every output: ``set_load 0`` after the SDC did not take it out of
+  the extracted nets' reduced models (``report_dcalc`` kept ``Ceff=0.0214`` on ``output271``), and
+  ``write_timing_model`` added it again from the load table, 0.088 ns at ``scan_out[8]``. The SDC's
+  ``set_load`` is now held back in that session.
+- ``write_timing_model`` adds the driver's Liberty delay from the model's pin load to each load of
+  the table without the SDC's derates, which left output hold up to 0.012 ns optimistic at the slow
+  corner (``ring_out_sop``). ``handoff.tcl`` scales that part of each table by the model's cell
+  derate, 1.05 late and 0.95 early.
+
+Model minus flat slack, the largest over the ports of each kind (ns); a positive figure is optimism.
+Before is release 1.0's model on this build used as its own early model, as the level above used
+it, and the shift models did not exist then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - views
+     - input setup
+     - input hold
+     - output setup
+     - output hold
+   * - ``chert_ct_slow``
+     - before
+     - −0.009 (``cam_data[60]``)
+     - +0.051 (``ring_in_sop``)
+     - −0.025 (``ring_out_data[2]``)
+     - +0.446 (``scan_out[6]``)
+   * - ``chert_ct_slow``
+     - after
+     - +0.008 (``ring_rst_n``)
+     - +0.007 (``ring_in_data[2]``)
+     - −0.001 (``scan_out[8]``)
+     - +0.007 (``ring_out_sop``)
+   * - ``chert_ct_fast``
+     - before
+     - +0.001 (``cam_data[59]``)
+     - +0.013 (``ring_in_data[2]``)
+     - −0.021 (``ring_out_data[4]``)
+     - +0.219 (``scan_out[6]``)
+   * - ``chert_ct_fast``
+     - after
+     - +0.005 (``ring_in_data[6]``)
+     - +0.002 (``ring_in_data[3]``)
+     - −0.001 (``scan_out[8]``)
+     - +0.005 (``ring_out_valid``)
+   * - ``chert_ct_shift_slow``
+     - late model alone
+     - +0.008 (``ring_in_data[7]``)
+     - +0.007 (``ring_in_data[2]``)
+     - −0.001 (``scan_out[8]``)
+     - +0.430 (``scan_out[6]``)
+   * - ``chert_ct_shift_slow``
+     - after
+     - +0.008 (``ring_in_data[7]``)
+     - +0.007 (``ring_in_data[2]``)
+     - −0.001 (``scan_out[8]``)
+     - +0.008 (``ring_out_sop``)
+   * - ``chert_ct_shift_fast``
+     - late model alone
+     - +0.005 (``ring_in_data[6]``)
+     - +0.002 (``ring_in_data[3]``)
+     - −0.001 (``scan_out[8]``)
+     - +0.200 (``scan_out[6]``)
+   * - ``chert_ct_shift_fast``
+     - after
+     - +0.005 (``ring_in_data[6]``)
+     - +0.002 (``ring_in_data[3]``)
+     - −0.001 (``scan_out[8]``)
+     - +0.005 (``ring_out_valid``)
+
+Antenna data
+~~~~~~~~~~~~
+
+The first read-back of the new views failed ``lef/antenna_metal`` on 52 layers of the pins' nets,
+each 0.114 µm² short of the DEF:
+
+.. code-block:: text
+
+   FAIL lef/antenna_metal: 52 layers differ (LEF/DEF): cam_data[13] Metal4 0.292/0.4060; cam_data[14] Metal3 4.244/4.3580; ...
+
+The DEF has the detailed router's patches (``RECT ( -100 -570 100 0 )``, 0.2 by 0.57 µm), which
+OpenDB's ``dbWirePathItr`` leaves out. ``handoff_antenna.py`` now reads them from the wire's
+encoding, and all 149 pins then agreed with the DEF. Figures of a few pins (µm²):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - metal by layer
+     - gate
+     - diffusion
+   * - ``clk``
+     - Metal2 0.114, Metal3 24.002, Metal4 47.392
+     - 1.4508
+     -
+   * - ``cam_data[0]``
+     - Metal2 0.131, Metal3 9.013
+     - 0.1092
+     -
+   * - ``cam_data[60]``
+     - Metal2 24.853, Metal3 11.258, Metal4 10.604
+     - 0.1092
+     - 4.0308
+   * - ``scan_in[8]``
+     - Metal2 2.392, Metal3 0.616, Metal4 0.272
+     - 0.3146
+     -
+   * - ``mir_valid``
+     - Metal2 0.796, Metal3 2.9
+     -
+     - 0.7086
+   * - ``scan_out[8]``
+     - Metal2 0.964, Metal3 0.904, Metal4 1.532
+     -
+     - 0.7086
+
+The gate and diffusion areas equal those that ``structure.py`` sums from ``chert_ct.v`` with the
+kit's LEF for every pin, and the metal areas the union of the DEF wires and the pin shape.
+
+Read-back and failing runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read-back of the views passed every check:
+
+.. code-block:: text
+
+   ok scan/chains: 9 chains equal to .../scan_chains.txt in order, ports, clock and length (0 clk 723, ..., 8 ring_clk 490), ...
+   ok netlist/cdl: 55254 instances and 149 ports as in the scan-inserted netlist, every signal pin on the same net, all 110515 supply pins on VDD or VSS
+   ok model/func/slow/optimism: model minus flat at most +0.01 ns in every kind: input setup up to +0.008, input hold up to +0.007, output setup up to -0.001, output hold up to +0.007; left out ['scan_en', 'test_mode']
+   ok model/shift/slow/optimism: model minus flat at most +0.01 ns in every kind: input setup up to +0.008, input hold up to +0.007, output setup up to -0.001, output hold up to +0.008; left out []
+   PASS handoff_check: 87 checks on .../handoff, facts in .../facts.json
+
+``tests/handoff/bad_views.py`` made two folders of bad views from these final views, and ``make
+handoff-check CHECK_HANDOFF=DIR`` failed on both with exit status 2 from make. On ``structure`` (a pin stripped of
+its antenna lines, a gate and a metal area doubled, two flip-flops of chain 3 swapped, a supply pin
+taken out of each LVS netlist, two CDL pins swapped, a setup arc of an early model changed):
+
+.. code-block:: text
+
+   FAIL lib/func/fast/pair: 1 faults: cam_eol setup_rising from clk differs
+   FAIL lef/antenna: 2 faults: cam_data[5]: no ANTENNAPARTIALMETALAREA on Metal3; cam_data[5]: input without ANTENNAGATEAREA
+   FAIL lef/antenna_netlist: 2 pins differ (LEF/netlist): cam_data[5] gate 0/0.1092 diffusion 0/0.0000; clk gate 2.9016/1.4508 diffusion 0/0.0000
+   FAIL lef/antenna_metal: 4 layers differ (LEF/DEF): cam_data[5] Metal2 0/0.5140; cam_data[5] Metal3 0/11.0360; cam_data[5] Metal4 0/3.1040; mir_valid Metal2 1.592/0.7960
+   FAIL netlist/pg: 1 faults: ANTENNA_1/VDD on None, not VDD
+   FAIL netlist/cdl: 1 faults: ANTENNA_1/VSS on VDD, not VSS
+   FAIL netlist/cdl_pins: pins of .SUBCKT chert_ct differ from the LEF's order: first difference at 0
+   FAIL scan/chains: 1 faults: chain 3 differs from the chain file at position 9
+   FAIL handoff_check: 8 of 87 checks failed (lib/func/fast/pair, lef/antenna, lef/antenna_netlist, lef/antenna_metal, netlist/pg, netlist/cdl, netlist/cdl_pins, scan/chains), ...
+
+On ``models`` (release 1.0's func models, each its own early model, and the late shift models as
+their early ones):
+
+.. code-block:: text
+
+   FAIL model/func/slow/optimism: 145 more optimistic than +0.01 ns: scan_out[6] output hold +0.446, scan_out[4] output hold +0.441, cam_ready output hold +0.430, ...
+   FAIL model/func/fast/optimism: 69 more optimistic than +0.01 ns: scan_out[6] output hold +0.219, scan_out[2] output hold +0.214, ...
+   FAIL model/shift/slow/optimism: 57 more optimistic than +0.01 ns: scan_out[6] output hold +0.430, scan_out[4] output hold +0.425, ...
+   FAIL model/shift/fast/optimism: 57 more optimistic than +0.01 ns: scan_out[6] output hold +0.200, scan_out[2] output hold +0.195, ...
+   FAIL handoff_check: 4 of 87 checks failed (model/func/slow/optimism, model/func/fast/optimism, model/shift/slow/optimism, model/shift/fast/optimism), ...
+
+Not checked
+~~~~~~~~~~~
+
+The CDL was compared with the scan-inserted netlist, not with the layout; LVS stays the sign-off
+command's. The metal areas leave out via landings, and no cut areas or ratios of the block's own
+wires are written. The models were compared with flat timing at each port's worst path to each
+clock, not path by path, and not at the typical corner. The capture mode was not timed.
