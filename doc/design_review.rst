@@ -142,3 +142,104 @@ The clock tree of the first layout was 4.5 to 5.5 ns deep and padded with up to 
      - serious
      - Every tree buffer with pins in more than one part of the column moves to the point of least wire round it, a buffer that feeds a channel from outside stands at that channel's end, fine gates stand beside their first buffer, far sinks keep their leaf's depth, every tree buffer spanning more than 150 µm is a ``sg13g2_buf_16``, and branch trimming walks the whole path to the root.
      - own clock-tree script on the routed layout of 64cad52 (latest register 2.763 ns, 1.999 ns below the array gate, branch means −0.080 to +0.109 ns), sign-off clocks and hold (``runs/clock_tree_channels.rst``, ``runs/closure_signoff.rst``)
+
+Release 1.0
+-----------
+
+Release 1.0 (64cad52) was read as chip integration and a physical design engineer read it: the
+layout, the worst paths, the records and the hand-off views. The findings and their fixes form
+release 1.1. None of them changes the RTL or a limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - Six clock-tree buffers drive nothing (``clkbuf_4_14__f_clock_ungated_regs``,
+       ``clkbuf_4_15__f_clock_ungated_regs``, ``clkbuf_1_0__f_memory_clk``,
+       ``clkbuf_4_12__f_clock_lanes11646``, ``clkbuf_5_22__f__30815_`` and
+       ``clkbuf_5_23__f__30815_``). The far-sink steps of the clock-tree stage moved every sink of
+       those leaves to other leaves or to a buffer of their own.
+     - minor
+     - A leaf left without sinks is removed, with any buffer above it left without a load, and the
+       last stranded sinks of a leaf take the leaf itself to their centre. Every stage from
+       placement on stops when an output drives nothing but the score SRAM's 12 unused read-data
+       bits.
+     - ``make check-loads`` failing on the release 1.0 layout (the six outputs), and passing at
+       every stage of the release 1.1 build
+   * - V2
+     - The abstract's signal pins carry no antenna figures, so the chip's router cannot protect the
+       block's gates on a pin net.
+     - serious
+     - Each signal pin gets its net's metal area per layer, gate area and diffusion area from the
+       layout and the kit's cell LEF.
+     - ``make handoff-check``, which compares pins with the netlist and the kit's LEF and fails on a
+       pin without antenna lines (record *Hand-off views and their read-back*)
+   * - V3
+     - No timing model of scan shift, which chip scan timing needs.
+     - serious
+     - Liberty models in ``shift`` at the slow and fast corners, from the shift SDC.
+     - ``make handoff-check``, the shift models against flat shift timing of the same database
+   * - V4
+     - The models' output hold is up to 0.156 ns optimistic at the slow corner (``scan_out[8]``) and
+       0.077 ns at the fast corner, because ``write_timing_model`` gives an output's late arrival as
+       its early one too.
+     - serious
+     - Each corner and mode gets an early model (``_min``) beside the late one, and the read-back
+       bounds every arc's optimism to 0.01 ns.
+     - ``make handoff-check`` failing on the release 1.0 models and passing on those of release 1.1
+   * - V5
+     - No netlist for chip LVS.
+     - serious
+     - A Verilog netlist with every cell's and SRAM's supply pins connected, and a CDL netlist with
+       its pins in the LEF's order.
+     - ``make handoff-check``, a structural comparison of both with the scan-inserted netlist,
+       failing on a supply pin taken out and on two CDL pins swapped
+   * - V6
+     - No scan description for test generation.
+     - minor
+     - ``chert_ct_scan.txt``: each chain's flip-flops in order, its ports, clock, edge and length, and
+       the test pins' values in shift and capture.
+     - ``make handoff-check``, compared with the chains that the own scan-shift script shifts,
+       failing on two flip-flops swapped
+   * - V7
+     - The clock tree below the array gate met its 2.0 ns limit by 1 ps (1.999 ns) on the routed
+       layout, so any placement or tree change could break it. Its latest registers were rotator
+       registers in the strip, reached through the reference channel, 0.16 ns after their tree's
+       mean.
+     - serious
+     - Below each coarse gate, the highest tree buffer whose registers arrive on average more than
+       0.05 ns after the branch's mean moves up a level, and a move that does not make its latest
+       register earlier is taken back.
+     - own clock-tree script on the routed layout of release 1.1 (record *Release 1.1*)
+   * - V8
+     - Placement is not timing-driven, and no record said why.
+     - minor
+     - A trial with the timing-driven mode gave 0.4 ns more setup at global route but 55 overflows
+       in front of the channel mouths, 0.1 ns more below the array gate in the placement estimate
+       and 205 hold buffers at global route against 24. The mode stays off.
+     - ``runs/timing_driven_placement.rst``
+   * - V9
+     - Records named machine paths, and the hand-off record opened with provisional views.
+     - minor
+     - Paths are relative to the checkout, and the hand-off record opens with the release's views.
+     - the records
+   * - V10
+     - Six mutants survive the mutants check, and no record names them or gives them a test.
+     - serious
+     - Mutant 93 is caught by ``cases_b``, which now drives the camera pins while ``cam_valid`` is
+       low. Mutants 0, 14, 17 and 31 are proved equivalent by SBY (smtbmc with z3). Mutant 91 only
+       answers a score read one core cycle sooner, which the interface leaves open, so it stays a
+       listed miss.
+     - mutants check (26 of 30, control 19 of 20), ``make formal`` (``runs/mutants.rst``)
+   * - V11
+     - With ``HOME`` unset, Magic, which the sign-off's LVS runs, exits on signal 11 before it reads
+       the layout, and LVS fails.
+     - minor
+     - ``make signoff`` stops at once when ``HOME`` names no folder, and the README says so.
+     - ``make signoff`` with ``HOME`` unset
