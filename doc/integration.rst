@@ -10,43 +10,47 @@ in the Chert-CT specification, and only what chip integration needs is repeated 
 
 .. important::
 
-   **Release 1.0** is commit |build|. Every figure below comes from its final database, which
-   passed the sign-off command and every own sign-off script of the project (section
-   `Sign-off status`_). **Release 1.1** adds hand-off views (antenna data, shift models, early
-   models, netlists for LVS, scan chains), written from a build of commit |views| with the layout
-   of |build|, and their figures come from that build. The figures are renewed with each build.
+   **Release 1.1** is the layout of commit |views|. Its hand-off views were written from the final
+   database of a clean build of that commit, and the figures of the views in this manual (pins,
+   antenna data, clock arrivals and insertion, port timing, parasitics, scan chains and the
+   accuracy of the models) come from that build. The sign-off command had not finished on that
+   build when its views were read back, so the figures of sign-off, power and IR drop are still
+   those of the previous release. **Release 1.0** is commit |previous|, whose final database passed
+   the sign-off command and every own sign-off script of the project (section `Sign-off status`_).
+   Its hand-off views lack the antenna data, shift models, early models, netlists for LVS and
+   scan chains that release 1.1 adds.
 
-.. Figures of this build. Each comes from the run named beside it; when the block is built again,
+.. Figures of the builds. Each comes from the run named beside it; when the block is built again,
    renew them here and nowhere else:
-   - the read-back: ``make handoff handoff-check``, then build/handoff_check/facts.json
-   - sign-off: ``make signoff``, then build/signoff/chert_ct/report.json (clocks, ir, power)
-   - power: ``make signoff-idle-power``, then build/signoff_scripts/idle_power.result
+   - the read-back of |views|: ``make handoff handoff-check``, then build/handoff_check/facts.json
+   - sign-off of |previous|: ``make signoff``, then build/signoff/chert_ct/report.json (ir, power)
+   - power of |previous|: ``make signoff-idle-power``, then build/signoff_scripts/idle_power.result
    - the pin table: tests/handoff/pin_table.py (section Outline and pins)
-   - scan chains: the own script scan_shift in ``make signoff`` (section Scan)
+   - scan chains of |views|: chert_ct_scan.txt of the views (section Scan)
 
-.. |build| replace:: 64cad52
-.. |views| replace:: 8f6edfc
+.. |views| replace:: 75474fd
+.. |previous| replace:: 64cad52
 .. |signoff| replace:: SIGNOFF PASS (record *Release 1.0*, section Verdict)
 
-.. |clk_mean_slow| replace:: 2.540 ns
-.. |clk_mean_fast| replace:: 1.106 ns
-.. |ring_mean_slow| replace:: 1.175 ns
-.. |ring_mean_fast| replace:: 0.501 ns
-.. |clk_ports_slow| replace:: 2.420 to 2.740 ns
-.. |clk_ports_fast| replace:: 1.066 to 1.211 ns
-.. |ring_ports_slow| replace:: 1.118 to 1.242 ns
-.. |ring_ports_fast| replace:: 0.480 to 0.538 ns
-.. |clk_tree_slow| replace:: 1.416 to 2.881 ns
-.. |clk_tree_fast| replace:: 0.626 to 1.303 ns
-.. |ring_tree_slow| replace:: 0.926 to 1.255 ns
-.. |ring_tree_fast| replace:: 0.396 to 0.550 ns
-.. |port_skew_slow| replace:: 0.203 ns
-.. |port_skew_typ| replace:: 0.151 ns
-.. |port_skew_fast| replace:: 0.107 ns
-.. |ring_skew_slow| replace:: 0.068 ns
+.. |clk_mean_slow| replace:: 2.504 ns
+.. |clk_mean_fast| replace:: 1.095 ns
+.. |ring_mean_slow| replace:: 1.186 ns
+.. |ring_mean_fast| replace:: 0.504 ns
+.. |clk_ports_slow| replace:: 2.439 to 2.666 ns
+.. |clk_ports_fast| replace:: 1.081 to 1.165 ns
+.. |ring_ports_slow| replace:: 1.125 to 1.258 ns
+.. |ring_ports_fast| replace:: 0.483 to 0.540 ns
+.. |clk_tree_slow| replace:: 1.394 to 2.761 ns
+.. |clk_tree_fast| replace:: 0.609 to 1.238 ns
+.. |ring_tree_slow| replace:: 0.932 to 1.260 ns
+.. |ring_tree_fast| replace:: 0.397 to 0.546 ns
+.. |port_skew_slow| replace:: 0.163 ns
+.. |port_skew_fast| replace:: 0.070 ns
+.. |ring_skew_slow| replace:: 0.072 ns
+.. |ring_skew_fast| replace:: 0.035 ns
 
 .. |model_slow| replace:: 0.008 ns
-.. |model_fast| replace:: 0.005 ns
+.. |model_fast| replace:: 0.006 ns
 .. |model_shift_slow| replace:: 0.008 ns
 .. |model_shift_fast| replace:: 0.005 ns
 .. |model_hold_slow| replace:: 0.446 ns
@@ -64,7 +68,7 @@ Hand-off views
 ``make handoff`` writes the views to ``build/handoff`` from the final database
 (``build/flow/final.odb`` and the files written with it), and ``make handoff-check`` reads each one
 back as this manual describes (``tests/handoff/README.rst``). The views of release 1.1 were written
-from the build of commit |views|, whose layout is that of |build|.
+from the build of commit |views|.
 
 .. list-table::
    :header-rows: 1
@@ -433,10 +437,11 @@ the net that it routes to the pin, in µm²:
   output and an antenna diode's where the block placed one.
 
 Every input therefore has a gate area and every output a diffusion area. At commit |views| every
-output is driven by a ``sg13g2_buf_1`` (0.7086 µm²), and of the inputs only ``cam_data[60]`` has a
-diffusion area, that of the two antenna diodes (``sg13g2_antennanp``) that the block's antenna
-repair put on its net. The block's own antenna rules were met on its own wires at sign-off, and the
-chip's check adds its wires to these figures. Examples:
+output is driven by a ``sg13g2_buf_1`` (0.7086 µm²). Five inputs have a diffusion area, that of the
+antenna diodes (``sg13g2_antennanp``) that the block's antenna repair put on their nets: two on
+``cam_data[59]`` (4.0308 µm²) and one each on ``cam_data[51]``, ``cam_data[53]``, ``cam_data[61]``
+and ``cam_data[63]`` (2.0154 µm²). The flow's antenna check found no violation on the block's own
+wires at |views|, and the chip's check adds its wires to these figures. Examples:
 
 .. list-table::
    :header-rows: 1
@@ -446,7 +451,7 @@ chip's check adds its wires to these figures. Examples:
      - gate
      - diffusion
    * - ``clk``
-     - Metal2 0.114, Metal3 24.002, Metal4 47.392
+     - Metal2 2.17, Metal3 24.002, Metal4 45.336
      - 1.4508
      -
    * - ``rst_n``
@@ -454,15 +459,15 @@ chip's check adds its wires to these figures. Examples:
      - 0.3146
      -
    * - ``cam_data[0]``
-     - Metal2 0.131, Metal3 9.013
+     - Metal2 2.644, Metal3 2.132
      - 0.1092
      -
-   * - ``cam_data[60]``
-     - Metal2 24.853, Metal3 11.258, Metal4 10.604
+   * - ``cam_data[59]``
+     - Metal2 3.406, Metal3 8.972, Metal4 34.94
      - 0.1092
      - 4.0308
    * - ``scan_en``
-     - Metal2 1.216, Metal3 1.096, Metal4 1.532
+     - Metal2 2.392, Metal3 0.616, Metal4 0.356
      - 0.1807
      -
    * - ``scan_in[8]``
@@ -517,8 +522,8 @@ Insertion delay and skew
 On average the core registers are clocked |clk_mean_slow| after the ``clk`` pin at the slow
 corner. Arrivals are of the rising edge at register clock pins, measured from the clock pin of the
 block, midway between the early and late arrival with the SDC's 5% derates, with the corner's SPEF,
-at commit |build|. The mean arrivals are sign-off's. The arrivals at the port registers are those
-of the read-back of the hand-off views, whose means differ from sign-off's by at most 2 ps.
+at commit |views|, as the read-back of the hand-off views measured them. At release 1.0 these means
+differed from sign-off's by at most 2 ps.
 
 .. list-table::
    :header-rows: 1
@@ -538,15 +543,16 @@ of the read-back of the hand-off views, whose means differ from sign-off's by at
      - |clk_ports_fast|
      - |ring_ports_slow|
      - |ring_ports_fast|
-   * - insertion in the Liberty models of |views| (``min_clock_tree_path`` to ``max_clock_tree_path``)
+   * - insertion in the Liberty models (``min_clock_tree_path`` to ``max_clock_tree_path``)
      - |clk_tree_slow|
      - |clk_tree_fast|
      - |ring_tree_slow|
      - |ring_tree_fast|
 
-In sign-off the port registers of ``clk`` lie within |port_skew_slow| of the mean at the slow
-corner (|port_skew_typ| typical, |port_skew_fast| fast), where 0.5 ns is allowed. Those of
-``ring_clk`` lie within |ring_skew_slow| of their mean at the slow corner, where 1.2 ns is allowed.
+The port registers of ``clk`` lie within |port_skew_slow| of the mean at the slow corner and
+|port_skew_fast| at the fast corner, where 0.5 ns is allowed. Those of ``ring_clk`` lie within
+|ring_skew_slow| and |ring_skew_fast| of their mean, where 1.2 ns is allowed. Sign-off measures the
+same rule at the typical corner too.
 
 What the Liberty models contain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -595,10 +601,10 @@ shift alone, which can only make an arc more pessimistic. The func models have n
 
 The models are timed with the kit's cell views of ``libs.ref`` (revision 0.1.4), as the flow is.
 Sign-off times the block with the ORFS platform copies of the same views (revision 0.1.3) and
-mended copies of the SRAM views. Its worst hold slack is +0.361 ns at the slow corner where the
-flat timing of the hand-off views gives +0.295 ns, and +0.110 ns at the fast corner where it gives
-+0.083 ns. Its worst setup slack at the slow corner is +0.531 ns against +0.427 ns. Which of these
-differences accounts for the gap was not examined.
+mended copies of the SRAM views. On the layout of release 1.0 its worst hold slack was +0.361 ns
+at the slow corner where the flat timing of the hand-off views gave +0.295 ns, and +0.110 ns at the
+fast corner where it gave +0.083 ns. Its worst setup slack at the slow corner was +0.531 ns against
++0.427 ns. Which of these differences accounts for the gap was not examined.
 
 Port budgets and the mean-arrival rule
 --------------------------------------
@@ -606,8 +612,8 @@ Port budgets and the mean-arrival rule
 Every port budget counts from the **mean clock arrival** of the port's clock: the mean, over all
 registers of that clock, of the arrival at their clock pins (the first row of the table above). In
 the SDC this is written as a delay with ``-reference_pin`` naming the register whose arrival is
-nearest that mean (``lanes[5].u_lane.difference_q[43]_reg/CLK`` for ``clk`` and
-``u_sts_xfer.result_reset_q_reg/CLK`` for ``ring_clk`` in the written func SDC of |build|). An
+nearest that mean (``u_rotator.window_q[132]_reg/CLK`` for ``clk`` and
+``u_ring_node.ring_out_data[1]_reg/CLK`` for ``ring_clk`` in the written func SDC of |views|). An
 input delay of 3.8 ns therefore means: the chip's data reach the block's pin no later than 3.8 ns
 after the block's registers are, on average, clocked. This is the edge at which a chip register is
 clocked when the chip's clock tree is balanced to the block's mean insertion delay, so the budgets
@@ -654,10 +660,6 @@ For the chip this means:
      - ``clk``; ``ring_clk``
      - 3.8, 0
      -
-   * - ``cam_data[60]``
-     - Metal2 24.853, Metal3 11.258, Metal4 10.604
-     - 0.1092
-     - 4.0308
    * - ``scan_en``, ``test_mode``, ``scan_in[7:0]``; ``scan_in[8]``
      - ``clk``; ``ring_clk``
      - 3.8, 0
@@ -676,7 +678,7 @@ Timing at the ports
 ~~~~~~~~~~~~~~~~~~~
 
 Worst slack of the paths from each input and to each output in ``func``, flat (hand-off netlist,
-SPEF and SDC with the kit's views of ``libs.ref``), at commit |build|:
+SPEF and SDC with the kit's views of ``libs.ref``), at commit |views|:
 
 .. list-table::
    :header-rows: 1
@@ -687,41 +689,41 @@ SPEF and SDC with the kit's views of ``libs.ref``), at commit |build|:
      - setup fast
      - hold fast
    * - camera inputs
-     - +0.427 (``cam_valid``)
-     - +0.443 (``cam_data[31]``)
-     - +2.844
-     - +0.100 (``cam_data[10]``)
+     - +0.540 (``cam_valid``)
+     - +0.399 (``cam_data[1]``)
+     - +2.883
+     - +0.112 (``cam_data[1]``)
    * - ``cam_ready``
-     - +3.387
-     - +0.834
-     - +4.009
-     - +0.308
+     - +3.412
+     - +0.814
+     - +4.034
+     - +0.285
    * - mirror and status outputs
-     - +3.933
-     - +0.489
-     - +4.474
-     - +0.160
+     - +3.937
+     - +0.504
+     - +4.468
+     - +0.156
    * - ring inputs, outputs
-     - +13.437, +18.185
-     - +0.517, +0.459
-     - +16.768, +18.552
-     - +0.148, +0.158
+     - +13.471, +18.183
+     - +0.459, +0.459
+     - +16.782, +18.551
+     - +0.130, +0.158
    * - scan inputs, outputs
-     - +2.524, +3.586
-     - +0.465, +0.760
-     - +3.654, +4.333
-     - +0.139, +0.302
+     - +2.605, +3.541
+     - +0.463, +0.771
+     - +3.672, +4.312
+     - +0.118, +0.298
 
-Every port meets setup and hold at both corners in this timing, and sign-off meets both at all
-three corners (section `Sign-off status`_).
+Every port meets setup and hold at both corners in this timing. Sign-off of release 1.0 met both
+at all three corners (section `Sign-off status`_).
 
 The Liberty pairs in a one-instance wrapper, with these budgets moved to the wrapper's clock ports
 (``tests/handoff/README.rst``), give no port a slack more than |model_slow| above flat timing at the
 slow corner and |model_fast| at the fast corner, in input setup, input hold, output setup and output
 hold, and in ``shift`` likewise (|model_shift_slow| and |model_shift_fast|). Measured the same way on
-the same layout, release 1.0's single models promised up to |model_hold_slow| more output hold than
-the layout has at the slow corner and |model_hold_fast| at the fast corner (record *Hand-off views
-and their read-back*, section Release 1.1 views of 8f6edfc).
+the layout of release 1.0, that release's single models promised up to |model_hold_slow| more output
+hold than the layout has at the slow corner and |model_hold_fast| at the fast corner (record
+*Hand-off views and their read-back*, section Views of 8f6edfc).
 
 Netlists for LVS
 ----------------
@@ -745,13 +747,10 @@ Sign-off extracts the routed block once with the kit's nominal rules
 corners: 1.12 times for the slow corner (max RC) and 0.88 times for the fast corner (min RC), with
 the resistance as extracted. The hand-off SPEF files are that extraction (``final.spef``, the same
 rules) with every capacitance, ground and coupling, scaled by those factors and ``*C_UNIT 1 PF``
-kept. At commit |build| the total net capacitance is 695.9 pF slow and 546.8 pF fast (621.3 pF
-nominal), as sign-off's. Names are the netlist's. The nets of the twelve unused read-data bits of
-``u_score.u_sram`` and of six clock-tree buffers that drive nothing
-(``clkbuf_1_0__f_memory_clk``, ``clkbuf_4_12__f_clock_lanes11646``,
-``clkbuf_4_14__f_clock_ungated_regs``, ``clkbuf_4_15__f_clock_ungated_regs``,
-``clkbuf_5_22__f__30815_`` and ``clkbuf_5_23__f__30815_``) have no parasitics. Use ``chert_ct_slow.spef`` with the slow views and ``chert_ct_fast.spef`` with
-the fast ones.
+kept. At commit |views| the total net capacitance is 697.4 pF slow and 547.9 pF fast
+(622.7 pF nominal). Names are the netlist's. The nets of the twelve unused read-data
+bits of ``u_score.u_sram`` drive nothing and have no parasitics. Use ``chert_ct_slow.spef`` with the
+slow views and ``chert_ct_fast.spef`` with the fast ones.
 
 Power
 -----
@@ -775,16 +774,16 @@ computed with all of them held at the supply.
      - the kit's corners
    * - power, workload run, typical corner
      - |power_total| (standard cells and SRAMs)
-     - sign-off ``power``, |build|
+     - sign-off ``power``, |previous|
    * - static drop inside the block, from ideal supply at the TopMetal1 pins
      - VDD |ir_vdd|, VSS |ir_vss|; limit 3% per rail
-     - sign-off ``ir``, |build|, at that power
+     - sign-off ``ir``, |previous|, at that power
    * - idle standard-cell power against full load, judged at typical
      - |idle_typ| (limit 15%)
-     - own script ``idle_power``, |build|
+     - own script ``idle_power``, |previous|
    * - the same at the slow corner, not judged
      - |idle_slow|
-     - own script ``idle_power``, |build|
+     - own script ``idle_power``, |previous|
 
 The 3% static limit of the specification is the block's own, counted from its pins. The drop from
 the chip's supplies to the TopMetal1 pins, dynamic drop, electromigration of the straps and of the
@@ -831,7 +830,7 @@ The effect of each reset on every state is tabulated in the Chert-CT interface, 
 Scan
 ----
 
-Every flip-flop is a scan flip-flop, 6,274 in all at commit |build|, on 9 chains. The chains were
+Every flip-flop is a scan flip-flop, 6,274 in all at commit |views|, on 9 chains. The chains were
 stitched in placement order after floorplanning and do not change clock. The clock gates' test
 enables are on ``scan_en``, so every gate is open while shifting.
 
@@ -929,42 +928,45 @@ Sign-off status
    * - whole sign-off (``make signoff SIGNOFF_FLAGS=--record``)
      - |signoff|, 29 checks passed and none open. The checks frozen, rebuilt, levels, faults and
        record do not apply
-     - |build|
+     - |previous|
    * - routing, LVS, DRC, antennas
      - passed, clean. DRC ran the kit's 862 KLayout rules without density, and the SRAMs are
        black boxes to DRC and LVS
-     - |build|
+     - |previous|
    * - setup, slow corner
      - passed, +0.531 ns (``cam_valid`` to ``memory_enable_q_reg``)
-     - |build|
+     - |previous|
    * - hold
      - passed, +0.110 ns fast, +0.211 ns typical and +0.361 ns slow
-     - |build|
+     - |previous|
    * - port registers from the mean clock arrival, slow corner
-     - passed, |port_skew_slow|
-     - |build|
+     - passed, 0.203 ns
+     - |previous|
    * - clock-pin slew, typical corner
      - passed, 75 ps (limit 150 ps)
-     - |build|
+     - |previous|
    * - slew, capacitance and fanout
      - passed. The worst slew is 0.504 ns at ``A_ADDR[0]`` of ``u_live_b0_even`` against 0.595 ns
        at the slow corner
-     - |build|
+     - |previous|
    * - own scripts (``make signoff-scripts``)
      - scan_shift, reset_x, loop_delay, idle_power, utilization, clock_tree and no_topmetal2
        passed, and clock_slew does not apply. clock_tree met every limit at the slow corner: the
        latest register (``u_rotator.pair_q[95]_reg``) is clocked 2.763 ns after the ``clk`` pin
        (limit 3.0 ns) and 1.999 ns after the array gate (limit 2.0 ns), and the memory branch is
        0.109 ns after the mean (limit 0.15 ns)
-     - |build|
+     - |previous|
+   * - whole sign-off of the release 1.1 layout
+     - not finished when its views were read back
+     - |views|
    * - hand-off views (``make handoff``) and their read-back (``make handoff-check``)
-     - written and read back, PASS with 87 checks (record *Hand-off views and their read-back*,
-       section Release 1.1 views of 8f6edfc)
-     - views of release 1.1, from the build of |views|
+     - written and read back, PASS with 87 checks (record *Hand-off views and their
+       read-back*, section Release 1.1 views of 75474fd)
+     - |views|
 
-Commit |build| is release 1.0 (record *Release 1.0*). Nothing is open at it: the sign-off command
-passed, with its release bars as well, and so did every own script that applies. Note that the array gate figure of clock_tree
-lies 1 ps inside its limit.
+Commit |previous| is release 1.0 (record *Release 1.0*). Nothing is open at it: the sign-off
+command passed, with its release bars as well, and so did every own script that applies. Note that
+the array gate figure of clock_tree lies 1 ps inside its limit.
 
 Not checked for integration, at any commit:
 
@@ -978,3 +980,8 @@ Not checked for integration, at any commit:
 - timing of any capture mode, and ATPG patterns for the scan chains;
 - the models against flat timing beyond each port's worst slack to each clock, at the typical corner,
   and with a chip's own drivers and loads at the pins.
+
+Not yet checked at commit |views|, whose sign-off had not finished when its views were read back:
+the layout by the sign-off command (timing with sign-off's own cell views, DRC, LVS, antennas, IR
+drop and power) and by the own sign-off scripts. The views of |views| were checked by the read-back
+and the layout by the flow's own reports alone.
