@@ -216,7 +216,7 @@ release 1.1. None of them changes the RTL or a limit.
      - Below each coarse gate, the highest tree buffer whose registers arrive on average more than
        0.05 ns after the branch's mean moves up a level, and a move that does not make its latest
        register earlier is taken back.
-     - own clock-tree script on the routed layout of release 1.1 (record *Release 1.1*)
+     - own clock-tree script on the routed layout of release 1.1: 1.903 ns below the array gate, 97 ps of margin (record *Release 1.1*)
    * - V8
      - Placement is not timing-driven, and no record said why.
      - minor

@@ -10,27 +10,24 @@ in the Chert-CT specification, and only what chip integration needs is repeated 
 
 .. important::
 
-   **Release 1.1** is the layout of commit |views|. Its hand-off views were written from the final
-   database of a clean build of that commit, and the figures of the views in this manual (pins,
-   antenna data, clock arrivals and insertion, port timing, parasitics, scan chains and the
-   accuracy of the models) come from that build. The sign-off command had not finished on that
-   build when its views were read back, so the figures of sign-off, power and IR drop are still
-   those of the previous release. **Release 1.0** is commit |previous|, whose final database passed
-   the sign-off command and every own sign-off script of the project (section `Sign-off status`_).
-   Its hand-off views lack the antenna data, shift models, early models, netlists for LVS and
-   scan chains that release 1.1 adds.
+   **Release 1.1** is the layout of commit |views|. The final database of a clean build of that
+   commit passed the sign-off command and every own sign-off script of the project (section
+   `Sign-off status`_), and its hand-off views were written and read back from the same build.
+   Every figure in this manual comes from that build. **Release 1.0** is commit |previous|. Its
+   hand-off views lack the antenna data, shift models, early models, netlists for LVS and scan
+   chains that release 1.1 adds.
 
 .. Figures of the builds. Each comes from the run named beside it; when the block is built again,
    renew them here and nowhere else:
    - the read-back of |views|: ``make handoff handoff-check``, then build/handoff_check/facts.json
-   - sign-off of |previous|: ``make signoff``, then build/signoff/chert_ct/report.json (ir, power)
-   - power of |previous|: ``make signoff-idle-power``, then build/signoff_scripts/idle_power.result
+   - sign-off of |views|: ``make signoff``, then build/signoff/chert_ct/report.json (ir, power)
+   - power of |views|: ``make signoff-idle-power``, then build/signoff_scripts/idle_power.result
    - the pin table: tests/handoff/pin_table.py (section Outline and pins)
    - scan chains of |views|: chert_ct_scan.txt of the views (section Scan)
 
 .. |views| replace:: 75474fd
 .. |previous| replace:: 64cad52
-.. |signoff| replace:: SIGNOFF PASS (record *Release 1.0*, section Verdict)
+.. |signoff| replace:: SIGNOFF PASS (record *Release 1.1*, section Verdict)
 
 .. |clk_mean_slow| replace:: 2.504 ns
 .. |clk_mean_fast| replace:: 1.095 ns
@@ -56,11 +53,11 @@ in the Chert-CT specification, and only what chip integration needs is repeated 
 .. |model_hold_slow| replace:: 0.446 ns
 .. |model_hold_fast| replace:: 0.219 ns
 
-.. |ir_vdd| replace:: 1.20 mV (0.10%)
-.. |ir_vss| replace:: 1.06 mV (0.09%)
-.. |power_total| replace:: 74.3 mW
-.. |idle_typ| replace:: 2.96 mW of 67.4 mW, 4.4%
-.. |idle_slow| replace:: 2.44 mW of 56.1 mW, 4.4%
+.. |ir_vdd| replace:: 1.10 mV (0.09%)
+.. |ir_vss| replace:: 0.85 mV (0.07%)
+.. |power_total| replace:: 74.2 mW
+.. |idle_typ| replace:: 2.91 mW of 67.3 mW, 4.3%
+.. |idle_slow| replace:: 2.40 mW of 56.0 mW, 4.3%
 
 Hand-off views
 --------------
@@ -601,10 +598,10 @@ shift alone, which can only make an arc more pessimistic. The func models have n
 
 The models are timed with the kit's cell views of ``libs.ref`` (revision 0.1.4), as the flow is.
 Sign-off times the block with the ORFS platform copies of the same views (revision 0.1.3) and
-mended copies of the SRAM views. On the layout of release 1.0 its worst hold slack was +0.361 ns
-at the slow corner where the flat timing of the hand-off views gave +0.295 ns, and +0.110 ns at the
-fast corner where it gave +0.083 ns. Its worst setup slack at the slow corner was +0.531 ns against
-+0.427 ns. Which of these differences accounts for the gap was not examined.
+mended copies of the SRAM views. On the layout of release 1.1 its worst hold slack was +0.331 ns
+at the slow corner where the flat timing of the hand-off views gave +0.288 ns, and +0.114 ns at the
+fast corner where it gave +0.089 ns. Its worst setup slack at the slow corner was +0.642 ns against
++0.414 ns. Which of these differences accounts for the gap was not examined.
 
 Port budgets and the mean-arrival rule
 --------------------------------------
@@ -714,7 +711,7 @@ SPEF and SDC with the kit's views of ``libs.ref``), at commit |views|:
      - +3.672, +4.312
      - +0.118, +0.298
 
-Every port meets setup and hold at both corners in this timing. Sign-off of release 1.0 met both
+Every port meets setup and hold at both corners in this timing. Sign-off of release 1.1 met both
 at all three corners (section `Sign-off status`_).
 
 The Liberty pairs in a one-instance wrapper, with these budgets moved to the wrapper's clock ports
@@ -774,16 +771,16 @@ computed with all of them held at the supply.
      - the kit's corners
    * - power, workload run, typical corner
      - |power_total| (standard cells and SRAMs)
-     - sign-off ``power``, |previous|
+     - sign-off ``power``, |views|
    * - static drop inside the block, from ideal supply at the TopMetal1 pins
      - VDD |ir_vdd|, VSS |ir_vss|; limit 3% per rail
-     - sign-off ``ir``, |previous|, at that power
+     - sign-off ``ir``, |views|, at that power
    * - idle standard-cell power against full load, judged at typical
      - |idle_typ| (limit 15%)
-     - own script ``idle_power``, |previous|
+     - own script ``idle_power``, |views|
    * - the same at the slow corner, not judged
      - |idle_slow|
-     - own script ``idle_power``, |previous|
+     - own script ``idle_power``, |views|
 
 The 3% static limit of the specification is the block's own, counted from its pins. The drop from
 the chip's supplies to the TopMetal1 pins, dynamic drop, electromigration of the straps and of the
@@ -928,45 +925,41 @@ Sign-off status
    * - whole sign-off (``make signoff SIGNOFF_FLAGS=--record``)
      - |signoff|, 29 checks passed and none open. The checks frozen, rebuilt, levels, faults and
        record do not apply
-     - |previous|
+     - |views|
    * - routing, LVS, DRC, antennas
      - passed, clean. DRC ran the kit's 862 KLayout rules without density, and the SRAMs are
        black boxes to DRC and LVS
-     - |previous|
+     - |views|
    * - setup, slow corner
-     - passed, +0.531 ns (``cam_valid`` to ``memory_enable_q_reg``)
-     - |previous|
+     - passed, +0.642 ns (``u_rst_core.stage2_q_reg`` to ``memory_enable_q_reg``, a recovery check)
+     - |views|
    * - hold
-     - passed, +0.110 ns fast, +0.211 ns typical and +0.361 ns slow
-     - |previous|
+     - passed, +0.114 ns fast, +0.206 ns typical and +0.331 ns slow
+     - |views|
    * - port registers from the mean clock arrival, slow corner
-     - passed, 0.203 ns
-     - |previous|
+     - passed, 0.163 ns
+     - |views|
    * - clock-pin slew, typical corner
-     - passed, 75 ps (limit 150 ps)
-     - |previous|
+     - passed, 76 ps (limit 150 ps)
+     - |views|
    * - slew, capacitance and fanout
-     - passed. The worst slew is 0.504 ns at ``A_ADDR[0]`` of ``u_live_b0_even`` against 0.595 ns
+     - passed. The worst slew is 0.497 ns at ``A_ADDR[6]`` of ``u_live_b1_even`` against 0.595 ns
        at the slow corner
-     - |previous|
+     - |views|
    * - own scripts (``make signoff-scripts``)
      - scan_shift, reset_x, loop_delay, idle_power, utilization, clock_tree and no_topmetal2
        passed, and clock_slew does not apply. clock_tree met every limit at the slow corner: the
-       latest register (``u_rotator.pair_q[95]_reg``) is clocked 2.763 ns after the ``clk`` pin
-       (limit 3.0 ns) and 1.999 ns after the array gate (limit 2.0 ns), and the memory branch is
-       0.109 ns after the mean (limit 0.15 ns)
-     - |previous|
-   * - whole sign-off of the release 1.1 layout
-     - not finished when its views were read back
+       latest register is clocked 2.666 ns after the ``clk`` pin (limit 3.0 ns), the latest
+       below the array gate (``u_rotator.reference_q[49]_reg``) 1.903 ns after the gate (limit
+       2.0 ns), and every branch mean lies within 0.097 ns of the mean (limit 0.15 ns)
      - |views|
    * - hand-off views (``make handoff``) and their read-back (``make handoff-check``)
      - written and read back, PASS with 87 checks (record *Hand-off views and their
        read-back*, section Release 1.1 views of 75474fd)
      - |views|
 
-Commit |previous| is release 1.0 (record *Release 1.0*). Nothing is open at it: the sign-off
-command passed, with its release bars as well, and so did every own script that applies. Note that
-the array gate figure of clock_tree lies 1 ps inside its limit.
+Release 1.1 is recorded in record *Release 1.1*, and release 1.0 (|previous|) in record
+*Release 1.0*. Nothing is open at either.
 
 Not checked for integration, at any commit:
 
@@ -981,7 +974,3 @@ Not checked for integration, at any commit:
 - the models against flat timing beyond each port's worst slack to each clock, at the typical corner,
   and with a chip's own drivers and loads at the pins.
 
-Not yet checked at commit |views|, whose sign-off had not finished when its views were read back:
-the layout by the sign-off command (timing with sign-off's own cell views, DRC, LVS, antennas, IR
-drop and power) and by the own sign-off scripts. The views of |views| were checked by the read-back
-and the layout by the flow's own reports alone.

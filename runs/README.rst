@@ -186,6 +186,42 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - clean (routing, LVS, DRC, antennas)
      - 948,958
+   * - `timing-driven placement <timing_driven_placement.rst>`_, trial
+     - d2250f8 with ``place(timing_driven)`` 1
+     - global route
+     - +0.566
+     - 0
+     - −0.087 fast
+     - 55
+     - not routed
+     - 921,058
+   * - `late subtrees <clock_tree_late_subtrees.rst>`_, trial W (every branch, 0.08 ns)
+     - d2250f8 with the trial's tree
+     - detailed route
+     - +0.254 at global route
+     - 0
+     - −0.016 fast at global route
+     - 0
+     - not checked
+     - 938,547 at global route
+   * - `late subtrees <clock_tree_late_subtrees.rst>`_, trial X (coarse branches, 0.05 ns)
+     - d2250f8 with the tree of 75474fd
+     - detailed route
+     - +0.127 at global route
+     - 0
+     - −0.009 fast at global route
+     - 0
+     - not checked
+     - 937,724 at global route
+   * - `sign-off and release 1.1 <release_1_1.rst>`_, late subtrees, no empty leaves
+     - 75474fd, clean clone
+     - ``make signoff``: SIGNOFF PASS, 29 passing, own scripts 7 PASS, 1 N/A
+     - +0.642
+     - 0
+     - +0.114 fast
+     - 0
+     - clean (routing, LVS, DRC, antennas)
+     - 948,017
 
 Bench figures come from ``signoff run signoff/chert_ct.toml --only lock,design,bench``.
 
@@ -207,3 +243,8 @@ Bench figures come from ``signoff run signoff/chert_ct.toml --only lock,design,b
      - 3,663
      - 3,656
      - 26 of 30 (control: passed), coverage 100%
+   * - 75474fd
+     - 12 of 12
+     - 3,663
+     - 3,656
+     - 26 of 30 (control: 19 of 20), coverage 100%

@@ -4,16 +4,16 @@ chert_ct,bench_frame_cycles,3656
 chert_ct,bench_idle_end_ns,79122.5
 chert_ct,bench_idle_start_ns,55203.2
 chert_ct,bench_loop_cycles,3663
-chert_ct,cell_area_um2,948958
+chert_ct,cell_area_um2,948017
 chert_ct,core_area_um2,2.54238e+06
 chert_ct,die_area_um2,2.61277e+06
 chert_ct,excepted_endpoints,944
 chert_ct,exceptions,9
-chert_ct,hold_slack_ns,0.110075
+chert_ct,hold_slack_ns,0.114324
 chert_ct,max_delays_ns,98.47
 chert_ct,period_ns,8.47
-chert_ct,power_mw,74.3274
-chert_ct,setup_slack_ns,0.530566
+chert_ct,power_mw,74.2357
+chert_ct,setup_slack_ns,0.642011
 chert_ct,synth_cells,46878
 chert_ct,timed_endpoints,27482
-chert_ct,wire_length_um,3.55082e+06
+chert_ct,wire_length_um,3.55621e+06
