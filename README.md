@@ -8,7 +8,7 @@ The specification is `doc/specification.rst`, the ports, registers and ring prot
 
 ## Targets and results
 
-Release 1.1 is commit 3ec75b3, signed off. Its layout is that of commit 75474fd, whose clean clone ran `make signoff SIGNOFF_FLAGS=--record` on 8 threads (`runs/release_1_1.rst`; the layout took 142 minutes and the sign-off command 59 on a machine shared with other runs): SIGNOFF PASS with 29 checks passing, and every own script passing (clock_slew does not apply, since no SDC limits clock-path slew). The commits after 75474fd change only the hand-off scripts and their checks, the mutant proofs with their make target, and the records, and the hand-off views of release 1.1 were written and read back from that build (`runs/handoff.rst`). Figures come from that run unless a row says otherwise. Release 1.0 is commit 64cad52 (`runs/release_1_0.rst`), and it stays buildable from that commit.
+Release 1.1 is commit 3ec75b3, signed off, and later commits change only the README and records. Its layout is that of commit 75474fd, whose clean clone ran `make signoff SIGNOFF_FLAGS=--record` on 8 threads (`runs/release_1_1.rst`; the layout took 142 minutes and the sign-off command 59 on a machine shared with other runs): SIGNOFF PASS with 29 checks passing, and every own script passing (clock_slew does not apply, since no SDC limits clock-path slew). The commits after 75474fd change only the hand-off scripts and their checks, the mutant proofs with their make target, and the records, and the hand-off views of release 1.1 were written and read back from that build (`runs/handoff.rst`). Figures come from that run unless a row says otherwise. Release 1.0 is commit 64cad52 (`runs/release_1_0.rst`), and it stays buildable from that commit.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
