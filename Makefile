@@ -220,60 +220,118 @@ handoff-check:
 formal:
 	tests/formal/run.sh
 
-# continuous integration: model tests, bench checks, flow through placement, early sign-off
-.PHONY: test test-model test-bench test-early
+# continuous integration in two lanes side by side, each one step at a time (.WAIT). One runs the
+# flow through placement with its checks and the early sign-off of release 1.1 on the placed
+# database. The other runs the model tests, the bench checks of both levels and the early sign-off
+# of the edge-hold level on its resynthesized netlist. Release 1.1's RTL and testbench are frozen,
+# so coverage and mutants run on the edge-hold level alone. CI_FLOW_THREADS and CI_BENCH_THREADS
+# share out the cores.
+EDGE_HOLD := build/eco_edge_hold
+EDGE_HOLD_FLOW := $(EDGE_HOLD)/flow
+CI_FLOW_THREADS ?= 8
+CI_BENCH_THREADS ?= 6
+CI_BENCH_CHECKS ?= lock,design,bench
+TEST_JOBS ?= 8
+.PHONY: test test-flow-lane test-bench-lane test-model test-bench test-early test-bench-edge-hold test-early-edge-hold
 
-test: test-model test-bench ci-flow test-early
+test:
+	@$(MAKE) --no-print-directory -k -j2 --output-sync=target test-flow-lane test-bench-lane
+
+test-flow-lane: export FLOW_THREADS = $(CI_FLOW_THREADS)
+test-flow-lane: TEST_JOBS = $(CI_FLOW_THREADS)
+test-flow-lane: ci-flow .WAIT test-early
+
+test-bench-lane: TEST_JOBS = $(CI_BENCH_THREADS)
+test-bench-lane: BENCH_CHECKS = $(CI_BENCH_CHECKS)
+test-bench-lane: test-model .WAIT test-bench .WAIT test-bench-edge-hold .WAIT test-early-edge-hold
 
 test-model:
 	python3 -m pytest -q tests/test_model.py
 
 test-bench:
-	signoff run signoff/chert_ct.toml --only $(BENCH_CHECKS) -j 8 --out build/signoff/ci_bench
+	signoff run signoff/chert_ct.toml --only $(BENCH_CHECKS) -j $(TEST_JOBS) --out build/signoff/ci_bench
 
 test-early: $(FLOW)/place.odb
-	signoff run signoff/chert_ct.toml --early $(FLOW)/place.odb -j 8 --out build/signoff/ci_early
+	signoff run signoff/chert_ct.toml --early $(FLOW)/place.odb -j $(TEST_JOBS) --out build/signoff/ci_early
 
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
+EDGE_HOLD_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
-# the whole sign-off: the layout from the checkpoints, the command, and the project's own scripts.
-# Both parts run whatever the first gives, and either one failing fails the target.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# the design file must be release 1.1's on the patched copies, with the new runs after the old
+test-bench-edge-hold: eco-edge-hold-sources
+	python3 eco/edge_hold/design_file.py
+	signoff run signoff/chert_ct_edge_hold.toml --only $(EDGE_HOLD_BENCH_CHECKS) -j $(TEST_JOBS) --out build/signoff/ci_bench_edge_hold
+
+# CI does not place the edge-hold level, so its early run takes the resynthesized netlist
+test-early-edge-hold: $(EDGE_HOLD)/synth.v
+	signoff run signoff/chert_ct_edge_hold.toml --early $(EDGE_HOLD)/synth.v -j $(TEST_JOBS) --out build/signoff/ci_early_edge_hold
+
+# the whole sign-off of both levels: the layouts from the checkpoints, the two commands side by
+# side, and the project's own scripts on each level. Every part runs on whatever the builds give,
+# and any one failing fails the target. SIGNOFF_FLAGS go to both commands, so
+# SIGNOFF_FLAGS=--record renews each level's own rows of runs/signoff.csv, and
+# SIGNOFF_EDGE_HOLD_FLAGS=--record renews the edge-hold level's rows alone.
 SIGNOFF_OUT ?= build/signoff/chert_ct
+SIGNOFF_EDGE_HOLD_OUT ?= build/signoff/chert_ct_edge_hold
 SIGNOFF_FLAGS ?=
-.PHONY: signoff
+SIGNOFF_EDGE_HOLD_FLAGS ?= $(SIGNOFF_FLAGS)
+SIGNOFF_JOBS ?= 7
+.PHONY: signoff signoff-release
 
 # magic, which the sign-off's LVS runs, exits on signal 11 before it reads the layout when HOME
 # is unset, so the sign-off stops before the layout is built
-ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+ifneq ($(filter signoff signoff-release,$(MAKECMDGOALS)),)
 ifeq ($(wildcard $(HOME)),)
 $(error HOME must name a folder (an empty one will do): magic, which the sign-off's LVS runs, fails without it)
 endif
 endif
-signoff: final
-	@mkdir -p $(dir $(SIGNOFF_OUT))
-	@status=0; signoff run signoff/chert_ct.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log || status=1; \
-	$(MAKE) --no-print-directory signoff-scripts || status=1; exit $$status
 
-# own sign-off scripts, on the final netlist and layout. CHECK_NETLIST, CHECK_DB, CHECK_GDS and
-# CHECK_CHAINS name other inputs, and CHECK_PARASITICS=placement allows an unrouted database.
+# both levels' commands side by side, each with its own log, shown once both have ended
+signoff_levels = signoff run signoff/chert_ct.toml -j $(SIGNOFF_JOBS) $(1) --out $(2) > $(2).log 2>&1 & release=$$!; \
+	signoff run signoff/chert_ct_edge_hold.toml -j $(SIGNOFF_JOBS) $(3) --out $(4) > $(4).log 2>&1 & edge_hold=$$!; \
+	levels=0; wait $$release || levels=1; wait $$edge_hold || levels=1; cat $(2).log $(4).log; [ $$levels = 0 ]
+
+# the scripts' sub-make has a line of its own, which make -n runs, so that make -n starts no sign-off
+signoff: final eco-edge-hold eco-edge-hold-sources $(EDGE_HOLD)/synth.v
+	@mkdir -p $(dir $(SIGNOFF_OUT)) $(dir $(SIGNOFF_EDGE_HOLD_OUT))
+	@$(call signoff_levels,$(SIGNOFF_FLAGS),$(SIGNOFF_OUT),$(SIGNOFF_EDGE_HOLD_FLAGS),$(SIGNOFF_EDGE_HOLD_OUT)); \
+		echo $$? > $(SIGNOFF_OUT).status
+	@$(MAKE) --no-print-directory -k -j2 --output-sync=recurse signoff-scripts signoff-scripts-edge-hold; echo $$? > $(CHECKS).status
+	@[ "$$(cat $(SIGNOFF_OUT).status)" = 0 ] && [ "$$(cat $(CHECKS).status)" = 0 ]
+
+# the release bars on both levels of the build at hand, which is not remade
+signoff-release:
+	@mkdir -p build/signoff
+	@$(call signoff_levels,--release,build/signoff/release_chert_ct,--release,build/signoff/release_chert_ct_edge_hold)
+
+# own sign-off scripts, on the final netlist and layout. CHECKS names the folder for their logs and
+# verdicts, the CHECK_ variables of tests/signoff/README.rst name other inputs, and
+# CHECK_PARASITICS=placement allows an unrouted database.
 CHECKS := build/signoff_scripts
 SIGNOFF_SCRIPTS := scan-shift reset-x loop-delay idle-power utilization clock-tree no-topmetal2 clock-slew
 
 # each script leaves one verdict line in CHECKS/NAME.result, and one that ends without it fails
-signoff_check = mkdir -p $(CHECKS) && { $(2) > $(CHECKS)/$(1).log 2>&1; echo $$? > $(CHECKS)/$(1).status; }; \
+signoff_check = mkdir -p $(CHECKS) && { CHECK_OUT=$(CHECKS) $(2) > $(CHECKS)/$(1).log 2>&1; echo $$? > $(CHECKS)/$(1).status; }; \
 	grep -E '^(PASS|FAIL|N/A) ' $(CHECKS)/$(1).log | tail -n 1 > $(CHECKS)/$(1).result; \
 	[ -s $(CHECKS)/$(1).result ] || echo "FAIL $(1): no verdict, see $(CHECKS)/$(1).log" > $(CHECKS)/$(1).result; \
 	cat $(CHECKS)/$(1).result; \
 	[ "$$(cat $(CHECKS)/$(1).status)" = 0 ] && ! grep -q '^FAIL' $(CHECKS)/$(1).result
 
-.PHONY: signoff-scripts $(addprefix signoff-,$(SIGNOFF_SCRIPTS))
+.PHONY: signoff-scripts signoff-scripts-edge-hold $(addprefix signoff-,$(SIGNOFF_SCRIPTS))
 
 # one after the other, because each takes 4 threads
 signoff-scripts:
 	@$(MAKE) --no-print-directory -j1 -k $(addprefix signoff-,$(SIGNOFF_SCRIPTS)); status=$$?; \
-	echo "sign-off scripts:"; cat $(foreach name,$(subst -,_,$(SIGNOFF_SCRIPTS)),$(CHECKS)/$(name).result); \
+	echo "sign-off scripts in $(CHECKS):"; cat $(foreach name,$(subst -,_,$(SIGNOFF_SCRIPTS)),$(CHECKS)/$(name).result); \
 	exit $$status
+
+# the same scripts on the edge-hold level's final files, resynthesized netlist and patched
+# testbench. Its starting utilization is that of release 1.1's floorplan, whose outline the ECO keeps.
+signoff-scripts-edge-hold:
+	@$(MAKE) --no-print-directory signoff-scripts CHECKS=build/signoff_scripts_edge_hold \
+		CHECK_NETLIST=$(EDGE_HOLD_FLOW)/final.v CHECK_DB=$(EDGE_HOLD_FLOW)/final.odb CHECK_GDS=$(EDGE_HOLD_FLOW)/final.gds \
+		CHECK_CHAINS=$(EDGE_HOLD_FLOW)/scan_chains.txt CHECK_SYNTH=$(EDGE_HOLD)/synth.v \
+		CHECK_DESIGN=eco/edge_hold/design.json CHECK_START_DB=$(FLOW)/floorplan.odb
 
 signoff-scan-shift:
 	@$(call signoff_check,scan_shift,tests/signoff/scan_shift.sh)
@@ -302,3 +360,4 @@ signoff-clock-slew:
 # a netlist of the placed database, to try the scripts before the layout is finished
 $(CHECKS)/place.v: $(FLOW)/place.odb tests/signoff/netlist.tcl
 	$(call run,10m,env CHECK_DB=$< CHECK_NETLIST=$@ $(OPENROAD) tests/signoff/netlist.tcl,$(CHECKS)/netlist.log)
+include eco/edge_hold/eco.mk

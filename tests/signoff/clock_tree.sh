@@ -7,13 +7,14 @@
 #
 # LEAD_NS (or CHECK_SRAM_LEAD_NS) is the least lead of each SRAM clock pin over every register
 # that drives its inputs, default 0.0: the clock pin no later than any of them. CHECK_DB names
-# the database, CHECK_SPEF_SLOW and CHECK_SPEF_FAST a SPEF for each corner instead of an
-# extraction, and CHECK_PARASITICS=placement allows an unrouted database.
+# the database, CHECK_SDC_DIR the folder of func.sdc, CHECK_SPEF_SLOW and CHECK_SPEF_FAST a SPEF
+# for each corner instead of an extraction, and CHECK_PARASITICS=placement allows an unrouted
+# database.
 check=clock_tree
 source tests/signoff/common.sh
 
 database=${CHECK_DB:-build/flow/final.odb}
-sdc=flow/sdc/func.sdc
+sdc=${CHECK_SDC_DIR:-flow/sdc}/func.sdc
 lead=${1:-${CHECK_SRAM_LEAD_NS:-0.0}}
 [[ $lead =~ ^-?[0-9]+(\.[0-9]*)?$ ]] || fail "the SRAM lead is no number: $lead"
 need_tools openroad

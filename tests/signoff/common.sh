@@ -2,7 +2,7 @@
 
 set -uo pipefail
 
-checks=build/signoff_scripts
+checks=${CHECK_OUT:-build/signoff_scripts}
 mkdir -p $checks
 
 fail() {
@@ -67,19 +67,26 @@ verilate() {
     binary=$work/obj/$name
 }
 
-# the project's bench with the netlist in place of the RTL
+# the project's bench with the netlist in place of the RTL, and the files that record its inputs
+# and replay them
+design=${CHECK_DESIGN:-design.json}
+netlist_bench=${CHECK_NETLIST_BENCH:-tests/signoff/netlist_bench.sv}
+replay_bench=${CHECK_REPLAY_BENCH:-tests/signoff/replay_tb.sv}
 bench_files=()
 bench_period=""
 read_design() {
-    need_files design.json
+    need_files "$design"
     local fields
     fields=$(python3 -c '
-import json
-design = json.load(open("design.json"))
+import json, sys
+design = json.load(open(sys.argv[1]))
 bench = design["bench"]
 print(design["clocks"][0]["period_ns"])
 print(" ".join("-I" + folder for folder in bench["inc"]) + " " + " ".join(bench["files"]))
-') || fail "design.json has no bench"
+' "$design") || fail "$design has no bench"
     bench_period=$(echo "$fields" | sed -n 1p)
     read -r -a bench_files <<< "$(echo "$fields" | sed -n 2p)"
+    for file in "${bench_files[@]}"; do
+        [[ $file == -I* ]] || need_files "$file"
+    done
 }

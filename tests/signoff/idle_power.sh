@@ -3,13 +3,14 @@ check=idle_power
 source tests/signoff/common.sh
 
 database=${CHECK_DB:-build/flow/final.odb}
+sdc_dir=${CHECK_SDC_DIR:-flow/sdc}
 need_tools verilator yosys make python3 flock openroad
-need_files "$netlist" "$database"
+need_files "$netlist" "$database" "$sdc_dir/func.sdc" "$netlist_bench" "$replay_bench"
 cell_models
 read_design
-verilate bench netlist_bench "${bench_files[@]}" tests/signoff/netlist_bench.sv
+verilate bench netlist_bench "${bench_files[@]}" "$netlist_bench"
 bench=$binary
-verilate replay replay_tb --trace-vcd --trace-underscore tests/signoff/replay_tb.sv
+verilate replay replay_tb --trace-vcd --trace-underscore "$replay_bench"
 replay=$binary
 work=$checks/idle_power
 rm -rf $work
@@ -55,7 +56,7 @@ traced_run() {
 traced_run idle idle
 traced_run load workload
 
-CHECK_DB=$database CHECK_WORK=$work CHECK_TRACED=$netlist CHECK_SCOPE=replay_tb/dut CHECK_IDLE_TRACE=$work/idle.vcd CHECK_LOAD_TRACE=$work/load.vcd \
+CHECK_DB=$database CHECK_SDC_DIR=$sdc_dir CHECK_WORK=$work CHECK_TRACED=$netlist CHECK_SCOPE=replay_tb/dut CHECK_IDLE_TRACE=$work/idle.vcd CHECK_LOAD_TRACE=$work/load.vcd \
     timeout 60m openroad -no_init -exit -threads 4 tests/signoff/idle_power.tcl > $work/power.log 2>&1
 status=$?
 grep -E "^(PASS|FAIL|$work)" $work/power.log

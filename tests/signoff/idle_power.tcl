@@ -23,7 +23,8 @@ foreach lib $kit(macro_slow_libs) {
     read_liberty -corner slow $lib
 }
 set ::clock_tree_built 1
-read_constraints flow/sdc/func.sdc
+set sdc_dir [expr {[info exists ::env(CHECK_SDC_DIR)] ? $::env(CHECK_SDC_DIR) : "flow/sdc"}]
+read_constraints $sdc_dir/func.sdc
 
 # a database without routing is measured on placement estimates, and only when asked for
 set routed 0

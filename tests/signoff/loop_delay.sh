@@ -4,10 +4,10 @@ source tests/signoff/common.sh
 
 limit=3800
 need_tools verilator yosys make python3 flock
-need_files "$netlist"
+need_files "$netlist" "$netlist_bench"
 cell_models
 read_design
-verilate bench netlist_bench "${bench_files[@]}" tests/signoff/netlist_bench.sv
+verilate bench netlist_bench "${bench_files[@]}" "$netlist_bench"
 
 log=$checks/loop_delay.run.log
 timeout 20m $binary +test=workload +period_ns=$bench_period > $log 2>&1

@@ -4,7 +4,7 @@ source tests/signoff/common.sh
 
 # the synthesized and the final netlist unless others are named
 netlists=("$@")
-[ ${#netlists[@]} -gt 0 ] || netlists=(build/flow/synth.v "$netlist")
+[ ${#netlists[@]} -gt 0 ] || netlists=("${CHECK_SYNTH:-build/flow/synth.v}" "$netlist")
 need_tools iverilog vvp yosys
 need_files "${netlists[@]}"
 cell_models
