@@ -243,3 +243,57 @@ release 1.1. None of them changes the RTL or a limit.
      - minor
      - ``make signoff`` stops at once when ``HOME`` names no folder, and the README says so.
      - ``make signoff`` with ``HOME`` unset
+
+Edge-hold ECO
+-------------
+
+The plan's ECO section for release 1.2 was read with the specification, interface and RTL of
+release 1.1 before the ECO was built, working frames through the released filter sequence. The
+function held: a zero error operand leaves ``p`` at the prior and ``v`` unchanged, because the
+multiply-accumulate returns its addend exactly for a zero product, blocking the two controller
+write steps repeats each axis's previous command, and no set can be taken while the filter runs.
+The findings concern how the ECO is made, the bench and CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The held controller writes are register enables, which synthesis turned into the fine clock
+       gates in front of the 64 x (tip) and 64 y (tilt) controller registers. Their data inputs do
+       not change, so a search for registers whose logic changed finds none of them, and the gates
+       carry generated names. With the minimum in column 0 (x flagged), y inside and ``EDGE_HOLD``
+       1, the release gate still opens at the x controller's write step and ``mir_tip`` changes
+       where a repeated value is expected. Copying the resynthesized gate would add a gate and move
+       64 clock sinks. For the same reason the new core copy of ``EDGE_HOLD`` belongs under the
+       core's take gate. On an ungated leaf it would reload every cycle, so an ``APPLY`` during a
+       filter run would hold the x controller but not the x predictor, and the crossings check
+       would find the holding bit captured without a qualifier.
+     - serious
+     - The ECO matches each release fine gate by the registers that it clocks and copies a changed
+       enable as logic onto the existing gate's enable pin. New flip-flops are clocked below the
+       gate of their register group, or get their enable as a data-side multiplexer.
+     - equivalence check of the ECO level (ECO netlist against the resynthesized one), its
+       crossings check, and the edge-hold test of the ECO level's bench that applies
+       ``EDGE_HOLD`` during a filter run
+   * - E2
+     - The ring test writes ones to ``CTRL`` and expects only bit 0 back, so it fails at the ECO
+       level with ``EDGE_HOLD`` at bit 1.
+     - minor
+     - The testbench patch reads bits 1 and 0 back, and the interface says that bits 15 to 2 read
+       0.
+     - ``ring`` at the ECO level
+   * - E3
+     - CI at release 1.1 takes about 15 minutes, of which the mutants take about 7. A second level
+       repeating lock, design, bench, coverage and mutants, with a resynthesis for its early check,
+       comes to at least 23 minutes.
+     - minor
+     - The release RTL and testbench do not change, so CI runs bench, coverage and mutants on the
+       ECO level only, and the early check on both levels (the ECO level on its resynthesized
+       netlist).
+     - CI duration in the release record (``runs/release_1_2.rst``)

@@ -230,6 +230,16 @@ Mirror and status outputs
 
 ``sts_ref_valid`` rises when a reference copy ends and falls when a copy starts or the core is reset. ``sts_tracking`` is the applied ``TRACK`` bit and'ed with ``sts_ref_valid``. ``sts_error`` is set by a dropped frame and cleared by ``CLEAR_ERROR`` or a core reset.
 
+Edge hold
+---------
+
+Release 1.2 adds the configuration bit ``EDGE_HOLD`` (``CTRL`` bit 1). The fit flags an axis when the minimum lies on the first or last column (x) or row (y) of the search, or when the axis's curvature is zero, and ``sts_edge`` is the OR of the two flags (specification, section Arithmetic). When the configuration that a searched frame uses has ``EDGE_HOLD`` set, each flagged axis of that frame is held:
+
+- its predictor takes the error as zero, so the position becomes the prior ``sat16(p + v)``, the velocity is unchanged, and ``PRED`` follows from the new position and velocity;
+- its controller state is not updated, and at the frame's ``mir_valid`` its command (``mir_tip`` for x, ``mir_tilt`` for y) repeats the value that it has held since the previous strobe (0 after a core reset).
+
+The other axis is updated as in release 1.1. ``mir_valid``, ``sts_edge``, ``MEAS_X``, ``MEAS_Y`` and ``FRAME_COUNT`` behave as in release 1.1 whether or not an axis is held, and the loop delay and the frame interval do not change. A reference copy still zeroes the predictor and keeps the controllers. With ``EDGE_HOLD`` clear every port and register behaves exactly as in release 1.1.
+
 Register ring
 -------------
 
@@ -349,7 +359,7 @@ Ring registers hold the configuration that the host writes. They are 16 bits wid
      - ``CTRL``
      - RW
      - ``0x0000``
-     - bit 0 ``TRACK``: search every claimed frame; other bits read 0
+     - bit 0 ``TRACK``: search every claimed frame; bit 1 ``EDGE_HOLD``: hold each flagged axis (section Edge hold); bits 15 to 2 read 0. Release 1.1 reads bit 1 as 0.
    * - ``0x01``
      - ``K_POS``
      - RW
@@ -436,7 +446,7 @@ Configuration transfer
 
 Writes to ring registers change nothing in the core. An ``APPLY`` with bit 0 set copies every ring register into the holding register of the configuration crossing and offers it to the core. The ``APPLY`` packet's status is ``OK``, or ``BUSY`` if an earlier transfer has not completed, in which case nothing is copied and the host must repeat the ``APPLY``. The holding register does not change from the offer to the end of the handshake.
 
-The core takes the offered set only while its filter unit is idle, so every command is computed from one whole set. A set taken before a frame's predictor update starts is used by that frame and by every later one. The ``TRACK`` bit takes effect for frames claimed after the set is taken. ``XFER`` reads 1 until the handshake has completed.
+The core takes the offered set only while its filter unit is idle, so every command is computed from one whole set. A set taken before a frame's predictor update starts is used by that frame and by every later one. The ``TRACK`` bit takes effect for frames claimed after the set is taken. ``EDGE_HOLD`` is taken like the coefficients, so a frame uses one value for both axes, in its predictor and in its controllers. ``XFER`` reads 1 until the handshake has completed.
 
 After a core reset the core runs on the defaults until the holding register, which is not changed by that reset, has been offered again and taken. The core therefore restarts with the last applied set, and never with registers that were written but not applied. After a ring reset the holding register holds the defaults, and the core keeps the set that it had.
 
@@ -464,6 +474,14 @@ Where requests meet
      - served from the scores of the last search
    * - transfer offered while the filter unit runs
      - taken after the controllers finish, before the next predictor update
+   * - ``APPLY`` that changes ``EDGE_HOLD``, its set taken before a frame's predictor update starts
+     - that frame uses the new value
+   * - ``APPLY`` that changes ``EDGE_HOLD`` while the filter unit runs
+     - the frame whose update has started uses the old value for both axes, in its predictor and its controllers; the new value is used from the next frame's update
+   * - core reset with ``EDGE_HOLD`` set in the ring registers
+     - the core's copy is 0 until the holding register, which is offered again unchanged when the reset ends, has been taken; the core then uses ``EDGE_HOLD`` as last applied, and a ``CTRL`` written without an ``APPLY`` is not used
+   * - ring reset with ``EDGE_HOLD`` set and applied
+     - ``CTRL`` reads ``0x0000`` and the holding register is loaded with the defaults, not offered; the core keeps its ``EDGE_HOLD`` until the next ``APPLY`` is taken
    * - ``APPLY`` while a transfer is in progress, including the offer after a core reset
      - refused with ``BUSY``, holding register unchanged
    * - second core access before the first is fetched

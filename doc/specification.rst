@@ -43,7 +43,7 @@ A search compares the frame with the reference at 225 shifts. Fifteen ``corr_lan
      - neighbour reads, parabolic fit, two dividers
    * - ``filter_unit``, ``mac18``
      - filter
-     - predictor and controllers
+     - predictor and controllers, edge hold
    * - ``ring_node``
      - ring
      - forwarding, packet decode, ring registers, result holder
@@ -136,6 +136,8 @@ All quantities are two's complement integers. Positions, measurements and errors
    x2 = x1;  x1 = meas;  y2 = y1;  y1 = y
 
 The x result drives ``mir_tip`` and the y result ``mir_tilt``. ``A1`` and ``A2`` are added, so they hold the negated denominator coefficients.
+
+**Edge hold.** From release 1.2, an axis flagged as an edge is held for that measurement when the applied ``EDGE_HOLD`` bit is set. Its predictor takes ``e`` as 0, so ``prior = sat16(p + v)``, ``p = prior``, ``v`` is unchanged and ``pred`` is formed from the new ``p`` and ``v`` as above. Its controller state ``x1``, ``x2``, ``y1``, ``y2`` is not updated, and its command keeps its previous value. The other axis is updated as usual. ``meas`` and the edge flags are formed as without the hold.
 
 **Multiplier.** ``mac18`` multiplies two 18-bit signed operands (the 16-bit values sign-extended) in two pipeline stages, rounds with ``rnd14`` and adds to its accumulator. The predictor and both controllers take 14 products per frame.
 
@@ -246,7 +248,7 @@ Crossings
 
 Both crossings use a four-phase request and acknowledge, each synchronized by two flip-flops, and a holding register that is loaded before the request rises and stays unchanged until the acknowledge has fallen.
 
-``cfg_xfer`` carries the 12 configuration words and ``TRACK`` into the core. The core half captures them in one cycle when the request is seen, the filter unit is idle and the acknowledge is low. An ``APPLY`` during a transfer is refused. At the end of a core reset the ring half offers the unchanged holding register again. After a ring reset it loads the defaults into the holding register and does not offer them.
+``cfg_xfer`` carries the 12 configuration words, ``TRACK`` and, from release 1.2, ``EDGE_HOLD`` into the core. The core half captures them in one cycle when the request is seen, the filter unit is idle and not being started, and the acknowledge is low. An ``APPLY`` during a transfer is refused. At the end of a core reset the ring half offers the unchanged holding register again. After a ring reset it loads the defaults into the holding register and does not offer them.
 
 ``sts_xfer`` carries one access (kind, address and write data) into the core and one result (status and 24 data bits) back. The core half answers a register access in the cycle after it sees the request. A score read is served through ``score_unit`` when no frame is in its passes, drain or fit, and answered with ``CORE_BUSY`` otherwise.
 
@@ -291,3 +293,12 @@ An 80 µm strip of rows between the column and the west edge holds the camera in
 The outline is fixed at RTL freeze. The frozen RTL gives 784,928 µm² of standard cells with scan flip-flops and 836,259 µm² of macros, so 46% utilization gives a core of 1,884.00 by 1,349.46 µm (1.40 to 1) and a die of 1,904.16 by 1,372.14 µm, 2,612,774 µm². The core is 91 µm taller than the shortest column, which therefore fits.
 
 Macros have a 10 µm halo except on their pin edges. No cell is placed in the gaps between pairs, where only Metal5 passes, or within 40 µm of a channel's east mouth, which the channel's buses cross. The channels hold at most 60% cells after global placement. Signals use Metal1 to Metal5. The power grid has Metal1 followpins, horizontal Metal5 straps that also cross the macros' Metal4 supply pins, and vertical TopMetal1 straps that carry the block's supply pins. TopMetal2 is left to the chip. The static drop limit is 3% on each of VDD and VSS. On the layout of release 1.0 the static drop is 0.100% at the workload's 74.3 mW, and the standard cells fill 55.62% of the core outside the macros.
+
+Edge hold (release 1.2)
+-----------------------
+
+Release 1.2 adds the ``EDGE_HOLD`` bit and no other function. ``subpix_fit`` already forms a flag for each axis, and both flags now go to ``filter_unit`` as well. For a held axis the filter unit loads 0 as the error operand of the two predictor products. A zero product returns the addend exactly, so ``p`` stays at the prior and ``v`` is unchanged. The filter unit also suppresses the held axis's controller state write, which holds its command as well, because the command is the state ``y1``. The multiplier still forms all 14 products, so every cycle count is that of release 1.1.
+
+The configuration path gains one bit in three places: ``CTRL`` bit 1 in ``ring_node``, bit 193 of the holding register of ``cfg_xfer``, and the core's copy. The copy is loaded only when the core takes a set, and the take waits in the cycle in which the fit starts the filter unit and while the filter unit is busy, so the bit cannot change while the filter runs. No port, macro, clock gate or crossing scheme is added.
+
+The RTL of release 1.2 is that of release 1.1 with the patch ``eco/edge_hold/rtl.patch``. Its layout is the routed layout of release 1.1 with a functional ECO, and it is signed off by ``signoff/chert_ct_edge_hold.toml`` as the level ``chert_ct_edge_hold``.
