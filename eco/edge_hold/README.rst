@@ -16,7 +16,16 @@ layout, and this folder holds everything that the change adds.
    * - ``model.patch``
      - the change of the bit-exact model
    * - ``tb.patch``
-     - the testbench's new runs and the ring test's read-back of ``CTRL`` bits 1 and 0
+     - the testbench's edge-hold tests, which run inside five of release 1.1's twelve runs after
+       their own tests, and the ring test's read-back of ``CTRL`` bits 1 and 0
+   * - ``bench_plusargs.txt``
+     - the ECO level's runs, the twelve of release 1.1
+   * - ``design_file.py``
+     - checks that ``design.json`` here is release 1.1's design file on the patched copies
+       (``--write`` renews it)
+   * - ``formal.patch``
+     - the filter harness of the mutant proofs with the new hold inputs, for
+       ``make formal-edge-hold``
    * - ``gen_cases.py``
      - generator of the cases in ``tests/cases/edge_hold/``, from the patched model
    * - ``design.json``

@@ -129,3 +129,15 @@ handoff-edge-hold: eco-edge-hold
 handoff-check-edge-hold:
 	$(MAKE) --no-print-directory handoff-check CHECK_HANDOFF=build/handoff_edge_hold \
 		CHECK_HANDOFF_DB=$(ECO_FLOW)/final.odb CHECK_HANDOFF_OUT=build/handoff_check_edge_hold
+
+# the mutant proofs whose modules the patch changes (subpix_fit and filter_unit), on the patched
+# RTL in a copy of the tree, with the filter harness given the new hold inputs (formal.patch)
+ECO_FORMAL := $(ECO)/formal_tree
+.PHONY: formal-edge-hold
+formal-edge-hold: $(ECO)/src/rtl_applied
+	rm -rf $(ECO_FORMAL) && mkdir -p $(ECO_FORMAL)/tests/signoff
+	cp -r $(ECO)/src/rtl $(ECO_FORMAL)/rtl
+	cp -r tests/formal $(ECO_FORMAL)/tests/
+	cp tests/signoff/sg13g2_slgcp_1.v $(ECO_FORMAL)/tests/signoff/
+	patch -p1 -s -d $(ECO_FORMAL) < eco/edge_hold/formal.patch
+	cd $(ECO_FORMAL) && tests/formal/run.sh fit_curvature filter_gate
