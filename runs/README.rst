@@ -222,6 +222,24 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - clean (routing, LVS, DRC, antennas)
      - 948,017
+   * - `edge-hold ECO <eco_edge_hold.rst>`_, first layout (nets made by the patch stage left unrouted)
+     - before f88911f, on the final database of 75474fd
+     - ECO routed; sign-off ``--only timing,layout`` failed: 397 open nets, 22 pins over the fanout limit, one port without a buffer
+     - +0.347 (flow's report)
+     - 0
+     - +0.089 fast (flow's report)
+     - incremental route
+     - 0 router markers, 397 opens
+     - 948,877
+   * - `edge-hold ECO <eco_edge_hold.rst>`_, nets made again in the incremental window, fanout limit kept
+     - f88911f, on the final database of 75474fd
+     - ECO final; sign-off of the logic, timing, layout and deck groups: every check passed
+     - +0.568 (+0.284 in the flow's report)
+     - 0
+     - +0.114 fast
+     - incremental route
+     - clean (routing, LVS, DRC, antennas)
+     - 948,922
 
 Bench figures come from ``signoff run signoff/chert_ct.toml --only lock,design,bench``.
 
@@ -244,6 +262,11 @@ Bench figures come from ``signoff run signoff/chert_ct.toml --only lock,design,b
      - 3,656
      - 26 of 30 (control: passed), coverage 100%
    * - 75474fd
+     - 12 of 12
+     - 3,663
+     - 3,656
+     - 26 of 30 (control: 19 of 20), coverage 100%
+   * - 8cb5909, ECO level (``signoff/chert_ct_edge_hold.toml``), edge-hold tests inside five runs
      - 12 of 12
      - 3,663
      - 3,656
