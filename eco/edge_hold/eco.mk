@@ -113,7 +113,7 @@ $(ECO_FLOW)/change.png: $(ECO_FLOW)/final.odb $(ECO_SCRIPTS)/picture.tcl
 	@grep '^picture:' $(ECO_FLOW)/picture.log
 
 runs/eco_edge_hold.png: $(ECO_FLOW)/change.png
-	convert $< -resize 640x -colors 64 PNG8:$@
+	convert $< -resize 480x -colors 32 PNG8:$@
 
 eco-edge-hold-plan: $(ECO)/plan.json
 eco-edge-hold-patch: $(ECO_FLOW)/patch.odb
