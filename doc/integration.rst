@@ -10,6 +10,14 @@ in the Chert-CT specification, and only what chip integration needs is repeated 
 
 .. important::
 
+   **Release 1.2** adds ``CTRL`` bit 1 ``EDGE_HOLD`` (Chert-CT interface, section Edge hold) as a
+   functional ECO on the routed layout of release 1.1. Its pins and outline are those of release 1.1,
+   the clock insertion at the pins moved by at most 1 ps, and its scan chains 7 and 8 are one and
+   two flip-flops longer (section Scan). Its views are written by ``make handoff-edge-hold``
+   and read back by ``make handoff-check-edge-hold`` (record *Hand-off views and their read-back*,
+   section Release 1.2 views of the ECO level), and its sign-off is in record *Release 1.2*. The
+   other figures of this manual are those of release 1.1.
+
    **Release 1.1** is the layout of commit |views|. The final database of a clean build of that
    commit passed the sign-off command and every own sign-off script of the project (section
    `Sign-off status`_), and its hand-off views were written and read back from the same build.
@@ -847,6 +855,9 @@ enables are on ``scan_en``, so every gate is open while shifting.
      - 490
      - ``scan_in[8]``, ``scan_out[8]``
 
+At release 1.2 chain 7 holds 724 flip-flops and chain 8 492, 6,277 in all, and the other chains are
+unchanged.
+
 - Shift: ``scan_en`` and ``test_mode`` high, ``rst_n`` and ``ring_rst_n`` high, both clocks at
   50 ns (20 MHz) or slower; the ``shift`` SDC times this. A pattern shifted in appears at
   ``scan_out`` after exactly the chain's length in cycles of its clock (own script ``scan_shift`` on
@@ -905,7 +916,8 @@ Bring-up after both resets:
    held in the node until a ``FETCH`` (``OP 0x03``) frees it, and any other core access meanwhile is
    refused with ``BUSY``. The next complete camera frame is copied into the reference, and
    ``sts_ref_valid`` rises when the copy ends.
-#. Set ``CTRL.TRACK`` (``0x00`` bit 0) and ``APPLY`` again. Frames claimed after the core takes the
+#. Set ``CTRL.TRACK`` (``0x00`` bit 0), at release 1.2 with ``CTRL.EDGE_HOLD`` (bit 1) if a
+   flagged axis is to hold, and ``APPLY`` again. Frames claimed after the core takes the
    set are searched, each giving one ``mir_valid`` with ``mir_tip`` and ``mir_tilt``, at most 3,800
    ``clk`` cycles after the frame's last accepted word; ``sts_tracking`` is high.
 

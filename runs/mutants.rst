@@ -177,3 +177,36 @@ Open
   macros by their read port alone. The two steps that rest on reading the RTL are named in
   ``tests/formal/README.rst``.
 - The proofs are not run by ``make`` or by CI, only by ``tests/formal/run.sh``.
+
+Release 1.2, ECO level
+----------------------
+
+At the ECO level the mutants are drawn from the patched RTL and run on the patched testbench,
+whose edge-hold tests run inside five of the twelve runs
+(``signoff run signoff/chert_ct_edge_hold.toml --only lock,design,bench,coverage,mutants -j 4``
+at 8cb5909):
+
+::
+
+   PASS  coverage     lines 100% (963 of 963), branches 100% (455 of 455)
+   PASS  mutants      all: 86.667%, 26 of 30 caught (1 proved equivalent, 2 set aside); control: 95%, 19 of 20 caught
+
+The survivors are 0, 14, 17, 31 and 91 as above, with the patch moving only their line numbers,
+and none of the 50 drawn mutants lies in the edge-hold logic. The proofs of 0 and 14 read
+``subpix_fit`` and ``filter_unit``, which the patch changes, so ``make formal-edge-hold`` runs
+them on the patched RTL in a copy of the tree, with the filter harness given the new hold inputs
+as free inputs shared by the design and the mutant (``eco/edge_hold/formal.patch``):
+
+::
+
+   PASS fit_curvature proof: sby PASS, as expected
+   PASS fit_curvature wrong: sby FAIL, as expected
+   PASS filter_gate proof: sby PASS, as expected
+   PASS filter_gate wrong: sby FAIL, as expected
+
+The proofs of 17 and 31 read only modules that the patch leaves as they are. Two further draws
+were run once to probe the bench: ``--seed 2`` passes (28 of 30, 17 of 20); ``--seed 3`` catches 24
+of 30 over all modules, below the bar, with every survivor in release 1.1's logic (``corr_seq``,
+two SRAM read-data bits, the request synchronizer's reset, ``sts_xfer`` and ``cam_if``), and the
+edge-hold mutants of both draws (``edge_hold_q`` of the ring node, ``hold_y`` of the filter unit)
+were caught. Those survivors are listed as a weakness in the README and have no test yet.
