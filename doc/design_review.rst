@@ -279,8 +279,9 @@ The findings concern how the ECO is made, the bench and CI.
        enable as logic onto the existing gate's enable pin. New flip-flops are clocked below the
        gate of their register group, or get their enable as a data-side multiplexer.
      - equivalence check of the ECO level (ECO netlist against the resynthesized one), its
-       crossings check, and the edge-hold test of the ECO level's bench that applies
-       ``EDGE_HOLD`` during a filter run
+       crossings check (194 qualified bits of the holding register), and the part ``hold_apply``
+       of the ECO level's ``apply`` run, which changes ``EDGE_HOLD`` across the filter run
+       (sign-off of 7ba9603, ``runs/release_1_2.rst``)
    * - E2
      - The ring test writes ones to ``CTRL`` and expects only bit 0 back, so it fails at the ECO
        level with ``EDGE_HOLD`` at bit 1.
@@ -295,5 +296,6 @@ The findings concern how the ECO is made, the bench and CI.
      - minor
      - The release RTL and testbench do not change, so CI runs bench, coverage and mutants on the
        ECO level only, and the early check on both levels (the ECO level on its resynthesized
-       netlist).
-     - CI duration in the release record (``runs/release_1_2.rst``)
+       netlist), in two lanes side by side.
+     - CI rehearsal in the release record (``runs/release_1_2.rst``): 27 minutes with 4 threads
+       in each lane on a shared machine; not yet measured at the default threads on a quiet one

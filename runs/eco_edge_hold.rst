@@ -130,8 +130,8 @@ here too and the loss is recorded.
 
 .. image:: eco_edge_hold.png
 
-The change region around the filter unit, with the 293 new cells that lie within 150 µm of their
-median place drawn in red; the rest are near the configuration transfer and the ring node.
+The change region around the filter unit, with the 307 of the 412 new cells that lie within 150 µm
+of their median place drawn in red; the rest are near the configuration transfer and the ring node.
 
 What failed first
 -----------------

@@ -1,6 +1,51 @@
 Hand-off views and their read-back
 ==================================
 
+Release 1.2 views of the ECO level
+----------------------------------
+
+The views of release 1.2 were written from the ECO level's final files: the ECO stages of
+f88911f run on the final database of the clean clone of 75474fd (release 1.1's layout). Their
+``final.def``, ``final.v``, ``scan_chains.txt`` and list of changed cells are byte for byte those
+of the release build of 7ba9603 (``runs/release_1_2.rst``), and their GDS has the same content
+(KLayout's layout comparison; the files differ only in their time stamps). ``FLOW`` below names that folder of final files, and ``VIEWS`` and ``OUT`` are
+folders outside the checkout:
+
+.. code-block:: text
+
+   make handoff HANDOFF_FLOW=FLOW HANDOFF=VIEWS FLOW_THREADS=4
+   make handoff-check CHECK_HANDOFF=VIEWS CHECK_HANDOFF_DB=FLOW/final.odb CHECK_HANDOFF_OUT=OUT FLOW_THREADS=4
+
+In a build of the release commit the same is ``make handoff-edge-hold handoff-check-edge-hold``.
+``make handoff`` took 11.2 minutes and ``make handoff-check`` 7.9 minutes on 4 threads, beside a
+sign-off run and a CI rehearsal, both with exit status 0:
+
+.. code-block:: text
+
+   ok lib/chert_ct_slow/clock_pins: clk insertion 1.394 to 2.761 ns, ring_clk insertion 0.933 to 1.260 ns
+   ok lib/chert_ct_fast/clock_pins: clk insertion 0.609 to 1.238 ns, ring_clk insertion 0.397 to 0.546 ns
+   ok scan/chains: 9 chains equal to .../scan_chains.txt in order, ports, clock and length (0 clk 723, 1 clk 723,
+      2 clk 723, 3 clk 723, 4 clk 723, 5 clk 723, 6 clk 723, 7 clk 724, 8 ring_clk 492), every scan flip-flop of
+      the netlist on one, rising edge, no inversion; ...
+   ok spef/corners: net capacitance 706.2 pF slow, 554.9 pF fast, ratio 1.2727 (sign-off's 1.12 to 0.88: 1.2727), nominal 630.5 pF
+   ok netlist/slow: chert_ct.v linked with the kit's slow views: 55294 instances, 6277 scan flip-flops; ... worst slack
+      0.284 ns setup, 0.2884 ns hold with the func SDC
+   ok netlist/fast: ... worst slack 2.8955 ns setup, 0.0892 ns hold with the func SDC
+   ok model/func/slow/optimism: model minus flat at most +0.01 ns in every kind: input setup up to +0.008, input hold
+      up to +0.006, output setup up to -0.001, output hold up to +0.007; left out ['scan_en', 'test_mode']
+   ok model/func/fast/optimism: ... input setup up to +0.005, input hold up to +0.002, output setup up to -0.001,
+      output hold up to +0.005
+   ok model/shift/slow/optimism: ... output hold up to +0.008
+   ok model/shift/fast/optimism: ... output hold up to +0.005
+   PASS handoff_check: 87 checks on .../handoff_edge_hold, facts in .../facts.json
+
+The pins, their shapes and the outline are release 1.1's, as the frozen check of the ECO level
+requires, and the clock insertion at the pins moved by at most 1 ps. The scan description gains
+one flip-flop on chain 7 (``u_cfg_xfer.core_edge_hold_reg``) and two on chain 8
+(``u_cfg_xfer.holding_q[193]_reg`` and ``u_ring_node.edge_hold_q_reg``). Release 1.1's views stay
+buildable from its commit with ``make handoff``.
+
+
 Release 1.1 views of 75474fd
 ----------------------------
 

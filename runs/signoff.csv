@@ -17,3 +17,21 @@ chert_ct,setup_slack_ns,0.642011
 chert_ct,synth_cells,46878
 chert_ct,timed_endpoints,27482
 chert_ct,wire_length_um,3.55621e+06
+chert_ct_edge_hold,bench_cycles,41824
+chert_ct_edge_hold,bench_frame_cycles,3656
+chert_ct_edge_hold,bench_idle_end_ns,79122.5
+chert_ct_edge_hold,bench_idle_start_ns,55203.2
+chert_ct_edge_hold,bench_loop_cycles,3663
+chert_ct_edge_hold,cell_area_um2,948922
+chert_ct_edge_hold,core_area_um2,2.54238e+06
+chert_ct_edge_hold,die_area_um2,2.61277e+06
+chert_ct_edge_hold,excepted_endpoints,948
+chert_ct_edge_hold,exceptions,9
+chert_ct_edge_hold,hold_slack_ns,0.114325
+chert_ct_edge_hold,max_delays_ns,98.47
+chert_ct_edge_hold,period_ns,8.47
+chert_ct_edge_hold,power_mw,74.2396
+chert_ct_edge_hold,setup_slack_ns,0.568
+chert_ct_edge_hold,synth_cells,46829
+chert_ct_edge_hold,timed_endpoints,27496
+chert_ct_edge_hold,wire_length_um,3.58879e+06

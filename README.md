@@ -8,30 +8,32 @@ The specification is `doc/specification.rst`, the ports, registers and ring prot
 
 ## Targets and results
 
-Release 1.1 is commit 3ec75b3, signed off, and later commits change only the README and records. Its layout is that of commit 75474fd, whose clean clone ran `make signoff SIGNOFF_FLAGS=--record` on 8 threads (`runs/release_1_1.rst`; the layout took 142 minutes and the sign-off command 59 on a machine shared with other runs): SIGNOFF PASS with 29 checks passing, and every own script passing (clock_slew does not apply, since no SDC limits clock-path slew). The commits after 75474fd change only the hand-off scripts and their checks, the mutant proofs with their make target, and the records, and the hand-off views of release 1.1 were written and read back from that build (`runs/handoff.rst`). Figures come from that run unless a row says otherwise. Release 1.0 is commit 64cad52 (`runs/release_1_0.rst`), and it stays buildable from that commit.
+Release 1.2 adds `CTRL` bit 1 `EDGE_HOLD`, with which an axis whose minimum lies on the search edge, or whose curvature is zero, coasts in the predictor and holds its controller and command (`doc/specification.rst`, section *Edge hold (release 1.2)*). It is made as a functional ECO on the routed database of release 1.1 (`eco/edge_hold/README.rst`, `runs/eco_edge_hold.rst`): release 1.1's RTL, testbench, model, flow and layout stay as they are and rebuildable, and the change is a second sign-off level, `chert_ct_edge_hold` (`signoff/chert_ct_edge_hold.toml`), with the same locked limits and a `[frozen]` table against release 1.1's final database. Release 1.2 is commit 7ba9603, and its record is `runs/release_1_2.rst`. Release 1.1 is commit 3ec75b3 (layout of 75474fd, `runs/release_1_1.rst`) and release 1.0 commit 64cad52 (`runs/release_1_0.rst`); both stay buildable from their commits.
 
-| target | specification | measured | run, commit |
+The table gives the ECO level, release 1.2. Its figures come from the sign-off of 7ba9603 (the two commands of `make signoff SIGNOFF_FLAGS=--record`, then `make signoff-release`, on a clone whose build began empty) unless a row says otherwise; release 1.1's own figures are in its record.
+
+| target | specification | measured, release 1.2 | run |
 | --- | --- | --- | --- |
-| core clock | 8.47 ns, slow corner with OCV | met: setup +0.642 ns | sign-off of 75474fd |
-| hold at the fast corner | met | met: +0.114 ns fast, +0.206 ns typical, +0.331 ns slow | sign-off of 75474fd |
-| clock tree (closure plan) | insertion 3.0 ns at most, 2.0 ns below the coarse gates, branch means within 0.15 ns | met: latest register 2.666 ns, 1.903 ns below the array gate (97 ps margin), branch means −0.097 to +0.055 ns; delay cells 0.691 ns at most (limit 1.0) | own script clock_tree, sign-off of 75474fd |
-| port registers | within 0.5 ns of the mean clock arrival (0.25 ns in the plan) | 0.163 ns slow, 0.070 ns fast | sign-off of 75474fd (fast corner: read-back of the same build) |
-| clock-pin slew | 150 ps at the typical corner | 76 ps | sign-off of 75474fd |
-| slew and capacitance | the Liberty limits | met | sign-off of 75474fd |
-| loop delay | 3,800 cycles at most | 3,663 cycles on the final netlist, every frame | own script loop_delay, sign-off of 75474fd |
-| frame interval | 3,800 cycles at most | 3,656 cycles on the final netlist | own script loop_delay, sign-off of 75474fd |
-| cells | about 31,000 (ceiling 62,000) | 40,259 logic cells, 46,878 cells at synthesis, `LANES` = 15 | sign-off of fe37069 |
-| starting utilization | 46% | 46.13% in the frozen outline (core 1,884.00 × 1,349.46 µm) | own script utilization, sign-off of 75474fd |
-| die area | 2,612,774 µm² (outline at RTL freeze) | 2,612,774 µm² | sign-off of 75474fd |
-| idle power | 15% of full load at most | 4.3% typical (2.910 of 67.325 mW) and 4.3% slow, with the extracted wires; judged at the typical corner | own script idle_power, sign-off of 75474fd |
-| static IR drop | 3% per rail | 0.092% (1.10 mV) | sign-off of 75474fd |
-| scan | every flip-flop, 9 chains | 8 chains of 723 and one of 490 shift through on the final netlist | own script scan_shift, sign-off of 75474fd |
-| DRC, LVS, antennas | clean | clean | sign-off of 75474fd |
-| TopMetal2 | unused | no shape | own script no_topmetal2, sign-off of 75474fd |
-| coverage | 90% of lines and branches | 100% of both, no exclusion | sign-off of 75474fd |
-| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | GDS, LEF with antenna data, Liberty late and early models of `func` and `shift` at the slow and fast corners (at most 0.008 ns optimistic against flat timing), netlist, netlists with supplies (Verilog, CDL), SPEF, SDC, scan chains; read back with 87 checks passing | `make handoff handoff-check` on the build of 75474fd (`runs/handoff.rst`) |
+| core clock | 8.47 ns, slow corner with OCV | met: setup +0.568 ns (release 1.1: +0.642 ns) | sign-off of 7ba9603 |
+| hold at the fast corner | met | met: +0.114 ns fast | sign-off of 7ba9603 |
+| ECO size (goals of the ECO level) | from the plan: at most 432 cells added, 290 removed, none moved | 412 added, 284 removed, 0 resized, 0 moved; 1,219 nets rerouted | frozen check, sign-off of 7ba9603 |
+| frozen | ports, pins, pin order, outline, placement and clock tree of release 1.1 | kept, with the removed cells of the old cones and the three new flip-flops as listed exceptions | frozen check, sign-off of 7ba9603 |
+| clock tree (closure plan) | insertion 3.0 ns at most, 2.0 ns below the coarse gates, branch means within 0.15 ns | met: latest register 2.666 ns, 1.903 ns below the array gate, branch means within 0.093 ns | own script clock_tree, sign-off of 7ba9603 |
+| port registers | within 0.5 ns of the mean clock arrival | 0.162 ns slow, 0.070 ns fast | sign-off of 7ba9603 |
+| loop delay | 3,800 cycles at most | 3,663 cycles on the final netlist | own script loop_delay, sign-off of 7ba9603 |
+| frame interval | 3,800 cycles at most | 3,656 cycles on the final netlist | own script loop_delay, sign-off of 7ba9603 |
+| cells | about 31,000 (ceiling 62,000) | 40,209 logic cells, 46,829 cells at synthesis, `LANES` = 15 | sign-off of 7ba9603 |
+| starting utilization | 46% | 46.13% (release 1.1's floorplan, whose outline the ECO keeps); 55.62% final | own script utilization, sign-off of 7ba9603 |
+| die area | 2,612,774 µm² (outline at RTL freeze) | 2,612,774 µm² | sign-off of 7ba9603 |
+| idle power | 15% of full load at most | 4.3% typical (2.911 of 67.329 mW), judged at the typical corner | own script idle_power, sign-off of 7ba9603 |
+| static IR drop | 3% per rail | 0.092% (1.10 mV) | sign-off of 7ba9603 |
+| scan | every flip-flop, 9 chains | 7 chains of 723, one of 724 and one of 492 shift through on the final netlist | own script scan_shift, sign-off of 7ba9603 |
+| DRC, LVS, antennas | clean | clean | sign-off of 7ba9603 |
+| TopMetal2 | unused | no shape | own script no_topmetal2, sign-off of 7ba9603 |
+| coverage | 90% of lines and branches | 100% of both, no exclusion | sign-off of 7ba9603 |
+| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | the views of release 1.1's kinds, written and read back with 87 checks passing | `make handoff-edge-hold handoff-check-edge-hold` (`runs/handoff.rst`) |
 
-`LANES` is 15 because a search with fewer lanes takes 30 passes (7,200 cycles), which misses the loop-delay goal. The cell count is therefore 30% over the plan and stays within the ceiling (`runs/trial_placement.rst`). Flat timing across levels does not apply, because the design is one level.
+`LANES` is 15 because a search with fewer lanes takes 30 passes (7,200 cycles), which misses the loop-delay goal. The cell count is therefore 30% over the plan and stays within the ceiling (`runs/trial_placement.rst`). Flat timing across levels does not apply, because each level is one flat block.
 
 ## RTL freeze
 
@@ -39,9 +41,15 @@ The RTL is frozen at commit 0c56f14. It gives 784,928 µm² of standard cells wi
 
 ## Closed and open
 
-Closed: the specification, interface and review documents, with the design review's R1 to R12, S1 to S3, C1 to C3 and K1 to K5 for the clock-tree closure, and V1 to V11 of the review of release 1.0; the bit-exact model and its cases; the whole RTL at full size, with one clock gate for each lane since fb23103; the self-checking testbench, whose 12 runs pass with 100% line and branch coverage (the bench check counts 16 items: the 12 runs, the design instance, the two clocks and the reset); the mutants check, with 26 of 30 caught over all modules and 19 of 20 in control logic, and SBY proofs that mutants 0, 14, 17 and 31 change no output (`make formal`, `runs/mutants.rst`); the constraints by mode; the whole flow from synthesis to GDS; the clock tree against the closure plan's limits; SIGNOFF PASS with every own script passing on a clean clone of 75474fd; the hand-off views and their read-back; releases 1.0 and 1.1; RTL freeze; CI. `signoff/pending` is empty.
+Closed: the specification, interface and review documents, with the design review's R1 to R12, S1 to S3, C1 to C3 and K1 to K5 for the clock-tree closure, V1 to V11 of the review of release 1.0 and E1 to E3 of the edge-hold ECO; the bit-exact model and its cases; the whole RTL at full size, with one clock gate for each lane since fb23103; the self-checking testbench, whose 12 runs pass with 100% line and branch coverage at both levels (the bench check counts 16 items: the 12 runs, the design instance, the two clocks and the reset); at the ECO level its eleven edge-hold tests run inside five of those runs after release 1.1's own tests; the mutants check at both levels, with 26 of 30 caught over all modules and 19 of 20 in control logic, and SBY proofs that mutants 0, 14, 17 and 31 change no output (`make formal`, and on the patched modules `make formal-edge-hold`; `runs/mutants.rst`); the constraints by mode; the whole flow from synthesis to GDS; the edge-hold ECO as scripted stages on release 1.1's database; the clock tree against the closure plan's limits; SIGNOFF PASS at both levels with every own script passing on a clean clone; the hand-off views of both releases and their read-back; releases 1.0, 1.1 and 1.2; RTL freeze; CI. `signoff/pending` is empty.
 
-Open: nothing is listed. Mutant 91 survives and is a listed miss: it answers a score read one core cycle sooner after a fit, which the interface leaves open, so no test written from it can catch it (`runs/mutants.rst`). Known limits of the hand-off are in `doc/integration.rst`: each early model holds only beside its late one, and the CDL netlist is compared with the netlist, not with the layout.
+Open: nothing is listed. These weaknesses are known and stay open:
+
+- Mutant 91 survives at both levels and is a listed miss: it answers a score read one core cycle sooner after a fit, which the interface leaves open, so no test written from it can catch it (`runs/mutants.rst`).
+- Another draw of mutants at the ECO level (`--seed 3`) catches 24 of 30 over all modules, below the bar; its survivors are all in release 1.1's logic (`corr_seq`, two SRAM read-data bits, the request synchronizer's reset, `sts_xfer`, `cam_if`). The default draw passes, and the second draw (`--seed 2`) catches 28 of 30 and 17 of 20. One of those survivors, `u_score.read_data_q[19]` stuck at 0, looks catchable by reading every score after the maximum-score case.
+- The model's unit tests (`tests/test_model.py`) cover release 1.1's model only. The patched model is checked by the edge-hold case generator, which requires the case with `EDGE_HOLD` clear to equal release 1.1's model exactly and every case with it set to differ, and by the bench against the RTL.
+- The ECO moved three existing loads behind new buffers where every copy of a signal was at the fanout limit, and the router moved wires of neighbouring nets, so the block's worst setup fell from +0.642 to +0.568 ns, now on the filter's shared adder (`runs/eco_edge_hold.rst`).
+- Known limits of the hand-off are in `doc/integration.rst`: each early model holds only beside its late one, and the CDL netlist is compared with the netlist, not with the layout.
 
 ## Tools
 
@@ -51,8 +59,16 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 
     make test
 
-runs the model's unit tests, `signoff run signoff/chert_ct.toml --only lock,design,bench,coverage,mutants`, the flow through placement with its floorplan, scan and constraint checks (`make ci-flow`), and `signoff run --early` on the placed database. On this machine it takes about 15 minutes (889 s at c0458f7).
+runs, in two lanes side by side, the flow through placement with its floorplan, scan and constraint checks (`make ci-flow`) and `signoff run --early` on release 1.1's placed database, and beside it the model's unit tests, `signoff run signoff/chert_ct.toml --only lock,design,bench`, `signoff run signoff/chert_ct_edge_hold.toml --only lock,design,bench,coverage,mutants` on the patched copies, and `signoff run --early` of the ECO level on its resynthesized netlist. Release 1.1's RTL and testbench do not change, so coverage and mutants run on the ECO level alone. A rehearsal of `.ci/run` at 8cb5909, from a clean clone with an empty `HOME`, passed in 27 minutes with 4 threads in each lane while a layout, a hand-off and a sign-off ran on the same machine; the lanes' defaults are 8 and 6 threads (`CI_FLOW_THREADS`, `CI_BENCH_THREADS`).
+
+| check | release 1.1 (`chert_ct`) | release 1.2 ECO level (`chert_ct_edge_hold`) |
+| --- | --- | --- |
+| lock, design, bench | CI and `make signoff` | CI and `make signoff` |
+| coverage, mutants | `make signoff` | CI and `make signoff` |
+| design file of the ECO level against release 1.1's | not applicable | CI |
+| early check | CI, on the placed database | CI, on the resynthesized netlist |
+| every other check of the command, and the own scripts | `make signoff` | `make signoff` |
 
 ## Build and sign-off
 
-The flow's stages are `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `fill`, `eco` and `final`; each writes a checkpoint database under `build/flow/` and is remade only when the contents of its inputs or settings change (`flow/README.rst`). `make signoff` builds the layout and then runs `signoff run signoff/chert_ct.toml` and the project's own scripts in `tests/signoff/` (`make signoff-scripts`); from a clean checkout it took 85 minutes on 8 threads at 64cad52, 49 minutes of it the layout, on a machine without other runs. `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make handoff` writes the GDS, an abstract LEF with antenna data, Liberty models of both modes at the slow and fast corners (late and early), the netlist and the netlists with supplies (Verilog and CDL), SPEF at the slow and fast corners, the SDC of both modes and the scan chains to `build/handoff/`, and `make handoff-check` reads them back (`tests/handoff/README.rst`). `make check-loads` finds outputs that drive nothing on any database, and `make formal` runs the mutant proofs.
+The flow's stages are `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `fill`, `eco` and `final`; each writes a checkpoint database under `build/flow/` and is remade only when the contents of its inputs or settings change (`flow/README.rst`). `make eco-edge-hold` applies the patches of `eco/edge_hold/` to copies in `build/eco_edge_hold/src/`, synthesizes the patched RTL with the release's own script, and runs the ECO's stages on `build/flow/final.odb` to `build/eco_edge_hold/flow/` (`eco/edge_hold/README.rst`). `make signoff` builds both levels, runs the two sign-off commands side by side and then the project's own scripts in `tests/signoff/` on each level (`make signoff-scripts`, `make signoff-scripts-edge-hold`); `SIGNOFF_FLAGS=--record` renews both levels' rows of `runs/signoff.csv`, and `make signoff-release` runs `signoff run --release` on both levels of the build at hand. From a clean checkout release 1.1 alone took 85 minutes on 8 threads at 64cad52, 49 minutes of it the layout, on a machine without other runs; at 7ba9603 the ECO level's build took 28 minutes, each sign-off command 42 and the own scripts of both levels 22 (`runs/release_1_2.rst`). `make handoff` writes the GDS, an abstract LEF with antenna data, Liberty models of both modes at the slow and fast corners (late and early), the netlist and the netlists with supplies (Verilog and CDL), SPEF at the slow and fast corners, the SDC of both modes and the scan chains to `build/handoff/`, and `make handoff-check` reads them back (`tests/handoff/README.rst`); `make handoff-edge-hold` and `make handoff-check-edge-hold` do the same for the ECO level in `build/handoff_edge_hold/`. `make check-loads` finds outputs that drive nothing on any database, and `make formal` and `make formal-edge-hold` run the mutant proofs.
