@@ -242,7 +242,7 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 948,922
    * - `sign-off and release 1.2 <release_1_2.rst>`_, ECO level ``chert_ct_edge_hold``
      - 7ba9603, clone built from empty
-     - ``--record``: SIGNOFF PASS, 30 passing, frozen among them; own scripts 7 PASS, 1 N/A; ``--release``: not finished when this row was written
+     - ``--record``: SIGNOFF PASS, 30 passing, frozen among them; own scripts 7 PASS, 1 N/A; ``--release``: SIGNOFF PASS, 31 passing
      - +0.568
      - 0
      - +0.114 fast
@@ -251,7 +251,7 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 948,922
    * - `sign-off and release 1.2 <release_1_2.rst>`_, release level ``chert_ct`` of the same build
      - 7ba9603, clone built from empty
-     - ``--record``: SIGNOFF PASS, 29 passing; own scripts 7 PASS, 1 N/A; ``--release``: not finished when this row was written
+     - ``--record``: SIGNOFF PASS, 29 passing; own scripts 7 PASS, 1 N/A; ``--release``: SIGNOFF PASS, 30 passing
      - +0.642
      - 0
      - +0.114 fast

@@ -35,7 +35,7 @@ commands stopped at once, because the command refuses ``--record`` with ``--rele
 so the same two command lines ran again with ``--record`` alone, side by side on 7 threads each
 (42.0 and 42.4 minutes, DRC the longest check at 2,513 and 2,534 s), and then
 ``make signoff-release`` ran ``signoff run --release`` on both levels of the same build, side by
-side.
+side, in 19.9 minutes on a machine without other runs (DRC 1,022 and 1,076 s).
 
 Verdicts
 --------
@@ -58,7 +58,22 @@ constrained, sdc, power, macros, routing, gatesim, ir, lvs, rtl, mutants, drc an
 release level's are the same but frozen, which it does not configure. Both runs wrote their rows of
 ``runs/signoff.csv``.
 
-With ``--release`` (``make signoff-release``): not finished when this record was written.
+With ``--release`` (``make signoff-release``), which also compares the figures with the rows just
+recorded:
+
+.. code-block:: text
+
+   signoff 1.6d: chert_ct (block, ihp-sg13g2); logs in build/signoff/release_chert_ct
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS chert_ct: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   signoff 1.6d: chert_ct_edge_hold (block, ihp-sg13g2); logs in build/signoff/release_chert_ct_edge_hold
+   PASS  frozen       7 of 7 items passed, 298 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS chert_ct_edge_hold: 31 passed; not applicable: rebuilt, levels, faults
+
+Nothing is open at either level: ``signoff/pending`` is empty, and the release bars leave no item
+out.
 
 Own scripts
 -----------

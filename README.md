@@ -8,7 +8,7 @@ The specification is `doc/specification.rst`, the ports, registers and ring prot
 
 ## Targets and results
 
-Release 1.2 adds `CTRL` bit 1 `EDGE_HOLD`, with which an axis whose minimum lies on the search edge, or whose curvature is zero, coasts in the predictor and holds its controller and command (`doc/specification.rst`, section *Edge hold (release 1.2)*). It is made as a functional ECO on the routed database of release 1.1 (`eco/edge_hold/README.rst`, `runs/eco_edge_hold.rst`): release 1.1's RTL, testbench, model, flow and layout stay as they are and rebuildable, and the change is a second sign-off level, `chert_ct_edge_hold` (`signoff/chert_ct_edge_hold.toml`), with the same locked limits and a `[frozen]` table against release 1.1's final database. Release 1.2 is commit 7ba9603, and its record is `runs/release_1_2.rst`. Release 1.1 is commit 3ec75b3 (layout of 75474fd, `runs/release_1_1.rst`) and release 1.0 commit 64cad52 (`runs/release_1_0.rst`); both stay buildable from their commits.
+Release 1.2 adds `CTRL` bit 1 `EDGE_HOLD`, with which an axis whose minimum lies on the search edge, or whose curvature is zero, coasts in the predictor and holds its controller and command (`doc/specification.rst`, section *Edge hold (release 1.2)*). It is made as a functional ECO on the routed database of release 1.1 (`eco/edge_hold/README.rst`, `runs/eco_edge_hold.rst`): release 1.1's RTL, testbench, model, flow and layout stay as they are and rebuildable, and the change is a second sign-off level, `chert_ct_edge_hold` (`signoff/chert_ct_edge_hold.toml`), with the same locked limits and a `[frozen]` table against release 1.1's final database. Release 1.2 is commit 7ba9603, signed off: both levels gave SIGNOFF PASS with `--record` (release level 29 checks, ECO level 30 with `frozen`) and again with `--release` (30 and 31 checks), and every own script passed at both (`runs/release_1_2.rst`). Later commits change only the README and records. Release 1.1 is commit 3ec75b3 (layout of 75474fd, `runs/release_1_1.rst`) and release 1.0 commit 64cad52 (`runs/release_1_0.rst`); both stay buildable from their commits.
 
 The table gives the ECO level, release 1.2. Its figures come from the sign-off of 7ba9603 (the two commands of `make signoff SIGNOFF_FLAGS=--record`, then `make signoff-release`, on a clone whose build began empty) unless a row says otherwise; release 1.1's own figures are in its record.
 
