@@ -297,5 +297,5 @@ The findings concern how the ECO is made, the bench and CI.
      - The release RTL and testbench do not change, so CI runs bench, coverage and mutants on the
        ECO level only, and the early check on both levels (the ECO level on its resynthesized
        netlist), in two lanes side by side.
-     - CI rehearsal in the release record (``runs/release_1_2.rst``): 27 minutes with 4 threads
-       in each lane on a shared machine; not yet measured at the default threads on a quiet one
+     - CI rehearsal in the release record (``runs/release_1_2.rst``): 14.3 minutes at the
+       lanes' default threads

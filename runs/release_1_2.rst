@@ -182,12 +182,13 @@ unchanged within 1 ps.
 CI
 --
 
-A rehearsal of ``.ci/run`` at 8cb5909, which has every file that CI reads at 7ba9603, ran from a
-clean clone with an empty ``HOME`` and ``../shared`` beside it, with 4 threads in each lane:
-``make test`` passed in 26.9 minutes while the clone above built its layout and a hand-off ran.
-Its parts (from the log): release 1.1's lock, design and bench; the ECO level's lock, design,
-bench, coverage (281 s) and mutants (703 s); the early checks of both levels; the flow through
-placement with its checks.
+``.ci/run`` ran twice from a clean clone with an empty ``HOME`` and ``../shared`` beside it, and
+passed both times: at 14a489d, which has every file that CI reads at 7ba9603, with the lanes'
+default threads (8 and 6) on a machine without other runs, in 14.3 minutes; and earlier at
+8cb5909 with 4 threads in each lane while this clone built its layout and a hand-off ran, in 26.9
+minutes. The parts were release 1.1's lock, design and bench; the ECO level's lock, design, bench,
+coverage and mutants; the early checks of both levels; and the flow through placement with its
+checks.
 
 Not run or not checked
 ----------------------
@@ -200,4 +201,3 @@ Not run or not checked
   visible change failing as expected. The proofs of mutants 17 and 31 were not run again: they
   read only modules that the patch leaves as they are (the SRAM wrappers, ``frame_writer``,
   ``cam_if``, ``corr_seq`` and ``clock_gate``).
-- The CI rehearsal ran with 4 threads in each lane, not the defaults of 8 and 6.

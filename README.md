@@ -59,7 +59,7 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 
     make test
 
-runs, in two lanes side by side, the flow through placement with its floorplan, scan and constraint checks (`make ci-flow`) and `signoff run --early` on release 1.1's placed database, and beside it the model's unit tests, `signoff run signoff/chert_ct.toml --only lock,design,bench`, `signoff run signoff/chert_ct_edge_hold.toml --only lock,design,bench,coverage,mutants` on the patched copies, and `signoff run --early` of the ECO level on its resynthesized netlist. Release 1.1's RTL and testbench do not change, so coverage and mutants run on the ECO level alone. A rehearsal of `.ci/run` at 8cb5909, from a clean clone with an empty `HOME`, passed in 27 minutes with 4 threads in each lane while a layout, a hand-off and a sign-off ran on the same machine; the lanes' defaults are 8 and 6 threads (`CI_FLOW_THREADS`, `CI_BENCH_THREADS`).
+runs, in two lanes side by side, the flow through placement with its floorplan, scan and constraint checks (`make ci-flow`) and `signoff run --early` on release 1.1's placed database, and beside it the model's unit tests, `signoff run signoff/chert_ct.toml --only lock,design,bench`, `signoff run signoff/chert_ct_edge_hold.toml --only lock,design,bench,coverage,mutants` on the patched copies, and `signoff run --early` of the ECO level on its resynthesized netlist. Release 1.1's RTL and testbench do not change, so coverage and mutants run on the ECO level alone. A rehearsal of `.ci/run` from a clean clone with an empty `HOME` passed in 14.3 minutes at 14a489d with the lanes' default threads, 8 and 6 (`CI_FLOW_THREADS`, `CI_BENCH_THREADS`), on a machine without other runs.
 
 | check | release 1.1 (`chert_ct`) | release 1.2 ECO level (`chert_ct_edge_hold`) |
 | --- | --- | --- |
