@@ -361,3 +361,4 @@ signoff-clock-slew:
 $(CHECKS)/place.v: $(FLOW)/place.odb tests/signoff/netlist.tcl
 	$(call run,10m,env CHECK_DB=$< CHECK_NETLIST=$@ $(OPENROAD) tests/signoff/netlist.tcl,$(CHECKS)/netlist.log)
 include eco/edge_hold/eco.mk
+include grade_133/grade.mk
