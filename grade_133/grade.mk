@@ -44,3 +44,35 @@ grade-133-grt: grade-133-tree
 
 grade-133: grade-133-tree
 	$(grade_make) final
+
+# the flow through placement with its floorplan, scan and constraint checks. The grade keeps
+# release 1.x's outline, so its starting utilization is recorded and its placed one held to the
+# placement density.
+grade-133-check-flow: grade-133-tree
+	$(grade_make) check-flow CHECK_START_BAND=none
+
+# continuous integration of the grade: its flow lane, and its bench checks in the bench lane
+.PHONY: test-grade-flow-lane test-bench-grade test-early-grade
+CI_GRADE_THREADS ?= 5
+GRADE_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
+
+test-grade-flow-lane: GRADE_THREADS = $(CI_GRADE_THREADS)
+test-grade-flow-lane: TEST_JOBS = $(CI_GRADE_THREADS)
+test-grade-flow-lane: grade-133-check-flow .WAIT test-early-grade
+
+test-early-grade:
+	signoff run signoff/chert_ct_133.toml --early $(GRADE_FLOW)/place.odb -j $(TEST_JOBS) --out build/signoff/ci_early_grade
+
+test-bench-grade: grade-133-sources
+	signoff run signoff/chert_ct_133.toml --only $(GRADE_BENCH_CHECKS) -j $(TEST_JOBS) --out build/signoff/ci_bench_grade
+
+# the own sign-off scripts on the grade's final files, with its design file, constraints and
+# outline. The clock tree holds each 512-word SRAM's clock pin 0.2 ns ahead of its read capture
+# registers (grade_133/README.rst).
+.PHONY: signoff-scripts-grade
+signoff-scripts-grade:
+	@$(MAKE) --no-print-directory signoff-scripts CHECKS=build/signoff_scripts_grade \
+		CHECK_NETLIST=$(GRADE_FLOW)/final.v CHECK_DB=$(GRADE_FLOW)/final.odb CHECK_GDS=$(GRADE_FLOW)/final.gds \
+		CHECK_CHAINS=$(GRADE_FLOW)/scan_chains.txt CHECK_SYNTH=$(GRADE_FLOW)/synth.v \
+		CHECK_DESIGN=grade_133/design.json CHECK_START_DB=$(GRADE_FLOW)/floorplan.odb CHECK_START_BAND=none \
+		CHECK_SDC_DIR=grade_133/sdc CHECK_READ_LEAD_NS=0.2

@@ -23,7 +23,7 @@ sdc = ["grade_133/sdc/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/sdc/shift.sdc"]
+sdc = ["grade_133/sdc/shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

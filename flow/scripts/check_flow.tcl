@@ -61,12 +61,20 @@ set start_utilization [expr {100 * $start_cells / ([um [$start_core dx]] * [um [
 if {[$start_core dx] != [$core dx] || [$start_core dy] != [$core dy]} {
     fail "the placed core differs from the floorplan's"
 }
-if {![within $start_utilization 44.0 48.0]} {
-    fail [format "starting utilization %.2f%%, 46 +/- 2 expected" $start_utilization]
+# a design that keeps an outline sized for other cells (CHECK_START_BAND=none) records its
+# starting utilization and is held to the placement density instead
+set start_band [expr {[info exists ::env(CHECK_START_BAND)] ? $::env(CHECK_START_BAND) : "44.0 48.0"}]
+lassign [cell_utilization] cell_area utilization
+if {$start_band eq "none"} {
+    pass [format "starting utilization %.2f%%, recorded" $start_utilization]
+    if {100 * $utilization > 100 * $place(density)} {
+        fail [format "placed utilization %.2f%%, at most %.0f%% expected" [expr {100 * $utilization}] [expr {100 * $place(density)}]]
+    }
+} elseif {![within $start_utilization {*}$start_band]} {
+    fail [format "starting utilization %.2f%%, %s to %s expected" $start_utilization {*}$start_band]
 } else {
     pass [format "starting utilization %.2f%%" $start_utilization]
 }
-lassign [cell_utilization] cell_area utilization
 puts [format "info placed utilization %.2f%% (%.0f um2 of cells)" [expr {100 * $utilization}] $cell_area]
 
 # macros

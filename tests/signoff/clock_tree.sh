@@ -3,10 +3,12 @@
 # coarse gates, branch means against sign-off's mean of all clk registers, single-fanout buffers
 # in series, and SRAM clock pins against their driving and capturing registers.
 #
-#   tests/signoff/clock_tree.sh [LEAD_NS]
+#   tests/signoff/clock_tree.sh [LEAD_NS [READ_LEAD_NS]]
 #
 # LEAD_NS (or CHECK_SRAM_LEAD_NS) is the least lead of each SRAM clock pin over every register
-# that drives its inputs, default 0.0: the clock pin no later than any of them. CHECK_DB names
+# that drives its inputs, default 0.0: the clock pin no later than any of them. READ_LEAD_NS (or
+# CHECK_READ_LEAD_NS) is the least lead of each 512-word SRAM clock pin over every register that
+# captures its outputs, on the setup paths at the slow corner, default 0.0. CHECK_DB names
 # the database, CHECK_SDC_DIR the folder of func.sdc, CHECK_SPEF_SLOW and CHECK_SPEF_FAST a SPEF
 # for each corner instead of an extraction, and CHECK_PARASITICS=placement allows an unrouted
 # database.
@@ -17,6 +19,8 @@ database=${CHECK_DB:-build/flow/final.odb}
 sdc=${CHECK_SDC_DIR:-flow/sdc}/func.sdc
 lead=${1:-${CHECK_SRAM_LEAD_NS:-0.0}}
 [[ $lead =~ ^-?[0-9]+(\.[0-9]*)?$ ]] || fail "the SRAM lead is no number: $lead"
+read_lead=${2:-${CHECK_READ_LEAD_NS:-0.0}}
+[[ $read_lead =~ ^-?[0-9]+(\.[0-9]*)?$ ]] || fail "the SRAM read lead is no number: $read_lead"
 need_tools openroad
 need_files "$database" "$sdc"
 if [ -n "${CHECK_SPEF_SLOW:-}${CHECK_SPEF_FAST:-}" ]; then
@@ -28,7 +32,7 @@ fine=$checks/clock_tree_fine.txt
 log=$checks/clock_tree.openroad.log
 rm -f "$table" "$fine"
 CHECK_DB=$database CHECK_SDC=$sdc CHECK_TABLE=$table CHECK_FINE_TABLE=$fine CHECK_WORK=$checks/clock_tree \
-    CHECK_SRAM_LEAD_NS=$lead FLOW_THREADS=4 \
+    CHECK_SRAM_LEAD_NS=$lead CHECK_READ_LEAD_NS=$read_lead FLOW_THREADS=4 \
     timeout 30m openroad -no_init -exit -threads 4 tests/signoff/clock_tree.tcl > $log 2>&1
 status=$?
 line=$(grep -E "^(PASS|FAIL) $check" $log | tail -n 1)

@@ -13,6 +13,7 @@
 #   CHECK_SPEF_SLOW, CHECK_SPEF_FAST   SPEF for each corner instead of an extraction
 #   CHECK_PARASITICS    "placement" allows an unrouted database, on placement estimates
 #   CHECK_SRAM_LEAD_NS  least lead of each SRAM clock pin over its driving registers
+#   CHECK_READ_LEAD_NS  least lead of each 512-word SRAM clock pin over its read capture registers
 source flow/scripts/common.tcl
 set_thread_count 4
 
@@ -42,6 +43,7 @@ set srams {u_live_b0_even u_live_b0_odd u_live_b1_even u_live_b1_odd u_ref_even 
 set sram_clock_pin A_CLK
 set sram_inputs {A_ADDR* A_DIN* A_MEN A_WEN A_REN A_BM*}
 set sram_outputs {A_DOUT*}
+set read_lead_master RM_IHPSG13_1P_512x64_c2_bm_bist
 
 proc env_or {name default} {
     return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
@@ -49,13 +51,14 @@ proc env_or {name default} {
 
 proc main {} {
     global design kit corners capacitance_scale limit coarse_pattern gated_branches clk_branches \
-        srams sram_clock_pin sram_inputs sram_outputs check
+        srams sram_clock_pin sram_inputs sram_outputs read_lead_master check
     set database [env_or CHECK_DB ""]
     set sdc [env_or CHECK_SDC flow/sdc/func.sdc]
     set table [env_or CHECK_TABLE ""]
     set fine_table [env_or CHECK_FINE_TABLE ""]
     set work [env_or CHECK_WORK ""]
     set required_lead [env_or CHECK_SRAM_LEAD_NS 0.0]
+    set required_read_lead [env_or CHECK_READ_LEAD_NS 0.0]
     foreach {name value} [list CHECK_DB $database CHECK_TABLE $table CHECK_FINE_TABLE $fine_table CHECK_WORK $work] {
         if {$value eq ""} { fail "$name is not set" }
     }
@@ -64,6 +67,9 @@ proc main {} {
     }
     if {![string is double -strict $required_lead]} {
         fail "CHECK_SRAM_LEAD_NS is no number: $required_lead"
+    }
+    if {![string is double -strict $required_read_lead]} {
+        fail "CHECK_READ_LEAD_NS is no number: $required_read_lead"
     }
 
     read_db $database
@@ -231,7 +237,7 @@ proc main {} {
 
     # figures by branch and corner. Each limit keeps its worst figure, and each miss a line.
     set misses {}
-    foreach kind {insertion below_gate branch_mean pure_delay sram_lead} {
+    foreach kind {insertion below_gate branch_mean pure_delay sram_lead read_lead sram_hold} {
         set worst($kind) {}
         set missed($kind) 0
     }
@@ -307,8 +313,9 @@ proc main {} {
         if {[dict get $sink kind] eq "register"} { dict set register_of [file dirname $name] $name }
     }
     lappend lines ""
-    lappend lines [format "%-6s %-15s %-7s %7s %5s %8s %8s %5s %8s %8s %6s  %s" corner sram branch clk_ns drv \
-        lead_min lead_max cap cap_min cap_max other "least lead at; capture least at"]
+    lappend lines [format "%-6s %-15s %-7s %7s %5s %8s %8s %5s %8s %8s %6s %7s %7s  %s" corner sram branch clk_ns drv \
+        lead_min lead_max cap cap_min cap_max other read_ns hold_ns \
+        "least lead at; capture least at; least read lead (slow) or worst hold (fast) at"]
     foreach {sram inst pin} $sram_pins {
         set drivers {}
         set others {}
@@ -340,6 +347,41 @@ proc main {} {
         if {[dict size $others]} {
             puts "$inst: [dict size $others] other start and end points: [lrange [dict keys $others] 0 9]"
         }
+
+        # read lead: each capture register's early latency as the setup check takes it, less the
+        # late A_CLK arrival, which at the slow corner is the latest of the corners. A new search
+        # frees the path ends of the one before, so every figure is taken before the next.
+        set macro_arrival [get_property [get_pins $pin] arrival_max_rise]
+        set read_leads {}
+        set unregistered 0
+        foreach path [find_timing_paths -path_delay max -scenes slow -from $inst -group_path_count 1000 -endpoint_path_count 1] {
+            set end [get_full_name [get_property $path endpoint]]
+            if {![dict exists $register_of [file dirname $end]]} {
+                incr unregistered
+                continue
+            }
+            dict set read_leads $end [expr {[$path target_clk_delay] * 1e9 - $macro_arrival}]
+        }
+        if {![dict size $read_leads]} { fail "no slow read path from $inst to a register" }
+        set read_least [min [dict values $read_leads]]
+        set read_end [lindex [dict keys $read_leads] [lsearch -exact -real [dict values $read_leads] $read_least]]
+
+        set holds [find_timing_paths -path_delay min -scenes fast -from $inst -group_path_count 1]
+        if {![llength $holds]} { fail "no fast hold path from $inst" }
+        set hold_slack [get_property [lindex $holds 0] slack]
+        set hold_end [get_full_name [get_property [lindex $holds 0] endpoint]]
+
+        set master [[[[block] findInst $inst] getMaster] getName]
+        puts [format "%s (%s): A_CLK %.3f ns late at slow, read lead %.3f to %.3f ns over %d reads (%d to other end points left out), fast hold slack %.3f ns" \
+            $inst $master $macro_arrival $read_least [max [dict values $read_leads]] [dict size $read_leads] $unregistered $hold_slack]
+        if {$master eq $read_lead_master} {
+            judge read_lead [expr {-$read_least}] [expr {-$required_read_lead}] "slow $sram" \
+                [format "slow %s clock pin leads its read capture register %s by %.3f ns, at least %.3f required" \
+                    $sram $read_end $read_least $required_read_lead]
+            judge sram_hold [expr {-$hold_slack}] 0.0 "fast $sram" \
+                [format "fast %s hold slack %.3f ns to %s, at least 0.000 required" $sram $hold_slack $hold_end]
+        }
+
         foreach corner $corners {
             set clock_arrival $arrival($pin,$corner)
             set leads [lmap name [dict keys $drivers] { expr {$arrival($name,$corner) - $clock_arrival} }]
@@ -350,11 +392,23 @@ proc main {} {
             judge sram_lead [expr {-[min $leads]}] [expr {-$required_lead}] "$corner $sram" \
                 [format "%s %s clock pin leads its driving register %s by %.3f ns, at least %.3f required" \
                     $corner $sram $least [min $leads] $required_lead]
-            lappend lines [format "%-6s %-15s %-7s %7.3f %5d %8.3f %8.3f %5d %8.3f %8.3f %6d  %s; %s" $corner $sram \
+            if {$corner eq "slow"} {
+                set read_text [format %.3f $read_least]
+                set hold_text -
+                set path_end $read_end
+            } else {
+                set read_text -
+                set hold_text [format %.3f $hold_slack]
+                set path_end $hold_end
+            }
+            lappend lines [format "%-6s %-15s %-7s %7.3f %5d %8.3f %8.3f %5d %8.3f %8.3f %6d %7s %7s  %s; %s; %s" $corner $sram \
                 [dict get [dict get $sinks $pin info] branch] $clock_arrival [dict size $drivers] [min $leads] [max $leads] \
-                [dict size $captures] [min $capture_leads] [max $capture_leads] [dict size $others] $least $capture_least]
+                [dict size $captures] [min $capture_leads] [max $capture_leads] [dict size $others] $read_text $hold_text \
+                $least $capture_least $path_end]
         }
     }
+
+    if {![llength $worst(read_lead)]} { fail "no $read_lead_master among $srams" }
 
     # sub-branches below the fine gates, for reading only
     set fine {}
@@ -393,6 +447,10 @@ proc main {} {
     }
     lassign $worst(sram_lead) value where
     lappend figures [format "SRAM least lead %.3f ns at %s (at least %.3f, %d missed)" [expr {-$value}] $where $required_lead $missed(sram_lead)]
+    lassign $worst(read_lead) value where
+    lappend figures [format "SRAM read lead %.3f ns at %s (at least %.3f, %d missed)" [expr {-$value}] $where $required_read_lead $missed(read_lead)]
+    lassign $worst(sram_hold) value where
+    lappend figures [format "SRAM hold slack %.3f ns at %s (at least 0.000, %d missed)" [expr {-$value}] $where $missed(sram_hold)]
     set tree [format "clk mean %.3f ns slow, %.3f ns fast" \
         $all_mean($design(core_clock),slow) $all_mean($design(core_clock),fast)]
     foreach miss $misses { puts "  missed: $miss" }

@@ -21,6 +21,17 @@ read -r _ start_pct _ < <(grep '^utilization ' $checks/utilization.start.log)
 read -r _ pct cells spacers area placed < <(grep '^utilization ' $checks/utilization.final.log)
 [ -n "${start_pct:-}" ] && [ -n "${pct:-}" ] || fail "no utilization figure, see $checks/utilization.*.log"
 [ "$placed" = 1 ] || fail "$database has unplaced instances"
-figures="starting $start_pct% in $start (46 +/- 2% allowed), $pct% in $database ($cells um2 of cells, $spacers um2 of fill and decap left out, $area um2 of core outside the macros, at most $density%)"
-awk -v s=$start_pct -v p=$pct -v d=$density 'BEGIN { exit !(s >= 44 && s <= 48 && p <= d) }' || fail "$figures"
+# CHECK_START_BAND=none records the starting figure of a design that keeps an outline sized for
+# other cells, and holds only the final one
+band=${CHECK_START_BAND:-44 48}
+if [ "$band" = none ]; then
+    low=0
+    high=100
+    allowed="recorded, the outline kept"
+else
+    read -r low high <<< "$band"
+    allowed="$low to $high% allowed"
+fi
+figures="starting $start_pct% in $start ($allowed), $pct% in $database ($cells um2 of cells, $spacers um2 of fill and decap left out, $area um2 of core outside the macros, at most $density%)"
+awk -v s=$start_pct -v p=$pct -v d=$density -v low=$low -v high=$high 'BEGIN { exit !(s >= low && s <= high && p <= d) }' || fail "$figures"
 echo "PASS $check: $figures"
