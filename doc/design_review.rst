@@ -299,3 +299,55 @@ The findings concern how the ECO is made, the bench and CI.
        netlist), in two lanes side by side.
      - CI rehearsal in the release record (``runs/release_1_2.rst``): 14.3 minutes at the
        lanes' default threads
+
+133 MHz grade
+-------------
+
+The plan's speed-grade section was read with the requirements and the locked limits of both
+grades (``signoff/chert_ct.limits.toml`` and ``signoff/chert_ct_133.limits.toml``), working the
+grade's clock through the budgets of release 1.2. The timing arithmetic, the cycle budget, the
+SRAM hold figures, the port budgets, the power and IR estimates and the ring and scan clocks held.
+The findings concern the SRAM reads, how the grade is built beside the releases, and its
+utilization.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The read budget used a plain flip-flop's setup and no derate on the clock paths. At the
+       slow corner a 512x64 frame read takes 6.88 ns with the 5% late derate, and the capture
+       register ``sg13g2_sdfrbpq_1`` needs about 0.30 ns of setup, so a read takes about 7.20 ns
+       of the 7.275 ns left after uncertainty. With the macro clock at its branch's own arrival,
+       the early and late derates take 0.2 ns, and every read bit of the four frame macros fails
+       by about 0.13 ns.
+     - serious
+     - The read is budgeted with the scan flip-flop's setup and the derates. Each 512-word
+       macro's clock pin leads its own ``A_DOUT`` capture registers by at least 0.2 ns at the
+       slow corner, bounded by capture hold at the fast corner.
+     - own clock-tree script (``tests/signoff/clock_tree.sh`` with ``CHECK_READ_LEAD_NS=0.2``)
+       on the grade's layout, and sign-off setup slack at the slow corner
+   * - G2
+     - Merging the edge-hold change into the mainline RTL would remove ``eco/edge_hold/``, so a
+       clean checkout could no longer rebuild release 1.1's layout or sign off the ECO level.
+     - serious
+     - Release 1.1's files and ``eco/edge_hold/`` stay as they are. The grade's sources are
+       release 1.2's patched copies with the grade's own patch on top (``grade_133/``). A shared
+       script may change only where release 1.1's final netlist and DEF stay the same, and
+       ``make signoff`` signs off all three levels.
+     - the release 2.0 run from a clean clone (``runs/release_2_0.rst``)
+   * - G3
+     - The grade keeps the outline, but its cells grow with the pipeline registers and the
+       repair for the shorter clock, so its starting utilization rises above the 46% that sized
+       the outline. A check held to 46 ± 2% fails once the cells grow by about 4%.
+     - minor
+     - The outline is kept. The grade's starting utilization is measured from its own cells and
+       recorded (47.38% at the grade's floorplan of 494a433, against 46.13% for release 1.1),
+       and the final utilization keeps the bound of 60%.
+     - own utilization script and the flow check with ``CHECK_START_BAND=none``, on the grade's
+       floorplan and final layout

@@ -18,6 +18,9 @@ in the Chert-CT specification, and only what chip integration needs is repeated 
    section Release 1.2 views of the ECO level), and its sign-off is in record *Release 1.2*. The
    other figures of this manual are those of release 1.1.
 
+   **Release 2.0** is the 133 MHz speed grade of release 1.2, a layout of its own in the same
+   outline and with the same pins (section `Speed grade: 133 MHz (release 2.0)`_).
+
    **Release 1.1** is the layout of commit |views|. The final database of a clean build of that
    commit passed the sign-off command and every own sign-off script of the project (section
    `Sign-off status`_), and its hand-off views were written and read back from the same build.
@@ -924,6 +927,30 @@ Bring-up after both resets:
 Status is read at any time: the core registers ``STATUS`` (``0x10``) to ``MIN_SCORE`` (``0x17``) by
 ``READ`` and ``FETCH``, and scores by ``SCORE_READ`` (``OP 0x06``, refused with ``CORE_BUSY`` while
 a frame is in its passes, drain or fit). ``CLEAR_ERROR`` (``COMMAND`` bit 1) clears ``sts_error``.
+
+Speed grade: 133 MHz (release 2.0)
+----------------------------------
+
+Release 2.0 runs release 1.2's function on a core clock of 7.50 ns (133.3 MHz). Its outline and
+pins are those of release 1.2, so a chip can take either macro in the same slot. The hand-off
+read-back compares the grade's LEF with release 1.2's ``chert_ct.lef``, named as
+``CHECK_HANDOFF_REFERENCE_LEF``, and its check ``lef/pins_as_reference`` requires the same pins
+with the same direction, use and port rectangles on the same layers. The ring clock, the shift
+clocks, the port budgets in nanoseconds, the scan ports and the test pins' values are unchanged.
+
+For the chip the grade differs in these points:
+
+- ``clk`` has a period of 7.50 ns with 0.225 ns of setup uncertainty in the block's SDC. Two core
+  periods are 15 ns, so the 17 ns minimum of ``rst_n`` in section `Resets`_ still holds.
+- Some cycle counts at the camera and mirror ports grow (Chert-CT interface, section
+  Release 2.0). After a pause ``cam_ready`` rises two cycles after ``cam_valid`` instead of one,
+  a last word held for the correlator waits one cycle longer, and ``mir_valid`` comes two cycles
+  later. The loop delay stays within 3,800 cycles, which is 28.5 µs at this clock.
+- Power rises with the clock. Scaled from release 1.2's 74.2 mW, the grade is estimated at about
+  84 mW at the typical corner.
+- The grade is built from synthesis on, so its hold buffers, clock insertion, parasitics, Liberty
+  models, netlists and scan chain lengths are its own, and the figures of the other sections of
+  this manual do not apply to it.
 
 Sign-off status
 ---------------

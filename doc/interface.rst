@@ -496,3 +496,25 @@ Where requests meet
      - both act
    * - dropped frame and ``CLEAR_ERROR`` in one cycle
      - the error flag stays set
+
+Release 2.0
+-----------
+
+Release 2.0 is the 133 MHz speed grade of release 1.2 (specification, section Speed grade: 133 MHz (release 2.0)). ``clk`` runs at 7.50 ns, and the registers, the ring protocol and the ports are those of release 1.2. The 17 ns minimum of ``rst_n`` is more than two periods of this clock, so it stands. The other differences are in core cycles, at the camera and mirror ports:
+
+- With the memory branch stopped, ``cam_ready`` rises at the second edge at which ``cam_valid`` is high instead of the first, so the first word after a pause is accepted at the third edge at the earliest, within the 4 cycles of section Camera interface.
+- When no frame is searched or copied, ``cam_ready`` falls at the 17th edge after the last edge at which ``cam_valid`` was high, instead of the 16th, and the branch stops at the 18th edge if ``cam_valid`` is still low at the 17th. A word offered at the 17th edge is accepted and written, and ``cam_ready`` rises again at the next edge.
+- The claim and the last-word hold see the correlator's state one cycle old. A held last word is released one cycle later after the correlator becomes free, and a ``CAPTURE`` or ``TRACK`` must take effect one cycle earlier than in release 1.2 to count for a frame.
+- ``mir_valid`` follows a frame's last accepted word two cycles later than in release 1.2, and back-to-back frames follow each other four cycles later. The bound of 3,800 cycles is 28.5 µs at this clock.
+
+Two rows of section Where requests meet read as follows at release 2.0. The first replaces the release 1.2 row for the two cycles before the last word, and the second is added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - ``CAPTURE`` or ``TRACK`` taking effect in the three cycles before a frame's last word is accepted, with the correlator busy
+     - that frame is released, and the command applies to the next frame
+   * - ``CAPTURE`` or ``TRACK`` taking effect in the last cycle before a frame's last word is accepted, with the correlator free
+     - that frame is claimed as it would be without the command, and the command applies to the next frame

@@ -302,3 +302,67 @@ Release 1.2 adds the ``EDGE_HOLD`` bit and no other function. ``subpix_fit`` alr
 The configuration path gains one bit in three places: ``CTRL`` bit 1 in ``ring_node``, bit 193 of the holding register of ``cfg_xfer``, and the core's copy. The copy is loaded only when the core takes a set, and the take waits in the cycle in which the fit starts the filter unit and while the filter unit is busy, so the bit cannot change while the filter runs. No port, macro, clock gate or crossing scheme is added.
 
 The RTL of release 1.2 is that of release 1.1 with the patch ``eco/edge_hold/rtl.patch``. Its layout is the routed layout of release 1.1 with a functional ECO, and it is signed off by ``signoff/chert_ct_edge_hold.toml`` as the level ``chert_ct_edge_hold``.
+
+Speed grade: 133 MHz (release 2.0)
+----------------------------------
+
+Release 2.0 is a faster speed grade of release 1.2. Its core clock is 7.50 ns (133.3 MHz) with 0.225 ns of setup uncertainty, 3% of the period. The ring clock, the shift clocks, the hold uncertainty, the 5% derates and the port budgets in nanoseconds are those of release 1.2. The function is release 1.2's, bit-exact, and the same locked testbench checks it. The outline, pins, macros, 15 lanes, coarse gates and scan chains are those of release 1.x, so a chip can take either macro in the same slot.
+
+The RTL of release 2.0 is that of release 1.2 with the patch ``grade_133/rtl.patch``. Its layout is its own from synthesis on, and it is signed off by ``signoff/chert_ct_133.toml`` as the level ``chert_ct_133``. Because the outline is kept, the starting utilization follows from the grade's own cells and is recorded, 47.38% at its floorplan against 46.13% for release 1.1. The final utilization stays within the placement density of 60%.
+
+Timed at 7.50 ns, the layout of release 1.2 fails on 66 endpoints in six classes of path, all of them inside ``clk`` (record *Release 1.2's layout timed at 7.50 ns*, section Failing endpoints). Each class is closed in the RTL:
+
+- In ``filter_unit`` the shared adder for the prior, the error and the next prediction takes two cycles. The sum is registered, then saturated and written. The step sequence grows from 20 to 22 steps, the multiply-accumulate and controller steps move two steps later and the prediction three.
+- In ``cam_if`` the memory branch's idle count is taken from the ``cam_valid`` port register instead of the pin, which could not reach the branch enable beside the coarse gates in one cycle. The branch enable also holds while ``cam_ready`` is high, so the branch runs one cycle longer than ``cam_ready`` and a word taken in the last ready cycle is still written.
+- The claims and the last-word hold of ``cam_if`` take ``correlator_free``, ``capture_pending``, ``track`` and ``reference_valid`` from copies registered in the interface, one cycle old. A held last word is therefore released one cycle later after the correlator becomes free, and a capture request or ``TRACK`` must be in place one cycle earlier to count for the frame.
+- In ``corr_lane`` the clear selects after the accumulator's adder (``total`` or ``accumulator_q + total``). The accumulate-and-clear is still one cycle.
+- In ``score_unit`` a one-hot lane select register beside the lane count drives the score multiplexers.
+- ``rotator`` keeps four copies of the window shift, one for each quarter of the window, each marked so that synthesis does not merge it. They lag ``window_shift`` by one cycle, which changes only when a search is claimed, at least five cycles before the first window is taken.
+
+The lane, score-unit and rotator changes leave every cycle count as it was. The counts that move are these:
+
+.. list-table:: Release 1.2 and release 2.0
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 2.0
+   * - core clock, setup uncertainty
+     - 8.47 ns (118 MHz), 0.2541 ns
+     - 7.50 ns (133.3 MHz), 0.225 ns
+   * - filter step sequence
+     - 20 steps
+     - 22 steps
+   * - prediction (``pred_valid``) from step
+     - 11
+     - 14
+   * - command (``cmd_valid``) from step
+     - 19
+     - 21
+   * - ``cam_ready`` rises after a pause, edges with ``cam_valid`` high
+     - 1
+     - 2
+   * - ``cam_ready`` falls, edges after the last edge with ``cam_valid`` high
+     - 16
+     - 17
+   * - memory branch stops, edges after the last edge with ``cam_valid`` high
+     - 16
+     - 18
+   * - ``cam_ready`` rises for a held last word, edges after the correlator becomes free
+     - 1
+     - 2
+   * - loop delay, measured
+     - 3,663 cycles (31.03 µs)
+     - 3,665 cycles (27.49 µs)
+   * - frame interval, measured
+     - 3,656 cycles (30.97 µs)
+     - 3,660 cycles (27.45 µs)
+   * - bound on both
+     - 3,800 cycles (32.19 µs)
+     - 3,800 cycles (28.5 µs)
+
+The loop delay grows by the command's two steps. The frame interval grows by the prediction's three steps and by the one cycle of the registered correlator state. Both are measured on the grade's RTL by the locked testbench at 7.50 ns, which passes all twelve runs (``signoff run signoff/chert_ct_133.toml --only lock,design,bench,coverage,mutants`` at 494a433). The rest of the cycle budget holds, since the first read still follows the last word within 4 cycles and the filter's 22 steps lie well within the 60 cycles given to the predictor and controllers. After a pause ``cam_ready`` rises two cycles after ``cam_valid``, within the 4 cycles of the interface document (section Camera interface).
+
+The SRAM reads leave the least room at the grade's clock. At the slow corner the 512x64 macro's read access is 6.42 to 6.56 ns, or 6.88 ns with the 5% late derate, and its capture register is a scan flip-flop (``sg13g2_sdfrbpq_1``) with about 0.30 ns of setup. A frame read therefore needs about 7.20 ns of the 7.275 ns left after uncertainty, which does not cover the early and late derates on the clock paths to the macro and to its capture registers. Each 512-word macro's clock pin must lead its own ``A_DOUT`` capture registers by at least 0.2 ns at the slow corner, counted as the capture registers' early clock latency less the macro clock pin's late arrival. The lead is bounded by capture hold at the fast corner, where ``A_DOUT`` changes no earlier than 2.32 ns after the clock on the 512-word macros and 1.85 ns on the 256-word ones. The 256-word macros (5.0 to 5.3 ns) have about 1.3 ns more and need no lead.
+
+The grade keeps the tree structure of section Clock tree, with each SRAM clock pin on its branch at the coarse gate. Timed at 7.50 ns, the layout of release 1.2 gives the 512-word macros leads of 0.65 to 0.70 ns and 0.94 ns of read setup slack (record *Release 1.2's layout timed at 7.50 ns*, section SRAM read paths), so the reads need no RTL change. The own clock-tree script holds the lead on the grade's layout with ``CHECK_READ_LEAD_NS=0.2``.
