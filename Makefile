@@ -212,7 +212,8 @@ CHECK_HANDOFF ?= $(HANDOFF)
 CHECK_HANDOFF_DB ?= $(HANDOFF_FLOW)/final.odb
 CHECK_HANDOFF_OUT ?= build/handoff_check
 handoff-check:
-	$(KLAYOUT_PYTHON) tests/handoff/readback.py --views $(CHECK_HANDOFF) --db $(CHECK_HANDOFF_DB) --out $(CHECK_HANDOFF_OUT)
+	$(KLAYOUT_PYTHON) tests/handoff/readback.py --views $(CHECK_HANDOFF) --db $(CHECK_HANDOFF_DB) --out $(CHECK_HANDOFF_OUT) \
+		$(if $(CHECK_HANDOFF_REFERENCE_LEF),--reference-lef $(CHECK_HANDOFF_REFERENCE_LEF))
 
 # equivalence proofs of the mutants that no test can catch (tests/formal/README.rst), outside CI:
 # about an hour, its 14 tasks side by side
@@ -220,22 +221,23 @@ handoff-check:
 formal:
 	tests/formal/run.sh
 
-# continuous integration in two lanes side by side, each one step at a time (.WAIT). One runs the
-# flow through placement with its checks and the early sign-off of release 1.1 on the placed
-# database. The other runs the model tests, the bench checks of both levels and the early sign-off
-# of the edge-hold level on its resynthesized netlist. Release 1.1's RTL and testbench are frozen,
-# so coverage and mutants run on the edge-hold level alone. CI_FLOW_THREADS and CI_BENCH_THREADS
-# share out the cores.
+# continuous integration in three lanes side by side, each one step at a time (.WAIT). The first
+# runs the flow through placement with its checks and the early sign-off of release 1.1 on the
+# placed database, the second the same for the 133 MHz grade (grade_133/grade.mk). The third runs
+# the model tests, the bench checks of every level and the early sign-off of the edge-hold level
+# on its resynthesized netlist. Release 1.1's RTL and testbench are frozen, so coverage and
+# mutants run on the edge-hold level and the grade. CI_FLOW_THREADS, CI_GRADE_THREADS and
+# CI_BENCH_THREADS share out the cores.
 EDGE_HOLD := build/eco_edge_hold
 EDGE_HOLD_FLOW := $(EDGE_HOLD)/flow
-CI_FLOW_THREADS ?= 8
-CI_BENCH_THREADS ?= 6
+CI_FLOW_THREADS ?= 5
+CI_BENCH_THREADS ?= 5
 CI_BENCH_CHECKS ?= lock,design,bench
 TEST_JOBS ?= 8
 .PHONY: test test-flow-lane test-bench-lane test-model test-bench test-early test-bench-edge-hold test-early-edge-hold
 
 test:
-	@$(MAKE) --no-print-directory -k -j2 --output-sync=target test-flow-lane test-bench-lane
+	@$(MAKE) --no-print-directory -k -j3 --output-sync=target test-flow-lane test-grade-flow-lane test-bench-lane
 
 test-flow-lane: export FLOW_THREADS = $(CI_FLOW_THREADS)
 test-flow-lane: TEST_JOBS = $(CI_FLOW_THREADS)
@@ -243,7 +245,7 @@ test-flow-lane: ci-flow .WAIT test-early
 
 test-bench-lane: TEST_JOBS = $(CI_BENCH_THREADS)
 test-bench-lane: BENCH_CHECKS = $(CI_BENCH_CHECKS)
-test-bench-lane: test-model .WAIT test-bench .WAIT test-bench-edge-hold .WAIT test-early-edge-hold
+test-bench-lane: test-model .WAIT test-bench .WAIT test-bench-edge-hold .WAIT test-early-edge-hold .WAIT test-bench-grade
 
 test-model:
 	python3 -m pytest -q tests/test_model.py
@@ -266,16 +268,18 @@ test-bench-edge-hold: eco-edge-hold-sources
 test-early-edge-hold: $(EDGE_HOLD)/synth.v
 	signoff run signoff/chert_ct_edge_hold.toml --early $(EDGE_HOLD)/synth.v -j $(TEST_JOBS) --out build/signoff/ci_early_edge_hold
 
-# the whole sign-off of both levels: the layouts from the checkpoints, the two commands side by
+# the whole sign-off of every level: the layouts from the checkpoints, the three commands side by
 # side, and the project's own scripts on each level. Every part runs on whatever the builds give,
-# and any one failing fails the target. SIGNOFF_FLAGS go to both commands, so
+# and any one failing fails the target. SIGNOFF_FLAGS go to every command, so
 # SIGNOFF_FLAGS=--record renews each level's own rows of runs/signoff.csv, and
-# SIGNOFF_EDGE_HOLD_FLAGS=--record renews the edge-hold level's rows alone.
+# SIGNOFF_EDGE_HOLD_FLAGS or SIGNOFF_GRADE_FLAGS set one level's flags alone.
 SIGNOFF_OUT ?= build/signoff/chert_ct
 SIGNOFF_EDGE_HOLD_OUT ?= build/signoff/chert_ct_edge_hold
+SIGNOFF_GRADE_OUT ?= build/signoff/chert_ct_133
 SIGNOFF_FLAGS ?=
 SIGNOFF_EDGE_HOLD_FLAGS ?= $(SIGNOFF_FLAGS)
-SIGNOFF_JOBS ?= 7
+SIGNOFF_GRADE_FLAGS ?= $(SIGNOFF_FLAGS)
+SIGNOFF_JOBS ?= 5
 .PHONY: signoff signoff-release
 
 # magic, which the sign-off's LVS runs, exits on signal 11 before it reads the layout when HOME
@@ -286,23 +290,26 @@ $(error HOME must name a folder (an empty one will do): magic, which the sign-of
 endif
 endif
 
-# both levels' commands side by side, each with its own log, shown once both have ended
+# the levels' commands side by side, each with its own log, shown once all have ended
 signoff_levels = signoff run signoff/chert_ct.toml -j $(SIGNOFF_JOBS) $(1) --out $(2) > $(2).log 2>&1 & release=$$!; \
 	signoff run signoff/chert_ct_edge_hold.toml -j $(SIGNOFF_JOBS) $(3) --out $(4) > $(4).log 2>&1 & edge_hold=$$!; \
-	levels=0; wait $$release || levels=1; wait $$edge_hold || levels=1; cat $(2).log $(4).log; [ $$levels = 0 ]
+	signoff run signoff/chert_ct_133.toml -j $(SIGNOFF_JOBS) $(5) --out $(6) > $(6).log 2>&1 & grade=$$!; \
+	levels=0; wait $$release || levels=1; wait $$edge_hold || levels=1; wait $$grade || levels=1; \
+	cat $(2).log $(4).log $(6).log; [ $$levels = 0 ]
 
 # the scripts' sub-make has a line of its own, which make -n runs, so that make -n starts no sign-off
-signoff: final eco-edge-hold eco-edge-hold-sources $(EDGE_HOLD)/synth.v
-	@mkdir -p $(dir $(SIGNOFF_OUT)) $(dir $(SIGNOFF_EDGE_HOLD_OUT))
-	@$(call signoff_levels,$(SIGNOFF_FLAGS),$(SIGNOFF_OUT),$(SIGNOFF_EDGE_HOLD_FLAGS),$(SIGNOFF_EDGE_HOLD_OUT)); \
+signoff: final eco-edge-hold eco-edge-hold-sources $(EDGE_HOLD)/synth.v grade-133 grade-133-sources
+	@mkdir -p $(dir $(SIGNOFF_OUT)) $(dir $(SIGNOFF_EDGE_HOLD_OUT)) $(dir $(SIGNOFF_GRADE_OUT))
+	@$(call signoff_levels,$(SIGNOFF_FLAGS),$(SIGNOFF_OUT),$(SIGNOFF_EDGE_HOLD_FLAGS),$(SIGNOFF_EDGE_HOLD_OUT),$(SIGNOFF_GRADE_FLAGS),$(SIGNOFF_GRADE_OUT)); \
 		echo $$? > $(SIGNOFF_OUT).status
-	@$(MAKE) --no-print-directory -k -j2 --output-sync=recurse signoff-scripts signoff-scripts-edge-hold; echo $$? > $(CHECKS).status
+	@$(MAKE) --no-print-directory -k -j3 --output-sync=recurse signoff-scripts signoff-scripts-edge-hold signoff-scripts-grade; \
+		echo $$? > $(CHECKS).status
 	@[ "$$(cat $(SIGNOFF_OUT).status)" = 0 ] && [ "$$(cat $(CHECKS).status)" = 0 ]
 
-# the release bars on both levels of the build at hand, which is not remade
+# the release bars on every level of the build at hand, which is not remade
 signoff-release:
 	@mkdir -p build/signoff
-	@$(call signoff_levels,--release,build/signoff/release_chert_ct,--release,build/signoff/release_chert_ct_edge_hold)
+	@$(call signoff_levels,--release,build/signoff/release_chert_ct,--release,build/signoff/release_chert_ct_edge_hold,--release,build/signoff/release_chert_ct_133)
 
 # own sign-off scripts, on the final netlist and layout. CHECKS names the folder for their logs and
 # verdicts, the CHECK_ variables of tests/signoff/README.rst name other inputs, and

@@ -76,3 +76,18 @@ signoff-scripts-grade:
 		CHECK_CHAINS=$(GRADE_FLOW)/scan_chains.txt CHECK_SYNTH=$(GRADE_FLOW)/synth.v \
 		CHECK_DESIGN=grade_133/design.json CHECK_START_DB=$(GRADE_FLOW)/floorplan.odb CHECK_START_BAND=none \
 		CHECK_SDC_DIR=grade_133/sdc CHECK_READ_LEAD_NS=0.2
+
+# hand-off views of the grade, written in its tree so that they take its constraints, and their
+# read-back, which compares every pin of the grade's LEF with release 1.2's from the ECO level
+.PHONY: handoff-grade handoff-check-grade
+GRADE_HANDOFF := $(GRADE)/handoff
+
+handoff-grade: grade-133
+	$(grade_make) handoff HANDOFF_FLOW=build/flow HANDOFF=build/handoff
+
+handoff-check-grade: build/handoff_edge_hold/chert_ct.lef
+	$(MAKE) --no-print-directory handoff-check CHECK_HANDOFF=$(GRADE_HANDOFF) CHECK_HANDOFF_DB=$(GRADE_FLOW)/final.odb \
+		CHECK_HANDOFF_OUT=build/handoff_check_grade CHECK_HANDOFF_REFERENCE_LEF=build/handoff_edge_hold/chert_ct.lef
+
+build/handoff_edge_hold/chert_ct.lef:
+	$(MAKE) --no-print-directory handoff-edge-hold

@@ -2,12 +2,14 @@
 
     python3 tests/handoff/bad_views.py --views build/handoff --flow build/flow --out build/handoff_bad
 
-writes two folders beside the good views' links:
+writes three folders beside the good views' links:
 
     OUT/structure   a pin without antenna lines (cam_data[5]), a gate area and a metal area changed
                     (clk, mir_valid), two flip-flops of chain 3 swapped, one supply pin taken out of
                     the Verilog netlist and one out of the CDL netlist, two CDL pins swapped, and
                     an early model whose setup arc differs from the late one's (func, fast)
+    OUT/pins        the LEF with sts_tracking moved up four Metal3 tracks (1.68 µm) on the east edge,
+                    which the read-back finds with the good LEF as --reference-lef
     OUT/models      the func models that flow/scripts/handoff.tcl of release 1.0 (64cad52) writes,
                     each as its own early model, and each shift model's late model as its early one
 
@@ -24,6 +26,9 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 RELEASE = "64cad52"
+# up four tracks of the 0.42 µm Metal3 pitch, where no other pin lies (sts_tracking is the highest
+# pin of the east edge)
+PIN_SHIFT = 1.68
 
 
 def replace_once(text, pattern, replacement, flags=re.M):
@@ -80,6 +85,16 @@ def structure_faults(views, target):
     return folder
 
 
+def pin_faults(views, target):
+    folder = linked(views, target)
+    lef = (views / "chert_ct.lef").read_text()
+    lef = replace_once(lef, r"(^\s*PIN sts_tracking\n(?:(?!\s*END).*\n)*?\s*RECT\s+)(\S+) (\S+) (\S+) (\S+)",
+                       lambda match: f"{match[1]}{match[2]} {round(float(match[3]) + PIN_SHIFT, 3)} {match[4]} "
+                                     f"{round(float(match[5]) + PIN_SHIFT, 3)}")
+    rewrite(folder, "chert_ct.lef", lef)
+    return folder
+
+
 def model_faults(views, flow, target):
     folder = linked(views, target)
     script = folder / "release_handoff.tcl"
@@ -116,6 +131,7 @@ def main():
     args = parser.parse_args()
     views, out = Path(args.views).resolve(), Path(args.out).resolve()
     print(structure_faults(views, out / "structure"))
+    print(pin_faults(views, out / "pins"))
     print(model_faults(views, Path(args.flow).resolve(), out / "models"))
 
 

@@ -186,6 +186,54 @@ def check_lef(lef):
     return signal, supply
 
 
+def shapes_text(shapes):
+    layer, box = shapes[0]
+    first = f"{layer} ({' '.join(str(value) for value in box)})"
+    return first if len(shapes) == 1 else f"{len(shapes)} shapes such as {first}"
+
+
+def pin_differences(pins, reference):
+    """[(pin, what differs)] in name order, over the pins of either LEF."""
+    found = []
+    for name in sorted(set(pins) | set(reference)):
+        if name not in reference:
+            found.append((name, "not in the reference"))
+            continue
+        if name not in pins:
+            found.append((name, "only in the reference"))
+            continue
+        pin, wanted = pins[name], reference[name]
+        what = [f"{key.upper()} {pin[key]} where the reference has {wanted[key]}"
+                for key in ("direction", "use") if pin[key] != wanted[key]]
+        shapes, wanted_shapes = set(pin["shapes"]), set(wanted["shapes"])
+        extra, lost = sorted(shapes - wanted_shapes), sorted(wanted_shapes - shapes)
+        if extra and lost:
+            what.append(f"{shapes_text(extra)} where the reference has {shapes_text(lost)}")
+        elif extra:
+            what.append(f"{shapes_text(extra)} that the reference lacks")
+        elif lost:
+            what.append(f"lacks the reference's {shapes_text(lost)}")
+        if what:
+            found.append((name, ", ".join(what)))
+    return found
+
+
+def check_reference_lef(lef, path):
+    if not lef:
+        raise CannotRun("the views' LEF is missing or unread")
+    reference = read_lef(path)
+    differences = pin_differences(lef["pins"], reference["pins"])
+    names = set(lef["pins"]) | set(reference["pins"])
+    supply = [name for name, pin in lef["pins"].items() if pin["use"] in ("POWER", "GROUND")]
+    shapes = sum(len(pin["shapes"]) for pin in lef["pins"].values())
+    return check("lef/pins_as_reference", not differences,
+                 f"{len(lef['pins'])} pins ({len(lef['pins']) - len(supply)} signal, {len(supply)} supply) and their "
+                 f"{shapes} port shapes, each with the DIRECTION, USE and shapes of {path}" if not differences else
+                 f"{len(differences)} of {len(names)} pins differ from {path}: "
+                 + "; ".join(f"{name} {what}" for name, what in differences[:6])
+                 + (f" and {len(differences) - 6} more" if len(differences) > 6 else ""))
+
+
 # ---------------------------------------------------------------- GDS
 
 
@@ -585,6 +633,7 @@ def main():
     parser.add_argument("--db", default="build/flow/final.odb")
     parser.add_argument("--out", default="build/handoff_check/handoff")
     parser.add_argument("--map", default=os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map"))
+    parser.add_argument("--reference-lef", help="a LEF whose pins the views' LEF must equal")
     args = parser.parse_args()
     views = Path(args.views).resolve()
     out = Path(args.out).resolve()
@@ -608,6 +657,8 @@ def main():
     if lef:
         signal, supply = step("lef", check_lef, lef) or (None, None)
         facts_out["lef"] = lef
+    if args.reference_lef is not None:
+        step("lef/pins_as_reference", check_reference_lef, lef, Path(args.reference_lef))
     if lef and signal is not None and (views / VIEWS["gds"]).is_file():
         step("gds", check_gds, views / VIEWS["gds"], lef, signal, supply, layer_map(args.map))
 
