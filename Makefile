@@ -221,23 +221,25 @@ handoff-check:
 formal:
 	tests/formal/run.sh
 
-# continuous integration in three lanes side by side, each one step at a time (.WAIT). The first
-# runs the flow through placement with its checks and the early sign-off of release 1.1 on the
-# placed database, the second the same for the 133 MHz grade (grade_133/grade.mk). The third runs
-# the model tests, the bench checks of every level and the early sign-off of the edge-hold level
-# on its resynthesized netlist. Release 1.1's RTL and testbench are frozen, so coverage and
-# mutants run on the edge-hold level and the grade. CI_FLOW_THREADS, CI_GRADE_THREADS and
-# CI_BENCH_THREADS share out the cores.
+# continuous integration in two lanes side by side, each one step at a time (.WAIT). One runs the
+# 133 MHz grade's flow through placement with its checks and its early sign-off on the placed
+# database (grade_133/grade.mk). The other runs the model tests, the bench checks of every level,
+# and the early sign-off of release 1.1 and of the edge-hold level on their synthesized netlists.
+# The released layouts do not change, so their flow runs in make signoff alone, and their frozen
+# RTL and testbench leave coverage and mutants to the edge-hold level and the grade.
+# CI_GRADE_THREADS and CI_BENCH_THREADS share out the cores; test-flow-lane runs release 1.1's
+# flow through placement with its checks, outside CI.
 EDGE_HOLD := build/eco_edge_hold
 EDGE_HOLD_FLOW := $(EDGE_HOLD)/flow
-CI_FLOW_THREADS ?= 5
-CI_BENCH_THREADS ?= 5
+CI_FLOW_THREADS ?= 8
+CI_BENCH_THREADS ?= 6
 CI_BENCH_CHECKS ?= lock,design,bench
 TEST_JOBS ?= 8
-.PHONY: test test-flow-lane test-bench-lane test-model test-bench test-early test-bench-edge-hold test-early-edge-hold
+.PHONY: test test-flow-lane test-bench-lane test-model test-bench test-early test-early-synth test-bench-edge-hold \
+	test-early-edge-hold
 
 test:
-	@$(MAKE) --no-print-directory -k -j3 --output-sync=target test-flow-lane test-grade-flow-lane test-bench-lane
+	@$(MAKE) --no-print-directory -k -j2 --output-sync=target test-grade-flow-lane test-bench-lane
 
 test-flow-lane: export FLOW_THREADS = $(CI_FLOW_THREADS)
 test-flow-lane: TEST_JOBS = $(CI_FLOW_THREADS)
@@ -245,7 +247,8 @@ test-flow-lane: ci-flow .WAIT test-early
 
 test-bench-lane: TEST_JOBS = $(CI_BENCH_THREADS)
 test-bench-lane: BENCH_CHECKS = $(CI_BENCH_CHECKS)
-test-bench-lane: test-model .WAIT test-bench .WAIT test-bench-edge-hold .WAIT test-early-edge-hold .WAIT test-bench-grade
+test-bench-lane: test-model .WAIT test-bench .WAIT test-early-synth .WAIT test-bench-edge-hold .WAIT test-early-edge-hold \
+	.WAIT test-bench-grade
 
 test-model:
 	python3 -m pytest -q tests/test_model.py
@@ -255,6 +258,9 @@ test-bench:
 
 test-early: $(FLOW)/place.odb
 	signoff run signoff/chert_ct.toml --early $(FLOW)/place.odb -j $(TEST_JOBS) --out build/signoff/ci_early
+
+test-early-synth: $(FLOW)/synth.v
+	signoff run signoff/chert_ct.toml --early $(FLOW)/synth.v -j $(TEST_JOBS) --out build/signoff/ci_early_synth
 
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 EDGE_HOLD_BENCH_CHECKS ?= lock,design,bench,coverage,mutants

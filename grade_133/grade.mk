@@ -53,7 +53,7 @@ grade-133-check-flow: grade-133-tree
 
 # continuous integration of the grade: its flow lane, and its bench checks in the bench lane
 .PHONY: test-grade-flow-lane test-bench-grade test-early-grade
-CI_GRADE_THREADS ?= 5
+CI_GRADE_THREADS ?= 8
 GRADE_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 test-grade-flow-lane: GRADE_THREADS = $(CI_GRADE_THREADS)
@@ -91,3 +91,17 @@ handoff-check-grade: build/handoff_edge_hold/chert_ct.lef
 
 build/handoff_edge_hold/chert_ct.lef:
 	$(MAKE) --no-print-directory handoff-edge-hold
+
+# the mutant proofs on the grade's RTL (tests/formal/README.rst), in a copy of the tree with the
+# filter harness given the edge-hold inputs (eco/edge_hold/formal.patch), then the grade's step
+# numbers and invariants and a memory cover task on mutant 96 (grade_133/formal.patch)
+GRADE_FORMAL := $(GRADE)/formal_tree
+.PHONY: formal-grade
+formal-grade: $(GRADE)/src/rtl_applied
+	rm -rf $(GRADE_FORMAL) && mkdir -p $(GRADE_FORMAL)/tests/signoff
+	cp -r $(GRADE)/src/rtl $(GRADE_FORMAL)/rtl
+	cp -r tests/formal $(GRADE_FORMAL)/tests/
+	cp tests/signoff/sg13g2_slgcp_1.v $(GRADE_FORMAL)/tests/signoff/
+	patch -p1 -s -d $(GRADE_FORMAL) < eco/edge_hold/formal.patch
+	patch -p1 -s -d $(GRADE_FORMAL) < grade_133/formal.patch
+	cd $(GRADE_FORMAL) && tests/formal/run.sh fit_curvature filter_gate memory_cover memory_gate claim_spacing copy_tail
