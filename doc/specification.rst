@@ -310,16 +310,15 @@ Release 2.0 is a faster speed grade of release 1.2. Its core clock is 7.50 ns (1
 
 The RTL of release 2.0 is that of release 1.2 with the patch ``grade_133/rtl.patch``. Its layout is its own from synthesis on, and it is signed off by ``signoff/chert_ct_133.toml`` as the level ``chert_ct_133``. Because the outline is kept, the starting utilization follows from the grade's own cells and is recorded, 47.38% at its floorplan against 46.13% for release 1.1. The final utilization stays within the placement density of 60%.
 
-Timed at 7.50 ns, the layout of release 1.2 fails on 66 endpoints in six classes of path, all of them inside ``clk`` (record *Release 1.2's layout timed at 7.50 ns*, section Failing endpoints). Each class is closed in the RTL:
+Timed at 7.50 ns, the layout of release 1.2 fails on 66 endpoints in six classes of path, all of them inside ``clk`` (record *Release 1.2's layout timed at 7.50 ns*, section Failing endpoints). Five are closed in the RTL:
 
 - In ``filter_unit`` the shared adder for the prior, the error and the next prediction takes two cycles. The sum is registered, then saturated and written. The step sequence grows from 20 to 22 steps, the multiply-accumulate and controller steps move two steps later and the prediction three.
 - In ``cam_if`` the memory branch's idle count is taken from the ``cam_valid`` port register instead of the pin, which could not reach the branch enable beside the coarse gates in one cycle. The branch enable also holds while ``cam_ready`` is high, so the branch runs one cycle longer than ``cam_ready`` and a word taken in the last ready cycle is still written.
-- The claims and the last-word hold of ``cam_if`` take ``correlator_free``, ``capture_pending``, ``track`` and ``reference_valid`` from copies registered in the interface, one cycle old. A held last word is therefore released one cycle later after the correlator becomes free, and a capture request or ``TRACK`` must be in place one cycle earlier to count for the frame.
+- The claims and the last-word hold of ``cam_if`` take the correlator's state from registers in the interface, one cycle old: ``correlator_free``, ``capture_pending``, and ``~capture_pending & track & reference_valid`` for a search. Each holds a function that no other register holds, so that synthesis cannot merge it with a status register beside the east pins. A held last word is therefore released one cycle later after the correlator becomes free, and a capture request or ``TRACK`` must be in place one cycle earlier to count for the frame.
 - In ``corr_lane`` the clear selects after the accumulator's adder (``total`` or ``accumulator_q + total``). The accumulate-and-clear is still one cycle.
 - In ``score_unit`` a one-hot lane select register beside the lane count drives the score multiplexers.
-- ``rotator`` keeps four copies of the window shift, one for each quarter of the window, each marked so that synthesis does not merge it. They lag ``window_shift`` by one cycle, which changes only when a search is claimed, at least five cycles before the first window is taken.
 
-The lane, score-unit and rotator changes leave every cycle count as it was. The counts that move are these:
+The lane and score-unit changes leave every cycle count as it was. The path from ``window_shift_q`` into the rotator's window registers needs no change at the grade's own placement. The counts that move are these:
 
 .. list-table:: Release 1.2 and release 2.0
    :header-rows: 1

@@ -53,9 +53,11 @@ class is a register-to-register or input path inside ``clk``.
    * - camera interface, ``sof_q`` to ``claim_search_q``
      - the claim logic met ``copying`` and ``capture_pending`` from the sequencer about 1.4 ns of
        wire away, and the result came back as far
-     - ``correlator_free``, ``capture_pending``, ``track`` and ``reference_valid`` are
-       registered in the camera interface, and the claims and the last-word hold use those
-       copies, one cycle old
+     - the correlator's state is registered in the camera interface (``correlator_free``,
+       ``capture_pending``, and ``~capture_pending & track & reference_valid``), and the claims
+       and the last-word hold use those registers, one cycle old. The first version copied
+       ``reference_valid`` alone, which synthesis merged with ``sts_ref_valid_q``
+       (``runs/grade_133_first_layout.rst``)
    * - lanes, ``clear`` to ``score_q`` and ``accumulator_q``
      - the clear flag's buffer tree to twenty bits (1.3 ns) ahead of the 20-bit add
      - the clear selects after the adder (``total`` or ``accumulator_q + total``), so its tree
@@ -65,9 +67,10 @@ class is a register-to-register or input path inside ``clk``.
      - a one-hot lane select register beside the count
    * - sequencer to rotator, ``window_shift_q`` to ``window_q``
      - one 4-bit register drives the 240-bit byte rotation
-     - the rotator keeps four copies of the shift, one for each quarter of the window. They lag
-       ``window_shift`` by one cycle, which changes only when a search is claimed, at least
-       five cycles before the first window is taken
+     - none. Four copies of the shift, one for each quarter of the window, were tried first, and
+       synthesis then built a shifter for each quarter: 2,357 more instances and 0.35 m more wire
+       at placement. Without them the path keeps +0.311 ns at placement
+       (``runs/grade_133_placement.rst``)
 
 SRAM read paths
 ---------------
