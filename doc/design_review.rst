@@ -347,7 +347,7 @@ utilization.
        the outline. A check held to 46 ± 2% fails once the cells grow by about 4%.
      - minor
      - The outline is kept. The grade's starting utilization is measured from its own cells and
-       recorded (47.38% at the grade's floorplan of 494a433, against 46.13% for release 1.1),
+       recorded (46.47% at the grade's floorplan of 6bc2605, 47.38% with the first patch of 494a433, against 46.13% for release 1.1),
        and the final utilization keeps the bound of 60%.
      - own utilization script and the flow check with ``CHECK_START_BAND=none``, on the grade's
        floorplan and final layout

@@ -308,7 +308,7 @@ Speed grade: 133 MHz (release 2.0)
 
 Release 2.0 is a faster speed grade of release 1.2. Its core clock is 7.50 ns (133.3 MHz) with 0.225 ns of setup uncertainty, 3% of the period. The ring clock, the shift clocks, the hold uncertainty, the 5% derates and the port budgets in nanoseconds are those of release 1.2. The function is release 1.2's, bit-exact, and the same locked testbench checks it. The outline, pins, macros, 15 lanes, coarse gates and scan chains are those of release 1.x, so a chip can take either macro in the same slot.
 
-The RTL of release 2.0 is that of release 1.2 with the patch ``grade_133/rtl.patch``. Its layout is its own from synthesis on, and it is signed off by ``signoff/chert_ct_133.toml`` as the level ``chert_ct_133``. Because the outline is kept, the starting utilization follows from the grade's own cells and is recorded, 47.38% at its floorplan against 46.13% for release 1.1. The final utilization stays within the placement density of 60%.
+The RTL of release 2.0 is that of release 1.2 with the patch ``grade_133/rtl.patch``. Its layout is its own from synthesis on, and it is signed off by ``signoff/chert_ct_133.toml`` as the level ``chert_ct_133``. Because the outline is kept, the starting utilization follows from the grade's own cells and is recorded, 46.47% at its floorplan (6bc2605) against 46.13% for release 1.1. The final utilization stays within the placement density of 60%.
 
 Timed at 7.50 ns, the layout of release 1.2 fails on 66 endpoints in six classes of path, all of them inside ``clk`` (record *Release 1.2's layout timed at 7.50 ns*, section Failing endpoints). Five are closed in the RTL:
 

@@ -258,6 +258,51 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - clean (routing, LVS, DRC, antennas)
      - 948,017
+   * - `release 1.2 timed at 7.50 ns <grade_133_release_timing.rst>`_, 133 MHz grade
+     - 8a04516, on release 1.2's final layout
+     - timing only, no new layout
+     - −0.657 at 7.50 ns (66 endpoints in six classes)
+     - −24.5
+     - +0.089 fast
+     - not routed again
+     - not routed again
+     - release 1.2's
+   * - `first layout of the 133 MHz grade <grade_133_first_layout.rst>`_
+     - 494a433
+     - global route, stopped
+     - −0.571 (−0.279 after the tree)
+     - −1.587
+     - −1.178 slow, −0.920 fast
+     - 55
+     - not routed
+     - 972,324
+   * - `grade placement A <grade_133_placement.rst>`_, claim registers of their own
+     - ac7c0b7
+     - global route, stopped
+     - −0.941 (+0.007 placed, +0.049 after the tree)
+     - −3.537
+     - −0.543 slow, −0.696 fast
+     - 0
+     - not routed
+     - 974,140
+   * - `grade placement B <grade_133_placement.rst>`_, timing-driven global placement
+     - ac7c0b7 with ``place(timing_driven) 1``
+     - clock tree, stopped
+     - −0.114 placed
+     - −0.120 placed
+     - not repaired
+     - 0 (estimate at placement)
+     - not routed
+     - 851,968 placed
+   * - `grade placement C <grade_133_placement.rst>`_, without the rotator's shift copies, 6 threads
+     - 6bc2605
+     - global route
+     - +0.026 (−0.104 placed, +0.030 after the tree)
+     - 0
+     - +0.080 slow, +0.007 fast
+     - 0
+     - not routed
+     - 946,729
 
 Bench figures come from ``signoff run signoff/chert_ct.toml --only lock,design,bench``.
 
@@ -289,3 +334,8 @@ Bench figures come from ``signoff run signoff/chert_ct.toml --only lock,design,b
      - 3,663
      - 3,656
      - 26 of 30 (control: 19 of 20), coverage 100%
+   * - 6bc2605, 133 MHz grade (``signoff/chert_ct_133.toml``), at 7.50 ns
+     - 12 of 12
+     - 3,665
+     - 3,660
+     - 26 of 30 (control: 18 of 20), coverage 100%

@@ -210,3 +210,43 @@ of 30 over all modules, below the bar, with every survivor in release 1.1's logi
 two SRAM read-data bits, the request synchronizer's reset, ``sts_xfer`` and ``cam_if``), and the
 edge-hold mutants of both draws (``edge_hold_q`` of the ring node, ``hold_y`` of the filter unit)
 were caught. Those survivors are listed as a weakness in the README and have no test yet.
+
+Release 2.0, 133 MHz grade
+--------------------------
+
+At the grade the mutants are drawn from the grade's RTL and run on release 1.2's patched
+testbench, which is locked, at 7.50 ns
+(``signoff run signoff/chert_ct_133.toml --only lock,design,bench,coverage,mutants -j 6`` at
+6bc2605):
+
+::
+
+   PASS  coverage     lines 100% (981 of 981), branches 100% (459 of 459)
+   PASS  mutants      all: 86.667%, 26 of 30 caught (1 proved equivalent, 2 set aside); control: 90%, 18 of 20 caught
+
+The survivors over all modules are 0, 14, 17 and 31 as at the released levels, and in control
+logic 91 and a new one, 96: ``counting_awake`` inverted in ``counting_awake | ready_q``, the
+grade's branch enable of the camera interface. ``make formal-grade`` runs the proofs on the
+grade's RTL in a copy of the tree, with the filter harness given the edge-hold inputs and then
+the grade's step numbers (``eco/edge_hold/formal.patch``, ``grade_133/formal.patch``). The
+memory cover harness's invariant that a registered ``cam_valid`` comes with a cleared idle count
+is replaced by one that a taken word comes with the branch enabled, since the count now lags the
+port register by a cycle:
+
+::
+
+   PASS fit_curvature proof: sby PASS, as expected
+   PASS filter_gate proof: sby PASS, as expected
+   PASS memory_cover proof: sby PASS, as expected
+   PASS memory_gate proof: sby PASS, as expected
+   PASS claim_spacing proof: sby PASS, as expected
+   PASS copy_tail proof: sby PASS, as expected
+   PASS memory_cover difference: sby FAIL, as expected
+
+So 0, 14, 17 and 31 change no output at the grade either. Mutant 96 does change what the memory
+branch does: the ``difference`` task runs the cover property on the mutated camera interface and
+fails 20 cycles after reset, when a start-of-frame word is taken in the last ready cycle after a
+gap of exactly 16 cycles without ``cam_valid``, and the branch enable has already fallen, so the
+word's write comes on a disabled edge. The locked testbench has no pause of exactly that length
+before a frame, so mutant 96 stays listed as a survivor, with a test of such a pause for when the
+bench is unlocked after the release. Mutant 91 stays a listed miss, for the reason above.
