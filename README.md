@@ -8,6 +8,26 @@ The specification is `doc/specification.rst`, the ports, registers and ring prot
 
 ## Targets and results
 
+### Release 2.0, the 133 MHz grade (in progress, not signed off)
+
+Release 2.0 is a faster speed grade of release 1.2: the same function with `clk` at 7.50 ns (133.3 MHz), in the same outline and with the same pins (`doc/specification.rst`, section *Speed grade: 133 MHz (release 2.0)*; `grade_133/README.rst`). It is a third sign-off level, `chert_ct_133` (`signoff/chert_ct_133.toml`, with the locked `signoff/chert_ct_133.limits.toml`), built beside the released levels, which stay as they are. Release 1.2's layout timed at 7.50 ns failed on 66 endpoints in six classes, and five were closed in the RTL (`runs/grade_133_release_timing.rst`). The grade's first routed layout, at commit 6bc2605 on 8 threads (`runs/grade_133_layout.rst`, picture `runs/grade_133.png`), is not signed off: `signoff run signoff/chert_ct_133.toml` on it gave SIGNOFF FAIL with two checks failing, `slack` and `electrical`, both on nets that the router detoured through the camera strip, and the own clock-tree script failed on the memory branch. Those misses stand in `signoff/pending`. The release run from a clean clone, which must sign off all three levels, has not been made.
+
+| target | specification | measured on the grade's layout (6bc2605) | run |
+| --- | --- | --- | --- |
+| core clock | 7.50 ns, slow corner with OCV | missed: setup −1.101 ns, 6 of 13,239 endpoints (camera word registers into the frame writer) | sign-off of the dev build |
+| hold at the fast corner | met | met: +0.062 ns fast (flow's report) | flow's final report |
+| slew, capacitance | the kit's limits | missed on the same detoured nets (928 fF at `u_corr_seq.reference_write_data_q[18]`) | sign-off of the dev build |
+| clock tree | 3.0 ns insertion, 2.0 ns below the coarse gates, branch means within 0.15 ns | missed on the memory branch: 3.261 ns, 2.191 ns, +0.292 ns | own script clock_tree |
+| SRAM read lead (512-word macros) | 0.2 ns at least, slow corner | 0.631 ns | own script clock_tree |
+| loop delay, frame interval | 3,800 cycles at most (28.5 µs) | 3,665 and 3,660 cycles on the final netlist (27.49 and 27.45 µs) | own script loop_delay |
+| idle power | 15% of full load at most | 4.5% typical (3.454 of 77.378 mW) | own script idle_power |
+| utilization | starting recorded, final 60% at most | 46.47% starting, 56.31% final | own script utilization |
+| scan | every flip-flop, 9 chains | six chains of 728, two of 727 and one of 492 shift through on the final netlist | own script scan_shift |
+| pins | identical to release 1.2's | every signal and supply pin equal to release 1.2's LEF (`lef/pins_as_reference`), 88 read-back checks passing | `make handoff-grade handoff-check-grade` |
+| function | release 1.2's, bit-exact | the locked testbench passes all 12 runs at 7.50 ns; coverage 100%; mutants 26 of 30 and 18 of 20 | `signoff run --only lock,design,bench,coverage,mutants` |
+
+### Release 1.2
+
 Release 1.2 adds `CTRL` bit 1 `EDGE_HOLD`, with which an axis whose minimum lies on the search edge, or whose curvature is zero, coasts in the predictor and holds its controller and command (`doc/specification.rst`, section *Edge hold (release 1.2)*). It is made as a functional ECO on the routed database of release 1.1 (`eco/edge_hold/README.rst`, `runs/eco_edge_hold.rst`): release 1.1's RTL, testbench, model, flow and layout stay as they are and rebuildable, and the change is a second sign-off level, `chert_ct_edge_hold` (`signoff/chert_ct_edge_hold.toml`), with the same locked limits and a `[frozen]` table against release 1.1's final database. Release 1.2 is commit 7ba9603, signed off: both levels gave SIGNOFF PASS with `--record` (release level 29 checks, ECO level 30 with `frozen`) and again with `--release` (30 and 31 checks), and every own script passed at both (`runs/release_1_2.rst`). Later commits change only the README and records. Release 1.1 is commit 3ec75b3 (layout of 75474fd, `runs/release_1_1.rst`) and release 1.0 commit 64cad52 (`runs/release_1_0.rst`); both stay buildable from their commits.
 
 The table gives the ECO level, release 1.2. Its figures come from the sign-off of 7ba9603 (the two commands of `make signoff SIGNOFF_FLAGS=--record`, then `make signoff-release`, on a clone whose build began empty) unless a row says otherwise; release 1.1's own figures are in its record.
@@ -59,16 +79,17 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 
     make test
 
-runs, in two lanes side by side, the flow through placement with its floorplan, scan and constraint checks (`make ci-flow`) and `signoff run --early` on release 1.1's placed database, and beside it the model's unit tests, `signoff run signoff/chert_ct.toml --only lock,design,bench`, `signoff run signoff/chert_ct_edge_hold.toml --only lock,design,bench,coverage,mutants` on the patched copies, and `signoff run --early` of the ECO level on its resynthesized netlist. Release 1.1's RTL and testbench do not change, so coverage and mutants run on the ECO level alone. A rehearsal of `.ci/run` from a clean clone with an empty `HOME` passed in 14.3 minutes at 14a489d with the lanes' default threads, 8 and 6 (`CI_FLOW_THREADS`, `CI_BENCH_THREADS`), on a machine without other runs.
+runs, in two lanes side by side, the 133 MHz grade's flow through placement with its floorplan, scan and constraint checks (`make grade-133-check-flow`) and `signoff run --early` on its placed database, and beside it the model's unit tests, `signoff run signoff/chert_ct.toml --only lock,design,bench` with `signoff run --early` of release 1.1 on its synthesized netlist, `signoff run signoff/chert_ct_edge_hold.toml --only lock,design,bench,coverage,mutants` on the patched copies with `signoff run --early` of the ECO level on its resynthesized netlist, and `signoff run signoff/chert_ct_133.toml --only lock,design,bench,coverage,mutants` on the grade's RTL. The released layouts do not change, so their flow runs in `make signoff` alone (`make test-flow-lane` runs release 1.1's flow through placement with its checks), and their RTL and testbench are frozen, so coverage and mutants run on the ECO level and the grade. A rehearsal of `.ci/run` from a clean clone of ac7c0b7 with an empty `HOME` passed in 15.5 minutes with the lanes' default threads, 8 and 6 (`CI_GRADE_THREADS`, `CI_BENCH_THREADS`), while a layout of 8 threads shared the machine.
 
-| check | release 1.1 (`chert_ct`) | release 1.2 ECO level (`chert_ct_edge_hold`) |
-| --- | --- | --- |
-| lock, design, bench | CI and `make signoff` | CI and `make signoff` |
-| coverage, mutants | `make signoff` | CI and `make signoff` |
-| design file of the ECO level against release 1.1's | not applicable | CI |
-| early check | CI, on the placed database | CI, on the resynthesized netlist |
-| every other check of the command, and the own scripts | `make signoff` | `make signoff` |
+| check | release 1.1 (`chert_ct`) | release 1.2 ECO level (`chert_ct_edge_hold`) | release 2.0 grade (`chert_ct_133`) |
+| --- | --- | --- | --- |
+| lock, design, bench | CI and `make signoff` | CI and `make signoff` | CI and `make signoff` |
+| coverage, mutants | `make signoff` | CI and `make signoff` | CI and `make signoff` |
+| design file of the ECO level against release 1.1's | not applicable | CI | not applicable |
+| flow through placement with the floorplan, scan and constraint checks | `make test-flow-lane` | not applicable (an ECO on the routed layout) | CI |
+| early check | CI, on the synthesized netlist | CI, on the resynthesized netlist | CI, on the placed database |
+| every other check of the command, and the own scripts | `make signoff` | `make signoff` | `make signoff` |
 
 ## Build and sign-off
 
-The flow's stages are `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `fill`, `eco` and `final`; each writes a checkpoint database under `build/flow/` and is remade only when the contents of its inputs or settings change (`flow/README.rst`). `make eco-edge-hold` applies the patches of `eco/edge_hold/` to copies in `build/eco_edge_hold/src/`, synthesizes the patched RTL with the release's own script, and runs the ECO's stages on `build/flow/final.odb` to `build/eco_edge_hold/flow/` (`eco/edge_hold/README.rst`). `make signoff` builds both levels, runs the two sign-off commands side by side and then the project's own scripts in `tests/signoff/` on each level (`make signoff-scripts`, `make signoff-scripts-edge-hold`); `SIGNOFF_FLAGS=--record` renews both levels' rows of `runs/signoff.csv`, and `make signoff-release` runs `signoff run --release` on both levels of the build at hand. From a clean checkout release 1.1 alone took 85 minutes on 8 threads at 64cad52, 49 minutes of it the layout, on a machine without other runs; at 7ba9603 the ECO level's build took 28 minutes, each sign-off command 42 and the own scripts of both levels 22 (`runs/release_1_2.rst`). `make handoff` writes the GDS, an abstract LEF with antenna data, Liberty models of both modes at the slow and fast corners (late and early), the netlist and the netlists with supplies (Verilog and CDL), SPEF at the slow and fast corners, the SDC of both modes and the scan chains to `build/handoff/`, and `make handoff-check` reads them back (`tests/handoff/README.rst`); `make handoff-edge-hold` and `make handoff-check-edge-hold` do the same for the ECO level in `build/handoff_edge_hold/`. `make check-loads` finds outputs that drive nothing on any database, and `make formal` and `make formal-edge-hold` run the mutant proofs.
+The flow's stages are `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `fill`, `eco` and `final`; each writes a checkpoint database under `build/flow/` and is remade only when the contents of its inputs or settings change (`flow/README.rst`). `make eco-edge-hold` applies the patches of `eco/edge_hold/` to copies in `build/eco_edge_hold/src/`, synthesizes the patched RTL with the release's own script, and runs the ECO's stages on `build/flow/final.odb` to `build/eco_edge_hold/flow/` (`eco/edge_hold/README.rst`). `make grade-133` builds the 133 MHz grade: it applies `grade_133/rtl.patch` to release 1.2's patched RTL in `build/grade_133/src/` and runs the release's own flow scripts, with the grade's constraints and settings, in a tree of their own that writes to `build/grade_133/flow/` (`grade_133/README.rst`). `make signoff` builds the three levels, runs the three sign-off commands side by side and then the project's own scripts in `tests/signoff/` on each level (`make signoff-scripts`, `make signoff-scripts-edge-hold`, `make signoff-scripts-grade`); `SIGNOFF_FLAGS=--record` renews every level's rows of `runs/signoff.csv`, and `make signoff-release` runs `signoff run --release` on every level of the build at hand. From a clean checkout release 1.1 alone took 85 minutes on 8 threads at 64cad52, 49 minutes of it the layout, on a machine without other runs; at 7ba9603 the ECO level's build took 28 minutes, each sign-off command 42 and the own scripts of both levels 22 (`runs/release_1_2.rst`). `make handoff` writes the GDS, an abstract LEF with antenna data, Liberty models of both modes at the slow and fast corners (late and early), the netlist and the netlists with supplies (Verilog and CDL), SPEF at the slow and fast corners, the SDC of both modes and the scan chains to `build/handoff/`, and `make handoff-check` reads them back (`tests/handoff/README.rst`); `make handoff-edge-hold` and `make handoff-check-edge-hold` do the same for the ECO level in `build/handoff_edge_hold/`, and `make handoff-grade` and `make handoff-check-grade` for the grade in `build/grade_133/handoff/`, where the read-back also compares every pin of the grade's LEF with release 1.2's (`lef/pins_as_reference`). `make check-loads` finds outputs that drive nothing on any database, and `make formal`, `make formal-edge-hold` and `make formal-grade` run the mutant proofs.
