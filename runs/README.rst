@@ -303,6 +303,15 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - not routed
      - 946,729
+   * - `first routed layout of the 133 MHz grade <grade_133_layout.rst>`_
+     - 6bc2605, 8 threads
+     - final; sign-off FAIL (slack, electrical, record), 27 passing; own scripts 6 PASS, clock_tree FAIL, 1 N/A
+     - −1.101 (sign-off)
+     - −4.446 (6 endpoints)
+     - +0.093 (sign-off)
+     - 0
+     - clean (routing, LVS, DRC, antennas)
+     - 960,719
 
 Bench figures come from ``signoff run signoff/chert_ct.toml --only lock,design,bench``.
 

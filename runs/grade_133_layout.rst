@@ -124,5 +124,39 @@ The six endpoints are the last violations, so they are for an ECO on this routed
 the two delay cells of each word bit moved onto the straight path between its registers and
 the five nets routed again with their neighbours held, or the delay taken on the capture side
 by a clock-tree change that brings the frame writer's branch in line with the camera
-interface's. The sign-off of this database and the own scripts on it are recorded in the
-README.
+interface's.
+
+Sign-off of this database
+-------------------------
+
+``signoff run signoff/chert_ct_133.toml -j 10`` on this build (not a clean clone), with the own
+scripts (``make signoff-scripts-grade``) beside it:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 68 pins over; worst hold12207/A 6.042 ns (at most 2.507)
+         fail capacitance/func/slow_1p08V_125C: 26 pins over; worst u_corr_seq.reference_write_data_q[18]_reg/Q 927.7 fF (at most 300)
+         fail slew/func/fast_1p32V_m40C: 4 pins over; worst u_ref_odd.u_sram/A_DIN[31] 0.7431 ns (at most 0.38)
+   FAIL  slack        41 of 42 items passed
+         fail setup/func/slow_1p08V_125C: -1.101 ns (at least 0), u_cam_if.data_q[35]_reg/Q to u_frame_writer.write_data_q[35]_reg/D; 6 of 13239 endpoints miss, by 4.446 ns in all
+   PASS  drc          3 of 3 items passed, 2152 s
+   PASS  lvs          12 of 12 items passed, 1012 s
+   ERROR record       runs/signoff.csv has no row for chert_ct_133
+   SIGNOFF FAIL chert_ct_133 (not signed off): 27 passed; failed: slack, electrical, record
+
+   PASS scan_shift: 9 chains shifted (728 728 727 728 728 728 727 728 492)
+   PASS reset_x: no control output unknown after both resets
+   PASS loop_delay: loop_cycles 3665, frame_cycles 3660 (at most 3800)
+   PASS idle_power: idle 3.454 mW, full load 77.378 mW, 4.5% (at most 15%)
+   PASS utilization: starting 46.47% (recorded, the outline kept), 56.31% final (at most 60.0%)
+   FAIL clock_tree: 5 limits missed; insertion 3.261 ns at slow memory (limit 3.0); below the coarse gate 2.191 ns at slow memory (limit 2.0); branch mean 0.292 ns at slow memory (limit 0.15); SRAM read lead 0.631 ns at slow u_live_b1_odd (at least 0.200)
+   PASS no_topmetal2: 0 shapes on TopMetal2
+   N/A clock_slew: no file in grade_133/sdc limits the slew on clock paths
+
+Every failing item lies on the camera strip's routing: the same detoured word nets, the
+reference SRAM inputs' nets that cross the strip, and the memory branch, whose clock nets to the
+frame writer the ECO stage's route moved. Hold is met at sign-off (+0.093 ns), sign-off's power
+figure is 84.747 mW, and the hand-off views of this database read back with 88 checks passing,
+every pin equal to release 1.2's LEF (``make handoff-grade handoff-check-grade``, with release
+1.2's LEF from the ECO level's hand-off of the earlier build of the same layout).

@@ -10,13 +10,14 @@ The specification is `doc/specification.rst`, the ports, registers and ring prot
 
 ### Release 2.0, the 133 MHz grade (in progress, not signed off)
 
-Release 2.0 is a faster speed grade of release 1.2: the same function with `clk` at 7.50 ns (133.3 MHz), in the same outline and with the same pins (`doc/specification.rst`, section *Speed grade: 133 MHz (release 2.0)*; `grade_133/README.rst`). It is a third sign-off level, `chert_ct_133` (`signoff/chert_ct_133.toml`, with the locked `signoff/chert_ct_133.limits.toml`), built beside the released levels, which stay as they are. Release 1.2's layout timed at 7.50 ns failed on 66 endpoints in six classes, and five were closed in the RTL (`runs/grade_133_release_timing.rst`). The grade's first routed layout, at commit 6bc2605 on 8 threads (`runs/grade_133_layout.rst`, picture `runs/grade_133.png`), is not signed off: `signoff run signoff/chert_ct_133.toml` on it gave SIGNOFF FAIL with two checks failing, `slack` and `electrical`, both on nets that the router detoured through the camera strip, and the own clock-tree script failed on the memory branch. Those misses stand in `signoff/pending`. The release run from a clean clone, which must sign off all three levels, has not been made.
+Release 2.0 is a faster speed grade of release 1.2: the same function with `clk` at 7.50 ns (133.3 MHz), in the same outline and with the same pins (`doc/specification.rst`, section *Speed grade: 133 MHz (release 2.0)*; `grade_133/README.rst`). It is a third sign-off level, `chert_ct_133` (`signoff/chert_ct_133.toml`, with the locked `signoff/chert_ct_133.limits.toml`), built beside the released levels, which stay as they are. Release 1.2's layout timed at 7.50 ns failed on 66 endpoints in six classes, and five were closed in the RTL (`runs/grade_133_release_timing.rst`). The grade's first routed layout, at commit 6bc2605 on 8 threads (`runs/grade_133_layout.rst`, picture `runs/grade_133.png`), is not signed off: `signoff run signoff/chert_ct_133.toml -j 10` on it gave SIGNOFF FAIL with 27 checks passing, DRC and LVS among them, and three failing: `slack` and `electrical`, both on nets that the router detoured through the camera strip, and `record`, since `runs/signoff.csv` has no row for the grade until it is signed off. The own clock-tree script failed on the memory branch. Those misses stand in `signoff/pending`. The release run from a clean clone, which must sign off all three levels, has not been made.
 
 | target | specification | measured on the grade's layout (6bc2605) | run |
 | --- | --- | --- | --- |
-| core clock | 7.50 ns, slow corner with OCV | missed: setup −1.101 ns, 6 of 13,239 endpoints (camera word registers into the frame writer) | sign-off of the dev build |
-| hold at the fast corner | met | met: +0.062 ns fast (flow's report) | flow's final report |
-| slew, capacitance | the kit's limits | missed on the same detoured nets (928 fF at `u_corr_seq.reference_write_data_q[18]`) | sign-off of the dev build |
+| core clock | 7.50 ns, slow corner with OCV | missed: setup −1.101 ns, 6 of 13,239 endpoints (camera word registers into the frame writer) | sign-off of the working build |
+| hold | met at both corners | met: +0.093 ns | sign-off of the working build |
+| power | about 84 mW typical at 7.50 ns (estimate of the plan) | 84.747 mW (sign-off's power figure) | sign-off of the working build |
+| slew, capacitance | the kit's limits | missed on the same detoured nets (928 fF at `u_corr_seq.reference_write_data_q[18]`) | sign-off of the working build |
 | clock tree | 3.0 ns insertion, 2.0 ns below the coarse gates, branch means within 0.15 ns | missed on the memory branch: 3.261 ns, 2.191 ns, +0.292 ns | own script clock_tree |
 | SRAM read lead (512-word macros) | 0.2 ns at least, slow corner | 0.631 ns | own script clock_tree |
 | loop delay, frame interval | 3,800 cycles at most (28.5 µs) | 3,665 and 3,660 cycles on the final netlist (27.49 and 27.45 µs) | own script loop_delay |
@@ -61,11 +62,15 @@ The RTL is frozen at commit 0c56f14. It gives 784,928 µm² of standard cells wi
 
 ## Closed and open
 
-Closed: the specification, interface and review documents, with the design review's R1 to R12, S1 to S3, C1 to C3 and K1 to K5 for the clock-tree closure, V1 to V11 of the review of release 1.0 and E1 to E3 of the edge-hold ECO; the bit-exact model and its cases; the whole RTL at full size, with one clock gate for each lane since fb23103; the self-checking testbench, whose 12 runs pass with 100% line and branch coverage at both levels (the bench check counts 16 items: the 12 runs, the design instance, the two clocks and the reset); at the ECO level its eleven edge-hold tests run inside five of those runs after release 1.1's own tests; the mutants check at both levels, with 26 of 30 caught over all modules and 19 of 20 in control logic, and SBY proofs that mutants 0, 14, 17 and 31 change no output (`make formal`, and on the patched modules `make formal-edge-hold`; `runs/mutants.rst`); the constraints by mode; the whole flow from synthesis to GDS; the edge-hold ECO as scripted stages on release 1.1's database; the clock tree against the closure plan's limits; SIGNOFF PASS at both levels with every own script passing on a clean clone; the hand-off views of both releases and their read-back; releases 1.0, 1.1 and 1.2; RTL freeze; CI. `signoff/pending` is empty.
+Closed: the specification, interface and review documents, with the design review's R1 to R12, S1 to S3, C1 to C3 and K1 to K5 for the clock-tree closure, V1 to V11 of the review of release 1.0 and E1 to E3 of the edge-hold ECO; the bit-exact model and its cases; the whole RTL at full size, with one clock gate for each lane since fb23103; the self-checking testbench, whose 12 runs pass with 100% line and branch coverage at both levels (the bench check counts 16 items: the 12 runs, the design instance, the two clocks and the reset); at the ECO level its eleven edge-hold tests run inside five of those runs after release 1.1's own tests; the mutants check at both levels, with 26 of 30 caught over all modules and 19 of 20 in control logic, and SBY proofs that mutants 0, 14, 17 and 31 change no output (`make formal`, and on the patched modules `make formal-edge-hold`; `runs/mutants.rst`); the constraints by mode; the whole flow from synthesis to GDS; the edge-hold ECO as scripted stages on release 1.1's database; the clock tree against the closure plan's limits; SIGNOFF PASS at both levels with every own script passing on a clean clone; the hand-off views of both releases and their read-back; releases 1.0, 1.1 and 1.2; RTL freeze; CI. For release 2.0: the timing of release 1.2's layout at 7.50 ns with the fix for each class, the grade's RTL patch with the locked testbench passing, its constraints by mode, settings, make rules and flow tree, its layout through the final database and GDS, its hand-off views with the pin comparison against release 1.2's LEF, the clock-tree script's SRAM read lead (seen to fail at 1.0 ns on release 1.2's layout), the mutant proofs on its RTL (`make formal-grade`), the design review's G1 to G3, and CI on all three levels.
 
-Open: nothing is listed. These weaknesses are known and stay open:
+Open: release 2.0 is not signed off. `signoff/pending` lists the grade's misses on its first routed layout: `slack` and `electrical`, on camera-strip nets that the ECO stage's route detoured, and the own clock-tree script's memory branch (`runs/grade_133_layout.rst`). The next step is an ECO on that routed database for those nets, then the release run from a clean clone with `make signoff SIGNOFF_FLAGS=--record` at all three levels and `make signoff-release`, and `runs/release_2_0.rst` with the table against release 1.2. The figures of the release 2.0 table come from the working build of 6bc2605, not from a clean clone.
 
-- Mutant 91 survives at both levels and is a listed miss: it answers a score read one core cycle sooner after a fit, which the interface leaves open, so no test written from it can catch it (`runs/mutants.rst`).
+These weaknesses are known and stay open:
+
+- At the grade mutant 96 survives (the camera interface's branch enable with `counting_awake` inverted). `make formal-grade` shows that it can put a word's write on a disabled edge after a pause of exactly 16 cycles, which the locked testbench does not make; it stays listed until the bench is unlocked after the release (`runs/mutants.rst`).
+
+- Mutant 91 survives at every level and is a listed miss: it answers a score read one core cycle sooner after a fit, which the interface leaves open, so no test written from it can catch it (`runs/mutants.rst`).
 - Another draw of mutants at the ECO level (`--seed 3`) catches 24 of 30 over all modules, below the bar; its survivors are all in release 1.1's logic (`corr_seq`, two SRAM read-data bits, the request synchronizer's reset, `sts_xfer`, `cam_if`). The default draw passes, and the second draw (`--seed 2`) catches 28 of 30 and 17 of 20. One of those survivors, `u_score.read_data_q[19]` stuck at 0, looks catchable by reading every score after the maximum-score case.
 - The model's unit tests (`tests/test_model.py`) cover release 1.1's model only. The patched model is checked by the edge-hold case generator, which requires the case with `EDGE_HOLD` clear to equal release 1.1's model exactly and every case with it set to differ, and by the bench against the RTL.
 - The ECO moved three existing loads behind new buffers where every copy of a signal was at the fanout limit, and the router moved wires of neighbouring nets, so the block's worst setup fell from +0.642 to +0.568 ns, now on the filter's shared adder (`runs/eco_edge_hold.rst`).
@@ -79,7 +84,7 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 
     make test
 
-runs, in two lanes side by side, the 133 MHz grade's flow through placement with its floorplan, scan and constraint checks (`make grade-133-check-flow`) and `signoff run --early` on its placed database, and beside it the model's unit tests, `signoff run signoff/chert_ct.toml --only lock,design,bench` with `signoff run --early` of release 1.1 on its synthesized netlist, `signoff run signoff/chert_ct_edge_hold.toml --only lock,design,bench,coverage,mutants` on the patched copies with `signoff run --early` of the ECO level on its resynthesized netlist, and `signoff run signoff/chert_ct_133.toml --only lock,design,bench,coverage,mutants` on the grade's RTL. The released layouts do not change, so their flow runs in `make signoff` alone (`make test-flow-lane` runs release 1.1's flow through placement with its checks), and their RTL and testbench are frozen, so coverage and mutants run on the ECO level and the grade. A rehearsal of `.ci/run` from a clean clone of ac7c0b7 with an empty `HOME` passed in 15.5 minutes with the lanes' default threads, 8 and 6 (`CI_GRADE_THREADS`, `CI_BENCH_THREADS`), while a layout of 8 threads shared the machine.
+runs, in two lanes side by side, the 133 MHz grade's flow through placement with its floorplan, scan and constraint checks (`make grade-133-check-flow`) and `signoff run --early` on its placed database, and beside it the model's unit tests, `signoff run signoff/chert_ct.toml --only lock,design,bench` with `signoff run --early` of release 1.1 on its synthesized netlist, `signoff run signoff/chert_ct_edge_hold.toml --only lock,design,bench,coverage,mutants` on the patched copies with `signoff run --early` of the ECO level on its resynthesized netlist, and `signoff run signoff/chert_ct_133.toml --only lock,design,bench,coverage,mutants` on the grade's RTL. The released layouts do not change, so their flow runs in `make signoff` alone (`make test-flow-lane` runs release 1.1's flow through placement with its checks), and their RTL and testbench are frozen, so coverage and mutants run on the ECO level and the grade. A rehearsal of `.ci/run` from a clean clone of 4800a32 with an empty `HOME` passed in 16.6 minutes with the lanes' default threads, 8 and 6 (`CI_GRADE_THREADS`, `CI_BENCH_THREADS`), while the grade's sign-off shared the machine (15.5 minutes at ac7c0b7 beside a layout run).
 
 | check | release 1.1 (`chert_ct`) | release 1.2 ECO level (`chert_ct_edge_hold`) | release 2.0 grade (`chert_ct_133`) |
 | --- | --- | --- | --- |
