@@ -1,3 +1,11 @@
 # synthesis at the grade's period
 set synth(clock_period_ps) 7500
 set synth(abc_script) {+strash;dch,-f;map,-D,7500;topo;stime,-c;upsize,-c,-D,7500;dnsize,-c,-D,7500;stime,-c}
+
+# clock ECO on the routed layout (grade_133/clock_eco.tcl)
+set eco(clock_mean_late_ns) 0.05
+set eco(clock_reach_um) 300.0
+set eco(clock_tolerance_ns) 0.03
+# 1.95 ns, the closure plan's 2.0 ns less a margin, as a late arrival with the 5% derate
+set eco(clock_below_ns) 2.05
+set eco(clock_chain_trims) 3
