@@ -9,20 +9,7 @@ set_layer_parasitics
 set_dont_use_cells
 set_routing_adjustments
 
-# extraction with the kit's rules, in an openroad of its own on the database file, as in the
-# ECO stage (flow/scripts/eco.tcl)
-proc extract {odb spef} {
-    global out
-    set script $out/clock_eco_extract.tcl
-    set handle [open $script w]
-    puts $handle [list read_db $odb]
-    puts $handle "define_process_corner -ext_model_index 0 X"
-    puts $handle [list extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules]
-    puts $handle [list write_spef $out/$spef]
-    close $handle
-    exec {*}[auto_execok openroad] -no_init -exit $script > $out/[file rootname $spef].log 2>@1
-    read_extraction $out/$spef
-}
+source grade_133/extract.tcl
 
 proc arrival {pin} {
     set value [get_property [get_pins $pin] arrival_max_rise]
