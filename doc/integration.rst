@@ -946,8 +946,9 @@ For the chip the grade differs in these points:
   Release 2.0). After a pause ``cam_ready`` rises two cycles after ``cam_valid`` instead of one,
   a last word held for the correlator waits one cycle longer, and ``mir_valid`` comes two cycles
   later. The loop delay stays within 3,800 cycles, which is 28.5 µs at this clock.
-- Power rises with the clock. Scaled from release 1.2's 74.2 mW, the grade is estimated at about
-  84 mW at the typical corner.
+- Power rises with the clock: the sign-off's figure for the grade's working build is 84.4 mW at
+  the typical corner, against 74.2 mW for release 1.2 (record *Clock and SRAM input ECOs of the
+  133 MHz grade*). Idle power stays at 4.5% of full load.
 - The grade is built from synthesis on, so its hold buffers, clock insertion, parasitics, Liberty
   models, netlists and scan chain lengths are its own, and the figures of the other sections of
   this manual do not apply to it.

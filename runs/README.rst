@@ -312,6 +312,15 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - clean (routing, LVS, DRC, antennas)
      - 960,719
+   * - `clock and SRAM input ECOs of the grade <grade_133_clock_eco.rst>`_
+     - c4ed719 on the layout of 6bc2605 through fill, 8 threads
+     - final; sign-off FAIL on record alone, 29 passing; own scripts 7 PASS, 1 N/A
+     - +0.245 (sign-off)
+     - 0
+     - +0.099 (sign-off)
+     - 0
+     - clean (routing, LVS, DRC, antennas)
+     - 960,161
 
 Bench figures come from ``signoff run signoff/chert_ct.toml --only lock,design,bench``.
 

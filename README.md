@@ -8,21 +8,21 @@ The specification is `doc/specification.rst`, the ports, registers and ring prot
 
 ## Targets and results
 
-### Release 2.0, the 133 MHz grade (in progress, not signed off)
+### Release 2.0, the 133 MHz grade (signed off on the working build, release run in progress)
 
-Release 2.0 is a faster speed grade of release 1.2: the same function with `clk` at 7.50 ns (133.3 MHz), in the same outline and with the same pins (`doc/specification.rst`, section *Speed grade: 133 MHz (release 2.0)*; `grade_133/README.rst`). It is a third sign-off level, `chert_ct_133` (`signoff/chert_ct_133.toml`, with the locked `signoff/chert_ct_133.limits.toml`), built beside the released levels, which stay as they are. Release 1.2's layout timed at 7.50 ns failed on 66 endpoints in six classes, and five were closed in the RTL (`runs/grade_133_release_timing.rst`). The grade's first routed layout, at commit 6bc2605 on 8 threads (`runs/grade_133_layout.rst`, picture `runs/grade_133.png`), is not signed off: `signoff run signoff/chert_ct_133.toml -j 10` on it gave SIGNOFF FAIL with 27 checks passing, DRC and LVS among them, and three failing: `slack` and `electrical`, both on nets that the router detoured through the camera strip, and `record`, since `runs/signoff.csv` has no row for the grade until it is signed off. The own clock-tree script failed on the memory branch. Those misses stand in `signoff/pending`. The release run from a clean clone, which must sign off all three levels, has not been made.
+Release 2.0 is a faster speed grade of release 1.2: the same function with `clk` at 7.50 ns (133.3 MHz), in the same outline and with the same pins (`doc/specification.rst`, section *Speed grade: 133 MHz (release 2.0)*; `grade_133/README.rst`). It is a third sign-off level, `chert_ct_133` (`signoff/chert_ct_133.toml`, with the locked `signoff/chert_ct_133.limits.toml`), built beside the released levels, which stay as they are. Release 1.2's layout timed at 7.50 ns failed on 66 endpoints in six classes, and five were closed in the RTL (`runs/grade_133_release_timing.rst`). The grade's first routed layout (`runs/grade_133_layout.rst`) missed the slack on camera-strip nets that the ECO stage's route detoured, and the clock-tree limits on the memory branch. Two stages of the grade's own closed both on that routed database: a clock ECO ahead of the ECO stage and an SRAM input ECO after it (`runs/grade_133_clock_eco.rst`). On that working build (the layout of 6bc2605 through fill, the two new stages and the final stage of c4ed719, 8 threads), `signoff run signoff/chert_ct_133.toml -j 4` gave 29 checks passing, DRC, LVS, slack, electrical and IR among them, and failed only `record`, since `runs/signoff.csv` has no row for the grade until the release run records it; every own script passed. The release run from a clean clone of c4ed719, which must sign off all three levels, was started and has not ended; until it has, release 2.0 is not released. The picture is `runs/grade_133.png`.
 
-| target | specification | measured on the grade's layout (6bc2605) | run |
+| target | specification | measured on the working build | run |
 | --- | --- | --- | --- |
-| core clock | 7.50 ns, slow corner with OCV | missed: setup −1.101 ns, 6 of 13,239 endpoints (camera word registers into the frame writer) | sign-off of the working build |
-| hold | met at both corners | met: +0.093 ns | sign-off of the working build |
-| power | about 84 mW typical at 7.50 ns (estimate of the plan) | 84.747 mW (sign-off's power figure) | sign-off of the working build |
-| slew, capacitance | the kit's limits | missed on the same detoured nets (928 fF at `u_corr_seq.reference_write_data_q[18]`) | sign-off of the working build |
-| clock tree | 3.0 ns insertion, 2.0 ns below the coarse gates, branch means within 0.15 ns | missed on the memory branch: 3.261 ns, 2.191 ns, +0.292 ns | own script clock_tree |
-| SRAM read lead (512-word macros) | 0.2 ns at least, slow corner | 0.631 ns | own script clock_tree |
+| core clock | 7.50 ns, slow corner with OCV | met: setup +0.245 ns | sign-off of the working build |
+| hold | met at both corners | met: +0.099 ns | sign-off of the working build |
+| power | about 84 mW typical at 7.50 ns (estimate of the plan) | 84.382 mW (sign-off's power figure) | sign-off of the working build |
+| slew, capacitance | the kit's limits | met; worst SRAM input 0.478 ns in the flow's timing (limit 0.595 ns) | sign-off of the working build |
+| clock tree | 3.0 ns insertion, 2.0 ns below the coarse gates, branch means within 0.15 ns | met: latest register 2.968 ns, 1.960 ns below the array gate, branch means within 0.074 ns | own script clock_tree |
+| SRAM read lead (512-word macros) | 0.2 ns at least, slow corner | 0.646 ns | own script clock_tree |
 | loop delay, frame interval | 3,800 cycles at most (28.5 µs) | 3,665 and 3,660 cycles on the final netlist (27.49 and 27.45 µs) | own script loop_delay |
-| idle power | 15% of full load at most | 4.5% typical (3.454 of 77.378 mW) | own script idle_power |
-| utilization | starting recorded, final 60% at most | 46.47% starting, 56.31% final | own script utilization |
+| idle power | 15% of full load at most | 4.5% typical (3.444 of 76.989 mW) | own script idle_power |
+| utilization | starting recorded, final 60% at most | 46.47% starting, 56.28% final | own script utilization |
 | scan | every flip-flop, 9 chains | six chains of 728, two of 727 and one of 492 shift through on the final netlist | own script scan_shift |
 | pins | identical to release 1.2's | every signal and supply pin equal to release 1.2's LEF (`lef/pins_as_reference`), 88 read-back checks passing | `make handoff-grade handoff-check-grade` |
 | function | release 1.2's, bit-exact | the locked testbench passes all 12 runs at 7.50 ns; coverage 100%; mutants 26 of 30 and 18 of 20 | `signoff run --only lock,design,bench,coverage,mutants` |
@@ -62,9 +62,9 @@ The RTL is frozen at commit 0c56f14. It gives 784,928 µm² of standard cells wi
 
 ## Closed and open
 
-Closed: the specification, interface and review documents, with the design review's R1 to R12, S1 to S3, C1 to C3 and K1 to K5 for the clock-tree closure, V1 to V11 of the review of release 1.0 and E1 to E3 of the edge-hold ECO; the bit-exact model and its cases; the whole RTL at full size, with one clock gate for each lane since fb23103; the self-checking testbench, whose 12 runs pass with 100% line and branch coverage at both levels (the bench check counts 16 items: the 12 runs, the design instance, the two clocks and the reset); at the ECO level its eleven edge-hold tests run inside five of those runs after release 1.1's own tests; the mutants check at both levels, with 26 of 30 caught over all modules and 19 of 20 in control logic, and SBY proofs that mutants 0, 14, 17 and 31 change no output (`make formal`, and on the patched modules `make formal-edge-hold`; `runs/mutants.rst`); the constraints by mode; the whole flow from synthesis to GDS; the edge-hold ECO as scripted stages on release 1.1's database; the clock tree against the closure plan's limits; SIGNOFF PASS at both levels with every own script passing on a clean clone; the hand-off views of both releases and their read-back; releases 1.0, 1.1 and 1.2; RTL freeze; CI. For release 2.0: the timing of release 1.2's layout at 7.50 ns with the fix for each class, the grade's RTL patch with the locked testbench passing, its constraints by mode, settings, make rules and flow tree, its layout through the final database and GDS, its hand-off views with the pin comparison against release 1.2's LEF, the clock-tree script's SRAM read lead (seen to fail at 1.0 ns on release 1.2's layout), the mutant proofs on its RTL (`make formal-grade`), the design review's G1 to G3, and CI on all three levels.
+Closed: the specification, interface and review documents, with the design review's R1 to R12, S1 to S3, C1 to C3 and K1 to K5 for the clock-tree closure, V1 to V11 of the review of release 1.0 and E1 to E3 of the edge-hold ECO; the bit-exact model and its cases; the whole RTL at full size, with one clock gate for each lane since fb23103; the self-checking testbench, whose 12 runs pass with 100% line and branch coverage at both levels (the bench check counts 16 items: the 12 runs, the design instance, the two clocks and the reset); at the ECO level its eleven edge-hold tests run inside five of those runs after release 1.1's own tests; the mutants check at both levels, with 26 of 30 caught over all modules and 19 of 20 in control logic, and SBY proofs that mutants 0, 14, 17 and 31 change no output (`make formal`, and on the patched modules `make formal-edge-hold`; `runs/mutants.rst`); the constraints by mode; the whole flow from synthesis to GDS; the edge-hold ECO as scripted stages on release 1.1's database; the clock tree against the closure plan's limits; SIGNOFF PASS at both levels with every own script passing on a clean clone; the hand-off views of both releases and their read-back; releases 1.0, 1.1 and 1.2; RTL freeze; CI. For release 2.0: the timing of release 1.2's layout at 7.50 ns with the fix for each class, the grade's RTL patch with the locked testbench passing, its constraints by mode, settings, make rules and flow tree, its layout through the final database and GDS with the clock ECO and the SRAM input ECO as stages of its own, every sign-off check but `record` and every own script on the working build, its hand-off views with the pin comparison against release 1.2's LEF, the clock-tree script's SRAM read lead (seen to fail at 1.0 ns on release 1.2's layout), the mutant proofs on its RTL (`make formal-grade`), the design review's G1 to G3, and CI on all three levels.
 
-Open: release 2.0 is not signed off. `signoff/pending` lists the grade's misses on its first routed layout: `slack` and `electrical`, on camera-strip nets that the ECO stage's route detoured, and the own clock-tree script's memory branch (`runs/grade_133_layout.rst`). The next step is an ECO on that routed database for those nets, then the release run from a clean clone with `make signoff SIGNOFF_FLAGS=--record` at all three levels and `make signoff-release`, and `runs/release_2_0.rst` with the table against release 1.2. The figures of the release 2.0 table come from the working build of 6bc2605, not from a clean clone.
+Open: release 2.0 is not released. On the working build the grade passes every check but `record` and every own script (`runs/grade_133_clock_eco.rst`), so `signoff/pending` is empty, and `record` is expected to pass in the release run, which writes the grade's rows of `runs/signoff.csv`. That run, `make -j3 signoff SIGNOFF_FLAGS=--record` and then `make signoff-release` on a clean clone of c4ed719 with 8 threads for each layout, was started and had not ended when this was written; `runs/release_2_0.rst` and the README's release line wait for it. Its grade layout is not the working build's: its global route already differed (+0.026 ns against +0.022 ns, 946,729 against 947,324 µm²), so the working build's figures stand for that build alone.
 
 These weaknesses are known and stay open:
 
@@ -84,7 +84,7 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 
     make test
 
-runs, in two lanes side by side, the 133 MHz grade's flow through placement with its floorplan, scan and constraint checks (`make grade-133-check-flow`) and `signoff run --early` on its placed database, and beside it the model's unit tests, `signoff run signoff/chert_ct.toml --only lock,design,bench` with `signoff run --early` of release 1.1 on its synthesized netlist, `signoff run signoff/chert_ct_edge_hold.toml --only lock,design,bench,coverage,mutants` on the patched copies with `signoff run --early` of the ECO level on its resynthesized netlist, and `signoff run signoff/chert_ct_133.toml --only lock,design,bench,coverage,mutants` on the grade's RTL. The released layouts do not change, so their flow runs in `make signoff` alone (`make test-flow-lane` runs release 1.1's flow through placement with its checks), and their RTL and testbench are frozen, so coverage and mutants run on the ECO level and the grade. A rehearsal of `.ci/run` from a clean clone of 4800a32 with an empty `HOME` passed in 16.6 minutes with the lanes' default threads, 8 and 6 (`CI_GRADE_THREADS`, `CI_BENCH_THREADS`), while the grade's sign-off shared the machine (15.5 minutes at ac7c0b7 beside a layout run).
+runs, in two lanes side by side, the 133 MHz grade's flow through placement with its floorplan, scan and constraint checks (`make grade-133-check-flow`) and `signoff run --early` on its placed database, and beside it the model's unit tests, `signoff run signoff/chert_ct.toml --only lock,design,bench` with `signoff run --early` of release 1.1 on its synthesized netlist, `signoff run signoff/chert_ct_edge_hold.toml --only lock,design,bench,coverage,mutants` on the patched copies with `signoff run --early` of the ECO level on its resynthesized netlist, and `signoff run signoff/chert_ct_133.toml --only lock,design,bench,coverage,mutants` on the grade's RTL. The released layouts do not change, so their flow runs in `make signoff` alone (`make test-flow-lane` runs release 1.1's flow through placement with its checks), and their RTL and testbench are frozen, so coverage and mutants run on the ECO level and the grade. A rehearsal of `.ci/run` from a clean clone of c4ed719 with an empty `HOME` passed in 24.7 minutes with the lanes' default threads, 8 and 6 (`CI_GRADE_THREADS`, `CI_BENCH_THREADS`), while the release run's two layouts and a sign-off shared the machine (16.6 minutes at 4800a32 beside one sign-off).
 
 | check | release 1.1 (`chert_ct`) | release 1.2 ECO level (`chert_ct_edge_hold`) | release 2.0 grade (`chert_ct_133`) |
 | --- | --- | --- | --- |
@@ -97,4 +97,4 @@ runs, in two lanes side by side, the 133 MHz grade's flow through placement with
 
 ## Build and sign-off
 
-The flow's stages are `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `fill`, `eco` and `final`; each writes a checkpoint database under `build/flow/` and is remade only when the contents of its inputs or settings change (`flow/README.rst`). `make eco-edge-hold` applies the patches of `eco/edge_hold/` to copies in `build/eco_edge_hold/src/`, synthesizes the patched RTL with the release's own script, and runs the ECO's stages on `build/flow/final.odb` to `build/eco_edge_hold/flow/` (`eco/edge_hold/README.rst`). `make grade-133` builds the 133 MHz grade: it applies `grade_133/rtl.patch` to release 1.2's patched RTL in `build/grade_133/src/` and runs the release's own flow scripts, with the grade's constraints and settings, in a tree of their own that writes to `build/grade_133/flow/` (`grade_133/README.rst`). `make signoff` builds the three levels, runs the three sign-off commands side by side and then the project's own scripts in `tests/signoff/` on each level (`make signoff-scripts`, `make signoff-scripts-edge-hold`, `make signoff-scripts-grade`); `SIGNOFF_FLAGS=--record` renews every level's rows of `runs/signoff.csv`, and `make signoff-release` runs `signoff run --release` on every level of the build at hand. From a clean checkout release 1.1 alone took 85 minutes on 8 threads at 64cad52, 49 minutes of it the layout, on a machine without other runs; at 7ba9603 the ECO level's build took 28 minutes, each sign-off command 42 and the own scripts of both levels 22 (`runs/release_1_2.rst`). `make handoff` writes the GDS, an abstract LEF with antenna data, Liberty models of both modes at the slow and fast corners (late and early), the netlist and the netlists with supplies (Verilog and CDL), SPEF at the slow and fast corners, the SDC of both modes and the scan chains to `build/handoff/`, and `make handoff-check` reads them back (`tests/handoff/README.rst`); `make handoff-edge-hold` and `make handoff-check-edge-hold` do the same for the ECO level in `build/handoff_edge_hold/`, and `make handoff-grade` and `make handoff-check-grade` for the grade in `build/grade_133/handoff/`, where the read-back also compares every pin of the grade's LEF with release 1.2's (`lef/pins_as_reference`). `make check-loads` finds outputs that drive nothing on any database, and `make formal`, `make formal-edge-hold` and `make formal-grade` run the mutant proofs.
+The flow's stages are `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `fill`, `eco` and `final`; each writes a checkpoint database under `build/flow/` and is remade only when the contents of its inputs or settings change (`flow/README.rst`). `make eco-edge-hold` applies the patches of `eco/edge_hold/` to copies in `build/eco_edge_hold/src/`, synthesizes the patched RTL with the release's own script, and runs the ECO's stages on `build/flow/final.odb` to `build/eco_edge_hold/flow/` (`eco/edge_hold/README.rst`). `make grade-133` builds the 133 MHz grade: it applies `grade_133/rtl.patch` to release 1.2's patched RTL in `build/grade_133/src/` and runs the release's own flow scripts, with the grade's constraints and settings, in a tree of their own that writes to `build/grade_133/flow/`, with two stages of its own, the clock ECO between `fill` and `eco` and the SRAM input ECO between `eco` and `final` (`grade_133/README.rst`). With `make -j3 signoff` the two layouts are built side by side. `make signoff` builds the three levels, runs the three sign-off commands side by side and then the project's own scripts in `tests/signoff/` on each level (`make signoff-scripts`, `make signoff-scripts-edge-hold`, `make signoff-scripts-grade`); `SIGNOFF_FLAGS=--record` renews every level's rows of `runs/signoff.csv`, and `make signoff-release` runs `signoff run --release` on every level of the build at hand. From a clean checkout release 1.1 alone took 85 minutes on 8 threads at 64cad52, 49 minutes of it the layout, on a machine without other runs; at 7ba9603 the ECO level's build took 28 minutes, each sign-off command 42 and the own scripts of both levels 22 (`runs/release_1_2.rst`). `make handoff` writes the GDS, an abstract LEF with antenna data, Liberty models of both modes at the slow and fast corners (late and early), the netlist and the netlists with supplies (Verilog and CDL), SPEF at the slow and fast corners, the SDC of both modes and the scan chains to `build/handoff/`, and `make handoff-check` reads them back (`tests/handoff/README.rst`); `make handoff-edge-hold` and `make handoff-check-edge-hold` do the same for the ECO level in `build/handoff_edge_hold/`, and `make handoff-grade` and `make handoff-check-grade` for the grade in `build/grade_133/handoff/`, where the read-back also compares every pin of the grade's LEF with release 1.2's (`lef/pins_as_reference`). `make check-loads` finds outputs that drive nothing on any database, and `make formal`, `make formal-edge-hold` and `make formal-grade` run the mutant proofs.
