@@ -9,3 +9,7 @@ set eco(clock_tolerance_ns) 0.03
 # 1.95 ns, the closure plan's 2.0 ns less a margin, as a late arrival with the 5% derate
 set eco(clock_below_ns) 2.05
 set eco(clock_chain_trims) 3
+
+# second repair round on the ECO stage's routed wires (grade_133/repair_eco.tcl). Sign-off read
+# 0.03 ns more hold than the flow's extraction on the working build (+0.099 against +0.069 ns).
+set eco(repair_hold_margin_ns) 0.03

@@ -321,6 +321,24 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - clean (routing, LVS, DRC, antennas)
      - 960,161
+   * - `release run of c4ed719, grade level <grade_133_clock_eco.rst>`_
+     - c4ed719, clean clone built from empty, 8 threads each layout
+     - final; grade sign-off FAIL on slack and electrical (recovery at the core reset's tree); release 1.1's final netlist and DEF equal to its record's
+     - −0.538 (sign-off, recovery)
+     - −3.156 (10 endpoints)
+     - +0.056 fast (flow)
+     - 0
+     - routing clean
+     - 
+   * - `second repair round on that ECO database <grade_133_clock_eco.rst>`_
+     - ``repair_eco.tcl`` of this record on the release run's ``eco.odb``, 8 threads
+     - repair round, routed and extracted; not signed off
+     - +0.073 (flow, extracted)
+     - 0
+     - +0.056 fast (flow)
+     - 0
+     - 0 markers, 0 antenna nets
+     - 
 
 Bench figures come from ``signoff run signoff/chert_ct.toml --only lock,design,bench``.
 

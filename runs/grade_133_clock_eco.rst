@@ -120,7 +120,7 @@ met, and one miss in ``electrical``:
 
 The ECO stage buffers the SRAM inputs on the wires it reads, before its repair and its route. Its
 repair then put ``wire12279`` (``sg13g2_buf_8``) on this net at the north edge, 1.3 mm of wire
-from the two pins, and nothing looked at the net again. ``grade_133/macro_eco.tcl`` is a second
+from the two pins, and nothing looked at the net again. ``grade_133/macro_eco.tcl`` (since renamed and widened, below) was a second
 stage of the grade's own, after the ECO stage: on the extracted wires of the ECO stage's
 database, each SRAM input net over ``eco(macro_input_slew_ns)`` (0.48 ns) gets a buffer at the
 centre of its macro pins, ``cts(macro_buffer_offset)`` off the pin edge, and the nets on the new
@@ -207,3 +207,65 @@ the release run, and its global route already differed from this build's (+0.026
 ns, 946,729 against 947,324 µm², 23 against 40 hold buffers), although placement and the clock
 tree stage's reports were equal, so the release run's layout is its own. The clock limits are met
 with little room: 32 ps of insertion and 40 ps below the array gate.
+
+The release run's grade layout
+------------------------------
+
+The release run on a clean clone of c4ed719 (``make -j3 signoff SIGNOFF_FLAGS=--record``, 8
+threads for each layout) built the grade again from empty. Placement and the clock tree stage's
+reports equal the working build's; from the global route on the layouts differ. The clock ECO
+made the same moves and one more on the ungated register tree. The ECO stage then ended at
+−0.600 ns of setup in its own extracted timing, at recovery checks of the core reset's tree:
+
+.. code-block:: text
+
+   eco: after the repair, extracted and estimated: slow 0.07098677402375589 ...
+   eco: after the change, extracted: slow -0.5996412425216763 -3.6902464351015225 0.28017189361531813 fast ...
+
+     2    0.304    1.920    1.368    6.318 ^ fanout12208/X (sg13g2_buf_1)
+     1    0.011    0.102    0.672    6.990 ^ wire12211/X (sg13g2_buf_8)
+                                    -0.600   slack (VIOLATED)
+
+Its repair had put ``fanout12208`` (``sg13g2_buf_1``) at 957,548 and the wire buffer after it,
+``wire12211``, at 36,435 in the camera strip, 1 mm away, with the timing of the estimate before
+its new cells were moved and legalized. Nothing timed the net again before the route. The SRAM
+input ECO of that run found ``A_DIN[31]`` of the reference macros at 0.723 ns and buffered it, but
+does not repair setup or slew elsewhere.
+
+``grade_133/repair_eco.tcl`` takes the SRAM input ECO's place as a second repair round on the ECO
+stage's routed wires: the SRAM inputs as before, then ``repair_design``, setup repair and hold
+repair with ``eco(repair_hold_margin_ns)`` (0.03 ns, since sign-off read 0.03 ns more hold than the
+flow on the working build), all with every cell locked in place, then legalization of the new and
+resized cells alone, the route of the nets they touch and antenna repair. Its first version
+stopped in ``repair_design`` on an estimate from the global route, because the antenna rounds'
+diodes had joined nets after their guides were made (``RSZ-0074 ... found route to 3 pins,
+expected 4``); it now takes the placement's estimate under the extraction. Run on the release run's
+ECO database, in a copy of the tree:
+
+.. code-block:: text
+
+   repair eco: before, extracted: slow -0.5996412425216763 -3.6902464351015225 0.28017189361531813 fast 2.315021573299313 0.0 0.05644795901589384
+   repair eco: net12217 0.723 ns at u_ref_even.u_sram/A_DIN[31], a buffer for 2 macro pins at 442.1 684.2
+   [INFO RSZ-0034] Found 34 slew violations.
+   repair eco: after the repair, extracted and estimated: slow 0.07320189106513579 ...
+   repair eco: 2 buffers at SRAM inputs, 29 new or resized cells, 90 nets routed again, 0 markers
+   repair_eco_antenna: antenna round 2, 1 nets routed again, 0 antenna nets, 0 markers
+   repair eco: after, extracted: slow 0.07320810831424952 0.0 0.2758438000537126 fast 2.3129419034707683 0.0 0.05558409445600125
+   repair eco: worst SRAM input slew 0.473 ns
+
+In the flow's extracted timing the round took that database from −0.600 to +0.073 ns of setup at
+the slow corner, with hold at +0.056 ns fast and no router marker or antenna net left. Neither the
+final stage nor the sign-off has run on it.
+
+The working build above was not rebuilt with the new stage. The release run, which had already
+passed that stage, went on with the SRAM input ECO of c4ed719, and its sign-off of the grade
+failed on the same net:
+
+.. code-block:: text
+
+   FAIL  electrical   18 of 19 items passed, 648 s
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst fanout12208/X 303.6 fF (at most 300)
+   FAIL  slack        41 of 42 items passed, 746 s
+           fail recovery/func/slow_1p08V_125C: -0.53837 ns (at least 0), u_rst_core.stage2_q_reg/Q to u_corr_seq.copy_write_address_q[3]_reg/RESET_B; 10 of 1065 endpoints miss, by 3.156 ns in all
+
+These stand in ``signoff/pending`` until a build with the new round is signed off.

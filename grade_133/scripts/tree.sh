@@ -13,7 +13,7 @@ mkdir -p "$stage/eco/edge_hold" "$stage/grade_133" "$stage/runs"
 cp -r flow "$stage/flow"
 cp Makefile design.json "$stage/"
 cp eco/edge_hold/eco.mk "$stage/eco/edge_hold/"
-cp grade_133/grade.mk grade_133/settings.tcl grade_133/extract.tcl grade_133/clock_eco.tcl grade_133/macro_eco.tcl \
+cp grade_133/grade.mk grade_133/settings.tcl grade_133/extract.tcl grade_133/clock_eco.tcl grade_133/repair_eco.tcl \
     "$stage/grade_133/"
 cp -r "$rtl" "$stage/rtl"
 cp grade_133/sdc/chert_ct.sdc grade_133/sdc/func.sdc "$stage/flow/sdc/"
@@ -24,10 +24,10 @@ eco=$stage/flow/scripts/eco.tcl
 [ "$(grep -c '\$out/fill\.odb' "$eco")" = 2 ] || { echo "tree.sh: $eco no longer reads fill.odb twice"; exit 1; }
 sed -i 's|\$out/fill\.odb|$out/clock_eco.odb|' "$eco"
 
-# and the final stage from the macro input ECO's (grade_133/macro_eco.tcl)
+# and the final stage from the repair ECO's (grade_133/repair_eco.tcl)
 final=$stage/flow/scripts/final.tcl
 [ "$(grep -c '\$out/eco\.odb' "$final")" = 1 ] || { echo "tree.sh: $final no longer reads eco.odb once"; exit 1; }
-sed -i 's|\$out/eco\.odb|$out/macro_eco.odb|' "$final"
+sed -i 's|\$out/eco\.odb|$out/repair_eco.odb|' "$final"
 sed -i '1i GRADE_FLOW_TREE := 1' "$stage/Makefile"
 
 # the tree's build folder is the grade's own

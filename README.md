@@ -8,9 +8,9 @@ The specification is `doc/specification.rst`, the ports, registers and ring prot
 
 ## Targets and results
 
-### Release 2.0, the 133 MHz grade (signed off on the working build, release run in progress)
+### Release 2.0, the 133 MHz grade (in progress, not released)
 
-Release 2.0 is a faster speed grade of release 1.2: the same function with `clk` at 7.50 ns (133.3 MHz), in the same outline and with the same pins (`doc/specification.rst`, section *Speed grade: 133 MHz (release 2.0)*; `grade_133/README.rst`). It is a third sign-off level, `chert_ct_133` (`signoff/chert_ct_133.toml`, with the locked `signoff/chert_ct_133.limits.toml`), built beside the released levels, which stay as they are. Release 1.2's layout timed at 7.50 ns failed on 66 endpoints in six classes, and five were closed in the RTL (`runs/grade_133_release_timing.rst`). The grade's first routed layout (`runs/grade_133_layout.rst`) missed the slack on camera-strip nets that the ECO stage's route detoured, and the clock-tree limits on the memory branch. Two stages of the grade's own closed both on that routed database: a clock ECO ahead of the ECO stage and an SRAM input ECO after it (`runs/grade_133_clock_eco.rst`). On that working build (the layout of 6bc2605 through fill, the two new stages and the final stage of c4ed719, 8 threads), `signoff run signoff/chert_ct_133.toml -j 4` gave 29 checks passing, DRC, LVS, slack, electrical and IR among them, and failed only `record`, since `runs/signoff.csv` has no row for the grade until the release run records it; every own script passed. The release run from a clean clone of c4ed719, which must sign off all three levels, was started and has not ended; until it has, release 2.0 is not released. The picture is `runs/grade_133.png`.
+Release 2.0 is a faster speed grade of release 1.2: the same function with `clk` at 7.50 ns (133.3 MHz), in the same outline and with the same pins (`doc/specification.rst`, section *Speed grade: 133 MHz (release 2.0)*; `grade_133/README.rst`). It is a third sign-off level, `chert_ct_133` (`signoff/chert_ct_133.toml`, with the locked `signoff/chert_ct_133.limits.toml`), built beside the released levels, which stay as they are. Release 1.2's layout timed at 7.50 ns failed on 66 endpoints in six classes, and five were closed in the RTL (`runs/grade_133_release_timing.rst`). The grade's first routed layout (`runs/grade_133_layout.rst`) missed the slack on camera-strip nets that the ECO stage's route detoured, and the clock-tree limits on the memory branch. Two stages of the grade's own closed both on that routed database: a clock ECO ahead of the ECO stage and an SRAM input ECO after it (`runs/grade_133_clock_eco.rst`). On that working build (the layout of 6bc2605 through fill, the two new stages and the final stage of c4ed719, 8 threads), `signoff run signoff/chert_ct_133.toml -j 4` gave 29 checks passing, DRC, LVS, slack, electrical and IR among them, and failed only `record`, since `runs/signoff.csv` has no row for the grade until the release run records it; every own script passed. The release run from a clean clone of c4ed719 rebuilt the grade and missed its setup after the ECO stage, which a second repair round now addresses (see *Open* below), so release 2.0 is not released. The picture is `runs/grade_133.png`, of the working build.
 
 | target | specification | measured on the working build | run |
 | --- | --- | --- | --- |
@@ -64,7 +64,7 @@ The RTL is frozen at commit 0c56f14. It gives 784,928 µm² of standard cells wi
 
 Closed: the specification, interface and review documents, with the design review's R1 to R12, S1 to S3, C1 to C3 and K1 to K5 for the clock-tree closure, V1 to V11 of the review of release 1.0 and E1 to E3 of the edge-hold ECO; the bit-exact model and its cases; the whole RTL at full size, with one clock gate for each lane since fb23103; the self-checking testbench, whose 12 runs pass with 100% line and branch coverage at both levels (the bench check counts 16 items: the 12 runs, the design instance, the two clocks and the reset); at the ECO level its eleven edge-hold tests run inside five of those runs after release 1.1's own tests; the mutants check at both levels, with 26 of 30 caught over all modules and 19 of 20 in control logic, and SBY proofs that mutants 0, 14, 17 and 31 change no output (`make formal`, and on the patched modules `make formal-edge-hold`; `runs/mutants.rst`); the constraints by mode; the whole flow from synthesis to GDS; the edge-hold ECO as scripted stages on release 1.1's database; the clock tree against the closure plan's limits; SIGNOFF PASS at both levels with every own script passing on a clean clone; the hand-off views of both releases and their read-back; releases 1.0, 1.1 and 1.2; RTL freeze; CI. For release 2.0: the timing of release 1.2's layout at 7.50 ns with the fix for each class, the grade's RTL patch with the locked testbench passing, its constraints by mode, settings, make rules and flow tree, its layout through the final database and GDS with the clock ECO and the SRAM input ECO as stages of its own, every sign-off check but `record` and every own script on the working build, its hand-off views with the pin comparison against release 1.2's LEF, the clock-tree script's SRAM read lead (seen to fail at 1.0 ns on release 1.2's layout), the mutant proofs on its RTL (`make formal-grade`), the design review's G1 to G3, and CI on all three levels.
 
-Open: release 2.0 is not released. On the working build the grade passes every check but `record` and every own script (`runs/grade_133_clock_eco.rst`), so `signoff/pending` is empty, and `record` is expected to pass in the release run, which writes the grade's rows of `runs/signoff.csv`. That run, `make -j3 signoff SIGNOFF_FLAGS=--record` and then `make signoff-release` on a clean clone of c4ed719 with 8 threads for each layout, was started and had not ended when this was written; `runs/release_2_0.rst` and the README's release line wait for it. Its grade layout is not the working build's: its global route already differed (+0.026 ns against +0.022 ns, 946,729 against 947,324 µm²), so the working build's figures stand for that build alone.
+Open: release 2.0 is not released. The working build of c4ed719 passes every sign-off check but `record` and every own script (`runs/grade_133_clock_eco.rst`). The release run, `make -j3 signoff SIGNOFF_FLAGS=--record` and then `make signoff-release` on a clean clone of c4ed719 with 8 threads for each layout, built release 1.1's final netlist and DEF byte for byte as in its record, but its own grade layout differs from the working build from the global route on, and its ECO stage ended at −0.600 ns in the flow's timing on the core reset's tree (−0.538 ns recovery in the sign-off), behind a repair buffer moved 1 mm away after the repair had timed it. The SRAM input stage after the ECO stage is now a second repair round on the routed wires (`grade_133/repair_eco.tcl`), which took that database to +0.073 ns in its own estimate; no full build or sign-off has run with it yet. `signoff/pending` lists the grade's misses in the release run's sign-off, `slack` (−0.538 ns recovery, 10 endpoints) and `electrical` (303.6 fF on the same net), and its missing `record` row. The next step is a build of the grade with the new round, its sign-off, and then the release run again, followed by `runs/release_2_0.rst` and the README's release line.
 
 These weaknesses are known and stay open:
 
@@ -97,4 +97,4 @@ runs, in two lanes side by side, the 133 MHz grade's flow through placement with
 
 ## Build and sign-off
 
-The flow's stages are `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `fill`, `eco` and `final`; each writes a checkpoint database under `build/flow/` and is remade only when the contents of its inputs or settings change (`flow/README.rst`). `make eco-edge-hold` applies the patches of `eco/edge_hold/` to copies in `build/eco_edge_hold/src/`, synthesizes the patched RTL with the release's own script, and runs the ECO's stages on `build/flow/final.odb` to `build/eco_edge_hold/flow/` (`eco/edge_hold/README.rst`). `make grade-133` builds the 133 MHz grade: it applies `grade_133/rtl.patch` to release 1.2's patched RTL in `build/grade_133/src/` and runs the release's own flow scripts, with the grade's constraints and settings, in a tree of their own that writes to `build/grade_133/flow/`, with two stages of its own, the clock ECO between `fill` and `eco` and the SRAM input ECO between `eco` and `final` (`grade_133/README.rst`). With `make -j3 signoff` the two layouts are built side by side. `make signoff` builds the three levels, runs the three sign-off commands side by side and then the project's own scripts in `tests/signoff/` on each level (`make signoff-scripts`, `make signoff-scripts-edge-hold`, `make signoff-scripts-grade`); `SIGNOFF_FLAGS=--record` renews every level's rows of `runs/signoff.csv`, and `make signoff-release` runs `signoff run --release` on every level of the build at hand. From a clean checkout release 1.1 alone took 85 minutes on 8 threads at 64cad52, 49 minutes of it the layout, on a machine without other runs; at 7ba9603 the ECO level's build took 28 minutes, each sign-off command 42 and the own scripts of both levels 22 (`runs/release_1_2.rst`). `make handoff` writes the GDS, an abstract LEF with antenna data, Liberty models of both modes at the slow and fast corners (late and early), the netlist and the netlists with supplies (Verilog and CDL), SPEF at the slow and fast corners, the SDC of both modes and the scan chains to `build/handoff/`, and `make handoff-check` reads them back (`tests/handoff/README.rst`); `make handoff-edge-hold` and `make handoff-check-edge-hold` do the same for the ECO level in `build/handoff_edge_hold/`, and `make handoff-grade` and `make handoff-check-grade` for the grade in `build/grade_133/handoff/`, where the read-back also compares every pin of the grade's LEF with release 1.2's (`lef/pins_as_reference`). `make check-loads` finds outputs that drive nothing on any database, and `make formal`, `make formal-edge-hold` and `make formal-grade` run the mutant proofs.
+The flow's stages are `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `fill`, `eco` and `final`; each writes a checkpoint database under `build/flow/` and is remade only when the contents of its inputs or settings change (`flow/README.rst`). `make eco-edge-hold` applies the patches of `eco/edge_hold/` to copies in `build/eco_edge_hold/src/`, synthesizes the patched RTL with the release's own script, and runs the ECO's stages on `build/flow/final.odb` to `build/eco_edge_hold/flow/` (`eco/edge_hold/README.rst`). `make grade-133` builds the 133 MHz grade: it applies `grade_133/rtl.patch` to release 1.2's patched RTL in `build/grade_133/src/` and runs the release's own flow scripts, with the grade's constraints and settings, in a tree of their own that writes to `build/grade_133/flow/`, with two stages of its own, the clock ECO between `fill` and `eco` and a second repair round on the ECO stage's routed wires between `eco` and `final` (`grade_133/README.rst`). With `make -j3 signoff` the two layouts are built side by side. `make signoff` builds the three levels, runs the three sign-off commands side by side and then the project's own scripts in `tests/signoff/` on each level (`make signoff-scripts`, `make signoff-scripts-edge-hold`, `make signoff-scripts-grade`); `SIGNOFF_FLAGS=--record` renews every level's rows of `runs/signoff.csv`, and `make signoff-release` runs `signoff run --release` on every level of the build at hand. From a clean checkout release 1.1 alone took 85 minutes on 8 threads at 64cad52, 49 minutes of it the layout, on a machine without other runs; at 7ba9603 the ECO level's build took 28 minutes, each sign-off command 42 and the own scripts of both levels 22 (`runs/release_1_2.rst`). `make handoff` writes the GDS, an abstract LEF with antenna data, Liberty models of both modes at the slow and fast corners (late and early), the netlist and the netlists with supplies (Verilog and CDL), SPEF at the slow and fast corners, the SDC of both modes and the scan chains to `build/handoff/`, and `make handoff-check` reads them back (`tests/handoff/README.rst`); `make handoff-edge-hold` and `make handoff-check-edge-hold` do the same for the ECO level in `build/handoff_edge_hold/`, and `make handoff-grade` and `make handoff-check-grade` for the grade in `build/grade_133/handoff/`, where the read-back also compares every pin of the grade's LEF with release 1.2's (`lef/pins_as_reference`). `make check-loads` finds outputs that drive nothing on any database, and `make formal`, `make formal-edge-hold` and `make formal-grade` run the mutant proofs.
