@@ -7,6 +7,7 @@ read_constraints
 set_wire_parasitics
 set_layer_parasitics
 set_dont_use_cells
+set_dont_use [get_lib_cells $eco(dont_use)]
 set_max_transition $place(max_slew_ns) [current_design]
 set_routing_adjustments
 

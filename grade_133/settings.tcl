@@ -13,3 +13,8 @@ set eco(clock_chain_trims) 3
 # second repair round on the ECO stage's routed wires (grade_133/repair_eco.tcl). Sign-off read
 # 0.03 ns more hold than the flow's extraction on the working build (+0.099 against +0.069 ns).
 set eco(repair_hold_margin_ns) 0.03
+
+# no new sg13g2_buf_1 in the repairs on routed wires: in the release run's build of c4ed719 the
+# ECO stage's fanout buffer fanout12208 and the second round's fanout12840, both sg13g2_buf_1,
+# drove 0.30 and 0.35 pF of routed wire (limit 0.30 pF) that their estimates had put lower
+set eco(dont_use) {sg13g2_buf_1}

@@ -321,9 +321,9 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - clean (routing, LVS, DRC, antennas)
      - 960,161
-   * - `release run of c4ed719, grade level <grade_133_clock_eco.rst>`_
+   * - `release run of c4ed719 <release_2_0.rst>`_, grade level
      - c4ed719, clean clone built from empty, 8 threads each layout
-     - final; grade sign-off FAIL on slack and electrical (recovery at the core reset's tree); release 1.1's final netlist and DEF equal to its record's
+     - sign-off; release 1.1 FAIL on rtl alone, ECO level PASS (30), grade FAIL on rtl, slack and electrical; rtl passed on the same files alone; release 1.1's final netlist and DEF equal to its record's
      - −0.538 (sign-off, recovery)
      - −3.156 (10 endpoints)
      - +0.056 fast (flow)

@@ -269,3 +269,9 @@ failed on the same net:
            fail recovery/func/slow_1p08V_125C: -0.53837 ns (at least 0), u_rst_core.stage2_q_reg/Q to u_corr_seq.copy_write_address_q[3]_reg/RESET_B; 10 of 1065 endpoints miss, by 3.156 ns in all
 
 These stand in ``signoff/pending`` until a build with the new round is signed off.
+
+A second trial of the round on the same database took no new ``sg13g2_buf_1`` (``eco(dont_use)``,
+which the grade's tree also gives the ECO stage): ``fanout12840`` became ``sg13g2_buf_2``, whose
+capacitance limit is above the net's, and the round ended at +0.073 ns setup, +0.056 ns hold and
+0.473 ns at the worst SRAM input, with no marker or antenna net. Neither trial's database has
+been signed off with the committed settings.
