@@ -64,7 +64,7 @@ The RTL is frozen at commit 0c56f14. It gives 784,928 µm² of standard cells wi
 
 Closed: the specification, interface and review documents, with the design review's R1 to R12, S1 to S3, C1 to C3 and K1 to K5 for the clock-tree closure, V1 to V11 of the review of release 1.0 and E1 to E3 of the edge-hold ECO; the bit-exact model and its cases; the whole RTL at full size, with one clock gate for each lane since fb23103; the self-checking testbench, whose 12 runs pass with 100% line and branch coverage at both levels (the bench check counts 16 items: the 12 runs, the design instance, the two clocks and the reset); at the ECO level its eleven edge-hold tests run inside five of those runs after release 1.1's own tests; the mutants check at both levels, with 26 of 30 caught over all modules and 19 of 20 in control logic, and SBY proofs that mutants 0, 14, 17 and 31 change no output (`make formal`, and on the patched modules `make formal-edge-hold`; `runs/mutants.rst`); the constraints by mode; the whole flow from synthesis to GDS; the edge-hold ECO as scripted stages on release 1.1's database; the clock tree against the closure plan's limits; SIGNOFF PASS at both levels with every own script passing on a clean clone; the hand-off views of both releases and their read-back; releases 1.0, 1.1 and 1.2; RTL freeze; CI. For release 2.0: the timing of release 1.2's layout at 7.50 ns with the fix for each class, the grade's RTL patch with the locked testbench passing, its constraints by mode, settings, make rules and flow tree, its layout through the final database and GDS with the clock ECO and the SRAM input ECO as stages of its own, every sign-off check but `record` and every own script on the working build, its hand-off views with the pin comparison against release 1.2's LEF, the clock-tree script's SRAM read lead (seen to fail at 1.0 ns on release 1.2's layout), the mutant proofs on its RTL (`make formal-grade`), the design review's G1 to G3, and CI on all three levels.
 
-Open: release 2.0 is not released. The working build of c4ed719 passes every sign-off check but `record` and every own script (`runs/grade_133_clock_eco.rst`). The release run, `make -j3 signoff SIGNOFF_FLAGS=--record` and then `make signoff-release` on a clean clone of c4ed719 with 8 threads for each layout, built release 1.1's final netlist and DEF byte for byte as in its record, but its own grade layout differs from the working build from the global route on, and its ECO stage ended at −0.600 ns in the flow's timing on the core reset's tree (−0.538 ns recovery in the sign-off), behind a repair buffer moved 1 mm away after the repair had timed it. The SRAM input stage after the ECO stage is now a second repair round on the routed wires (`grade_133/repair_eco.tcl`), which took that database to +0.073 ns in its own estimate; no full build or sign-off has run with it yet. `signoff/pending` lists the grade's misses in the release run's sign-off, `slack` (−0.538 ns recovery, 10 endpoints) and `electrical` (303.6 fF on the same net), and its missing `record` row. The release run's `rtl` check also failed, at the release level and the grade's, on files that pass it alone: release 1.1's byte-identical netlist had passed it at 7ba9603, and `--only rtl` on the same clone passed at both levels after the run (`runs/release_2_0.rst`). The next step is a build of the grade with the new round and its sign-off, then the release run again with the machine to itself, and then the README's release line.
+Open: release 2.0 is not released. The working build of c4ed719 passes every sign-off check but `record` and every own script (`runs/grade_133_clock_eco.rst`). The first release run, on a clean clone of c4ed719, built release 1.1's final netlist and DEF byte for byte as in its record and signed off the ECO level, but its grade layout missed −0.538 ns recovery and 300 fF behind a `sg13g2_buf_1` repair buffer of the ECO stage, and its `rtl` check failed on files that pass it alone (`runs/release_2_0.rst`). The grade now has a second repair round on the routed wires (`grade_133/repair_eco.tcl`) and no new `sg13g2_buf_1` in either repair, which took that run's ECO database to +0.073 ns setup and +0.056 ns hold in the flow's extraction. `signoff/pending` is empty at this commit for the second release run, which is the first full build and sign-off of the grade with that round. Until its record lands, the grade is not signed off.
 
 These weaknesses are known and stay open:
 
