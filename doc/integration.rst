@@ -946,12 +946,14 @@ For the chip the grade differs in these points:
   Release 2.0). After a pause ``cam_ready`` rises two cycles after ``cam_valid`` instead of one,
   a last word held for the correlator waits one cycle longer, and ``mir_valid`` comes two cycles
   later. The loop delay stays within 3,800 cycles, which is 28.5 µs at this clock.
-- Power rises with the clock: the sign-off's figure for the grade's working build is 84.4 mW at
-  the typical corner, against 74.2 mW for release 1.2 (record *Clock and SRAM input ECOs of the
-  133 MHz grade*). Idle power stays at 4.5% of full load.
-- The grade is built from synthesis on, so its hold buffers, clock insertion, parasitics, Liberty
-  models, netlists and scan chain lengths are its own, and the figures of the other sections of
-  this manual do not apply to it.
+- Power rises with the clock: the sign-off's figure for release 2.0 (commit f63ffa5) is 84.2 mW
+  at the typical corner, against 74.2 mW for release 1.2 (record *Release 2.0*). Idle power is
+  4.4% of full load.
+- The grade is built from synthesis on, so its hold buffers (479 against release 1.2's 303),
+  clock insertion (2.957 ns at the slow corner against 2.666 ns), parasitics, Liberty models,
+  netlists and scan chain lengths (six of 728, two of 727 and one of 492 flip-flops) are its own,
+  and the figures of the other sections of this manual do not apply to it. The grade is signed
+  off with SIGNOFF PASS at commit f63ffa5, with ``--record`` and with ``--release``.
 
 Sign-off status
 ---------------

@@ -339,6 +339,15 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - 0 markers, 0 antenna nets
      - 
+   * - `release 2.0 <release_2_0.rst>`_, grade level ``chert_ct_133``
+     - f63ffa5, clean clone built from empty, 8 threads each layout
+     - ``--record``: SIGNOFF PASS at all three levels (29, 30, 29 passing); own scripts 7 PASS, 1 N/A at each; ``--release``: SIGNOFF PASS (30, 31, 30); release 1.1's final netlist and DEF equal to its record's
+     - +0.298 (sign-off)
+     - 0
+     - +0.080 fast (sign-off)
+     - 0
+     - clean (routing, LVS, DRC, antennas)
+     - 960,514
 
 Bench figures come from ``signoff run signoff/chert_ct.toml --only lock,design,bench``.
 

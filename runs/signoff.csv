@@ -17,6 +17,24 @@ chert_ct,setup_slack_ns,0.642011
 chert_ct,synth_cells,46878
 chert_ct,timed_endpoints,27482
 chert_ct,wire_length_um,3.55621e+06
+chert_ct_133,bench_cycles,41867
+chert_ct_133,bench_frame_cycles,3660
+chert_ct_133,bench_idle_end_ns,70646.2
+chert_ct_133,bench_idle_start_ns,49466.2
+chert_ct_133,bench_loop_cycles,3665
+chert_ct_133,cell_area_um2,960514
+chert_ct_133,core_area_um2,2.54238e+06
+chert_ct_133,die_area_um2,2.61277e+06
+chert_ct_133,excepted_endpoints,948
+chert_ct_133,exceptions,9
+chert_ct_133,hold_slack_ns,0.080032
+chert_ct_133,max_delays_ns,97.5
+chert_ct_133,period_ns,7.5
+chert_ct_133,power_mw,84.2404
+chert_ct_133,setup_slack_ns,0.298493
+chert_ct_133,synth_cells,47466
+chert_ct_133,timed_endpoints,27664
+chert_ct_133,wire_length_um,3.64656e+06
 chert_ct_edge_hold,bench_cycles,41824
 chert_ct_edge_hold,bench_frame_cycles,3656
 chert_ct_edge_hold,bench_idle_end_ns,79122.5

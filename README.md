@@ -8,24 +8,32 @@ The specification is `doc/specification.rst`, the ports, registers and ring prot
 
 ## Targets and results
 
-### Release 2.0, the 133 MHz grade (in progress, not released)
+### Release 2.0, the 133 MHz grade
 
-Release 2.0 is a faster speed grade of release 1.2: the same function with `clk` at 7.50 ns (133.3 MHz), in the same outline and with the same pins (`doc/specification.rst`, section *Speed grade: 133 MHz (release 2.0)*; `grade_133/README.rst`). It is a third sign-off level, `chert_ct_133` (`signoff/chert_ct_133.toml`, with the locked `signoff/chert_ct_133.limits.toml`), built beside the released levels, which stay as they are. Release 1.2's layout timed at 7.50 ns failed on 66 endpoints in six classes, and five were closed in the RTL (`runs/grade_133_release_timing.rst`). The grade's first routed layout (`runs/grade_133_layout.rst`) missed the slack on camera-strip nets that the ECO stage's route detoured, and the clock-tree limits on the memory branch. Two stages of the grade's own closed both on that routed database: a clock ECO ahead of the ECO stage and an SRAM input ECO after it (`runs/grade_133_clock_eco.rst`). On that working build (the layout of 6bc2605 through fill, the two new stages and the final stage of c4ed719, 8 threads), `signoff run signoff/chert_ct_133.toml -j 4` gave 29 checks passing, DRC, LVS, slack, electrical and IR among them, and failed only `record`, since `runs/signoff.csv` has no row for the grade until the release run records it; every own script passed. The release run from a clean clone of c4ed719 rebuilt the grade and missed its setup after the ECO stage, which a second repair round now addresses (see *Open* below), so release 2.0 is not released. The picture is `runs/grade_133.png`, of the working build.
+Release 2.0 is a faster speed grade of release 1.2: the same function with `clk` at 7.50 ns (133.3 MHz), in the same outline and with the same pins (`doc/specification.rst`, section *Speed grade: 133 MHz (release 2.0)*; `grade_133/README.rst`). It is a third sign-off level, `chert_ct_133` (`signoff/chert_ct_133.toml`, with the locked `signoff/chert_ct_133.limits.toml`), built beside the released levels, which stay as they are. Release 1.2's layout timed at 7.50 ns failed on 66 endpoints in six classes, and five were closed in the RTL (`runs/grade_133_release_timing.rst`). The grade's first routed layout missed the slack on camera-strip nets that the ECO stage's route detoured, and the clock-tree limits on the memory branch (`runs/grade_133_layout.rst`), which two stages of the grade's own closed: a clock ECO ahead of the ECO stage and a second repair round on the ECO stage's routed wires after it (`runs/grade_133_clock_eco.rst`).
 
-| target | specification | measured on the working build | run |
+Release 2.0 is commit f63ffa5, signed off. A clean clone of it ran `make -j3 signoff SIGNOFF_FLAGS=--record` in 180.6 minutes with 8 threads for each layout and the machine to itself: SIGNOFF PASS at `chert_ct` (29 checks), `chert_ct_edge_hold` (30) and `chert_ct_133` (29), every own script passing at all three levels, and release 1.1's final netlist and DEF byte for byte as in its record. `make signoff-release` then passed at all three levels (30, 31 and 30 checks) in 24.1 minutes (`runs/release_2_0.rst`). Later commits change only the README, the documents and the records. The picture is `runs/grade_133.png`, of that build.
+
+The table's figures come from that run unless a row says otherwise.
+
+| target | specification | measured, release 2.0 | run |
 | --- | --- | --- | --- |
-| core clock | 7.50 ns, slow corner with OCV | met: setup +0.245 ns | sign-off of the working build |
-| hold | met at both corners | met: +0.099 ns | sign-off of the working build |
-| power | about 84 mW typical at 7.50 ns (estimate of the plan) | 84.382 mW (sign-off's power figure) | sign-off of the working build |
-| slew, capacitance | the kit's limits | met; worst SRAM input 0.478 ns in the flow's timing (limit 0.595 ns) | sign-off of the working build |
-| clock tree | 3.0 ns insertion, 2.0 ns below the coarse gates, branch means within 0.15 ns | met: latest register 2.968 ns, 1.960 ns below the array gate, branch means within 0.074 ns | own script clock_tree |
-| SRAM read lead (512-word macros) | 0.2 ns at least, slow corner | 0.646 ns | own script clock_tree |
-| loop delay, frame interval | 3,800 cycles at most (28.5 µs) | 3,665 and 3,660 cycles on the final netlist (27.49 and 27.45 µs) | own script loop_delay |
-| idle power | 15% of full load at most | 4.5% typical (3.444 of 76.989 mW) | own script idle_power |
-| utilization | starting recorded, final 60% at most | 46.47% starting, 56.28% final | own script utilization |
-| scan | every flip-flop, 9 chains | six chains of 728, two of 727 and one of 492 shift through on the final netlist | own script scan_shift |
-| pins | identical to release 1.2's | every signal and supply pin equal to release 1.2's LEF (`lef/pins_as_reference`), 88 read-back checks passing | `make handoff-grade handoff-check-grade` |
-| function | release 1.2's, bit-exact | the locked testbench passes all 12 runs at 7.50 ns; coverage 100%; mutants 26 of 30 and 18 of 20 | `signoff run --only lock,design,bench,coverage,mutants` |
+| core clock | 7.50 ns, slow corner with OCV | met: setup +0.298 ns (release 1.2: +0.568 ns at 8.47 ns) | sign-off of f63ffa5 |
+| hold | met at both corners | met: +0.080 ns fast, +0.339 ns slow | sign-off of f63ffa5 |
+| power | about 84 mW typical at 7.50 ns (estimate of the plan) | 84.240 mW (sign-off's power figure) | sign-off of f63ffa5 |
+| slew, capacitance, fanout | the kit's limits | met; worst SRAM input 0.477 ns in the flow's timing (limit 0.595 ns) | sign-off of f63ffa5 |
+| clock tree | 3.0 ns insertion, 2.0 ns below the coarse gates, branch means within 0.15 ns | met: latest register 2.957 ns, 1.944 ns below the array gate, branch means within 0.072 ns | own script clock_tree, sign-off of f63ffa5 |
+| SRAM read lead (512-word macros) | 0.2 ns at least, slow corner, capture hold met fast | 0.703 ns; capture hold +1.269 ns fast at least | own script clock_tree, sign-off of f63ffa5 |
+| port registers | within 0.5 ns of the mean clock arrival | 0.307 ns slow, 0.157 ns fast | sign-off of f63ffa5 |
+| loop delay, frame interval | 3,800 cycles at most (28.5 µs) | 3,665 and 3,660 cycles on the final netlist (27.49 and 27.45 µs) | own script loop_delay, sign-off of f63ffa5 |
+| idle power | 15% of full load at most | 4.4% typical (3.400 of 76.803 mW) | own script idle_power, sign-off of f63ffa5 |
+| utilization | starting recorded, final 60% at most | 46.47% starting, 56.30% final | own script utilization, sign-off of f63ffa5 |
+| cells | about 31,000 (ceiling 62,000) | 40,828 logic cells, 47,466 cells at synthesis | sign-off of f63ffa5 |
+| static IR drop | 3% per rail | 0.108% (1.29 mV) | sign-off of f63ffa5 |
+| scan | every flip-flop, 9 chains | six chains of 728, two of 727 and one of 492 shift through on the final netlist | own script scan_shift, sign-off of f63ffa5 |
+| DRC, LVS, antennas | clean | clean | sign-off of f63ffa5 |
+| pins | identical to release 1.2's | HANDOFF_ROW | HANDOFF_RUN |
+| function | release 1.2's, bit-exact | the locked testbench passes all 12 runs at 7.50 ns; coverage 100%; mutants 26 of 30 and 18 of 20 | sign-off of f63ffa5 |
 
 ### Release 1.2
 
@@ -62,9 +70,9 @@ The RTL is frozen at commit 0c56f14. It gives 784,928 µm² of standard cells wi
 
 ## Closed and open
 
-Closed: the specification, interface and review documents, with the design review's R1 to R12, S1 to S3, C1 to C3 and K1 to K5 for the clock-tree closure, V1 to V11 of the review of release 1.0 and E1 to E3 of the edge-hold ECO; the bit-exact model and its cases; the whole RTL at full size, with one clock gate for each lane since fb23103; the self-checking testbench, whose 12 runs pass with 100% line and branch coverage at both levels (the bench check counts 16 items: the 12 runs, the design instance, the two clocks and the reset); at the ECO level its eleven edge-hold tests run inside five of those runs after release 1.1's own tests; the mutants check at both levels, with 26 of 30 caught over all modules and 19 of 20 in control logic, and SBY proofs that mutants 0, 14, 17 and 31 change no output (`make formal`, and on the patched modules `make formal-edge-hold`; `runs/mutants.rst`); the constraints by mode; the whole flow from synthesis to GDS; the edge-hold ECO as scripted stages on release 1.1's database; the clock tree against the closure plan's limits; SIGNOFF PASS at both levels with every own script passing on a clean clone; the hand-off views of both releases and their read-back; releases 1.0, 1.1 and 1.2; RTL freeze; CI. For release 2.0: the timing of release 1.2's layout at 7.50 ns with the fix for each class, the grade's RTL patch with the locked testbench passing, its constraints by mode, settings, make rules and flow tree, its layout through the final database and GDS with the clock ECO and the SRAM input ECO as stages of its own, every sign-off check but `record` and every own script on the working build, its hand-off views with the pin comparison against release 1.2's LEF, the clock-tree script's SRAM read lead (seen to fail at 1.0 ns on release 1.2's layout), the mutant proofs on its RTL (`make formal-grade`), the design review's G1 to G3, and CI on all three levels.
+Closed: the specification, interface and review documents, with the design review's R1 to R12, S1 to S3, C1 to C3 and K1 to K5 for the clock-tree closure, V1 to V11 of the review of release 1.0 and E1 to E3 of the edge-hold ECO; the bit-exact model and its cases; the whole RTL at full size, with one clock gate for each lane since fb23103; the self-checking testbench, whose 12 runs pass with 100% line and branch coverage at both levels (the bench check counts 16 items: the 12 runs, the design instance, the two clocks and the reset); at the ECO level its eleven edge-hold tests run inside five of those runs after release 1.1's own tests; the mutants check at both levels, with 26 of 30 caught over all modules and 19 of 20 in control logic, and SBY proofs that mutants 0, 14, 17 and 31 change no output (`make formal`, and on the patched modules `make formal-edge-hold`; `runs/mutants.rst`); the constraints by mode; the whole flow from synthesis to GDS; the edge-hold ECO as scripted stages on release 1.1's database; the clock tree against the closure plan's limits; SIGNOFF PASS at both levels with every own script passing on a clean clone; the hand-off views of both releases and their read-back; releases 1.0, 1.1 and 1.2; RTL freeze; CI. For release 2.0: the timing of release 1.2's layout at 7.50 ns with the fix for each class, the grade's RTL patch with the locked testbench passing, its constraints by mode, settings, make rules and flow tree, its layout through the final database and GDS with the clock ECO and the repair round on routed wires as stages of its own, release 2.0 itself (SIGNOFF PASS at all three levels with `--record` and `--release` on a clean clone of f63ffa5, every own script passing), its hand-off views with the pin comparison against release 1.2's LEF, the clock-tree script's SRAM read lead (seen to fail at 1.0 ns on release 1.2's layout), the mutant proofs on its RTL (`make formal-grade`), the design review's G1 to G3, and CI on all three levels.
 
-Open: release 2.0 is not released. The working build of c4ed719 passes every sign-off check but `record` and every own script (`runs/grade_133_clock_eco.rst`). The first release run, on a clean clone of c4ed719, built release 1.1's final netlist and DEF byte for byte as in its record and signed off the ECO level, but its grade layout missed −0.538 ns recovery and 300 fF behind a `sg13g2_buf_1` repair buffer of the ECO stage, and its `rtl` check failed on files that pass it alone (`runs/release_2_0.rst`). The grade now has a second repair round on the routed wires (`grade_133/repair_eco.tcl`) and no new `sg13g2_buf_1` in either repair, which took that run's ECO database to +0.073 ns setup and +0.056 ns hold in the flow's extraction. `signoff/pending` is empty at this commit for the second release run, which is the first full build and sign-off of the grade with that round. Until its record lands, the grade is not signed off.
+Open: nothing at any level; `signoff/pending` is empty. The weaknesses below stay listed.
 
 These weaknesses are known and stay open:
 
