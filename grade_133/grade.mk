@@ -105,12 +105,11 @@ GRADE_HANDOFF := $(GRADE)/handoff
 handoff-grade: grade-133
 	$(grade_make) handoff HANDOFF_FLOW=build/flow HANDOFF=build/handoff
 
-handoff-check-grade: build/handoff_edge_hold/chert_ct.lef
+# release 1.2's LEF comes through its own target: a rule for that file here would replace the
+# release's recipe inside handoff-edge-hold's sub-make, which would then call itself
+handoff-check-grade: handoff-edge-hold
 	$(MAKE) --no-print-directory handoff-check CHECK_HANDOFF=$(GRADE_HANDOFF) CHECK_HANDOFF_DB=$(GRADE_FLOW)/final.odb \
 		CHECK_HANDOFF_OUT=build/handoff_check_grade CHECK_HANDOFF_REFERENCE_LEF=build/handoff_edge_hold/chert_ct.lef
-
-build/handoff_edge_hold/chert_ct.lef:
-	$(MAKE) --no-print-directory handoff-edge-hold
 
 # the mutant proofs on the grade's RTL (tests/formal/README.rst), in a copy of the tree with the
 # filter harness given the edge-hold inputs (eco/edge_hold/formal.patch), then the grade's step
