@@ -212,12 +212,18 @@ idle ratio stays near 4.4%. The hold buffer count of the ECO stage varies from b
 the working build of ``runs/grade_133_clock_eco.rst``), since the grade's layout differs between
 builds from the global route on.
 
-Not run or not checked in this run
-----------------------------------
+Hand-off, proofs and picture
+----------------------------
 
-- The hand-off views of the grade HANDOFF_SENTENCE
-- ``make formal-grade`` was not run again: the grade's RTL is that of the commit whose proofs are
-  in ``runs/mutants.rst``.
+- The hand-off views of the grade were written from this build (``make handoff-grade``, 5.7
+  minutes) and read back (``make handoff-check-grade``, 8.1 minutes with release 1.2's views, which
+  it writes first): ``PASS handoff_check: 88 checks``, among them ``lef/pins_as_reference`` with
+  151 pins (149 signal, 2 supply) and their 212 port shapes as in release 1.2's LEF. On this
+  clean clone the first try of the read-back did not end: the grade's rule for release 1.2's LEF
+  replaced the release's recipe inside ``handoff-edge-hold``, which then called itself. It was
+  stopped, and the read-back ran with the rule of 02cdaad, which has no such rule.
+- ``make formal-grade`` was not part of this run. Its proofs on the grade's RTL are recorded in
+  ``runs/mutants.rst``.
 - The layout picture ``runs/grade_133.png`` is this build's.
 
 First run, of c4ed719

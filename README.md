@@ -32,7 +32,7 @@ The table's figures come from that run unless a row says otherwise.
 | static IR drop | 3% per rail | 0.108% (1.29 mV) | sign-off of f63ffa5 |
 | scan | every flip-flop, 9 chains | six chains of 728, two of 727 and one of 492 shift through on the final netlist | own script scan_shift, sign-off of f63ffa5 |
 | DRC, LVS, antennas | clean | clean | sign-off of f63ffa5 |
-| pins | identical to release 1.2's | HANDOFF_ROW | HANDOFF_RUN |
+| pins | identical to release 1.2's | every signal and supply pin equal to release 1.2's LEF (`lef/pins_as_reference`: 151 pins, 212 port shapes), 88 read-back checks passing | `make handoff-grade handoff-check-grade` on the release clone of f63ffa5 |
 | function | release 1.2's, bit-exact | the locked testbench passes all 12 runs at 7.50 ns; coverage 100%; mutants 26 of 30 and 18 of 20 | sign-off of f63ffa5 |
 
 ### Release 1.2
@@ -92,7 +92,7 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 
     make test
 
-runs, in two lanes side by side, the 133 MHz grade's flow through placement with its floorplan, scan and constraint checks (`make grade-133-check-flow`) and `signoff run --early` on its placed database, and beside it the model's unit tests, `signoff run signoff/chert_ct.toml --only lock,design,bench` with `signoff run --early` of release 1.1 on its synthesized netlist, `signoff run signoff/chert_ct_edge_hold.toml --only lock,design,bench,coverage,mutants` on the patched copies with `signoff run --early` of the ECO level on its resynthesized netlist, and `signoff run signoff/chert_ct_133.toml --only lock,design,bench,coverage,mutants` on the grade's RTL. The released layouts do not change, so their flow runs in `make signoff` alone (`make test-flow-lane` runs release 1.1's flow through placement with its checks), and their RTL and testbench are frozen, so coverage and mutants run on the ECO level and the grade. Rehearsals of `.ci/run` from clean clones with an empty `HOME` and the lanes' default threads, 8 and 6 (`CI_GRADE_THREADS`, `CI_BENCH_THREADS`), passed at 6136e8a in 16.7 minutes and at c4ed719 in 24.7 minutes, the latter while the release run's two layouts and a sign-off shared the machine.
+runs, in two lanes side by side, the 133 MHz grade's flow through placement with its floorplan, scan and constraint checks (`make grade-133-check-flow`) and `signoff run --early` on its placed database, and beside it the model's unit tests, `signoff run signoff/chert_ct.toml --only lock,design,bench` with `signoff run --early` of release 1.1 on its synthesized netlist, `signoff run signoff/chert_ct_edge_hold.toml --only lock,design,bench,coverage,mutants` on the patched copies with `signoff run --early` of the ECO level on its resynthesized netlist, and `signoff run signoff/chert_ct_133.toml --only lock,design,bench,coverage,mutants` on the grade's RTL. The released layouts do not change, so their flow runs in `make signoff` alone (`make test-flow-lane` runs release 1.1's flow through placement with its checks), and their RTL and testbench are frozen, so coverage and mutants run on the ECO level and the grade. Rehearsals of `.ci/run` from clean clones with an empty `HOME` and the lanes' default threads, 8 and 6 (`CI_GRADE_THREADS`, `CI_BENCH_THREADS`), passed at 8759b8e in 13.8 minutes while a hand-off ran, at 6136e8a in 16.7 minutes and at c4ed719 in 24.7 minutes, the latter while the release run's two layouts and a sign-off shared the machine.
 
 | check | release 1.1 (`chert_ct`) | release 1.2 ECO level (`chert_ct_edge_hold`) | release 2.0 grade (`chert_ct_133`) |
 | --- | --- | --- | --- |
