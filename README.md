@@ -12,7 +12,7 @@ The specification is `doc/specification.rst`, the ports, registers and ring prot
 
 Release 2.0 is a faster speed grade of release 1.2: the same function with `clk` at 7.50 ns (133.3 MHz), in the same outline and with the same pins (`doc/specification.rst`, section *Speed grade: 133 MHz (release 2.0)*; `grade_133/README.rst`). It is a third sign-off level, `chert_ct_133` (`signoff/chert_ct_133.toml`, with the locked `signoff/chert_ct_133.limits.toml`), built beside the released levels, which stay as they are. Release 1.2's layout timed at 7.50 ns failed on 66 endpoints in six classes, and five were closed in the RTL (`runs/grade_133_release_timing.rst`). The grade's first routed layout missed the slack on camera-strip nets that the ECO stage's route detoured, and the clock-tree limits on the memory branch (`runs/grade_133_layout.rst`), which two stages of the grade's own closed: a clock ECO ahead of the ECO stage and a second repair round on the ECO stage's routed wires after it (`runs/grade_133_clock_eco.rst`).
 
-Release 2.0 is commit f63ffa5, signed off. A clean clone of it ran `make -j3 signoff SIGNOFF_FLAGS=--record` in 180.6 minutes with 8 threads for each layout and the machine to itself: SIGNOFF PASS at `chert_ct` (29 checks), `chert_ct_edge_hold` (30) and `chert_ct_133` (29), every own script passing at all three levels, and release 1.1's final netlist and DEF byte for byte as in its record. `make signoff-release` then passed at all three levels (30, 31 and 30 checks) in 24.1 minutes (`runs/release_2_0.rst`). Later commits change only the README, the documents and the records. The picture is `runs/grade_133.png`, of that build.
+Release 2.0 is commit f63ffa5, signed off. A clean clone of it ran `make -j3 signoff SIGNOFF_FLAGS=--record` in 180.6 minutes with 8 threads for each layout and the machine to itself: SIGNOFF PASS at `chert_ct` (29 checks), `chert_ct_edge_hold` (30) and `chert_ct_133` (29), every own script passing at all three levels, and release 1.1's final netlist and DEF byte for byte as in its record. `make signoff-release` then passed at all three levels (30, 31 and 30 checks) in 24.1 minutes (`runs/release_2_0.rst`). Later commits change the README, the documents and the records, and the grade's hand-off rule (02cdaad), which no sign-off check reads. The picture is `runs/grade_133.png`, of that build.
 
 The table's figures come from that run unless a row says otherwise.
 
