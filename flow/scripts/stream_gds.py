@@ -51,7 +51,11 @@ def main():
     for name in orphans:
         print(f"error: cell {name} is placed nowhere")
 
-    result.write(args.out)
+    # no time stamps, so that a rebuild of the same layout gives the same file
+    save = kdb.SaveLayoutOptions()
+    save.set_format_from_filename(args.out)
+    save.gds2_write_timestamps = False
+    result.write(args.out, save)
     print(f"{args.out}: {result.cells()} cells, {len(empty)} without layout")
     return 1 if empty or orphans else 0
 
