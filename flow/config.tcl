@@ -195,8 +195,13 @@ set fill(cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # layout
 set final(image_width) 800
+# the database that the final stage starts from
+set final(start) eco
 
 # change on the routed block
+# its start database, and cells that its repairs must not add besides the kit's
+set eco(start) fill
+set eco(dont_use) {}
 set eco(setup_margin_ns) 0.0
 # sign-off times with the platform's copies of the cell views, which gave 0.07 ns less hold at a
 # camera input than the ECO's own timing at 1fc5776

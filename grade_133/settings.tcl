@@ -18,3 +18,8 @@ set eco(repair_hold_margin_ns) 0.03
 # ECO stage's fanout buffer fanout12208 and the second round's fanout12840, both sg13g2_buf_1,
 # drove 0.30 and 0.35 pF of routed wire (limit 0.30 pF) that their estimates had put lower
 set eco(dont_use) {sg13g2_buf_1}
+
+# the ECO stage starts from the clock ECO's database, and the final stage from the second
+# repair round's
+set eco(start) clock_eco
+set final(start) repair_eco

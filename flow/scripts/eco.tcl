@@ -5,13 +5,16 @@ source flow/scripts/common.tcl
 # the clock nets' among them; the router edits a kept wire only where a new one meets it.
 # Antenna repair with diodes follows on the routed wires. Record: runs/eco_incremental.rst.
 
-read_db $out/fill.odb
+read_db $out/$eco(start).odb
 read_corners
 set ::clock_tree_built 1
 read_constraints
 set_wire_parasitics
 set_layer_parasitics
 set_dont_use_cells
+if {[llength $eco(dont_use)]} {
+    set_dont_use [get_lib_cells $eco(dont_use)]
+}
 set_max_transition $place(max_slew_ns) [current_design]
 set_routing_adjustments
 
@@ -127,13 +130,13 @@ proc set_wire_types {type {which all}} {
     return $count
 }
 
-# timing on the routed wires as fill.odb has them. The global route's estimate goes in first,
-# so that a net the repair changes is estimated again from its incremental global route
-# instead of no wire at all; the extraction then replaces it on every net.
+# timing on the routed wires as the start database has them. The global route's estimate goes
+# in first, so that a net the repair changes is estimated again from its incremental global
+# route instead of no wire at all; the extraction then replaces it on every net.
 remove_fillers
 global_route -start_incremental
 estimate_parasitics -global_routing
-extract $out/fill.odb eco_before.spef
+extract $out/$eco(start).odb eco_before.spef
 set before [corner_slacks]
 puts "eco: before the change, extracted: $before"
 lassign [snapshot] cells_before nets_before

@@ -1,6 +1,6 @@
 source flow/scripts/common.tcl
 
-read_db $out/eco.odb
+read_db $out/$final(start).odb
 read_corners
 
 check_loads final

@@ -19,18 +19,6 @@ cp -r "$rtl" "$stage/rtl"
 cp grade_133/sdc/chert_ct.sdc grade_133/sdc/func.sdc "$stage/flow/sdc/"
 printf '\n# the 133 MHz grade\nsource grade_133/settings.tcl\n' >> "$stage/flow/config.tcl"
 
-# the ECO stage starts from the clock ECO's database (grade_133/clock_eco.tcl) and takes no cell of
-# eco(dont_use)
-eco=$stage/flow/scripts/eco.tcl
-[ "$(grep -c '\$out/fill\.odb' "$eco")" = 2 ] || { echo "tree.sh: $eco no longer reads fill.odb twice"; exit 1; }
-sed -i 's|\$out/fill\.odb|$out/clock_eco.odb|' "$eco"
-[ "$(grep -c '^set_dont_use_cells$' "$eco")" = 1 ] || { echo "tree.sh: $eco no longer calls set_dont_use_cells once"; exit 1; }
-sed -i 's|^set_dont_use_cells$|set_dont_use_cells\nset_dont_use [get_lib_cells $eco(dont_use)]|' "$eco"
-
-# and the final stage from the repair ECO's (grade_133/repair_eco.tcl)
-final=$stage/flow/scripts/final.tcl
-[ "$(grep -c '\$out/eco\.odb' "$final")" = 1 ] || { echo "tree.sh: $final no longer reads eco.odb once"; exit 1; }
-sed -i 's|\$out/eco\.odb|$out/repair_eco.odb|' "$final"
 sed -i '1i GRADE_FLOW_TREE := 1' "$stage/Makefile"
 
 # the tree's build folder is the grade's own
