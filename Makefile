@@ -7,8 +7,12 @@ SIGNATURES := $(FLOW)/signatures
 DESIGN_JSON ?= design.json
 export DESIGN_JSON
 
+# every layout stage runs on this many threads, whatever the environment holds, because the
+# placer, the repairs and the router give the same layout again only at one count
+LAYOUT_THREADS = 8
+
 YOSYS ?= yosys
-OPENROAD ?= openroad -no_init -exit
+OPENROAD = env FLOW_THREADS=$(LAYOUT_THREADS) openroad -no_init -exit
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 RTL = $(shell tclsh flow/scripts/design_files.tcl $(DESIGN_JSON))
@@ -64,7 +68,7 @@ layout: final
 
 $(SIGNATURES)/%.sig: FORCE
 	@mkdir -p $(@D)
-	@{ md5sum $($*_inputs); tclsh flow/scripts/settings.tcl $($*_settings); } > $@.new
+	@{ md5sum $($*_inputs); tclsh flow/scripts/settings.tcl $($*_settings); echo "threads $(LAYOUT_THREADS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW)/synth.v: $(SIGNATURES)/synth.sig
@@ -215,6 +219,40 @@ handoff-check:
 	$(KLAYOUT_PYTHON) tests/handoff/readback.py --views $(CHECK_HANDOFF) --db $(CHECK_HANDOFF_DB) --out $(CHECK_HANDOFF_OUT) \
 		$(if $(CHECK_HANDOFF_REFERENCE_LEF),--reference-lef $(CHECK_HANDOFF_REFERENCE_LEF))
 
+# the views that a chip takes from each level and the checksums of its final netlist, DEF and
+# GDS, for the sign-off's rebuilt check (views/README.rst). make views writes them under build/
+# only, and make views-commit copies them into views/, which make signoff holds to the commit.
+VIEWS := build/views
+VIEW_MODELS := chert_ct.lef chert_ct_slow.lib chert_ct_fast.lib chert_ct_shift_slow.lib chert_ct_shift_fast.lib
+VIEW_LEVELS := chert_ct chert_ct_edge_hold chert_ct_133
+.PHONY: views views-commit views-committed $(addprefix views-,$(VIEW_LEVELS))
+
+views: $(addprefix views-,$(VIEW_LEVELS))
+
+# level, hand-off folder, folder of the final files
+level_views = rm -rf $(VIEWS)/$(1) && mkdir -p $(VIEWS)/$(1) && cp $(addprefix $(2)/,$(VIEW_MODELS)) $(VIEWS)/$(1)/ && \
+	cd $(3) && sha256sum final.v final.def final.gds > $(CURDIR)/$(VIEWS)/$(1)/final.sha256
+
+views-chert_ct: handoff
+	$(call level_views,chert_ct,$(HANDOFF),$(FLOW))
+
+views-chert_ct_edge_hold: handoff-edge-hold
+	$(call level_views,chert_ct_edge_hold,build/handoff_edge_hold,$(EDGE_HOLD_FLOW))
+
+views-chert_ct_133: handoff-grade
+	$(call level_views,chert_ct_133,$(GRADE_HANDOFF),$(GRADE_FLOW))
+
+views-commit:
+	@for level in $(VIEW_LEVELS); do \
+		[ -s $(VIEWS)/$$level/final.sha256 ] || { echo "no views of $$level in $(VIEWS): run make views first"; exit 1; }; \
+	done
+	for level in $(VIEW_LEVELS); do rm -rf views/$$level && cp -r $(VIEWS)/$$level views/; done
+
+# the committed views are compared, never written, by make signoff
+views-committed:
+	@status=$$(git status --porcelain -- views) || { echo "views/ cannot be compared with the commit: git failed"; exit 1; }; \
+	[ -z "$$status" ] || { echo "views/ differs from commit $$(git rev-parse --short HEAD):"; echo "$$status"; exit 1; }
+
 # equivalence proofs of the mutants that no test can catch (tests/formal/README.rst), outside CI:
 # about an hour, its 14 tasks side by side
 .PHONY: formal
@@ -241,7 +279,7 @@ TEST_JOBS ?= 8
 test:
 	@$(MAKE) --no-print-directory -k -j2 --output-sync=target test-grade-flow-lane test-bench-lane
 
-test-flow-lane: export FLOW_THREADS = $(CI_FLOW_THREADS)
+test-flow-lane: LAYOUT_THREADS = $(CI_FLOW_THREADS)
 test-flow-lane: TEST_JOBS = $(CI_FLOW_THREADS)
 test-flow-lane: ci-flow .WAIT test-early
 
@@ -303,13 +341,27 @@ signoff_levels = signoff run signoff/chert_ct.toml -j $(SIGNOFF_JOBS) $(1) --out
 	levels=0; wait $$release || levels=1; wait $$edge_hold || levels=1; wait $$grade || levels=1; \
 	cat $(2).log $(4).log $(6).log; [ $$levels = 0 ]
 
+# the thread count and the versions of the tools and the kit, at the head of make signoff's log
+KIT_FILES = $(shell tclsh flow/scripts/kit_files.tcl lef) $(shell tclsh flow/scripts/kit_files.tcl gds) \
+	$(shell tclsh flow/scripts/settings.tcl kit | awk '$$1 ~ /_libs?.$$/ { for (i = 2; i <= NF; i++) print $$i }')
+.PHONY: versions
+versions:
+	@echo "layout threads: $(LAYOUT_THREADS)"
+	@echo "OpenROAD: $$(openroad -version 2>&1 | head -n 1)"
+	@echo "Yosys: $$($(YOSYS) -V)"
+	@echo "KLayout: $$(klayout -v), GDS written by its Python module $$($(KLAYOUT_PYTHON) -c 'import klayout; print(klayout.__version__)')"
+	@echo "kit: $(PDK_ROOT)/ihp-sg13g2, $$(grep -m 1 '^## ' $(PDK_ROOT)/ihp-sg13g2/CHANGELOG.md | sed 's/^## //'), $(words $(KIT_FILES)) files read by the flow, SHA-256 of all $$(cat $(KIT_FILES) | sha256sum | cut -c 1-16)"
+	@echo "sign-off: $$(signoff --version)"
+
 # the scripts' sub-make has a line of its own, which make -n runs, so that make -n starts no sign-off
-signoff: final eco-edge-hold eco-edge-hold-sources $(EDGE_HOLD)/synth.v grade-133 grade-133-sources
+signoff: versions views-committed .WAIT final eco-edge-hold eco-edge-hold-sources $(EDGE_HOLD)/synth.v grade-133 \
+		grade-133-sources views
 	@mkdir -p $(dir $(SIGNOFF_OUT)) $(dir $(SIGNOFF_EDGE_HOLD_OUT)) $(dir $(SIGNOFF_GRADE_OUT))
 	@$(call signoff_levels,$(SIGNOFF_FLAGS),$(SIGNOFF_OUT),$(SIGNOFF_EDGE_HOLD_FLAGS),$(SIGNOFF_EDGE_HOLD_OUT),$(SIGNOFF_GRADE_FLAGS),$(SIGNOFF_GRADE_OUT)); \
 		echo $$? > $(SIGNOFF_OUT).status
 	@$(MAKE) --no-print-directory -k -j3 --output-sync=recurse signoff-scripts signoff-scripts-edge-hold signoff-scripts-grade; \
 		echo $$? > $(CHECKS).status
+	@$(MAKE) --no-print-directory views-committed
 	@[ "$$(cat $(SIGNOFF_OUT).status)" = 0 ] && [ "$$(cat $(CHECKS).status)" = 0 ]
 
 # the release bars on every level of the build at hand, which is not remade

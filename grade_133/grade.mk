@@ -22,8 +22,8 @@ $(GRADE)/src/rtl_applied: $(SIGNATURES)/grade_rtl.sig $(ECO)/src/rtl_applied
 # the release's flow scripts in a tree of their own, writing to $(GRADE)/flow
 GRADE_TREE := $(GRADE)/tree
 GRADE_FLOW := $(GRADE)/flow
-GRADE_THREADS ?= 8
-grade_make = $(MAKE) --no-print-directory -C $(GRADE_TREE) FLOW_THREADS=$(GRADE_THREADS) DESIGN_JSON=design.json
+GRADE_THREADS = $(LAYOUT_THREADS)
+grade_make = $(MAKE) --no-print-directory -C $(GRADE_TREE) LAYOUT_THREADS=$(GRADE_THREADS) DESIGN_JSON=design.json
 
 .PHONY: grade-133-tree grade-133-synth grade-133-place grade-133-cts grade-133-grt grade-133 grade-133-check-flow
 

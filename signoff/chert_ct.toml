@@ -8,6 +8,20 @@ synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 
+# the views that a chip takes and the checksums of the final netlist, DEF and GDS, committed
+# from a build of this commit (views/README.rst)
+[[rebuilt]]
+committed = "views/chert_ct/*.lef"
+built = "build/views/chert_ct/*.lef"
+
+[[rebuilt]]
+committed = "views/chert_ct/*.lib"
+built = "build/views/chert_ct/*.lib"
+
+[[rebuilt]]
+committed = "views/chert_ct/final.sha256"
+built = "build/views/chert_ct/final.sha256"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

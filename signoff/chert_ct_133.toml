@@ -8,6 +8,20 @@ synth = "build/grade_133/flow/synth.v"
 odb = "build/grade_133/flow/final.odb"
 gds = "build/grade_133/flow/final.gds"
 
+# the views that a chip takes and the checksums of the final netlist, DEF and GDS, committed
+# from a build of this commit (views/README.rst)
+[[rebuilt]]
+committed = "views/chert_ct_133/*.lef"
+built = "build/views/chert_ct_133/*.lef"
+
+[[rebuilt]]
+committed = "views/chert_ct_133/*.lib"
+built = "build/views/chert_ct_133/*.lib"
+
+[[rebuilt]]
+committed = "views/chert_ct_133/final.sha256"
+built = "build/views/chert_ct_133/final.sha256"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

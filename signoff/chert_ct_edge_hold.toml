@@ -8,6 +8,20 @@ synth = "build/eco_edge_hold/synth.v"
 odb = "build/eco_edge_hold/flow/final.odb"
 gds = "build/eco_edge_hold/flow/final.gds"
 
+# the views that a chip takes and the checksums of the final netlist, DEF and GDS, committed
+# from a build of this commit (views/README.rst)
+[[rebuilt]]
+committed = "views/chert_ct_edge_hold/*.lef"
+built = "build/views/chert_ct_edge_hold/*.lef"
+
+[[rebuilt]]
+committed = "views/chert_ct_edge_hold/*.lib"
+built = "build/views/chert_ct_edge_hold/*.lib"
+
+[[rebuilt]]
+committed = "views/chert_ct_edge_hold/final.sha256"
+built = "build/views/chert_ct_edge_hold/final.sha256"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
