@@ -108,6 +108,8 @@ set pdn(macro_m5_offset) 5.0
 set place(density) 0.60
 set place(timing_driven) 0
 set place(routability_driven) 1
+# mirroring after detailed placement, which shortens the wires by about 1%
+set place(mirroring) 1
 set place(strip_units) {u_cam_if.* u_frame_writer.*}
 set place(pair_buffer) sg13g2_buf_4
 set place(layer_adjustment) {Metal2 0.3 Metal3 0.0 Metal4 0.0 Metal5 0.0}

@@ -2,6 +2,11 @@
 set synth(clock_period_ps) 7500
 set synth(abc_script) {+strash;dch,-f;map,-D,7500;topo;stime,-c;upsize,-c,-D,7500;dnsize,-c,-D,7500;stime,-c}
 
+# no mirroring after detailed placement. optimize_mirroring flipped a different two to four of
+# 19,890 cells in two runs from equal databases, and one flipped buffer gave a different global
+# route (runs/rebuild.rst).
+set place(mirroring) 0
+
 # clock ECO on the routed layout (grade_133/clock_eco.tcl)
 set eco(clock_mean_late_ns) 0.05
 set eco(clock_reach_um) 300.0

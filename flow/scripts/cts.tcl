@@ -1022,7 +1022,9 @@ repair_timing -hold -hold_margin $cts(hold_margin_ns) -max_buffer_percent $cts(m
 set hold_buffers [expr {[llength [[block] getInsts]] - $instances_before_hold}]
 
 detailed_placement
-optimize_mirroring
+if {$place(mirroring)} {
+    optimize_mirroring
+}
 check_placement -verbose
 global_connect
 

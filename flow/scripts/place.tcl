@@ -145,7 +145,9 @@ clear_column
 set cells [lmap inst [[block] getInsts] { expr {[[$inst getMaster] isBlock] ? [continue] : $inst} }]
 puts "cells off the column: [off_column $cells 1] moves"
 detailed_placement
-optimize_mirroring
+if {$place(mirroring)} {
+    optimize_mirroring
+}
 check_placement -verbose
 global_connect
 
