@@ -288,8 +288,8 @@ test-bench-lane: BENCH_CHECKS = $(CI_BENCH_CHECKS)
 test-bench-lane: test-model .WAIT test-bench .WAIT test-early-synth .WAIT test-bench-edge-hold .WAIT test-early-edge-hold \
 	.WAIT test-bench-grade
 
-test-model:
-	python3 -m pytest -q tests/test_model.py
+test-model: $(EDGE_HOLD)/src/bench_applied
+	python3 -m pytest -q tests/test_model.py tests/test_model_edge_hold.py
 
 test-bench:
 	signoff run signoff/chert_ct.toml --only $(BENCH_CHECKS) -j $(TEST_JOBS) --out build/signoff/ci_bench
