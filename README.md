@@ -70,7 +70,7 @@ The RTL is frozen at commit 0c56f14. It gives 784,928 µm² of standard cells wi
 
 ## Closed and open
 
-Closed: the specification, interface and review documents, with the design review's R1 to R12, S1 to S3, C1 to C3 and K1 to K5 for the clock-tree closure, V1 to V11 of the review of release 1.0 and E1 to E3 of the edge-hold ECO; the bit-exact model and its cases; the whole RTL at full size, with one clock gate for each lane since fb23103; the self-checking testbench, whose 12 runs pass with 100% line and branch coverage at both levels (the bench check counts 16 items: the 12 runs, the design instance, the two clocks and the reset); at the ECO level its eleven edge-hold tests run inside five of those runs after release 1.1's own tests; the mutants check at both levels, with 26 of 30 caught over all modules and 19 of 20 in control logic, and SBY proofs that mutants 0, 14, 17 and 31 change no output (`make formal`, and on the patched modules `make formal-edge-hold`; `runs/mutants.rst`); the constraints by mode; the whole flow from synthesis to GDS; the edge-hold ECO as scripted stages on release 1.1's database; the clock tree against the closure plan's limits; SIGNOFF PASS at both levels with every own script passing on a clean clone; the hand-off views of both releases and their read-back; releases 1.0, 1.1 and 1.2; RTL freeze; CI. For release 2.0: the timing of release 1.2's layout at 7.50 ns with the fix for each class, the grade's RTL patch with the locked testbench passing, its constraints by mode, settings, make rules and flow tree, its layout through the final database and GDS with the clock ECO and the repair round on routed wires as stages of its own, release 2.0 itself (SIGNOFF PASS at all three levels with `--record` and `--release` on a clean clone of f63ffa5, every own script passing), its hand-off views with the pin comparison against release 1.2's LEF, the clock-tree script's SRAM read lead (seen to fail at 1.0 ns on release 1.2's layout), the mutant proofs on its RTL (`make formal-grade`), the design review's G1 to G3, and CI on all three levels.
+Closed: the specification, interface and review documents, with the design review's R1 to R12, S1 to S3, C1 to C3 and K1 to K5 for the clock-tree closure, V1 to V11 of the review of release 1.0 and E1 to E3 of the edge-hold ECO; the bit-exact model with unit tests of release 1.1 (`tests/test_model.py`) and of the edge-hold change (`tests/test_model_edge_hold.py`), and its cases; the whole RTL at full size, with one clock gate for each lane since fb23103; the self-checking testbench, whose 12 runs pass with 100% line and branch coverage at both levels (the bench check counts 16 items: the 12 runs, the design instance, the two clocks and the reset); at the ECO level its eleven edge-hold tests run inside five of those runs after release 1.1's own tests; the mutants check at both levels, with 26 of 30 caught over all modules and 19 of 20 in control logic, and SBY proofs that mutants 0, 14, 17 and 31 change no output (`make formal`, and on the patched modules `make formal-edge-hold`; `runs/mutants.rst`); the constraints by mode; the whole flow from synthesis to GDS; the edge-hold ECO as scripted stages on release 1.1's database; the clock tree against the closure plan's limits; SIGNOFF PASS at both levels with every own script passing on a clean clone; the hand-off views of both releases and their read-back; releases 1.0, 1.1 and 1.2; RTL freeze; CI. For release 2.0: the timing of release 1.2's layout at 7.50 ns with the fix for each class, the grade's RTL patch with the locked testbench passing, its constraints by mode, settings, make rules and flow tree, its layout through the final database and GDS with the clock ECO and the repair round on routed wires as stages of its own, release 2.0 itself (SIGNOFF PASS at all three levels with `--record` and `--release` on a clean clone of f63ffa5, every own script passing), its hand-off views with the pin comparison against release 1.2's LEF, the clock-tree script's SRAM read lead (seen to fail at 1.0 ns on release 1.2's layout), the mutant proofs on its RTL (`make formal-grade`), the design review's G1 to G3, and CI on all three levels.
 
 Open: nothing at any level; `signoff/pending` is empty. The weaknesses below stay listed.
 
@@ -80,7 +80,6 @@ These weaknesses are known and stay open:
 
 - Mutant 91 survives at every level and is a listed miss: it answers a score read one core cycle sooner after a fit, which the interface leaves open, so no test written from it can catch it (`runs/mutants.rst`).
 - Another draw of mutants at the ECO level (`--seed 3`) catches 24 of 30 over all modules, below the bar; its survivors are all in release 1.1's logic (`corr_seq`, two SRAM read-data bits, the request synchronizer's reset, `sts_xfer`, `cam_if`). The default draw passes, and the second draw (`--seed 2`) catches 28 of 30 and 17 of 20. One of those survivors, `u_score.read_data_q[19]` stuck at 0, looks catchable by reading every score after the maximum-score case.
-- The model's unit tests (`tests/test_model.py`) cover release 1.1's model only. The patched model is checked by the edge-hold case generator, which requires the case with `EDGE_HOLD` clear to equal release 1.1's model exactly and every case with it set to differ, and by the bench against the RTL.
 - The ECO moved three existing loads behind new buffers where every copy of a signal was at the fanout limit, and the router moved wires of neighbouring nets, so the block's worst setup fell from +0.642 to +0.568 ns, now on the filter's shared adder (`runs/eco_edge_hold.rst`).
 - Known limits of the hand-off are in `doc/integration.rst`: each early model holds only beside its late one, and the CDL netlist is compared with the netlist, not with the layout.
 
