@@ -623,6 +623,9 @@ module chert_ct_tb;
   function automatic bit hold_allowed();
     int role;
     if (fw_count != 799) return 0;
+
+    // a word with cam_sof or without cam_eol cannot complete the frame, so it is not held once its pins are registered
+    if (cam_valid === 1'b1 && (cam_sof !== 1'b0 || cam_eol !== 1'b1) && refused_run >= 4) return 0;
     role = decide_role(cycle);
     if (role == ROLE_RELEASE) return 0;
     if (role == ROLE_UNDECIDED) return 1;

@@ -929,6 +929,188 @@
     check_restart_set(ring_expected, "APPLY after the partial writes");
   endtask
 
+  // parts after the body of a run, each from both resets
+
+  task automatic core_read(logic [7:0] op, logic [7:0] address, logic [15:0] ignored, output logic [7:0] status,
+                           output logic [23:0] data);
+    ring_call(REQUEST_ACCESS, packet(8'h00, op, address, ignored[15:8], ignored[15:8], ignored[7:0], 8'h00), 0, status, data);
+  endtask
+
+  // the centre predicted after one measurement from a cleared predictor, with K_VEL at 0
+  function automatic int first_centre(int gain, int measurement);
+    int position;
+    int centre;
+    position = sat16(rnd14(longint'(gain) * sat16(measurement)));
+    centre = (position + 128) >>> 8;
+    if (centre > 9) centre = 9;
+    if (centre < -9) centre = -9;
+    return centre;
+  endfunction
+
+  // an even K_POS whose product puts the centre on the other side of a rounding step than K_POS + 1
+  task automatic test_gain_rounding();
+    config_t set;
+    model_state state;
+    int frame;
+    int gain;
+    apply_set(config_a);
+    capture_next();
+    queue_frame(0);
+    wait_camera_done();
+    wait_flights();
+
+    gain = -1;
+    frame = 0;
+    for (int candidate = 1; candidate < case_frames && gain < 0; candidate++) begin
+      state = new();
+      model_search(candidate, state);
+      for (int axis = 0; axis < 2 && gain < 0; axis++)
+        for (int k = 2; k < 32767; k += 2)
+          if (first_centre(k, state.meas[axis]) != first_centre(k + 1, state.meas[axis])) begin
+            gain = k;
+            frame = candidate;
+            $display("K_POS %04h puts the centre of frame %0d at a rounding step of axis %0d, measurement %0d", k, candidate,
+                     axis, state.meas[axis]);
+            break;
+          end
+    end
+    if (gain < 0) begin
+      fail("bench: no frame of the case measures far enough from the centre for a rounding step of K_POS");
+      return;
+    end
+
+    set = config_a;
+    set[1] = gain[15:0];
+    set[2] = 16'h0000;
+    apply_set(set);
+    for (int round = 0; round < 2; round++) begin
+      capture_next();
+      queue_frame(0);
+      queue_frame(frame);
+      queue_frame((frame % (case_frames - 1)) + 1);
+      wait_strobes(strobes_seen + 1);
+      read_core_registers();
+      wait_camera_done();
+      wait_flights();
+      read_core_registers();
+      set[1] = gain[15:0] + 16'd1;
+      if (round == 0) apply_set(set);
+    end
+  endtask
+
+  // last words after pauses around the length at which the memory branch stops, with the correlator free
+  task automatic test_last_word_pause();
+    logic [7:0] status;
+    logic [23:0] data;
+    apply_set(config_a);
+    for (int pause = 14; pause <= 18; pause++) begin
+      capture_next();
+      queue_frame(pause % 4, ERR_NONE, 0, 0, 0, 0, 800, 3, 799, pause);
+      wait_camera_done();
+      wait_flights();
+      queue_frame(pause % 4 + 4, ERR_NONE, 0, 0, 0, 0, 800, 3, 799, pause);
+      wait_camera_done();
+      wait_flights();
+      read_core_registers();
+
+      // the first reads of a search are the first row of pass dy = -7
+      for (int index = 0; index < 15; index++) score_read(index, status, data);
+    end
+  endtask
+
+  // a word that starts a frame, offered in place of a searched frame's last word, is not held
+  task automatic test_held_start();
+    logic [7:0] status;
+    logic [23:0] data;
+    apply_set(config_a);
+    capture_next();
+    queue_frame(0);
+    queue_frame(1);
+    queue_frame(2, ERR_TRUNCATE, 799);
+    queue_frame(3, ERR_EOL_ON_SOF);
+    queue_frame(4, ERR_TRUNCATE, 799);
+    queue_frame(5);
+    queue_frame(6);
+    wait_camera_done();
+    wait_flights();
+    register_read(REG_DROP_COUNT, status, data);
+    if (data[15:0] !== 16'd3) fail($sformatf("DROP_COUNT is %0d after three bad frames (interface, Camera interface)", data[15:0]));
+    read_core_registers();
+  endtask
+
+  // data bytes of reads and score reads are ignored, so they neither clear the error nor capture
+  task automatic test_read_data_bytes();
+    logic [7:0] status;
+    logic [23:0] data;
+    apply_set(config_a);
+    queue_frame(1, ERR_MISSING_EOL, 9, 0, 0, 0, 10);
+    wait_camera_done();
+    wait_cycles(20);
+    if (sts_error !== 1'b1) fail("sts_error not set by a dropped frame (interface, Mirror and status outputs)");
+    for (int i = 0; i < 8; i++) begin
+      core_read(OP_SCORE_READ, pick(0, 224), (i % 2) ? 16'hFFFF : 16'h0003, status, data);
+      core_read(OP_READ, pick(REG_STATUS, REG_MIN_SCORE), (i % 2) ? 16'h0003 : 16'hFFFF, status, data);
+    end
+    wait_cycles(20);
+    if (sts_error !== 1'b1) fail("sts_error cleared by reads with data bytes (interface, Register ring)");
+    queue_frame(2);
+    wait_camera_done();
+    wait_flights();
+    if (sts_ref_valid !== 1'b0) fail("a read with data bytes captured a frame (interface, Register ring)");
+    send_command(CMD_CLEAR_ERROR, status);
+    wait_cycles(10);
+    if (sts_error !== 1'b0) fail("sts_error still set after CLEAR_ERROR (interface, Mirror and status outputs)");
+  endtask
+
+  // every score of a search whose scores all reach the top of their 20 bits
+  task automatic test_max_scores();
+    logic [7:0] status;
+    logic [23:0] data;
+    apply_set(config_a);
+    case_mode_start();
+    stream_case_roles();
+    wait_camera_done();
+    wait_flights();
+    for (int index = 0; index < SCORES; index++) begin
+      score_read(index, status, data);
+      if (status != ST_OK) fail($sformatf("score read %0d between frames returned %s (interface, Where requests meet)", index, status_name(status)));
+    end
+    case_mode = 0;
+  endtask
+
+  function automatic void more_parts_of(string name, ref string parts [$]);
+    case (name)
+      "roles": parts = '{"gain_rounding"};
+      "camera": parts = '{"last_word_pause", "held_start", "read_data_bytes"};
+      "cases_b": parts = '{"max_scores"};
+      default: parts = {};
+    endcase
+  endfunction
+
+  task automatic run_more_part(string part);
+    int errors_before;
+    wait_camera_done();
+    wait_flights();
+    ring_drain();
+    $display("part %s from cycle %0d", part, cycle);
+    errors_before = errors;
+    reset_pulse(60.0 + pick(0, 40), 100.0 + pick(0, 40), pick(-30, 30) * 1.0);
+    case_mode = 0;
+    load_case((part == "max_scores") ? "maxscore" : "track");
+    recover_after_reset(1);
+    case (part)
+      "gain_rounding": test_gain_rounding();
+      "last_word_pause": test_last_word_pause();
+      "held_start": test_held_start();
+      "read_data_bytes": test_read_data_bytes();
+      "max_scores": test_max_scores();
+      default: fail($sformatf("bench: unknown part %s", part));
+    endcase
+    wait_camera_done();
+    wait_flights();
+    $display("part %s: %0d errors", part, errors - errors_before);
+  endtask
+
   task automatic run_cases(string names [$]);
     foreach (names[i]) begin
       if (i > 0) begin
@@ -992,6 +1174,7 @@
   endfunction
 
   task automatic run_test(string name);
+    string more [$];
     load_case(first_case(name));
     bring_up();
     case (name)
@@ -1014,6 +1197,8 @@
       end
       default: fail($sformatf("unknown test %s", name));
     endcase
+    more_parts_of(name, more);
+    foreach (more[i]) run_more_part(more[i]);
   endtask
 
   // simulated time allowed, in microseconds

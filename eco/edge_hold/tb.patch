@@ -14,7 +14,7 @@ diff -ruN a/tb/chert_ct_tb.sv b/tb/chert_ct_tb.sv
      if (errors <= 20)
        $display("ERROR cycle %0d ring cycle %0d (%0.3f ns): %s", cycle, ring_cycle, $realtime, message);
      if (errors == 20) begin
-@@ -1319,7 +1323,7 @@
+@@ -1322,7 +1326,7 @@
      logic [1:0] xfer_allowed;
      act_pending = 0;
      case (act_kind)
@@ -100,7 +100,7 @@ diff -ruN a/tb/chert_ct_tb_tests.svh b/tb/chert_ct_tb_tests.svh
  
      // bad addresses and operations
      bad_read = '{8'h0D, REG_APPLY, REG_COMMAND, 8'h19, 8'h1F, 8'h20, 8'h7F, 8'h80, 8'hFF};
-@@ -981,6 +985,247 @@
+@@ -1163,6 +1167,247 @@
      end
    endtask
  
@@ -348,7 +348,7 @@ diff -ruN a/tb/chert_ct_tb_tests.svh b/tb/chert_ct_tb_tests.svh
    function automatic string first_case(string name);
      case (name)
        "roles": return "roles";
-@@ -991,7 +1236,53 @@
+@@ -1173,8 +1418,54 @@
      endcase
    endfunction
  
@@ -398,14 +398,15 @@ diff -ruN a/tb/chert_ct_tb_tests.svh b/tb/chert_ct_tb_tests.svh
 +  endtask
 +
    task automatic run_test(string name);
+     string more [$];
 +    string parts [$];
      load_case(first_case(name));
      bring_up();
      case (name)
-@@ -1014,6 +1305,8 @@
-       end
-       default: fail($sformatf("unknown test %s", name));
+@@ -1199,6 +1490,8 @@
      endcase
+     more_parts_of(name, more);
+     foreach (more[i]) run_more_part(more[i]);
 +    hold_parts_of(name, parts);
 +    foreach (parts[i]) run_hold_part(parts[i]);
    endtask
