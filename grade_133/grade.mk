@@ -124,3 +124,16 @@ formal-grade: $(GRADE)/src/rtl_applied
 	patch -p1 -s -d $(GRADE_FORMAL) < eco/edge_hold/formal.patch
 	patch -p1 -s -d $(GRADE_FORMAL) < grade_133/formal.patch
 	cd $(GRADE_FORMAL) && tests/formal/run.sh fit_curvature filter_gate memory_cover memory_gate claim_spacing copy_tail
+
+# the idle-count proof on the grade's camera interface (tests/formal/README.rst), in a tree of its
+# own made as for formal-grade
+GRADE_IDLE_FORMAL := $(GRADE)/formal_idle_tree
+.PHONY: formal-grade-idle
+formal-grade-idle: $(GRADE)/src/rtl_applied
+	rm -rf $(GRADE_IDLE_FORMAL) && mkdir -p $(GRADE_IDLE_FORMAL)/tests/signoff
+	cp -r $(GRADE)/src/rtl $(GRADE_IDLE_FORMAL)/rtl
+	cp -r tests/formal $(GRADE_IDLE_FORMAL)/tests/
+	cp tests/signoff/sg13g2_slgcp_1.v $(GRADE_IDLE_FORMAL)/tests/signoff/
+	patch -p1 -s -d $(GRADE_IDLE_FORMAL) < eco/edge_hold/formal.patch
+	patch -p1 -s -d $(GRADE_IDLE_FORMAL) < grade_133/formal.patch
+	cd $(GRADE_IDLE_FORMAL) && tests/formal/run.sh idle_count

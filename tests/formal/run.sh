@@ -8,7 +8,7 @@ mkdir -p $out
 status=0
 
 # tasks "proof" and "same" must pass; "wrong", a visible change, and "difference" must fail
-proofs=${*:-fit_curvature filter_gate memory_cover memory_gate claim_spacing copy_tail score_gate}
+proofs=${*:-fit_curvature filter_gate memory_cover memory_gate claim_spacing copy_tail score_gate idle_count}
 
 # a copy of an RTL module with one text change, applied exactly once, and the module renamed to
 # NAME_mutant unless a sixth argument keeps the name
@@ -36,6 +36,10 @@ mutant rtl/corr_seq.v $out/corr_seq_wrong.v corr_seq \
     "reference_address_q <= reference_address_q + 8'd1;" "reference_address_q <= reference_address_q + 8'd2;"
 mutant rtl/subpix_fit.v $out/subpix_fit_91.v subpix_fit \
     "else if (step_q == STEP_RESULT)" "else if (1'b0)"
+mutant rtl/cam_if.v $out/cam_if_mutant.v cam_if \
+    "idle_count_q + 5'd1" "(idle_count_q ^ 5'd16) + 5'd1"
+mutant rtl/cam_if.v $out/cam_if_idle_wrong.v cam_if \
+    "idle_count_q + 5'd1" "idle_count_q + 5'd2"
 mutant rtl/subpix_fit.v $out/subpix_fit_same.v subpix_fit \
     "else if (step_q == STEP_RESULT)" "else if (step_q == STEP_RESULT)"
 mutant rtl/cam_if.v $out/cam_if_wrong.v cam_if \
