@@ -225,7 +225,15 @@ module copy_tail (
 
   // reads issued by each copy, and the place in raster order of the read in each stage
   wire [8:0] issued_design = {3'd0, row_q_design} * 9'd3 + {6'd0, step_q_design} + 9'd1;
+`ifdef ROW_MUTANT
+  // the copy's row as its live address gives it, for mutants whose row_q does not count
+  wire [8:0] copy_offset_mutant = live_address_q_mutant - 9'd81;
+  wire [8:0] copy_row_mutant = copy_offset_mutant / 9'd5;
+  wire [8:0] copy_step_mutant = copy_offset_mutant % 9'd5;
+  wire [8:0] issued_mutant = copy_row_mutant * 9'd3 + copy_step_mutant + 9'd1;
+`else
   wire [8:0] issued_mutant = {3'd0, row_q_mutant} * 9'd3 + {6'd0, step_q_mutant} + 9'd1;
+`endif
   wire [8:0] stage_3_mutant = {1'b0, copy_write_address_q_mutant} + 9'd1;
   wire [8:0] stage_2_mutant = stage_3_mutant + copy_read_3_q_mutant;
   wire [8:0] stage_1_mutant = stage_2_mutant + copy_read_2_q_mutant;
@@ -392,7 +400,6 @@ module copy_tail (
       assert (centre_y_q_design == centre_y_q_mutant);
       assert (searching_q_design == searching_q_mutant);
       assert (pass_q_design == pass_q_mutant);
-      assert (pass_address_q_design == pass_address_q_mutant);
       assert (late_groups_q_design == late_groups_q_mutant);
       assert (window_shift_q_design == window_shift_q_mutant);
       assert (read_buffer_q_design == read_buffer_q_mutant);
@@ -408,18 +415,35 @@ module copy_tail (
       assert (last_2_q_design == last_2_q_mutant);
       assert (drain_q_design == drain_q_mutant);
       if (searching_q_design | (copying_q_design & ((issued_design < 9'd144) | copy_read_0_q_design | copy_read_1_q_design))) begin
+`ifdef ROW_MUTANT
+        if (searching_q_design) begin
+          assert (row_q_design == row_q_mutant);
+        end
+`else
         assert (row_q_design == row_q_mutant);
+`endif
         assert (step_q_design == step_q_mutant);
         assert (live_address_q_design == live_address_q_mutant);
         assert (live_read_b0_q_design == live_read_b0_q_mutant);
         assert (live_read_b1_q_design == live_read_b1_q_mutant);
       end
       if (searching_q_design) begin
+        assert (pass_address_q_design == pass_address_q_mutant);
         assert (reference_address_q_design == reference_address_q_mutant);
         assert (!(copy_read_0_q_mutant | copy_read_1_q_mutant | copy_read_2_q_mutant | copy_read_3_q_mutant));
         assert (!(reference_write_even_q_mutant | reference_write_odd_q_mutant));
       end
       if (copying_q_design) begin
+`ifdef ROW_MUTANT
+        assert (copy_step_mutant <= 9'd2);
+        assert ({6'd0, step_q_mutant} == copy_step_mutant);
+`endif
+`ifdef ROW_ALTERNATE
+        assert ({3'd0, row_q_mutant} == {8'd0, copy_row_mutant[0]});
+`endif
+`ifdef ROW_STUCK
+        assert (row_q_mutant == 6'd0);
+`endif
         assert (issued_mutant <= 9'd146);
         assert (issued_mutant == {1'b0, copy_write_address_q_mutant} + copy_read_0_q_mutant + copy_read_1_q_mutant
                 + copy_read_2_q_mutant + copy_read_3_q_mutant);

@@ -34,6 +34,18 @@ mutant rtl/corr_seq.v $out/corr_seq_mutant.v corr_seq \
     "copy_last_read = (row_q == 6'd47) & (step_q == 3'd2)" "copy_last_read = 1'b0 & (step_q == 3'd2)"
 mutant rtl/corr_seq.v $out/corr_seq_wrong.v corr_seq \
     "reference_address_q <= reference_address_q + 8'd1;" "reference_address_q <= reference_address_q + 8'd2;"
+mutant rtl/corr_seq.v $out/corr_seq_99.v corr_seq \
+    "else if (copy_read_3_q)" "else if (1'b1)"
+mutant rtl/corr_seq.v $out/corr_seq_109.v corr_seq \
+    "end else if (searching_q) begin" "end else if (searching_q) begin
+      reference_write_even_q <= 1'b0;"
+mutant rtl/corr_seq.v $out/corr_seq_10.v corr_seq \
+    "live_address_q <= COPY_FIRST_ADDRESS;" "live_address_q <= COPY_FIRST_ADDRESS;
+      pass_address_q <= pass_address_q ^ 9'h080;"
+mutant rtl/corr_seq.v $out/corr_seq_3.v corr_seq \
+    "row_q <= row_q + 6'd1;" "row_q <= (row_q + 6'd1) & 6'h3d;"
+mutant rtl/corr_seq.v $out/corr_seq_102.v corr_seq \
+    "row_q <= row_q + 6'd1;" "row_q <= row_q + 6'd0;"
 mutant rtl/subpix_fit.v $out/subpix_fit_91.v subpix_fit \
     "else if (step_q == STEP_RESULT)" "else if (1'b0)"
 mutant rtl/cam_if.v $out/cam_if_mutant.v cam_if \
@@ -56,6 +68,7 @@ for name in $proofs; do
         rm -rf $out/${name}_$task
         (cd tests/formal && timeout 3600 sby --prefix ../../$out/$name $name.sby $task) \
             > $out/${name}_$task.log 2>&1 &
+        [ $(jobs -rp | wc -l) -lt 2 ] || wait -n
     done
     wait
     for task in $tasks; do
