@@ -250,3 +250,234 @@ gap of exactly 16 cycles without ``cam_valid``, and the branch enable has alread
 word's write comes on a disabled edge. The locked testbench has no pause of exactly that length
 before a frame, so mutant 96 stays listed as a survivor, with a test of such a pause for when the
 bench is unlocked after the release. Mutant 91 stays a listed miss, for the reason above.
+
+Testbench after release 2.0
+---------------------------
+
+With the testbench no longer locked, the survivors of three draws were answered at every level:
+the default draw and the two probe draws ``--seed 2`` and ``--seed 3``. Each draw was run as
+``signoff run signoff/LEVEL.toml --only mutants [--seed N] -j 4`` on 187cb86 before the change
+and on b150916 after it, on sources made by ``make eco-edge-hold-sources grade-133-sources``.
+The RTL and the draws did not change. The mutant numbers below are each draw's own, and the
+number at the ECO level or the grade is given where it differs from release 1.1's.
+
+Tests
+~~~~~
+
+The new tests are parts that run inside existing runs after their main body and start from both
+resets, as the edge-hold parts do. None runs in ``workload`` or ``idle``. Every level has the
+behaviour that they check, so they are in the shared testbench, and ``eco/edge_hold/tb.patch`` was
+renewed on the new lines with its hunks unchanged. The pause test steps through both the
+release's limit of 16 edges and the grade's of 17, so the grade needs no patch of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, part
+     - what is checked
+     - mutant
+   * - ``roles``, ``gain_rounding``
+     - An even ``K_POS`` is chosen so that its product puts the first predicted centre after a copy
+       one step from the centre that ``K_POS`` + 1 gives, with ``K_VEL`` at 0. ``PRED`` and the next
+       search follow the predictor's rounding (specification, section Arithmetic). The odd value
+       is run as well.
+     - 0 of ``--seed 2``, ``core_k_pos`` bit 0 stuck at 1 at a take
+   * - ``camera``, ``last_word_pause``
+     - A copied and a searched frame whose last words follow pauses of 14 to 18 cycles without
+       ``cam_valid`` while the correlator is free, then scores 0 to 14, which the first reads of a
+       search give (interface, sections Camera interface and Release 2.0).
+     - 96 of the default draw at the grade
+   * - ``camera``, ``held_start``
+     - A word with ``cam_sof`` and ``cam_eol`` offered in place of a searched frame's last word while
+       the correlator is busy. The monitor now fails when a word with ``cam_sof``, or without
+       ``cam_eol``, is held in that place for 4 cycles, since it cannot complete the frame
+       (interface, section Camera interface).
+     - 93 of ``--seed 3``, ``sof_q`` stuck at 0 in ``held_word_cannot_complete``
+   * - ``camera``, ``read_data_bytes``
+     - ``SCORE_READ`` and core ``READ`` packets with data bytes ``0x03`` and ``0xFF`` while
+       ``sts_error`` is set leave the flag set and capture no frame (interface, section Register
+       ring).
+     - 100 of ``--seed 3``, a score read decoded as a write for ``cmd_clear_error``
+   * - ``cases_b``, ``max_scores``
+     - Every score after the maximum-score case, where all 225 are 587,520 (interface, section
+       Registers).
+     - 17 of ``--seed 3``, ``u_score.read_data_q[19]`` stuck at 0
+
+Mutant 96 delays the write of a word taken at the 17th edge after the last ``cam_valid`` by one
+enabled edge, because the branch enable falls for one cycle after it. The delay is seen only when
+that word is the last of a claimed frame, where the delayed write takes the odd macro in the cycle
+of the claim's first read. After a copy that lost its first read, the run fails with::
+
+   ERROR cycle 83621 ring cycle 15679 (627153.750 ns): register 0x17 read 00343a, expected 00329a (interface, Registers)
+   ERROR cycle 84053 ring cycle 15760 (630393.750 ns): score 0 read 0213ba, the last search gives 0212d8 (interface, Registers)
+
+The other tests fail on their mutants at release 1.1 with these first lines::
+
+   ERROR cycle 34401 ring cycle 7284 (291372.235 ns): register 0x15 read 00ff01, expected 00ff00 (interface, Registers)
+   ERROR cycle 104624 ring cycle 22154 (886161.045 ns): cam_ready low with 799 words of frame 2 in, 5 cycles after the last word, while the memory branch runs (interface, Camera interface)
+   ERROR cycle 117172 ring cycle 24811 (992442.605 ns): sts_error is 0, expected 1 (interface, Mirror and status outputs)
+   ERROR cycle 152908 ring cycle 32378 (1295126.525 ns): score 0 read 00f700, the last search gives 08f700 (interface, Registers)
+
+Proofs
+~~~~~~
+
+``idle_count`` is a new proof, and ``copy_tail`` has five new tasks on the mutated ``corr_seq``
+of the probe draws (``tests/formal/README.rst``). ``copy_tail`` compares the pass address only
+while a search runs, and with ``ROW_MUTANT`` it takes the copy's row from its live address. Its
+``proof`` task on mutant 31 passes as before. Mutant 11 of ``--seed 3``, the filter gate's SCE
+pin on an inverted ``scan_en``, holds the filter gate open in functional operation, which is the
+case that ``filter_gate`` proves for mutant 14. ``tests/formal/run.sh copy_tail idle_count`` on
+release 1.1's RTL gave the lines below, and ``make formal-grade-idle`` passed both tasks of
+``idle_count`` on the grade's ``cam_if``. The ECO level keeps release 1.1's ``cam_if`` and
+``corr_seq``, and the grade keeps its ``corr_seq``. The script now runs at most two tasks of a
+proof at a time.
+
+::
+
+   PASS copy_tail proof: sby PASS, as expected
+   PASS copy_tail wrong: sby FAIL, as expected
+   PASS copy_tail write_data: sby PASS, as expected
+   PASS copy_tail write_even: sby PASS, as expected
+   PASS copy_tail pass_address: sby PASS, as expected
+   PASS copy_tail row_alternate: sby PASS, as expected
+   PASS copy_tail row_stuck: sby PASS, as expected
+   PASS idle_count proof: sby PASS, as expected
+   PASS idle_count wrong: sby FAIL, as expected
+
+The ``wrong`` task of ``copy_tail`` runs without ``ROW_MUTANT``, so no visible change was run on the
+two row tasks' harness. ``make formal``, ``make formal-edge-hold`` and ``make formal-grade`` were
+not run as a whole after the change.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, draw
+     - before (187cb86), all and control
+     - after (b150916), all and control
+     - survivors after
+   * - release 1.1, default
+     - 26 of 30, 19 of 20
+     - 26 of 30, 19 of 20
+     - 0, 14, 17, 31, 91
+   * - release 1.1, ``--seed 2``
+     - 28 of 30, 16 of 20
+     - 29 of 30, 16 of 20
+     - 3, 94, 99, 103, 109
+   * - release 1.1, ``--seed 3``
+     - 24 of 30 (FAIL), 17 of 20
+     - 25 of 30 (FAIL), 19 of 20
+     - 10, 11, 15, 18, 21, 102
+   * - ECO level, default
+     - 26 of 30, 19 of 20
+     - 26 of 30, 19 of 20
+     - 0, 14, 17, 31, 91
+   * - ECO level, ``--seed 2``
+     - 28 of 30, 17 of 20
+     - 29 of 30, 17 of 20
+     - 3, 95, 100, 104
+   * - ECO level, ``--seed 3``
+     - 24 of 30 (FAIL), 17 of 20
+     - 25 of 30 (FAIL), 19 of 20
+     - 10, 11, 15, 18, 21, 102
+   * - grade, default
+     - 26 of 30, 18 of 20
+     - 26 of 30, 19 of 20
+     - 0, 14, 17, 31, 91
+   * - grade, ``--seed 2``
+     - 28 of 30, 17 of 20
+     - 29 of 30, 17 of 20
+     - 3, 94, 98, 103
+   * - grade, ``--seed 3``
+     - 24 of 30 (FAIL), 17 of 20
+     - 25 of 30 (FAIL), 19 of 20
+     - 10, 11, 15, 18, 21, 102
+
+The mutants check counts a proved mutant as a survivor, since its own equivalence analysis does not
+finish on this design, so ``--seed 3`` stays under its bar of 26 with five survivors over all
+modules that no test can reach. Every survivor after the change is answered as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw, mutant
+     - change
+     - answer
+   * - default, 0, 14, 17, 31
+     - as in section Before
+     - proofs, as before
+   * - default, 91
+     - fit busy for 14 more cycles
+     - listed: a score read answered one core cycle sooner, which the interface leaves open
+   * - ``--seed 2``, 3
+     - ``row_q + 6'd1`` of the copy with bit 1 stuck at 0
+     - proof ``copy_tail row_alternate``
+   * - ``--seed 2``, 94 (95 at the ECO level)
+     - bit 4 of ``idle_count_q`` inverted in its increment
+     - proof ``idle_count``
+   * - ``--seed 2``, 99 (100 at the ECO level, 98 at the grade)
+     - ``copy_read_3_q`` stuck at 1 as the condition of the odd reference write data
+     - proof ``copy_tail write_data``
+   * - ``--seed 2``, 103 (104 at the ECO level)
+     - ``stage1_q`` of ``cfg_xfer``'s request synchronizer never reset
+     - open, no proof yet
+   * - ``--seed 2``, 109 (release 1.1 only)
+     - ``reference_write_even_q`` stuck at 0 while searching
+     - proof ``copy_tail write_even``
+   * - ``--seed 3``, 10
+     - bit 7 of ``pass_address_q`` inverted at a copy claim
+     - proof ``copy_tail pass_address``
+   * - ``--seed 3``, 11
+     - SCE pin of the filter gate on an inverted ``scan_en``
+     - proof ``filter_gate``
+   * - ``--seed 3``, 15
+     - bit 43 of ``u_live_b1_even.read_data_q`` cleared in cycles without a capture
+     - open, no proof yet
+   * - ``--seed 3``, 18
+     - ``stage2_q`` of ``cfg_xfer``'s request synchronizer never reset
+     - open, no proof yet
+   * - ``--seed 3``, 21
+     - a score read goes from ``STATE_SCORE`` to state 7, which acknowledges as ``STATE_DONE`` does
+     - listed: the answer comes one core cycle sooner, which the interface leaves open, as for 91
+   * - ``--seed 3``, 102
+     - ``row_q + 6'd0`` in the copy
+     - proof ``copy_tail row_stuck``
+
+The three open ones change no output as far as the RTL reads. Mutants 103 and 18 let one stage of
+the request synchronizer differ only between the assertion of a core reset and its first clock
+edge, while the configuration registers and the acknowledge are held in reset, and the ring side
+clears the request asynchronously with the same pin. A proof needs both clocks, the four reset
+synchronizers and a ratio of the clocks. Mutant 15 changes the even macro's captured data only in
+cycles after one without a capture, and the search and the copy use an even capture only in the
+cycle after it is made. No test can catch them.
+
+Bench time
+~~~~~~~~~~
+
+The bench time is the sum of the twelve runs' wall times from
+``signoff run signoff/LEVEL.toml --only design,bench -j 4``, on 187cb86 before and b150916 after.
+Every run passed at every level after the change, and ``--only coverage`` gave 100% of lines and
+branches at every level on b150916 (958 of 958 and 447 of 447 at release 1.1, 963 and 455 at the
+ECO level, 981 and 459 at the grade).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - before, s
+     - after, s
+     - budget, s
+   * - release 1.1
+     - 14.9
+     - 17.3
+     - 40
+   * - ECO level
+     - 21.4
+     - 24.1
+     - 40
+   * - grade
+     - 21.1
+     - 24.4
+     - 40
