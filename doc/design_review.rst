@@ -351,3 +351,88 @@ utilization.
        and the final utilization keeps the bound of 60%.
      - own utilization script and the flow check with ``CHECK_START_BAND=none``, on the grade's
        floorplan and final layout
+
+Maintenance release 2.1
+-----------------------
+
+The plan for release 2.1 was read with the grade's files, the make rules, the sign-off
+configurations and records, and the sign-off command's description of its ``rebuilt``, ``record``
+and bench checks. Its diagnosis held: the grade's layout differs between clean builds after the
+clock tree stage, while release 1.1's final netlist and DEF repeat. The search for the cause is
+recorded in ``runs/rebuild.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The GDS is streamed with KLayout's default options, which write the time of writing into
+       the file. Two clean builds of the same layout then give GDS files that differ in their
+       time stamps alone, so no GDS equals a committed checksum.
+     - serious
+     - The GDS is streamed without time stamps (``flow/scripts/stream_gds.py``), which changes
+       no shape, netlist or DEF.
+     - two streams of release 1.1's final DEF giving equal files, and the GDS checksums of two
+       clean builds at every level
+   * - M2
+     - Committing the final netlist of each level adds several megabytes for every build, in a
+       repository whose whole history packs to 3.4 MB.
+     - serious
+     - The LEF and the Liberty models are committed as views, and the final netlist, DEF and
+       GDS are covered by a committed SHA-256 list for each level, written by the same make rule
+       as the built list (``views/README.rst``). Both are named in ``[[rebuilt]]``.
+     - ``rebuilt`` at every level in the release run
+   * - M3
+     - If make signoff writes the committed views, the check compares each file with itself, and
+       a build whose ECO stage inserts 155 hold buffers instead of 57 passes.
+     - serious
+     - ``make signoff`` writes views and lists only under ``build/views/``, ``make views-commit``
+       copies them into ``views/``, and ``make signoff`` fails where ``views/`` differs from
+       the checked-out commit.
+     - the release run's ``rebuilt`` items, and ``rebuilt`` seen to fail on a committed list
+       with one checksum changed (``runs/rebuild.rst``)
+   * - M4
+     - The layout thread count came from the environment where it was set, and a hand-off record
+       ran with 4 threads, so a rebuild with another count or from another checkout path gives
+       another netlist. No record named the versions of the tools and the kit.
+     - serious
+     - ``LAYOUT_THREADS`` in the Makefile sets the count for every stage and enters each stage's
+       signature. ``make signoff`` first prints it with the versions of OpenROAD, Yosys,
+       KLayout, the kit and the sign-off command, and the release record repeats them.
+     - the two proving builds from different checkout paths, one of the grade alone and one
+       inside ``make -j3 signoff``
+   * - M5
+     - The design check allows twelve bench runs at most, all together under 40 seconds. A
+       thirteenth run for mutant 96 fails it in CI, and a test in the workload or idle run moves
+       the power figure, ``bench_cycles`` and the idle window.
+     - serious
+     - New tests run inside the existing runs other than the workload and idle runs, after their
+       main body. The bench's total time before and after is recorded (``runs/mutants.rst``).
+     - the design and bench checks at every level, and the CI rehearsal time
+   * - M6
+     - The grade had no testbench patch of its own, so a test whose expected cycle differs at the
+       grade has no place.
+     - minor
+     - Such a test goes into a testbench patch of the grade, whose design file is checked
+       against the shared run list as the edge-hold one is. No test of release 2.1 needed one:
+       the pause test for mutant 96 sends last words after pauses of 14 to 18 cycles, which
+       covers the release's branch enable and the grade's, so the grade keeps release 1.2's
+       patched testbench.
+     - the bench check at the grade (``runs/mutants.rst``)
+   * - M7
+     - The model's unit tests ran before the patched model was written on a clean clone.
+     - minor
+     - ``make test-model`` depends on the rule that writes the patched model and runs the unit
+       tests of the edge-hold model (``tests/test_model_edge_hold.py``) beside release 1.1's.
+     - ``make test-model`` in CI from a clean clone (68 tests)
+   * - M8
+     - The release records gave no checksums of the released final files.
+     - minor
+     - The release 2.1 record gives the checksums of every level's final netlist, DEF and GDS,
+       and says whether release 1.1's netlist and DEF equal those of its record.
+     - ``runs/release_2_1.rst``
