@@ -263,15 +263,15 @@ formal:
 # 133 MHz grade's flow through placement with its checks and its early sign-off on the placed
 # database (grade_133/grade.mk). The other runs the model tests, the bench checks of every level,
 # and the early sign-off of release 1.1 and of the edge-hold level on their synthesized netlists.
-# The released layouts do not change, so their flow runs in make signoff alone, and their frozen
-# RTL and testbench leave coverage and mutants to the edge-hold level and the grade.
+# The released layouts do not change, so their flow runs in make signoff alone. The testbench
+# that every level shares is no longer frozen, so coverage and mutants run at every level.
 # CI_GRADE_THREADS and CI_BENCH_THREADS share out the cores; test-flow-lane runs release 1.1's
 # flow through placement with its checks, outside CI.
 EDGE_HOLD := build/eco_edge_hold
 EDGE_HOLD_FLOW := $(EDGE_HOLD)/flow
 CI_FLOW_THREADS ?= 8
 CI_BENCH_THREADS ?= 6
-CI_BENCH_CHECKS ?= lock,design,bench
+CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 TEST_JOBS ?= 8
 .PHONY: test test-flow-lane test-bench-lane test-model test-bench test-early test-early-synth test-bench-edge-hold \
 	test-early-edge-hold
