@@ -91,12 +91,13 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 
     make test
 
-runs, in two lanes side by side, the 133 MHz grade's flow through placement with its floorplan, scan and constraint checks (`make grade-133-check-flow`) and `signoff run --early` on its placed database, and beside it the model's unit tests, `signoff run signoff/chert_ct.toml --only lock,design,bench` with `signoff run --early` of release 1.1 on its synthesized netlist, `signoff run signoff/chert_ct_edge_hold.toml --only lock,design,bench,coverage,mutants` on the patched copies with `signoff run --early` of the ECO level on its resynthesized netlist, and `signoff run signoff/chert_ct_133.toml --only lock,design,bench,coverage,mutants` on the grade's RTL. The released layouts do not change, so their flow runs in `make signoff` alone (`make test-flow-lane` runs release 1.1's flow through placement with its checks), and their RTL and testbench are frozen, so coverage and mutants run on the ECO level and the grade. Rehearsals of `.ci/run` from clean clones with an empty `HOME` and the lanes' default threads, 8 and 6 (`CI_GRADE_THREADS`, `CI_BENCH_THREADS`), passed at 8759b8e in 13.8 minutes while a hand-off ran, at 6136e8a in 16.7 minutes and at c4ed719 in 24.7 minutes, the latter while the release run's two layouts and a sign-off shared the machine.
+runs, in two lanes side by side, the 133 MHz grade's flow through placement with its floorplan, scan and constraint checks (`make grade-133-check-flow`) and `signoff run --early` on its placed database, and beside it the model's unit tests, `signoff run signoff/chert_ct.toml --only lock,design,bench,coverage,mutants` with `signoff run --early` of release 1.1 on its synthesized netlist, `signoff run signoff/chert_ct_edge_hold.toml --only lock,design,bench,coverage,mutants` on the patched copies with `signoff run --early` of the ECO level on its resynthesized netlist, and `signoff run signoff/chert_ct_133.toml --only lock,design,bench,coverage,mutants` on the grade's RTL. The released layouts do not change, so their flow runs in `make signoff` alone (`make test-flow-lane` runs release 1.1's flow through placement with its checks). The testbench that every level shares is no longer frozen, so coverage and mutants run at every level. Rehearsals of `.ci/run` from clean clones with an empty `HOME` and the lanes' default threads, 8 and 6 (`CI_GRADE_THREADS`, `CI_BENCH_THREADS`), passed at 8759b8e in 13.8 minutes while a hand-off ran, at 6136e8a in 16.7 minutes and at c4ed719 in 24.7 minutes, the latter while the release run's two layouts and a sign-off shared the machine.
 
-| check | release 1.1 (`chert_ct`) | release 1.2 ECO level (`chert_ct_edge_hold`) | release 2.0 grade (`chert_ct_133`) |
+| check | release 1.1 (`chert_ct`) | release 1.2 ECO level (`chert_ct_edge_hold`) | 133 MHz grade (`chert_ct_133`) |
 | --- | --- | --- | --- |
 | lock, design, bench | CI and `make signoff` | CI and `make signoff` | CI and `make signoff` |
-| coverage, mutants | `make signoff` | CI and `make signoff` | CI and `make signoff` |
+| coverage, mutants | CI and `make signoff` | CI and `make signoff` | CI and `make signoff` |
+| views and final-file checksums against `views/` (`rebuilt`) | `make signoff` | `make signoff` | `make signoff` |
 | design file of the ECO level against release 1.1's | not applicable | CI | not applicable |
 | flow through placement with the floorplan, scan and constraint checks | `make test-flow-lane` | not applicable (an ECO on the routed layout) | CI |
 | early check | CI, on the synthesized netlist | CI, on the resynthesized netlist | CI, on the placed database |
@@ -104,4 +105,4 @@ runs, in two lanes side by side, the 133 MHz grade's flow through placement with
 
 ## Build and sign-off
 
-The flow's stages are `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `fill`, `eco` and `final`; each writes a checkpoint database under `build/flow/` and is remade only when the contents of its inputs or settings change (`flow/README.rst`). `make eco-edge-hold` applies the patches of `eco/edge_hold/` to copies in `build/eco_edge_hold/src/`, synthesizes the patched RTL with the release's own script, and runs the ECO's stages on `build/flow/final.odb` to `build/eco_edge_hold/flow/` (`eco/edge_hold/README.rst`). `make grade-133` builds the 133 MHz grade: it applies `grade_133/rtl.patch` to release 1.2's patched RTL in `build/grade_133/src/` and runs the release's own flow scripts, with the grade's constraints and settings, in a tree of their own that writes to `build/grade_133/flow/`, with two stages of its own, the clock ECO between `fill` and `eco` and a second repair round on the ECO stage's routed wires between `eco` and `final` (`grade_133/README.rst`). With `make -j3 signoff` the two layouts are built side by side. `make signoff` builds the three levels, runs the three sign-off commands side by side and then the project's own scripts in `tests/signoff/` on each level (`make signoff-scripts`, `make signoff-scripts-edge-hold`, `make signoff-scripts-grade`); `SIGNOFF_FLAGS=--record` renews every level's rows of `runs/signoff.csv`, and `make signoff-release` runs `signoff run --release` on every level of the build at hand. From a clean checkout release 1.1 alone took 85 minutes on 8 threads at 64cad52, 49 minutes of it the layout, on a machine without other runs; at 7ba9603 the ECO level's build took 28 minutes, each sign-off command 42 and the own scripts of both levels 22 (`runs/release_1_2.rst`). `make handoff` writes the GDS, an abstract LEF with antenna data, Liberty models of both modes at the slow and fast corners (late and early), the netlist and the netlists with supplies (Verilog and CDL), SPEF at the slow and fast corners, the SDC of both modes and the scan chains to `build/handoff/`, and `make handoff-check` reads them back (`tests/handoff/README.rst`); `make handoff-edge-hold` and `make handoff-check-edge-hold` do the same for the ECO level in `build/handoff_edge_hold/`, and `make handoff-grade` and `make handoff-check-grade` for the grade in `build/grade_133/handoff/`, where the read-back also compares every pin of the grade's LEF with release 1.2's (`lef/pins_as_reference`). `make check-loads` finds outputs that drive nothing on any database, and `make formal`, `make formal-edge-hold` and `make formal-grade` run the mutant proofs.
+The flow's stages are `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `fill`, `eco` and `final`; each writes a checkpoint database under `build/flow/` and is remade only when the contents of its inputs or settings change (`flow/README.rst`). `make eco-edge-hold` applies the patches of `eco/edge_hold/` to copies in `build/eco_edge_hold/src/`, synthesizes the patched RTL with the release's own script, and runs the ECO's stages on `build/flow/final.odb` to `build/eco_edge_hold/flow/` (`eco/edge_hold/README.rst`). `make grade-133` builds the 133 MHz grade: it applies `grade_133/rtl.patch` to release 1.2's patched RTL in `build/grade_133/src/` and runs the release's own flow scripts, with the grade's constraints and settings, in a tree of their own that writes to `build/grade_133/flow/`, with two stages of its own, the clock ECO between `fill` and `eco` and a second repair round on the ECO stage's routed wires between `eco` and `final` (`grade_133/README.rst`). With `make -j3 signoff` the layouts are built side by side. Every layout stage runs on the 8 threads that `LAYOUT_THREADS` in the Makefile sets, whatever the environment holds, because the tools repeat a layout only at one thread count, and `make signoff` prints that count and the versions of the tools and the kit first. `make views` writes each level's LEF, its Liberty models of both modes at the slow and fast corners and the SHA-256 checksums of its final netlist, DEF and GDS to `build/views/`, and `make views-commit` copies them into `views/`, which the sign-off's `rebuilt` check compares with every build (`views/README.rst`); `make signoff` fails where `views/` differs from the checked-out commit. `make signoff` builds the three levels, runs the three sign-off commands side by side and then the project's own scripts in `tests/signoff/` on each level (`make signoff-scripts`, `make signoff-scripts-edge-hold`, `make signoff-scripts-grade`); `SIGNOFF_FLAGS=--record` renews every level's rows of `runs/signoff.csv`, and `make signoff-release` runs `signoff run --release` on every level of the build at hand. From a clean checkout release 1.1 alone took 85 minutes on 8 threads at 64cad52, 49 minutes of it the layout, on a machine without other runs; at 7ba9603 the ECO level's build took 28 minutes, each sign-off command 42 and the own scripts of both levels 22 (`runs/release_1_2.rst`). `make handoff` writes the GDS, an abstract LEF with antenna data, Liberty models of both modes at the slow and fast corners (late and early), the netlist and the netlists with supplies (Verilog and CDL), SPEF at the slow and fast corners, the SDC of both modes and the scan chains to `build/handoff/`, and `make handoff-check` reads them back (`tests/handoff/README.rst`); `make handoff-edge-hold` and `make handoff-check-edge-hold` do the same for the ECO level in `build/handoff_edge_hold/`, and `make handoff-grade` and `make handoff-check-grade` for the grade in `build/grade_133/handoff/`, where the read-back also compares every pin of the grade's LEF with release 1.2's (`lef/pins_as_reference`). `make check-loads` finds outputs that drive nothing on any database, and `make formal`, `make formal-edge-hold`, `make formal-grade` and `make formal-grade-idle` run the mutant proofs.
