@@ -8,7 +8,7 @@ mkdir -p $out
 status=0
 
 # tasks "proof" and "same" must pass; "wrong", a visible change, and "difference" must fail
-proofs=${*:-fit_curvature filter_gate memory_cover memory_gate claim_spacing copy_tail score_gate idle_count}
+proofs=${*:-fit_curvature filter_gate memory_cover memory_gate claim_spacing copy_tail score_gate idle_count request_reset}
 
 # a copy of an RTL module with one text change, applied exactly once, and the module renamed to
 # NAME_mutant unless a sixth argument keeps the name
@@ -17,11 +17,12 @@ mutant() {
 import sys
 source, target, module, old, new = sys.argv[1:6]
 text = open(source).read()
-if text.count(old) != 1 or text.count(f"module {module} (") != 1:
+header = f"module {module} #(" if f"module {module} #(" in text else f"module {module} ("
+if text.count(old) != 1 or text.count(header) != 1:
     sys.exit(f"FAIL mutant: '{old}' is not found exactly once in {source}")
 text = text.replace(old, new)
 if len(sys.argv) == 6:
-    text = text.replace(f"module {module} (", f"module {module}_mutant (")
+    text = text.replace(header, header.replace(module, f"{module}_mutant"))
 open(target, "w").write(text)
 PY
 }
@@ -56,6 +57,44 @@ mutant rtl/subpix_fit.v $out/subpix_fit_same.v subpix_fit \
     "else if (step_q == STEP_RESULT)" "else if (step_q == STEP_RESULT)"
 mutant rtl/cam_if.v $out/cam_if_wrong.v cam_if \
     "LAST_LINE_ADDRESS = 9'd395" "LAST_LINE_ADDRESS = 9'd5" keep
+
+# request synchronizer of cfg_xfer on its own copy of sync_2ff, which each task reads in one version
+mutant rtl/cfg_xfer.v $out/cfg_xfer_mutant.v cfg_xfer \
+    "sync_2ff u_sync_request (" "sync_2ff_mutant u_sync_request ("
+mutant rtl/sync_2ff.v $out/sync_2ff_103.v sync_2ff \
+    "      stage1_q <= {WIDTH{1'b0}};
+      stage2_q <= {WIDTH{1'b0}};
+    end else begin
+      stage1_q <= d;
+      stage2_q <= stage1_q;
+    end
+  end" "      stage2_q <= {WIDTH{1'b0}};
+    end else begin
+      stage2_q <= stage1_q;
+    end
+  end
+
+  always @(posedge clk) begin
+    stage1_q <= d;
+  end"
+mutant rtl/sync_2ff.v $out/sync_2ff_18.v sync_2ff \
+    "      stage1_q <= {WIDTH{1'b0}};
+      stage2_q <= {WIDTH{1'b0}};
+    end else begin
+      stage1_q <= d;
+      stage2_q <= stage1_q;
+    end
+  end" "      stage1_q <= {WIDTH{1'b0}};
+    end else begin
+      stage1_q <= d;
+    end
+  end
+
+  always @(posedge clk) begin
+    stage2_q <= stage1_q;
+  end"
+mutant rtl/sync_2ff.v $out/sync_2ff_wrong.v sync_2ff \
+    "stage1_q <= {WIDTH{1'b0}};" "stage1_q <= {WIDTH{1'b1}};"
 
 command -v sby > /dev/null || { echo "FAIL formal: sby is not installed"; exit 1; }
 command -v z3 > /dev/null || { echo "FAIL formal: z3 is not installed"; exit 1; }
