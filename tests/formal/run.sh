@@ -8,7 +8,7 @@ mkdir -p $out
 status=0
 
 # tasks "proof" and "same" must pass; "wrong", a visible change, and "difference" must fail
-proofs=${*:-fit_curvature filter_gate memory_cover memory_gate claim_spacing copy_tail score_gate idle_count request_reset}
+proofs=${*:-fit_curvature filter_gate memory_cover memory_gate claim_spacing copy_tail score_gate idle_count request_reset live_capture}
 
 # a copy of an RTL module with one text change, applied exactly once, and the module renamed to
 # NAME_mutant unless a sixth argument keeps the name
@@ -95,6 +95,12 @@ mutant rtl/sync_2ff.v $out/sync_2ff_18.v sync_2ff \
   end"
 mutant rtl/sync_2ff.v $out/sync_2ff_wrong.v sync_2ff \
     "stage1_q <= {WIDTH{1'b0}};" "stage1_q <= {WIDTH{1'b1}};"
+mutant rtl/sram_512x64.v $out/sram_512x64_15.v sram_512x64 \
+    "read_data_q <= macro_read_data;" "read_data_q <= macro_read_data;
+    else
+      read_data_q[43] <= 1'b0;"
+mutant rtl/sram_512x64.v $out/sram_512x64_wrong.v sram_512x64 \
+    "read_data_q <= macro_read_data;" "read_data_q <= macro_read_data & ~(64'd1 << 43);"
 
 command -v sby > /dev/null || { echo "FAIL formal: sby is not installed"; exit 1; }
 command -v z3 > /dev/null || { echo "FAIL formal: z3 is not installed"; exit 1; }
