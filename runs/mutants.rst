@@ -481,3 +481,81 @@ ECO level, 981 and 459 at the grade).
      - 21.1
      - 24.4
      - 40
+
+Proofs of the open survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three survivors left open above were traced through the RTL again and now have proofs in
+``tests/formal``. Their lists were reproduced on 6760819 with
+``signoff run signoff/chert_ct.toml --only mutants --seed N`` (``-j 4`` for ``--seed 2``, ``-j 2``
+for ``--seed 3``), which gave the survivors and texts of the table above, among them::
+
+   note: survivor 103 (control): rtl/sync_2ff.v:13: u_cfg_xfer.u_sync_request.stage1_q is never reset
+   note: survivor 15 (all): rtl/sram_512x64.v:38: u_live_b1_even.read_data_q[43] stuck at 0 in 'read_data_q <= macro_read_data;', in the logic of u_live_b1_even.read_data_q (Yosys's $mux, pin A, bit 43 of 64)
+   note: survivor 18 (all): rtl/sync_2ff.v:13: u_cfg_xfer.u_sync_request.stage2_q is never reset
+
+A lost reset leaves the stage as a plain flip-flop, so the first stage of mutant 103 samples
+``request_q`` at every ``clk`` edge while the core reset is held, and not only before the first
+edge as stated above. The request is cleared from the same ``rst_n`` pin through
+``u_rst_core_in_ring``. After the pin rises the ring half offers the holding register again and
+raises the request at the fourth ``ring_clk`` edge at the earliest, while the core reset ends at the
+second ``clk`` edge. ``request_reset`` proves that ``cfg_xfer`` gives the same outputs when every
+``ring_clk`` interval holds a ``clk`` edge, which the clock periods of the interface always give
+(interface, section Ports). Without that relation its ``difference`` task fails. Both pins are released together
+and ``ring_clk`` makes four edges before the second ``clk`` edge, so the mutant samples the offered
+request in reset and sees it one cycle early. A ring reset then cuts the request, and the mutant
+takes a holding register that the design never takes. That sequence is outside the interface, so
+no test can give it.
+
+Mutant 18 loses the reset of the second stage. The first stage is cleared while the core reset is
+held, so the second stage differs from the design only between the assertion of the reset and the
+next ``clk`` edge, and the take that it may enable then meets the acknowledge and the
+configuration registers in reset. ``request_reset stage2`` proves that with both clocks free.
+
+Mutant 15 clears bit 43 of ``u_live_b1_even.read_data_q`` at an edge of the memory branch without
+a capture. ``corr_seq`` takes the capture for a copy only in the cycle after it is made, and the
+rotator takes it into ``pair_q`` at every edge of the array branch. A search reads a pair in every
+cycle, so a window is built from three fresh captures, except at the start of a search with the
+early groups. There the oldest pair predates the search, and the window offset of 13 to 15 leaves
+out its bit 43. ``live_capture`` proves that ``corr_seq`` and the rotator give the same outputs on
+the wrapper as written and mutated, with the memory gate enable free apart from the reads and
+captures that ``memory_cover`` covers. A bounded run with two added assertions showed that a copy's
+use of a buffer 1 capture and a buffer 1 window at an offset of 5 or more, which takes bit 43 of
+the newest pair, are both reached under its assumptions.
+
+``tests/formal/run.sh request_reset live_capture`` on 285dc96 gave the lines below in 342 s. The
+passing tasks of ``request_reset`` took 83 s each on ``abc pdr``, and ``live_capture proof`` closed
+by k-induction at 16 steps (8 cycles) in 244 s.
+
+::
+
+   PASS request_reset proof: sby PASS, as expected
+   PASS request_reset stage2: sby PASS, as expected
+   PASS request_reset difference: sby FAIL, as expected
+   PASS request_reset wrong: sby FAIL, as expected
+   PASS live_capture proof: sby PASS, as expected
+   PASS live_capture wrong: sby FAIL, as expected
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw, mutant
+     - before
+     - after
+   * - ``--seed 2``, 103 (104 at the ECO level)
+     - open, no proof yet
+     - proof ``request_reset``, with a ``clk`` edge in every ``ring_clk`` interval
+   * - ``--seed 3``, 15
+     - open, no proof yet
+     - proof ``live_capture``
+   * - ``--seed 3``, 18
+     - open, no proof yet
+     - proof ``request_reset stage2``
+
+The ECO level and the grade keep the request handshake, ``sync_2ff``, ``reset_sync``,
+``corr_seq``, ``rotator`` and the wrappers of release 1.1. ``request_reset`` was run once more in a
+copy of the tree on the ECO level's ``cfg_xfer``, with the harness widened to its 194-bit set and
+``core_edge_hold``, and its four tasks gave the same verdicts. That copy of the harness is not kept,
+``make formal-edge-hold`` and ``make formal-grade`` do not run the two proofs, and ``make formal``
+was not run as a whole. The mutants check still counts the three as survivors, so ``--seed 3``
+stays at 25 of 30.
