@@ -365,3 +365,10 @@ The loop delay grows by the command's two steps. The frame interval grows by the
 The SRAM reads leave the least room at the grade's clock. At the slow corner the 512x64 macro's read access is 6.42 to 6.56 ns, or 6.88 ns with the 5% late derate, and its capture register is a scan flip-flop (``sg13g2_sdfrbpq_1``) with about 0.30 ns of setup. A frame read therefore needs about 7.20 ns of the 7.275 ns left after uncertainty, which does not cover the early and late derates on the clock paths to the macro and to its capture registers. Each 512-word macro's clock pin must lead its own ``A_DOUT`` capture registers by at least 0.2 ns at the slow corner, counted as the capture registers' early clock latency less the macro clock pin's late arrival. The lead is bounded by capture hold at the fast corner, where ``A_DOUT`` changes no earlier than 2.32 ns after the clock on the 512-word macros and 1.85 ns on the 256-word ones. The 256-word macros (5.0 to 5.3 ns) have about 1.3 ns more and need no lead.
 
 The grade keeps the tree structure of section Clock tree, with each SRAM clock pin on its branch at the coarse gate. Timed at 7.50 ns, the layout of release 1.2 gives the 512-word macros leads of 0.65 to 0.70 ns and 0.94 ns of read setup slack (record *Release 1.2's layout timed at 7.50 ns*, section SRAM read paths), so the reads need no RTL change. The own clock-tree script holds the lead on the grade's layout with ``CHECK_READ_LEAD_NS=0.2``.
+
+Maintenance release 2.1
+-----------------------
+
+Release 2.1 changes no function, clock, outline, pin or limit of any level. Every level must rebuild byte for byte the same final netlist, DEF and GDS from its commit, at any checkout path and beside the other levels' builds. The layout thread count is 8 at every stage, set by make, and the GDS carries no time stamps. The grade's placement and clock tree run without ``optimize_mirroring``, which did not repeat its result from equal databases (record *Rebuilding the same layout*). Release 1.1 keeps the step, so that its layout stays as released, and release 1.2's ECO does not place anew.
+
+Each level's views for chip integration (the abstract LEF, the Liberty models of both modes at the slow and fast corners) and the SHA-256 checksums of its final netlist, DEF and GDS are committed in ``views/`` from a build of the release commit, and the sign-off compares them with every later build. The testbench is no longer locked. Its new tests run inside the existing runs after their main body, never in the workload or idle runs, whose activity sets the power figures, so the bench keeps its twelve runs within the 40 seconds that the sign-off allows.

@@ -8,6 +8,14 @@ The specification is `doc/specification.rst`, the ports, registers and ring prot
 
 ## Targets and results
 
+### Release 2.1, maintenance (not yet released)
+
+Release 2.1 changes no function, clock, outline, pin or limit. It makes every level rebuild the same layout, lets the sign-off show it, and adds the tests that the locked testbench held back during release 2.0 (`doc/specification.rst`, section *Maintenance release 2.1*; `doc/design_review.rst`, M1 to M8).
+
+Release 2.0's grade did not rebuild the same layout: `optimize_mirroring` after detailed placement flipped a different few of about 20,000 cells from equal databases, and one flipped buffer changed the global route and everything after it (`runs/rebuild.rst`). The grade no longer mirrors cells, the thread count is set by make for every stage, the GDS is written without time stamps, and each level's LEF, Liberty models and final-file checksums are committed in `views/` and compared by the sign-off's `rebuilt` check. The grade's layout is therefore new, and its figures in the table below are still release 2.0's until the release run of 2.1 renews them. The testbench answers every survivor of the default mutant draw and of the draws `--seed 2` and `--seed 3` at every level by a test, a proof or a listed reason, except three that are open (`runs/mutants.rst`), and the model's unit tests cover the edge-hold model.
+
+PROVING_PARAGRAPH
+
 ### Release 2.0, the 133 MHz grade
 
 Release 2.0 is a faster speed grade of release 1.2: the same function with `clk` at 7.50 ns (133.3 MHz), in the same outline and with the same pins (`doc/specification.rst`, section *Speed grade: 133 MHz (release 2.0)*; `grade_133/README.rst`). It is a third sign-off level, `chert_ct_133` (`signoff/chert_ct_133.toml`, with the locked `signoff/chert_ct_133.limits.toml`), built beside the released levels, which stay as they are. Release 1.2's layout timed at 7.50 ns failed on 66 endpoints in six classes, and five were closed in the RTL (`runs/grade_133_release_timing.rst`). The grade's first routed layout missed the slack on camera-strip nets that the ECO stage's route detoured, and the clock-tree limits on the memory branch (`runs/grade_133_layout.rst`), which two stages of the grade's own closed: a clock ECO ahead of the ECO stage and a second repair round on the ECO stage's routed wires after it (`runs/grade_133_clock_eco.rst`).
@@ -72,14 +80,15 @@ The RTL is frozen at commit 0c56f14. It gives 784,928 µm² of standard cells wi
 
 Closed: the specification, interface and review documents, with the design review's R1 to R12, S1 to S3, C1 to C3 and K1 to K5 for the clock-tree closure, V1 to V11 of the review of release 1.0 and E1 to E3 of the edge-hold ECO; the bit-exact model with unit tests of release 1.1 (`tests/test_model.py`) and of the edge-hold change (`tests/test_model_edge_hold.py`), and its cases; the whole RTL at full size, with one clock gate for each lane since fb23103; the self-checking testbench, whose 12 runs pass with 100% line and branch coverage at both levels (the bench check counts 16 items: the 12 runs, the design instance, the two clocks and the reset); at the ECO level its eleven edge-hold tests run inside five of those runs after release 1.1's own tests; the mutants check at both levels, with 26 of 30 caught over all modules and 19 of 20 in control logic, and SBY proofs that mutants 0, 14, 17 and 31 change no output (`make formal`, and on the patched modules `make formal-edge-hold`; `runs/mutants.rst`); the constraints by mode; the whole flow from synthesis to GDS; the edge-hold ECO as scripted stages on release 1.1's database; the clock tree against the closure plan's limits; SIGNOFF PASS at both levels with every own script passing on a clean clone; the hand-off views of both releases and their read-back; releases 1.0, 1.1 and 1.2; RTL freeze; CI. For release 2.0: the timing of release 1.2's layout at 7.50 ns with the fix for each class, the grade's RTL patch with the locked testbench passing, its constraints by mode, settings, make rules and flow tree, its layout through the final database and GDS with the clock ECO and the repair round on routed wires as stages of its own, release 2.0 itself (SIGNOFF PASS at all three levels with `--record` and `--release` on a clean clone of f63ffa5, every own script passing), its hand-off views with the pin comparison against release 1.2's LEF, the clock-tree script's SRAM read lead (seen to fail at 1.0 ns on release 1.2's layout), the mutant proofs on its RTL (`make formal-grade`), the design review's G1 to G3, and CI on all three levels.
 
-Open: nothing at any level; `signoff/pending` is empty. The weaknesses below stay listed.
+For release 2.1: the cause of the grade's build-to-build difference and its fix, the thread count set by make, the GDS without time stamps, the committed views and final-file checksums of every level with the `rebuilt` check (seen to fail on a changed checksum), the settings for the ECO and final stages' start databases in place of the grade tree's text edits, the new tests and proofs for every survivor of three mutant draws at every level, the unit tests of the edge-hold model, coverage and mutants in CI at every level, and the design review's M1 to M8.
+
+Open: the release run of 2.1. Its commit must give SIGNOFF PASS at all three levels with `rebuilt` passing, from a clean clone inside `make -j3 signoff`, and renew the grade's figures, whose layout changed; until then release 2.0 (f63ffa5) is the signed-off grade. `signoff/pending` is empty. The weaknesses below stay listed.
 
 These weaknesses are known and stay open:
 
-- At the grade mutant 96 survives (the camera interface's branch enable with `counting_awake` inverted). `make formal-grade` shows that it can put a word's write on a disabled edge after a pause of exactly 16 cycles, which the locked testbench does not make; it stays listed until the bench is unlocked after the release (`runs/mutants.rst`).
-
-- Mutant 91 survives at every level and is a listed miss: it answers a score read one core cycle sooner after a fit, which the interface leaves open, so no test written from it can catch it (`runs/mutants.rst`).
-- Another draw of mutants at the ECO level (`--seed 3`) catches 24 of 30 over all modules, below the bar; its survivors are all in release 1.1's logic (`corr_seq`, two SRAM read-data bits, the request synchronizer's reset, `sts_xfer`, `cam_if`). The default draw passes, and the second draw (`--seed 2`) catches 28 of 30 and 17 of 20. One of those survivors, `u_score.read_data_q[19]` stuck at 0, looks catchable by reading every score after the maximum-score case.
+- Mutant 91 at every level, and 21 of the draw `--seed 3`, answer a score read one core cycle sooner after a fit, which the interface leaves open, so no test written from it can catch them; they are listed misses (`runs/mutants.rst`).
+- The draw `--seed 3` catches 25 of 30 over all modules at every level, one under the bar, because the check counts proved mutants as survivors. Proofs show that 10, 11, 15, 18 and 102 change no output, and 21 is the listed miss above. Mutant 103 of `--seed 2` (104 at the ECO level) is proved for a `clk` edge in every `ring_clk` interval, which the interface's clock periods give (`runs/mutants.rst`). The default draw and `--seed 2` pass at every level.
+- Release 1.1's flow still runs `optimize_mirroring`, because its layout must stay as released. Its placed and clock-tree databases differ between clean builds in one cell's orientation, which has not reached its global route or final files in any build so far (`runs/rebuild.rst`).
 - The ECO moved three existing loads behind new buffers where every copy of a signal was at the fanout limit, and the router moved wires of neighbouring nets, so the block's worst setup fell from +0.642 to +0.568 ns, now on the filter's shared adder (`runs/eco_edge_hold.rst`).
 - Known limits of the hand-off are in `doc/integration.rst`: each early model holds only beside its late one, and the CDL netlist is compared with the netlist, not with the layout.
 
