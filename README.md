@@ -14,7 +14,7 @@ Release 2.1 changes no function, clock, outline, pin or limit. It makes every le
 
 Release 2.0's grade did not rebuild the same layout: `optimize_mirroring` after detailed placement flipped a different few of about 20,000 cells from equal databases, and one flipped buffer changed the global route and everything after it (`runs/rebuild.rst`). The grade no longer mirrors cells, the thread count is set by make for every stage, the GDS is written without time stamps, and each level's LEF, Liberty models and final-file checksums are committed in `views/` and compared by the sign-off's `rebuilt` check. The grade's layout is therefore new, and its figures in the table below are still release 2.0's until the release run of 2.1 renews them. The testbench answers every survivor of the default mutant draw and of the draws `--seed 2` and `--seed 3` at every level by a test, a proof or a listed reason, except three that are open (`runs/mutants.rst`), and the model's unit tests cover the edge-hold model.
 
-PROVING_PARAGRAPH
+Clean builds of 5747a2f from three checkout paths showed the fix (`runs/rebuild.rst`): the two builds of the grade gave equal databases from synthesis through global route, byte for byte, and release 1.1's final netlist and DEF came out as in its record, with its GDS differing from release 2.0's build in the time stamps alone. The views of release 1.1 and the ECO level are committed from that build, and equal those that the hand-off rules of their release commits write. The grade's new layout misses its limits: after the second repair round the flow's extraction gives -0.308 ns setup at the slow corner on a camera input, and the router left 124 markers, because the ECO stage's hold buffers on camera-strip nets landed far from their registers (0.55 pF nets, -1.881 ns before the repair round). Its views are not committed, its misses stand in `signoff/pending`, and closing that layout is the next work before the release run of 2.1.
 
 ### Release 2.0, the 133 MHz grade
 
@@ -82,7 +82,7 @@ Closed: the specification, interface and review documents, with the design revie
 
 For release 2.1: the cause of the grade's build-to-build difference and its fix, the thread count set by make, the GDS without time stamps, the committed views and final-file checksums of every level with the `rebuilt` check (seen to fail on a changed checksum), the settings for the ECO and final stages' start databases in place of the grade tree's text edits, the new tests and proofs for every survivor of three mutant draws at every level, the unit tests of the edge-hold model, coverage and mutants in CI at every level, and the design review's M1 to M8.
 
-Open: the release run of 2.1. Its commit must give SIGNOFF PASS at all three levels with `rebuilt` passing, from a clean clone inside `make -j3 signoff`, and renew the grade's figures, whose layout changed; until then release 2.0 (f63ffa5) is the signed-off grade. `signoff/pending` is empty. The weaknesses below stay listed.
+Open: the grade's new layout, which misses its slack and leaves routing markers (`signoff/pending`), and then the release run of 2.1. Its commit must give SIGNOFF PASS at all three levels with `rebuilt` passing, from a clean clone inside `make -j3 signoff`, and renew the grade's figures, whose layout changed; until then release 2.0 (f63ffa5) is the signed-off grade. `signoff/pending` is empty. The weaknesses below stay listed.
 
 These weaknesses are known and stay open:
 
@@ -100,7 +100,7 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 
     make test
 
-runs, in two lanes side by side, the 133 MHz grade's flow through placement with its floorplan, scan and constraint checks (`make grade-133-check-flow`) and `signoff run --early` on its placed database, and beside it the model's unit tests, `signoff run signoff/chert_ct.toml --only lock,design,bench,coverage,mutants` with `signoff run --early` of release 1.1 on its synthesized netlist, `signoff run signoff/chert_ct_edge_hold.toml --only lock,design,bench,coverage,mutants` on the patched copies with `signoff run --early` of the ECO level on its resynthesized netlist, and `signoff run signoff/chert_ct_133.toml --only lock,design,bench,coverage,mutants` on the grade's RTL. The released layouts do not change, so their flow runs in `make signoff` alone (`make test-flow-lane` runs release 1.1's flow through placement with its checks). The testbench that every level shares is no longer frozen, so coverage and mutants run at every level. Rehearsals of `.ci/run` from clean clones with an empty `HOME` and the lanes' default threads, 8 and 6 (`CI_GRADE_THREADS`, `CI_BENCH_THREADS`), passed at 8759b8e in 13.8 minutes while a hand-off ran, at 6136e8a in 16.7 minutes and at c4ed719 in 24.7 minutes, the latter while the release run's two layouts and a sign-off shared the machine.
+runs, in two lanes side by side, the 133 MHz grade's flow through placement with its floorplan, scan and constraint checks (`make grade-133-check-flow`) and `signoff run --early` on its placed database, and beside it the model's unit tests, `signoff run signoff/chert_ct.toml --only lock,design,bench,coverage,mutants` with `signoff run --early` of release 1.1 on its synthesized netlist, `signoff run signoff/chert_ct_edge_hold.toml --only lock,design,bench,coverage,mutants` on the patched copies with `signoff run --early` of the ECO level on its resynthesized netlist, and `signoff run signoff/chert_ct_133.toml --only lock,design,bench,coverage,mutants` on the grade's RTL. The released layouts do not change, so their flow runs in `make signoff` alone (`make test-flow-lane` runs release 1.1's flow through placement with its checks). The testbench that every level shares is no longer frozen, so coverage and mutants run at every level. Rehearsals of `.ci/run` from clean clones with an empty `HOME` and the lanes' default threads, 8 and 6 (`CI_GRADE_THREADS`, `CI_BENCH_THREADS`), passed at 7c7c684 in 20 minutes while a layout and a proof shared the machine, with coverage and mutants at every level, at 8759b8e in 13.8 minutes while a hand-off ran, at 6136e8a in 16.7 minutes and at c4ed719 in 24.7 minutes, the latter while the release run's two layouts and a sign-off shared the machine.
 
 | check | release 1.1 (`chert_ct`) | release 1.2 ECO level (`chert_ct_edge_hold`) | 133 MHz grade (`chert_ct_133`) |
 | --- | --- | --- | --- |
