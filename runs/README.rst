@@ -348,6 +348,15 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - clean (routing, LVS, DRC, antennas)
      - 960,514
+   * - `grade without mirroring <rebuild.rst>`_, first clean build
+     - 5747a2f, clean clone built from empty, 8 threads, a second clone equal through global route
+     - second repair round on the ECO stage's routed wires; not signed off
+     - −0.308 (flow, extracted)
+     - −0.548
+     - +0.060 fast (flow)
+     - 0 (global route)
+     - 124 routing markers
+     - 963,134
 
 Bench figures come from ``signoff run signoff/chert_ct.toml --only lock,design,bench``.
 
