@@ -134,6 +134,27 @@ release 2.0's second repair round was made for, here much larger. The grade's vi
 uncommitted, and its misses are listed in ``signoff/pending``, until that layout is closed and
 built twice.
 
+``signoff run signoff/chert_ct_133.toml -j 5`` on that build (its clone at 5747a2f, 42 minutes)
+confirmed it::
+
+   FAIL  slack        41 of 42 items passed, 397 s
+           fail setup/func/slow_1p08V_125C: -0.26452 ns (at least 0), cam_data[26] to u_cam_if.data_q[26]_reg/D; 1 of 13239 endpoints miss
+   FAIL  electrical   11 of 19 items passed, 356 s
+           fail capacitance/func/slow_1p08V_125C: 8 pins over; worst u_cam_if.data_q[19]_reg/Q 590.2 fF (at most 300)
+   FAIL  routing      4 of 9 items passed, 849 s
+           fail shorts: 2 shorts: VDD to clknet_4_10__leaf__31426_ on Via4 at 142.080 1088.220 um, VSS to clknet_4_10__leaf__31426_ on Via4 at 156.960 1048.320 um
+   SIGNOFF FAIL chert_ct_133 (not signed off): 24 passed; failed: routing, drc, lvs, slack, electrical, rebuilt, record
+
+LVS failed on the same short and DRC on five Metal4 and Metal5 spacing errors at that clock net.
+Every other check passed, among them equiv, crossings, the bench, gatesim, coverage, mutants, power
+and IR drop. Of the ECO stage's 1,032 hold cells, 178 lie more than 60 µm from their drivers, some
+950 µm away in the west strip, where the global route stage's 394 reach 244 µm at most. Release
+2.0's build had 84 such cells, so the mechanism was there before and did less harm.
+
+A third clean build, of 8865cd0 from another path, gave placement, clock tree, global route,
+detailed route, antenna route, fill and clock ECO databases equal to those of the first build of
+the grade, byte for byte.
+
 ``rebuilt`` seen to fail
 ------------------------
 
