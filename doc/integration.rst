@@ -907,7 +907,9 @@ Bring-up after both resets:
 
 #. Wait until both domains are out of reset (section `Resets`_) and the core has taken the
    configuration that the ring offers at the end of the core reset: ``READ XFER`` (``0x0E``) and
-   ``FETCH`` until it reads 0. An ``APPLY`` before then returns ``BUSY``.
+   ``FETCH`` until it reads 0. An ``APPLY`` before then returns ``BUSY``, unless its ``STATUS``
+   byte arrives at the first or second ``ring_clk`` edge after ``rst_n`` falls with no transfer in
+   progress. Such an ``APPLY`` is accepted, and its set is offered when the core reset ends.
 #. Write the ring registers that differ from their defaults (``WRITE``, ``OP 0x01``, data in
    ``D1`` and ``D0``): the predictor gains ``K_POS`` (``0x01``) and ``K_VEL`` (``0x02``) and the
    controller coefficients ``X_*`` (``0x03`` to ``0x07``) and ``Y_*`` (``0x08`` to ``0x0C``), Q2.14.

@@ -192,18 +192,20 @@ A reset ends at the first rising edge after the second edge at which the pin was
      - continues
      - ``ring_out_valid`` low, arriving bytes dropped
 
-The score memory and the frame buffers are not cleared by either reset. Scores read before the first measurement after power-up are undefined.
+The score memory and the frame buffers are not cleared by either reset. Scores are undefined before the first measurement after power-up, and after a core reset that cut a search until the next search ends.
 
 Camera interface
 ----------------
 
-A word is accepted at a rising edge of ``clk`` at which ``cam_valid`` and ``cam_ready`` are both high. The camera must hold ``cam_data``, ``cam_sof`` and ``cam_eol`` stable while ``cam_valid`` is high and ``cam_ready`` is low. A frame is 80 lines of 10 words. The first word of a frame carries ``cam_sof``, and word 9 of every line carries ``cam_eol``. Word ``w`` of line ``y`` holds pixels ``8w`` to ``8w+7`` of that line, pixel ``8w`` in bits 7 to 0.
+A word is accepted at a rising edge of ``clk`` at which ``cam_valid`` and ``cam_ready`` are both high. The camera must hold ``cam_data``, ``cam_sof`` and ``cam_eol`` stable while ``cam_valid`` is high and ``cam_ready`` is low. ``cam_valid`` may fall before its word is accepted, and the word is then not taken. A frame is 80 lines of 10 words. The first word of a frame carries ``cam_sof``, and word 9 of every line carries ``cam_eol``. Word ``w`` of line ``y`` holds pixels ``8w`` to ``8w+7`` of that line, pixel ``8w`` in bits 7 to 0.
 
 ``cam_ready`` is low in the following cases, and high otherwise:
 
 - while the core is in reset;
 - while the memory clock branch is stopped. The branch stops after 16 cycles without ``cam_valid`` when no frame is being searched or copied. A high ``cam_valid`` restarts it, and ``cam_ready`` rises within 4 cycles, so the first word after a pause is never lost;
 - when the next word would complete a frame that must be searched or copied, and the correlator cannot start on it at once. The last word is held until the previous search has updated the predictor, or the previous copy has ended.
+
+The hold is decided from a word's place in the frame before the word's flags are checked. In the third case, a word offered as the frame's last word that carries ``cam_sof`` or lacks ``cam_eol`` is therefore held for two cycles, and ``cam_ready`` is also low for one cycle after a second-last word that carries ``cam_sof`` or ``cam_eol``.
 
 Frames are checked as they arrive. A word without ``cam_sof`` outside a frame is accepted and discarded. A frame is dropped when ``cam_eol`` is missing from word 9 or present on another word, or when ``cam_sof`` arrives inside the frame. A dropped frame increments ``DROP_COUNT`` and sets ``sts_error``. After a missing or misplaced ``cam_eol`` the writer discards words until the next ``cam_sof``. A ``cam_sof`` inside a frame starts a new frame with that word.
 
@@ -228,7 +230,7 @@ Mirror and status outputs
 
 ``mir_valid`` is high for one cycle when a searched frame's commands are ready, at most 3,800 cycles after the frame's last word was accepted. ``mir_tip`` and ``mir_tilt`` change only in that cycle and hold their value until the next strobe. ``sts_edge`` is updated in the same cycle.
 
-``sts_ref_valid`` rises when a reference copy ends and falls when a copy starts or the core is reset. ``sts_tracking`` is the applied ``TRACK`` bit and'ed with ``sts_ref_valid``. ``sts_error`` is set by a dropped frame and cleared by ``CLEAR_ERROR`` or a core reset.
+``sts_ref_valid`` rises when a reference copy ends and falls when a copy starts or the core is reset. For a copy, ``sts_ref_valid`` falls 4 cycles after the frame's last word is accepted and rises 291 cycles later. ``sts_tracking`` is the applied ``TRACK`` bit and'ed with ``sts_ref_valid``. ``sts_error`` is set by a dropped frame and cleared by ``CLEAR_ERROR`` or a core reset.
 
 Edge hold
 ---------
@@ -281,7 +283,7 @@ The ring carries packets of seven bytes. A byte is present in a ``ring_clk`` cyc
      - sent as 0
      - the node's status code, if ``HOP`` arrived as 0
 
-A packet is acted on only when its ``HOP`` arrives as 0 and all seven bytes have arrived, at the ``STATUS`` byte. Register writes take effect in that cycle. A ``sop`` before the seventh byte abandons the packet: nothing is done, and the bytes already forwarded keep only the ``HOP`` change. Bytes of a packet for another node are forwarded with ``HOP`` decremented and otherwise unchanged. A byte without ``sop`` outside a packet is forwarded unchanged.
+A packet is acted on only when its ``HOP`` arrives as 0 and all seven bytes have arrived, at the ``STATUS`` byte. Register writes take effect in that cycle. A ``sop`` before the seventh byte abandons the packet: nothing is done, and the bytes already forwarded keep only the ``HOP`` change and the data that a ``FETCH`` has filled. Bytes of a packet for another node are forwarded with ``HOP`` decremented and otherwise unchanged. A byte without ``sop`` outside a packet is forwarded unchanged.
 
 .. list-table:: Operations
    :header-rows: 1
@@ -291,7 +293,7 @@ A packet is acted on only when its ``HOP`` arrives as 0 and all seven bytes have
      - action
    * - ``0x00``
      - ``NOP``
-     - none, status ``OK``
+     - none, status ``OK``. ``ADDR`` is ignored.
    * - ``0x01``
      - ``WRITE``
      - write ``D1``, ``D0`` to the register at ``ADDR``
@@ -300,7 +302,7 @@ A packet is acted on only when its ``HOP`` arrives as 0 and all seven bytes have
      - read the register at ``ADDR`` into the result holder
    * - ``0x03``
      - ``FETCH``
-     - deliver the held result in ``D2`` to ``D0`` and ``STATUS``, and free the holder
+     - deliver the held result in ``D2`` to ``D0`` and ``STATUS``, and free the holder. ``ADDR`` is ignored.
    * - ``0x06``
      - ``SCORE_READ``
      - read score ``ADDR`` (0 to 224) of the score memory into the result holder
@@ -435,9 +437,9 @@ Core registers are read through the status crossing. ``COMMAND`` is written thro
    * - ``0x18``
      - ``COMMAND``
      - W
-     - bit 0 ``CAPTURE``: copy the next complete frame into the reference; bit 1 ``CLEAR_ERROR``: clear ``sts_error``
+     - bit 0 ``CAPTURE``: copy the next complete frame into the reference; bit 1 ``CLEAR_ERROR``: clear ``sts_error``; bits 15 to 2 are ignored
 
-A score read returns score ``i = 15·(dy+7) + (dx+7)`` of the most recent search, zero-extended in ``D2`` to ``D0``. ``FRAME_ACTIVE`` is set from a frame's claim to its ``mir_valid``, and during a copy.
+Core registers read zero above their content, so ``MEAS_X`` and ``MEAS_Y`` are not sign-extended into ``D2``, and the result of a ``COMMAND`` write carries zero data. A score read returns score ``i = 15·(dy+7) + (dx+7)`` of the most recent search, zero-extended in ``D2`` to ``D0``. ``FRAME_ACTIVE`` is set from a frame's claim to its ``mir_valid``, and during a copy.
 
 All other addresses give ``BAD_ADDRESS``, as do a ``WRITE`` to a read-only register and a ``READ`` of a write-only one.
 
@@ -466,9 +468,11 @@ Where requests meet
      - the search ends normally, and the next frame to complete is copied
    * - ``CAPTURE`` or ``TRACK`` taking effect in the two cycles before a frame's last word is accepted, with the correlator busy
      - that frame is released, and the command applies to the next frame
+   * - ``CAPTURE`` or ``TRACK`` taking effect in the last cycle before a frame's last word is accepted, with the correlator free
+     - that frame is claimed with the command
    * - ``TRACK`` cleared during a search
      - the search ends normally with its ``mir_valid``; later frames are released
-   * - score read during a frame's passes, drain or fit
+   * - score read during a frame's passes, drain or fit (the fit ends 21 cycles before ``mir_valid``, 23 at release 2.0)
      - refused with ``CORE_BUSY``; the frame is not disturbed
    * - score read at any other time
      - served from the scores of the last search
@@ -483,15 +487,17 @@ Where requests meet
    * - ring reset with ``EDGE_HOLD`` set and applied
      - ``CTRL`` reads ``0x0000`` and the holding register is loaded with the defaults, not offered; the core keeps its ``EDGE_HOLD`` until the next ``APPLY`` is taken
    * - ``APPLY`` while a transfer is in progress, including the offer after a core reset
-     - refused with ``BUSY``, holding register unchanged
+     - refused with ``BUSY``, holding register unchanged. An ``APPLY`` whose ``STATUS`` byte arrives at the first or second ``ring_clk`` edge after ``rst_n`` falls, with no transfer in progress, is still accepted, and its set is offered when the reset ends.
    * - second core access before the first is fetched
      - refused with ``BUSY``
    * - ``FETCH`` before the result has arrived
      - ``NOT_READY``, the access goes on
-   * - core access while the core is in reset, or cut by ``rst_n``
+   * - core access while the core is in reset, or cut by ``rst_n``, or whose ``STATUS`` byte arrives at the first or second ``ring_clk`` edge after ``rst_n`` rises
      - completes with ``CORE_RESET``
    * - core access cut by ``ring_rst_n``
      - dropped with the held result; the core side returns to idle
+   * - ring reset while a set is offered or a core access is outstanding
+     - the core takes the whole set or keeps its own, a ``COMMAND`` write acts or does not, and the result is dropped
    * - ``CAPTURE`` and ``CLEAR_ERROR`` in one write
      - both act
    * - dropped frame and ``CLEAR_ERROR`` in one cycle
@@ -507,7 +513,7 @@ Release 2.0 is the 133 MHz speed grade of release 1.2 (specification, section Sp
 - The claim and the last-word hold see the correlator's state one cycle old. A held last word is released one cycle later after the correlator becomes free, and a ``CAPTURE`` or ``TRACK`` must take effect one cycle earlier than in release 1.2 to count for a frame.
 - ``mir_valid`` follows a frame's last accepted word two cycles later than in release 1.2, and back-to-back frames follow each other four cycles later. The bound of 3,800 cycles is 28.5 µs at this clock.
 
-Two rows of section Where requests meet read as follows at release 2.0. The first replaces the release 1.2 row for the two cycles before the last word, and the second is added.
+Two rows of section Where requests meet read as follows at release 2.0. The first replaces the release 1.2 row for the two cycles before the last word, and the second the row for the last cycle with the correlator free.
 
 .. list-table::
    :header-rows: 1

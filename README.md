@@ -14,7 +14,7 @@ Release 2.1 changes no function, clock, outline, pin or limit. It makes every le
 
 Release 2.0's grade did not rebuild the same layout: `optimize_mirroring` after detailed placement flipped a different few of about 20,000 cells from equal databases, and one flipped buffer changed the global route and everything after it (`runs/rebuild.rst`). The grade no longer mirrors cells, the thread count is set by make for every stage, the GDS is written without time stamps, and each level's LEF, Liberty models and final-file checksums are committed in `views/` and compared by the sign-off's `rebuilt` check. The grade's layout is therefore new, and its figures in the table below are still release 2.0's until the release run of 2.1 renews them. The testbench answers every survivor of the default mutant draw and of the draws `--seed 2` and `--seed 3` at every level by a test, a proof or a listed reason, except three that are open (`runs/mutants.rst`), and the model's unit tests cover the edge-hold model.
 
-Clean builds of 5747a2f from three checkout paths showed the fix (`runs/rebuild.rst`): the two builds of the grade gave equal databases from synthesis through global route, byte for byte, and release 1.1's final netlist and DEF came out as in its record, with its GDS differing from release 2.0's build in the time stamps alone. The views of release 1.1 and the ECO level are committed from that build, and equal those that the hand-off rules of their release commits write. The grade's new layout misses its limits: after the second repair round the flow's extraction gives -0.308 ns setup at the slow corner on a camera input, and the router left 124 markers, because the ECO stage's hold buffers on camera-strip nets landed far from their registers (0.55 pF nets, -1.881 ns before the repair round). Its views are not committed, its misses stand in `signoff/pending`, and closing that layout is the next work before the release run of 2.1.
+Clean builds of 5747a2f from three checkout paths showed the fix (`runs/rebuild.rst`): the two builds of the grade gave equal databases from synthesis through global route, byte for byte, and release 1.1's final netlist and DEF came out as in its record, with its GDS differing from release 2.0's build in the time stamps alone. The views of release 1.1 and the ECO level are committed from that build, and equal those that the hand-off rules of their release commits write. The grade's new layout misses its limits: after the second repair round the flow's extraction gives -0.308 ns setup at the slow corner on a camera input, and the router left 124 markers, because the ECO stage's hold buffers on camera-strip nets landed far from their registers (0.55 pF nets, -1.881 ns before the repair round). The sign-off of the grade's clean build of 5747a2f gave SIGNOFF FAIL with 24 checks passing: setup -0.265 ns at the slow corner from `cam_data[26]` to `u_cam_if.data_q[26]_reg`, 20 pins over the slew limit (worst 3.888 ns at `hold12496/A`), 8 over 300 fF (worst 590.2 fF at `u_cam_if.data_q[19]_reg/Q`), and two shorts of `clknet_4_10__leaf__31426_` to the supply straps, on which LVS and DRC (M4.b 3, M4.e 1, M5.b 1) fail. Its views are not committed, its misses stand in `signoff/pending`, and closing that layout is the next work before the release run of 2.1.
 
 ### Release 2.0, the 133 MHz grade
 
@@ -82,11 +82,11 @@ Closed: the specification, interface and review documents, with the design revie
 
 For release 2.1: the cause of the grade's build-to-build difference and its fix, the thread count set by make, the GDS without time stamps, the committed views and final-file checksums of every level with the `rebuilt` check (seen to fail on a changed checksum), the settings for the ECO and final stages' start databases in place of the grade tree's text edits, the new tests and proofs for every survivor of three mutant draws at every level, the unit tests of the edge-hold model, coverage and mutants in CI at every level, and the design review's M1 to M8.
 
-Open: the grade's new layout, which misses its slack and leaves routing markers (`signoff/pending`), and then the release run of 2.1. Its commit must give SIGNOFF PASS at all three levels with `rebuilt` passing, from a clean clone inside `make -j3 signoff`, and renew the grade's figures, whose layout changed; until then release 2.0 (f63ffa5) is the signed-off grade. `signoff/pending` is empty. The weaknesses below stay listed.
+Open: the grade's new layout, which misses its slack and leaves routing markers (`signoff/pending`), and then the release run of 2.1. Its commit must give SIGNOFF PASS at all three levels with `rebuilt` passing, from a clean clone inside `make -j3 signoff`, and renew the grade's figures, whose layout changed; until then release 2.0 (f63ffa5) is the signed-off grade. The weaknesses below stay listed.
 
 These weaknesses are known and stay open:
 
-- Mutant 91 at every level, and 21 of the draw `--seed 3`, answer a score read one core cycle sooner after a fit, which the interface leaves open, so no test written from it can catch them; they are listed misses (`runs/mutants.rst`).
+- Mutant 91 at every level, and 21 of the draw `--seed 3`, answer a score read one core cycle sooner after a fit. The interface gives where the fit ends but not the exact answer time of a core access, so no test written from it can catch them, and they are listed misses (`runs/mutants.rst`).
 - The draw `--seed 3` catches 25 of 30 over all modules at every level, one under the bar, because the check counts proved mutants as survivors. Proofs show that 10, 11, 15, 18 and 102 change no output, and 21 is the listed miss above. Mutant 103 of `--seed 2` (104 at the ECO level) is proved for a `clk` edge in every `ring_clk` interval, which the interface's clock periods give (`runs/mutants.rst`). The default draw and `--seed 2` pass at every level.
 - Release 1.1's flow still runs `optimize_mirroring`, because its layout must stay as released. Its placed and clock-tree databases differ between clean builds in one cell's orientation, which has not reached its global route or final files in any build so far (`runs/rebuild.rst`).
 - The ECO moved three existing loads behind new buffers where every copy of a signal was at the fanout limit, and the router moved wires of neighbouring nets, so the block's worst setup fell from +0.642 to +0.568 ns, now on the filter's shared adder (`runs/eco_edge_hold.rst`).
