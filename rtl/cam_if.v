@@ -119,7 +119,8 @@ module cam_if (
   wire last_is_next = in_frame_next & (line_address_next == LAST_LINE_ADDRESS) & (word_next == LAST_WORD) & ~taken_now;
   wire last_is_after_next = in_frame_next & (line_address_next == LAST_LINE_ADDRESS) & (word_next == LAST_WORD - 4'd1) & taken_now;
   wire held_word = valid_q & ~ready_seen_q;
-  wire held_word_cannot_complete = held_word & (sof_q | ~eol_q);
+  // a refused word is on offer only while cam_valid stays high, since the camera may withdraw it
+  wire held_word_cannot_complete = held_word & cam_valid & (sof_q | ~eol_q);
   wire last_word_due = last_is_after_next | (last_is_next & ~held_word_cannot_complete);
   wire hold_last_word = claim_wanted & ~correlator_free & last_word_due;
 
