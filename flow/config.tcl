@@ -108,9 +108,14 @@ set pdn(macro_m5_offset) 5.0
 set place(density) 0.60
 set place(timing_driven) 0
 set place(routability_driven) 1
-# mirroring after detailed placement, which shortens the wires by about 1%
-set place(mirroring) 1
+# no mirroring after detailed placement. optimize_mirroring flipped a different two to four of
+# 19,890 cells in two runs from equal databases, and one flipped buffer gave a different global
+# route (runs/rebuild.rst).
+set place(mirroring) 0
 set place(strip_units) {u_cam_if.* u_frame_writer.*}
+# cell density to which the strip's cells spread north and south before legalization, 0 for
+# none (release 1.x)
+set place(strip_density) 0
 set place(pair_buffer) sg13g2_buf_4
 set place(layer_adjustment) {Metal2 0.3 Metal3 0.0 Metal4 0.0 Metal5 0.0}
 set place(lane_adjustment) {Metal2 0.5 Metal3 0.5 Metal4 0.15 Metal5 0.15}

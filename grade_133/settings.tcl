@@ -2,10 +2,11 @@
 set synth(clock_period_ps) 7500
 set synth(abc_script) {+strash;dch,-f;map,-D,7500;topo;stime,-c;upsize,-c,-D,7500;dnsize,-c,-D,7500;stime,-c}
 
-# no mirroring after detailed placement. optimize_mirroring flipped a different two to four of
-# 19,890 cells in two runs from equal databases, and one flipped buffer gave a different global
-# route (runs/rebuild.rst).
-set place(mirroring) 0
+# the strip's rows near the camera bus were 95% full after the move west (y 850 to 900 um), and
+# the ECO stage's hold buffers on the port registers' nets landed 150 to 950 um away on the
+# clean build of 5747a2f. Spread to the placement density, the strip holds at most 65% in any
+# 50 um of y.
+set place(strip_density) 0.60
 
 # clock ECO on the routed layout (grade_133/clock_eco.tcl)
 set eco(clock_mean_late_ns) 0.05

@@ -144,6 +144,64 @@ repair_timing -setup -repair_tns $place(repair_tns) -max_passes $place(repair_pa
 clear_column
 set cells [lmap inst [[block] getInsts] { expr {[[$inst getMaster] isBlock] ? [continue] : $inst} }]
 puts "cells off the column: [off_column $cells 1] moves"
+
+# strip spread
+# the strip takes cells from the whole width of the column at their own height, and the
+# column's stray cells at its east edge, so its rows near the camera bus fill up. Its cells spread north and south in their own order until no
+# stretch is denser than strip_density, each cell keeping its x, so that cells added later
+# find room beside their registers.
+if {$place(strip_density) > 0} {
+    set strip_cells {}
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst isFixed]} continue
+        lassign [$inst getLocation] x y
+        if {$x + [$master getWidth] > $strip_east} continue
+        set length [expr {double([$master getWidth]) * [$master getHeight] / ($strip_east - $strip_west) / $place(strip_density)}]
+        lappend strip_cells [list $y $length $inst]
+    }
+    set strip_cells [lsort -real -index 0 $strip_cells]
+    set core_south [[[block] getCoreArea] yMin]
+    set core_north [[[block] getCoreArea] yMax]
+
+    # clusters of {start length count offset_sum first last}, merged while they overlap
+    set clusters {}
+    set index 0
+    foreach cell $strip_cells {
+        lassign $cell y length
+        set cluster [list $y $length 1 $y $index $index]
+        while {[llength $clusters]} {
+            lassign [lindex $clusters end] start_before length_before count_before sum_before first
+            if {$start_before + $length_before <= [lindex $cluster 0]} break
+            lassign $cluster start length count sum - last
+            set count [expr {$count_before + $count}]
+            set sum [expr {$sum_before + $sum - [lindex $cluster 2] * $length_before}]
+            set length [expr {$length_before + $length}]
+            set start [expr {min(max($sum / $count, $core_south), $core_north - $length)}]
+            set cluster [list $start $length $count $sum $first $last]
+            set clusters [lrange $clusters 0 end-1]
+        }
+        lset cluster 0 [expr {min(max([lindex $cluster 0], $core_south), $core_north - [lindex $cluster 1])}]
+        lappend clusters $cluster
+        incr index
+    }
+
+    set spread 0
+    foreach cluster $clusters {
+        lassign $cluster y - - - first last
+        foreach cell [lrange $strip_cells $first $last] {
+            lassign $cell old_y length inst
+            set new_y [expr {$core_south + round(($y - $core_south) / $row_height) * $row_height}]
+            if {$new_y != $old_y} {
+                $inst setLocation [lindex [$inst getLocation] 0] $new_y
+                incr spread
+            }
+            set y [expr {$y + $length}]
+        }
+    }
+    puts "strip spread: [llength $strip_cells] cells, $spread moved, [llength $clusters] clusters"
+}
+
 detailed_placement
 if {$place(mirroring)} {
     optimize_mirroring
