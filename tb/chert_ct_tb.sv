@@ -1825,10 +1825,17 @@ module chert_ct_tb;
     int gap_max;
     int pause_word;
     int pause_cycles;
+    int decoy;
+    int decoy_cycles;
   } camera_job_t;
 
   localparam int HOLD_NONE = -1;
   localparam int HOLD_ANY = -2;
+
+  // malformed words offered in place of the last word and withdrawn
+  localparam int DECOY_NONE = 0;
+  localparam int DECOY_NO_EOL = 1;
+  localparam int DECOY_SOF = 2;
 
   camera_job_t camera_jobs [$];
   int camera_jobs_done = 0;
@@ -1836,10 +1843,12 @@ module chert_ct_tb;
   int cam_word_tag = -1;
   int cam_hold_frame = HOLD_NONE;
   bit camera_abort = 0;
+  int cam_refusals = 0;
+  bit decoy_taken = 0;
 
   task automatic queue_frame(int frame, int error = ERR_NONE, int error_word = 0, int stray = 0, int gap_percent = 0,
                              int idle_before = 0, int length = 800, int gap_max = 3, int pause_word = -1,
-                             int pause_cycles = 0);
+                             int pause_cycles = 0, int decoy = DECOY_NONE, int decoy_cycles = 0);
     camera_job_t job;
     job.frame = frame;
     job.error = error;
@@ -1851,6 +1860,8 @@ module chert_ct_tb;
     job.gap_max = gap_max;
     job.pause_word = pause_word;
     job.pause_cycles = pause_cycles;
+    job.decoy = decoy;
+    job.decoy_cycles = decoy_cycles;
     camera_jobs.push_back(job);
     camera_jobs_queued++;
     ->camera_request;
@@ -1886,12 +1897,29 @@ module chert_ct_tb;
     cam_word_tag = tag;
     accepted = 0;
     waiting = 1;
+    cam_refusals = 0;
     while (waiting) begin
       @(posedge clk);
       if (cam_ready === 1'b1) begin
         accepted = 1;
         waiting = 0;
       end else if (camera_abort && (rst_n !== 1'b1 || core_high_edges < 3)) waiting = 0;
+      else cam_refusals++;
+    end
+  endtask
+
+  // offered for a few edges, and withdrawn if still refused
+  task automatic cam_offer(logic [63:0] data, logic sof, logic eol, int tag, int edges, output bit accepted);
+    @(negedge clk);
+    cam_data = data;
+    cam_sof = sof;
+    cam_eol = eol;
+    cam_valid = 1'b1;
+    cam_word_tag = tag;
+    accepted = 0;
+    for (int i = 0; i < edges && !accepted; i++) begin
+      @(posedge clk);
+      if (cam_ready === 1'b1) accepted = 1;
     end
   endtask
 
@@ -1916,6 +1944,11 @@ module chert_ct_tb;
         while (!camera_abort && (cam_hold_frame == HOLD_ANY || cam_hold_frame == job.frame || !role_decidable()))
           cam_idle(1);
       if (camera_abort) break;
+      if (word == 799 && job.decoy != DECOY_NONE) begin
+        cam_offer(case_words[job.frame * 800 + word], job.decoy == DECOY_SOF, job.decoy == DECOY_SOF, job.frame,
+                  job.decoy_cycles, decoy_taken);
+        cam_idle(1);
+      end
       cam_word(case_words[job.frame * 800 + word], sof, eol, job.frame, accepted);
     end
   endtask

@@ -406,6 +406,7 @@
   task automatic test_camera();
     logic [7:0] status;
     logic [23:0] data;
+    longint strobes_before;
     apply_set(config_a);
 
     // words before the first sof, then the reference and bad frames of each kind
@@ -473,6 +474,40 @@
     wait_cycles(10);
     if (sts_error !== 1'b0) fail("sts_error still set after CLEAR_ERROR (interface, Mirror and status outputs)");
     read_core_registers();
+
+    // a malformed last word withdrawn while the previous frame is searched, then the true last word
+    strobes_before = strobes_seen;
+    queue_frame(1);
+    wait_camera_done();
+    for (int variant = 0; variant < 4; variant++) begin
+      longint previous;
+      string decoy;
+      if (!search_in_flight()) fail("bench: the frame before a withdrawn last word is not searched");
+      previous = last_frame_accept;
+      if (variant % 2) decoy = "a cam_sof word";
+      else decoy = "an unterminated word";
+      if (variant / 2) decoy = {decoy, " offered for two cycles"};
+      else decoy = {decoy, " offered for one cycle"};
+      queue_frame(2 + variant, ERR_NONE, 0, 0, 0, 0, 800, 3, -1, 0, (variant % 2) ? DECOY_SOF : DECOY_NO_EOL, 1 + variant / 2);
+      wait_camera_done();
+      if (decoy_taken)
+        fail($sformatf("frame %0d: %s in place of the last word was accepted while the previous frame was searched (interface, Camera interface)",
+                       2 + variant, decoy));
+      else if (cam_refusals == 0)
+        fail($sformatf("frame %0d: cam_ready high for the last word after %s and withdrawn, %0d cycles into the previous frame's search (interface, Camera interface)",
+                       2 + variant, decoy, last_frame_accept - previous));
+      else if (last_frame_accept < previous + 3600)
+        fail($sformatf("frame %0d: last word after %s accepted %0d cycles into the previous frame's search of 3600 (interface, Camera interface)",
+                       2 + variant, decoy, last_frame_accept - previous));
+    end
+
+    // a frame released instead of searched never strobes, so its flight is dropped for the parts that follow
+    for (int i = 0; i < LOOP_LIMIT + 20 && strobes_seen < strobes_before + 5; i++) @(posedge clk);
+    if (strobes_seen != strobes_before + 5) begin
+      fail($sformatf("%0d mir_valid for 5 searched frames, four of them after a withdrawn last word (interface, Camera interface)",
+                     strobes_seen - strobes_before));
+      flights.delete();
+    end
   endtask
 
   task automatic test_ring();

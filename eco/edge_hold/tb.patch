@@ -79,7 +79,7 @@ diff -ruN a/tb/chert_ct_tb_tests.svh b/tb/chert_ct_tb_tests.svh
      for (int frame = 0; frame < case_frames; frame++) begin
        case (case_roles[frame])
          0: begin
-@@ -486,15 +486,19 @@
+@@ -521,15 +521,19 @@
      ring_gap_max = 3;
      ring_gap_percent = 30;
  
@@ -100,7 +100,7 @@ diff -ruN a/tb/chert_ct_tb_tests.svh b/tb/chert_ct_tb_tests.svh
  
      // bad addresses and operations
      bad_read = '{8'h0D, REG_APPLY, REG_COMMAND, 8'h19, 8'h1F, 8'h20, 8'h7F, 8'h80, 8'hFF};
-@@ -1163,6 +1167,247 @@
+@@ -1198,6 +1202,247 @@
      end
    endtask
  
@@ -348,7 +348,7 @@ diff -ruN a/tb/chert_ct_tb_tests.svh b/tb/chert_ct_tb_tests.svh
    function automatic string first_case(string name);
      case (name)
        "roles": return "roles";
-@@ -1173,8 +1418,54 @@
+@@ -1208,8 +1453,54 @@
      endcase
    endfunction
  
@@ -403,7 +403,7 @@ diff -ruN a/tb/chert_ct_tb_tests.svh b/tb/chert_ct_tb_tests.svh
      load_case(first_case(name));
      bring_up();
      case (name)
-@@ -1199,6 +1490,8 @@
+@@ -1234,6 +1525,8 @@
      endcase
      more_parts_of(name, more);
      foreach (more[i]) run_more_part(more[i]);
