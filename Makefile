@@ -263,7 +263,7 @@ formal:
 # 133 MHz grade's flow through placement with its checks and its early sign-off on the placed
 # database (grade_133/grade.mk). The other runs the model tests, the bench checks of every level,
 # and the early sign-off of release 1.1 and of the edge-hold level on their synthesized netlists.
-# The released layouts do not change, so their flow runs in make signoff alone. The testbench
+# Release 1.1's flow and the ECO run in make signoff alone, to keep CI near 20 minutes. The testbench
 # that every level shares is no longer frozen, so coverage and mutants run at every level.
 # CI_GRADE_THREADS and CI_BENCH_THREADS share out the cores; test-flow-lane runs release 1.1's
 # flow through placement with its checks, outside CI.

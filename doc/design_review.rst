@@ -338,8 +338,9 @@ utilization.
      - serious
      - Release 1.1's files and ``eco/edge_hold/`` stay as they are. The grade's sources are
        release 1.2's patched copies with the grade's own patch on top (``grade_133/``). A shared
-       script may change only where release 1.1's final netlist and DEF stay the same, and
-       ``make signoff`` signs off all three levels.
+       script may change only where release 1.1's final netlist and DEF stay the same, which
+       held until release 2.1 gave every level a new layout, and ``make signoff`` signs off all
+       three levels.
      - the release 2.0 run from a clean clone (``runs/release_2_0.rst``)
    * - G3
      - The grade keeps the outline, but its cells grow with the pipeline registers and the

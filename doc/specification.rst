@@ -369,6 +369,6 @@ The grade keeps the tree structure of section Clock tree, with each SRAM clock p
 Maintenance release 2.1
 -----------------------
 
-Release 2.1 changes no function, clock, outline, pin or limit of any level. Every level must rebuild byte for byte the same final netlist, DEF and GDS from its commit, at any checkout path and beside the other levels' builds. The layout thread count is 8 at every stage, set by make, and the GDS carries no time stamps. The grade's placement and clock tree run without ``optimize_mirroring``, which did not repeat its result from equal databases (record *Rebuilding the same layout*). Release 1.1 keeps the step, so that its layout stays as released, and release 1.2's ECO does not place anew.
+Release 2.1 changes no clock, outline, pin or limit of any level. It brings the camera port of every level in line with the interface document (section Camera interface): a refused word in the port register counts as the word on offer only while ``cam_valid`` stays high, so a malformed word withdrawn from the place of a held last word no longer lets the true last word in while the correlator is busy. Every level therefore has a new layout. Release 1.1's level is placed and routed anew from its RTL, release 1.2's ECO runs on that layout, and the grade is placed and routed anew. Every level must rebuild byte for byte the same final netlist, DEF and GDS from its commit, at any checkout path and beside the other levels' builds. The layout thread count is 8 at every stage, set by make, and the GDS carries no time stamps. Placement and the clock tree run without ``optimize_mirroring`` at every level, since the step did not repeat its result from equal databases (record *Rebuilding the same layout*).
 
 Each level's views for chip integration (the abstract LEF, the Liberty models of both modes at the slow and fast corners) and the SHA-256 checksums of its final netlist, DEF and GDS are committed in ``views/`` from a build of the release commit, and the sign-off compares them with every later build. The testbench is no longer locked. Its new tests run inside the existing runs after their main body, never in the workload or idle runs, whose activity sets the power figures, so the bench keeps its twelve runs within the 40 seconds that the sign-off allows.

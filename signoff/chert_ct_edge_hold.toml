@@ -53,67 +53,69 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # which join the clock tree as sinks. Written by eco/edge_hold/scripts/frozen_except.py from the
 # patch stage's list of cells (build/eco_edge_hold/flow/eco_cells.txt).
 except = [
-    "_65391_", "_65392_", "_65393_", "_65394_", "_65395_", "_65396_",
-    "_65397_", "_65398_", "_65399_", "_65400_", "_65967_", "_65968_",
-    "_65971_", "_65974_", "_65977_", "_65978_", "_65980_", "_65981_",
-    "_65982_", "_65983_", "_65984_", "_65985_", "_65987_", "_65988_",
-    "_65989_", "_65993_", "_65994_", "_65995_", "_65996_", "_65997_",
-    "_65999_", "_66000_", "_66001_", "_66002_", "_66006_", "_66007_",
-    "_66008_", "_66009_", "_66010_", "_66011_", "_66012_", "_66013_",
-    "_66014_", "_66015_", "_66016_", "_66017_", "_66018_", "_66019_",
-    "_66020_", "_66021_", "_66022_", "_66023_", "_66024_", "_66025_",
-    "_66026_", "_66027_", "_66028_", "_66029_", "_66030_", "_66031_",
-    "_66032_", "_66033_", "_66034_", "_66035_", "_66036_", "_66037_",
-    "_66038_", "_66039_", "_66040_", "_66041_", "_66042_", "_66043_",
-    "_66044_", "_66045_", "_66046_", "_66047_", "_66048_", "_66049_",
-    "_66050_", "_66051_", "_66052_", "_66053_", "_66054_", "_66055_",
-    "_66056_", "_66057_", "_66058_", "_66059_", "_66060_", "_66061_",
-    "_66062_", "_66063_", "_66064_", "_66065_", "_66066_", "_66067_",
-    "_66068_", "_66069_", "_66070_", "_66071_", "_66072_", "_66073_",
-    "_66074_", "_66075_", "_66076_", "_66077_", "_66078_", "_66079_",
-    "_66080_", "_66081_", "_66082_", "_66083_", "_66084_", "_66085_",
-    "_66086_", "_66087_", "_66088_", "_66089_", "_66090_", "_66091_",
-    "_66092_", "_66093_", "_66094_", "_66095_", "_66096_", "_66097_",
-    "_66098_", "_66099_", "_66100_", "_66101_", "_66102_", "_66103_",
-    "_66104_", "_66105_", "_66106_", "_66107_", "_66108_", "_66109_",
-    "_66110_", "_66111_", "_66112_", "_66113_", "_66114_", "_66115_",
-    "_66116_", "_66117_", "_66118_", "_66119_", "_66120_", "_66121_",
-    "_66122_", "_66123_", "_66124_", "_66125_", "_66126_", "_66127_",
-    "_66128_", "_66129_", "_66130_", "_66131_", "_66132_", "_66133_",
-    "_66134_", "_66135_", "_66136_", "_66137_", "_66138_", "_66139_",
-    "_66140_", "_66141_", "_66142_", "_66143_", "_66144_", "_66145_",
-    "_66146_", "_66147_", "_66148_", "_66149_", "_66150_", "_66151_",
-    "_66152_", "_66153_", "_66154_", "_66155_", "_66156_", "_66157_",
-    "_66158_", "_66159_", "_66160_", "_66161_", "_66162_", "_66163_",
-    "_66164_", "_66165_", "_66166_", "_66167_", "_66168_", "_66169_",
-    "_66170_", "_66171_", "_66172_", "_66173_", "_66174_", "_66175_",
-    "_66176_", "_66177_", "_66178_", "_66179_", "_66180_", "_66181_",
-    "_66182_", "_66183_", "_66184_", "_66185_", "_66187_", "_66188_",
+    "_65548_", "_65549_", "_65550_", "_65551_", "_65552_", "_65553_",
+    "_65554_", "_65555_", "_65556_", "_65557_", "_65558_", "_65559_",
+    "_65560_", "_65561_", "_65562_", "_65563_", "_66119_", "_66122_",
+    "_66124_", "_66126_", "_66129_", "_66130_", "_66133_", "_66134_",
+    "_66137_", "_66138_", "_66143_", "_66144_", "_66145_", "_66146_",
+    "_66147_", "_66148_", "_66149_", "_66150_", "_66151_", "_66152_",
+    "_66153_", "_66154_", "_66155_", "_66156_", "_66157_", "_66158_",
+    "_66159_", "_66160_", "_66161_", "_66162_", "_66163_", "_66164_",
+    "_66165_", "_66166_", "_66167_", "_66168_", "_66169_", "_66170_",
+    "_66171_", "_66172_", "_66173_", "_66174_", "_66175_", "_66176_",
+    "_66177_", "_66178_", "_66179_", "_66180_", "_66181_", "_66182_",
+    "_66183_", "_66184_", "_66185_", "_66186_", "_66187_", "_66188_",
     "_66189_", "_66190_", "_66191_", "_66192_", "_66193_", "_66194_",
     "_66195_", "_66196_", "_66197_", "_66198_", "_66199_", "_66200_",
     "_66201_", "_66202_", "_66203_", "_66204_", "_66205_", "_66206_",
-    "_70767_", "_70768_", "_70769_", "_70770_", "_70771_", "_70772_",
-    "_70773_", "_70774_", "_70775_", "_70776_", "_70777_", "_70778_",
-    "_70779_", "_70780_", "_70781_", "_70782_", "_71155_", "fanout1039",
-    "fanout1040", "fanout1259", "fanout1260", "fanout1265", "fanout1268", "fanout1270",
-    "fanout1271", "fanout1277", "fanout1278", "fanout2755", "fanout2761", "fanout2762",
-    "fanout2767", "fanout2768", "fanout2773", "fanout2774", "fanout2782", "fanout2783",
-    "fanout2786", "fanout3135", "fanout3136", "fanout3162", "fanout3163", "fanout3170",
-    "fanout3171", "fanout3177", "fanout3178", "fanout3179", "fanout3196", "wire2781",
-    "wire3138", "wire3176", "u_cfg_xfer.core_edge_hold_reg", "u_cfg_xfer.holding_q[193]_reg", "u_ring_node.edge_hold_q_reg",
+    "_66207_", "_66208_", "_66209_", "_66210_", "_66211_", "_66212_",
+    "_66213_", "_66214_", "_66215_", "_66216_", "_66217_", "_66218_",
+    "_66219_", "_66220_", "_66221_", "_66222_", "_66223_", "_66224_",
+    "_66225_", "_66226_", "_66227_", "_66228_", "_66229_", "_66230_",
+    "_66231_", "_66232_", "_66233_", "_66234_", "_66235_", "_66236_",
+    "_66237_", "_66238_", "_66239_", "_66240_", "_66241_", "_66242_",
+    "_66243_", "_66244_", "_66245_", "_66246_", "_66247_", "_66248_",
+    "_66249_", "_66250_", "_66251_", "_66252_", "_66253_", "_66256_",
+    "_66257_", "_66258_", "_66259_", "_66260_", "_66261_", "_66262_",
+    "_66263_", "_66264_", "_66265_", "_66266_", "_66267_", "_66268_",
+    "_66269_", "_66271_", "_66272_", "_66273_", "_66274_", "_66275_",
+    "_66276_", "_66277_", "_66278_", "_66279_", "_66280_", "_66281_",
+    "_66282_", "_66283_", "_66284_", "_66285_", "_66286_", "_66287_",
+    "_66288_", "_66289_", "_66290_", "_66291_", "_66292_", "_66293_",
+    "_66294_", "_66295_", "_66296_", "_66297_", "_66298_", "_66299_",
+    "_66300_", "_66301_", "_66302_", "_66303_", "_66304_", "_66305_",
+    "_66306_", "_66307_", "_66308_", "_66309_", "_66310_", "_66311_",
+    "_66312_", "_66313_", "_66314_", "_66315_", "_66316_", "_66317_",
+    "_66318_", "_66319_", "_66320_", "_66321_", "_66322_", "_66323_",
+    "_66324_", "_66325_", "_66326_", "_66327_", "_66328_", "_66329_",
+    "_66330_", "_66331_", "_66332_", "_66333_", "_66334_", "_66335_",
+    "_66336_", "_66337_", "_66338_", "_66339_", "_66340_", "_66341_",
+    "_66342_", "_66344_", "_66345_", "_66346_", "_66347_", "_66348_",
+    "_66349_", "_66350_", "_66351_", "_66352_", "_66353_", "_66354_",
+    "_66355_", "_66356_", "_66357_", "_66358_", "_66359_", "_66360_",
+    "_66361_", "_66362_", "_66363_", "_70968_", "_70969_", "_70970_",
+    "_70971_", "_70972_", "_70973_", "_70974_", "_70975_", "_70976_",
+    "_70977_", "_70978_", "_70979_", "_70980_", "_70981_", "_70982_",
+    "_70983_", "_71363_", "fanout1057", "fanout1058", "fanout1260", "fanout1261",
+    "fanout1267", "fanout1269", "fanout1270", "fanout1271", "fanout1276", "fanout1277",
+    "fanout2707", "fanout2712", "fanout2721", "fanout2722", "fanout2723", "fanout2725",
+    "fanout2730", "fanout2731", "fanout2736", "fanout2737", "fanout2742", "fanout2743",
+    "fanout3093", "fanout3094", "fanout3095", "fanout3116", "fanout3117", "fanout3123",
+    "fanout3124", "fanout3128", "fanout3129", "fanout3130", "fanout3151", "load_slew1258",
+    "load_slew2735", "wire2748", "wire3131", "u_cfg_xfer.core_edge_hold_reg", "u_cfg_xfer.holding_q[193]_reg", "u_ring_node.edge_hold_q_reg",
 ]
 reason = "release 1.2 is release 1.1's routed layout with the edge-hold change added as a functional ECO, so its ports, pins, outline, placement and clock tree stay as they were"
 
 # ECO size from the plan (build/eco_edge_hold/plan.txt): 393 copied gates and 3 registers, with
-# the patch stage's tie cell and 15 buffers for the fanout limit, 412 in all, and 284 cells of the
+# the patch stage's tie cell and 18 buffers for the fanout limit, 415 in all, and 297 cells of the
 # old logic removed. The margin of about 5% allows for delay cells and diodes of the repair.
 [[goal]]
 figure = "cells_added"
-max = 432
+max = 436
 
 [[goal]]
 figure = "cells_removed"
-max = 290
+max = 312
 
 # no start cell moves
 [[goal]]

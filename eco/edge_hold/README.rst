@@ -2,9 +2,9 @@ Edge-hold ECO
 =============
 
 Release 1.2 adds ``CTRL`` bit 1 ``EDGE_HOLD`` (``doc/specification.rst``, section *Edge hold
-(release 1.2)*) as a functional ECO on the routed database of release 1.1. The RTL, testbench,
-model, flow scripts and settings of release 1.1 stay as they are, so that make rebuilds its
-layout, and this folder holds everything that the change adds.
+(release 1.2)*) as a functional ECO on the routed database of release 1.1's level. That level's
+RTL, testbench, model, flow scripts and settings are the base, built by the release's own flow,
+and this folder holds everything that the change adds.
 
 .. list-table::
    :header-rows: 1
