@@ -357,6 +357,24 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0 (global route)
      - 124 routing markers
      - 963,134
+   * - `camera port's mend, new layouts <camera_hold.rst>`_, release 1.1's level
+     - layout inputs of 46e7aeb, working build, 8 threads
+     - sign-off (``--record``): FAIL on electrical alone (29 passing); own clock-tree script misses on the memory branch
+     - +0.140 (sign-off)
+     - 0
+     - +0.113 fast (sign-off)
+     - 0
+     - clean (routing, LVS, DRC, antennas)
+     - 948,278
+   * - `camera port's mend, new layouts <camera_hold.rst>`_, grade with the strip spread
+     - layout inputs of 46e7aeb, working build, 8 threads
+     - sign-off (``--record``): FAIL on electrical alone (29 passing); own scripts pass
+     - +0.180 (sign-off)
+     - 0
+     - +0.098 fast (sign-off)
+     - 0
+     - clean (routing, LVS, DRC, antennas)
+     - 955,737
 
 Bench figures come from ``signoff run signoff/chert_ct.toml --only lock,design,bench``.
 

@@ -2,7 +2,7 @@
 
 Chert-CT is the correlation tracker engine of a solar image-stabilization controller, built as one flat hard macro in IHP SG13G2 at 118 MHz. It stores 80 by 80 pixel camera frames in double-buffered SRAM, finds the shift of a 48 by 48 pixel reference at 225 integer positions by the sum of absolute differences in fifteen correlator lanes, refines it to a Q8.8 sub-pixel offset, predicts the next search centre with a steady-state Kalman filter and drives the tip and tilt mirror through two biquad controllers on one shared 18x18 multiply-accumulate. Configuration and status travel over an 8-bit register ring on its own 25 MHz clock.
 
-![Routed layout of release 1.1 (75474fd)](runs/layout.png)
+![Routed layout of release 1.1's level, release 2.1's build (layout inputs of 46e7aeb)](runs/layout.png)
 
 The specification is `doc/specification.rst`, the ports, registers and ring protocol are in `doc/interface.rst`, and the design review is `doc/design_review.rst`. Runs and their records are in `runs/`.
 
@@ -10,11 +10,29 @@ The specification is `doc/specification.rst`, the ports, registers and ring prot
 
 ### Release 2.1, maintenance (not yet released)
 
-Release 2.1 changes no function, clock, outline, pin or limit. It makes every level rebuild the same layout, lets the sign-off show it, and adds the tests that the locked testbench held back during release 2.0 (`doc/specification.rst`, section *Maintenance release 2.1*; `doc/design_review.rst`, M1 to M8).
+Release 2.1 changes no clock, outline, pin or limit. It mends the camera port at every level so that a refused word counts as the word on offer only while `cam_valid` stays high, as the interface requires (`runs/camera_hold.rst`), it makes every level rebuild the same layout and lets the sign-off show it, and it adds the tests that the locked testbench held back during release 2.0 (`doc/specification.rst`, section *Maintenance release 2.1*; `doc/design_review.rst`, M1 to M8).
 
-Release 2.0's grade did not rebuild the same layout: `optimize_mirroring` after detailed placement flipped a different few of about 20,000 cells from equal databases, and one flipped buffer changed the global route and everything after it (`runs/rebuild.rst`). The grade no longer mirrors cells, the thread count is set by make for every stage, the GDS is written without time stamps, and each level's LEF, Liberty models and final-file checksums are committed in `views/` and compared by the sign-off's `rebuilt` check. The grade's layout is therefore new, and its figures in the table below are still release 2.0's until the release run of 2.1 renews them. The testbench answers every survivor of the default mutant draw and of the draws `--seed 2` and `--seed 3` at every level by a test, a proof or a listed reason, except three that are open (`runs/mutants.rst`), and the model's unit tests cover the edge-hold model.
+The mend changes the RTL that every level shares, so every level has a new layout. Release 1.1's level is placed and routed anew, the edge-hold ECO runs on that layout, and the grade is placed and routed anew. Placement runs without `optimize_mirroring` at every level, the thread count is set by make for every stage, the GDS is written without time stamps, and each level's LEF, Liberty models and final-file checksums are committed in `views/` and compared by the sign-off's `rebuilt` check. The grade's camera strip spreads to the placement density before legalization (`place(strip_density)`), because the ECO stage's hold buffers had landed up to 950 µm from the port registers of a strip filled to 95%; with it the grade's ECO stage ended at +0.008 ns in the flow's extraction instead of -1.881 ns. The testbench's camera run checks the withdrawn last word in four cases, which fail on the RTL before the mend at every level.
 
-Clean builds of 5747a2f from three checkout paths showed the fix (`runs/rebuild.rst`): the two builds of the grade gave equal databases from synthesis through global route, byte for byte, and release 1.1's final netlist and DEF came out as in its record, with its GDS differing from release 2.0's build in the time stamps alone. The views of release 1.1 and the ECO level are committed from that build, and equal those that the hand-off rules of their release commits write. The grade's new layout misses its limits: after the second repair round the flow's extraction gives -0.308 ns setup at the slow corner on a camera input, and the router left 124 markers, because the ECO stage's hold buffers on camera-strip nets landed far from their registers (0.55 pF nets, -1.881 ns before the repair round). The sign-off of the grade's clean build of 5747a2f gave SIGNOFF FAIL with 24 checks passing: setup -0.265 ns at the slow corner from `cam_data[26]` to `u_cam_if.data_q[26]_reg`, 20 pins over the slew limit (worst 3.888 ns at `hold12496/A`), 8 over 300 fF (worst 590.2 fF at `u_cam_if.data_q[19]_reg/Q`), and two shorts of `clknet_4_10__leaf__31426_` to the supply straps, on which LVS and DRC (M4.b 3, M4.e 1, M5.b 1) fail. Its views are not committed, its misses stand in `signoff/pending`, and closing that layout is the next work before the release run of 2.1.
+The layouts were built once, from the layout inputs of 46e7aeb, and signed off with `signoff run NAME.toml --record` at each level and the own scripts, on the working build (`runs/camera_hold.rst`). They are not yet released: no clean clone has built them twice, and three sign-off checks and own scripts miss.
+
+| target | specification | release 1.1's level (`chert_ct`) | ECO level (`chert_ct_edge_hold`) | 133 MHz grade (`chert_ct_133`) |
+| --- | --- | --- | --- | --- |
+| sign-off | SIGNOFF PASS | FAIL, 29 passing, on electrical alone | FAIL, 30 passing with `frozen` and the ECO goals, on electrical alone | FAIL, 29 passing, on electrical alone |
+| core clock | 8.47 ns (grade 7.50 ns), slow corner with OCV | met: +0.140 ns | met: +0.140 ns | met: +0.180 ns (release 2.0: +0.298 ns) |
+| hold | met at every corner | met: +0.113 ns fast | met: +0.113 ns fast | met: +0.098 ns fast |
+| capacitance | 300 fF at most | missed: `fanout12074/X` 332.6 fF (a `sg13g2_buf_1` of the ECO stage) | missed: the same `fanout12074/X`, 332.6 fF | missed: `u_corr_seq.reference_write_data_q[59]_reg/Q` 344.9 fF |
+| clock tree | 3.0 ns insertion, 2.0 ns below the coarse gates, branch means within 0.15 ns | missed on the memory branch: 2.032 ns below its gate, mean +0.187 ns; insertion 2.776 ns | missed as at release 1.1's level: 2.032 ns below the memory gate, mean +0.186 ns | met: 2.891 ns insertion, 1.874 ns below the array gate, branch means within 0.047 ns; SRAM read lead 0.657 ns (at least 0.2) |
+| loop delay, frame interval | 3,800 cycles at most | 3,663 and 3,656 cycles | 3,663 and 3,656 cycles | 3,665 and 3,660 cycles |
+| power, idle power | idle 15% of full load at most | 73.674 mW (sign-off); idle 3.9% (2.623 of 66.741 mW typical) | 73.679 mW (sign-off); idle 3.9% (2.625 of 66.746 mW typical) | 82.878 mW (sign-off); idle 4.1% (3.124 of 75.286 mW typical) |
+| utilization | 60% at most, final | 46.20% starting, 55.58% final | 46.20% starting, 55.63% final | 46.42% starting, 56.02% final |
+| static IR drop | 3% per rail | 0.102% (1.22 mV) | 0.102% (1.22 mV) | 0.107% (1.29 mV) |
+| scan | every flip-flop, 9 chains | eight chains of 723 and one of 490 shift through | seven chains of 723, one of 724 and one of 492 shift through | six chains of 728, two of 727 and one of 492 shift through |
+| cells | ceiling 62,000 | 40,362 logic cells, 46,981 at synthesis | 40,243 logic cells, 46,863 at synthesis; 415 added, 297 removed, none moved (goals 436, 312, 0) | 40,609 logic cells, 47,247 at synthesis |
+| DRC, LVS, antennas | clean | clean | clean | clean |
+| function | the interface's | bench 16 of 16, coverage 100%, mutants 26 of 30 and 19 of 20 | bench 16 of 16, coverage 100%, mutants 26 of 30 and 19 of 20 | bench 16 of 16, coverage 100%, mutants 26 of 30 and 19 of 20 |
+
+The misses stand in `signoff/pending` and in *Closed and open*. The table's figures come from that sign-off and those scripts; the releases below keep their own signed-off figures.
 
 ### Release 2.0, the 133 MHz grade
 
@@ -82,14 +100,16 @@ Closed: the specification, interface and review documents, with the design revie
 
 For release 2.1: the cause of the grade's build-to-build difference and its fix, the thread count set by make, the GDS without time stamps, the committed views and final-file checksums of every level with the `rebuilt` check (seen to fail on a changed checksum), the settings for the ECO and final stages' start databases in place of the grade tree's text edits, the new tests and proofs for every survivor of three mutant draws at every level, the unit tests of the edge-hold model, coverage and mutants in CI at every level, and the design review's M1 to M8.
 
-Open: the grade's new layout, which misses its slack and leaves routing markers (`signoff/pending`), and then the release run of 2.1. Its commit must give SIGNOFF PASS at all three levels with `rebuilt` passing, from a clean clone inside `make -j3 signoff`, and renew the grade's figures, whose layout changed; until then release 2.0 (f63ffa5) is the signed-off grade. The weaknesses below stay listed.
+Also for release 2.1: the camera port's mend at every level with the bench's withdrawn-last-word cases (failing before the mend at every level), the mutant proofs rerun on the mended RTL (`make formal`, `formal-edge-hold`, `formal-grade`, `formal-grade-idle`), placement without mirroring at every level, the grade's strip spread, and new layouts of all three levels with their views committed.
+
+Open: the new layouts' misses in `signoff/pending` and the own clock-tree script, and then the release run of 2.1. Release 1.1's level misses capacitance at one `sg13g2_buf_1` that its ECO stage inserted (332.6 fF) and the clock-tree limits on its memory branch (2.032 ns below the gate, mean +0.187 ns), which the grade answers with `eco(dont_use)` and its clock ECO stage; release 1.1's flow does not yet run either, and the ECO level inherits both. The grade misses capacitance at one register output (344.9 fF). The release commit must give SIGNOFF PASS at all three levels with `rebuilt` passing, from a clean clone inside `make -j3 signoff`; until then releases 1.2 (7ba9603) and 2.0 (f63ffa5) are the signed-off levels, and both keep the camera-port defect. The weaknesses below stay listed.
 
 These weaknesses are known and stay open:
 
 - Mutant 91 at every level, and 21 of the draw `--seed 3`, answer a score read one core cycle sooner after a fit. The interface gives where the fit ends but not the exact answer time of a core access, so no test written from it can catch them, and they are listed misses (`runs/mutants.rst`).
 - The draw `--seed 3` catches 25 of 30 over all modules at every level, one under the bar, because the check counts proved mutants as survivors. Proofs show that 10, 11, 15, 18 and 102 change no output, and 21 is the listed miss above. Mutant 103 of `--seed 2` (104 at the ECO level) is proved for a `clk` edge in every `ring_clk` interval, which the interface's clock periods give (`runs/mutants.rst`). The default draw and `--seed 2` pass at every level.
-- Release 1.1's flow still runs `optimize_mirroring`, because its layout must stay as released. Its placed and clock-tree databases differ between clean builds in one cell's orientation, which has not reached its global route or final files in any build so far (`runs/rebuild.rst`).
-- The ECO moved three existing loads behind new buffers where every copy of a signal was at the fanout limit, and the router moved wires of neighbouring nets, so the block's worst setup fell from +0.642 to +0.568 ns, now on the filter's shared adder (`runs/eco_edge_hold.rst`).
+- The new layouts of release 2.1 were built once. That a second clean build equals them, and the committed views, is shown only for the earlier layouts (`runs/rebuild.rst`).
+- In release 1.2 the ECO moved three existing loads behind new buffers where every copy of a signal was at the fanout limit, and the router moved wires of neighbouring nets, so the block's worst setup fell from +0.642 to +0.568 ns, now on the filter's shared adder (`runs/eco_edge_hold.rst`).
 - Known limits of the hand-off are in `doc/integration.rst`: each early model holds only beside its late one, and the CDL netlist is compared with the netlist, not with the layout.
 
 ## Tools
