@@ -45,13 +45,17 @@ report_inputs = flow/scripts/final_report.tcl $(COMMON) $(SDC)
 report_settings = kit design place
 gds_inputs = flow/scripts/stream_gds.py flow/scripts/kit_files.tcl $(COMMON)
 gds_settings = kit design
-eco_inputs = flow/scripts/eco.tcl $(COMMON) $(SDC)
+clock_eco_inputs = flow/scripts/clock_eco.tcl flow/scripts/extract.tcl $(COMMON) $(SDC)
+clock_eco_settings = kit design place grt cts route fill eco
+eco_inputs = flow/scripts/eco.tcl flow/scripts/extract.tcl $(COMMON) $(SDC)
 eco_settings = kit design place grt route fill eco
+repair_eco_inputs = flow/scripts/repair_eco.tcl flow/scripts/extract.tcl $(COMMON) $(SDC)
+repair_eco_settings = kit design place grt cts route fill eco
 
 # run a stage with its log, and show the end of the log if it fails
 run = mkdir -p $(FLOW) && timeout $(1) $(2) > $(3) 2>&1 || { tail -n 40 $(3); echo "failed: see $(3)"; exit 1; }
 
-.PHONY: synth scan floorplan pdn place cts grt route fill eco final layout ci-flow check-flow clean-flow FORCE
+.PHONY: synth scan floorplan pdn place cts grt route fill clock-eco eco repair-eco final layout ci-flow check-flow clean-flow FORCE
 
 synth: $(FLOW)/synth.v
 scan: $(FLOW)/scan.odb
@@ -62,7 +66,9 @@ cts: $(FLOW)/cts.odb
 grt: $(FLOW)/grt.odb
 route: $(FLOW)/route.odb
 fill: $(FLOW)/fill.odb
+clock-eco: $(FLOW)/clock_eco.odb
 eco: $(FLOW)/eco.odb
+repair-eco: $(FLOW)/repair_eco.odb
 final: $(FLOW)/final.gds $(FLOW)/reports/final.txt runs/layout.png
 layout: final
 
@@ -100,12 +106,19 @@ $(FLOW)/route.odb: $(FLOW)/grt.odb $(SIGNATURES)/route.sig
 $(FLOW)/fill.odb: $(FLOW)/route.odb $(SIGNATURES)/fill.sig
 	$(call run,20m,$(OPENROAD) flow/scripts/fill.tcl,$(FLOW)/fill.log)
 
-# slew, setup and hold repair on the extracted wires of the routed block
-$(FLOW)/eco.odb: $(FLOW)/fill.odb $(SIGNATURES)/eco.sig
+# clock connections on the routed tree, then slew, setup and hold repair on the extracted wires
+# of the routed block, and repair rounds on the wires that the repair routed
+$(FLOW)/clock_eco.odb: $(FLOW)/fill.odb $(SIGNATURES)/clock_eco.sig
+	$(call run,60m,$(OPENROAD) flow/scripts/clock_eco.tcl,$(FLOW)/clock_eco.log)
+
+$(FLOW)/eco.odb: $(FLOW)/clock_eco.odb $(SIGNATURES)/eco.sig
 	$(call run,120m,$(OPENROAD) flow/scripts/eco.tcl,$(FLOW)/eco.log)
 
-$(FLOW)/final.odb: $(FLOW)/eco.odb $(SIGNATURES)/final.sig
-	$(call run,40m,$(OPENROAD) flow/scripts/final.tcl,$(FLOW)/final.log)
+$(FLOW)/repair_eco.odb: $(FLOW)/eco.odb $(SIGNATURES)/repair_eco.sig
+	$(call run,120m,$(OPENROAD) flow/scripts/repair_eco.tcl,$(FLOW)/repair_eco.log)
+
+$(FLOW)/final.odb: $(FLOW)/repair_eco.odb $(SIGNATURES)/final.sig
+	$(call run,40m,env FINAL_START=$(FLOW)/repair_eco.odb $(OPENROAD) flow/scripts/final.tcl,$(FLOW)/final.log)
 
 # the kit's layer map and cell layouts, and the LEF views the DEF was written with
 GDS_ARGS = --top chert_ct --map $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map \

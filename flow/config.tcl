@@ -202,13 +202,22 @@ set fill(cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # layout
 set final(image_width) 800
-# the database that the final stage starts from
-set final(start) eco
+
+# clock ECO on the routed layout (flow/scripts/clock_eco.tcl)
+set eco(clock_mean_late_ns) 0.05
+set eco(clock_reach_um) 300.0
+set eco(clock_tolerance_ns) 0.03
+# 1.95 ns, the closure plan's 2.0 ns less a margin, as a late arrival with the 5% derate
+set eco(clock_below_ns) 2.05
+set eco(clock_chain_trims) 3
+set eco(clock_level_skips) 1
 
 # change on the routed block
-# its start database, and cells that its repairs must not add besides the kit's
-set eco(start) fill
-set eco(dont_use) {}
+# no new sg13g2_buf_1 in the repairs on routed wires: their estimates put the wire of such a
+# buffer lower than it routed. In release 2.1's first layouts the ECO stage's fanout12074 drove
+# 0.333 pF at the slow corner in release 1.1's level, and in the grade's release run of c4ed719
+# fanout12208 and fanout12840 drove 0.30 and 0.35 pF (limit 0.30 pF).
+set eco(dont_use) {sg13g2_buf_1}
 set eco(setup_margin_ns) 0.0
 # sign-off times with the platform's copies of the cell views, which gave 0.07 ns less hold at a
 # camera input than the ECO's own timing at 1fc5776
@@ -227,3 +236,9 @@ set eco(antenna_margin) 30
 # a new net among fixed wires in the camera pins' strip. With none, the router edits a kept
 # wire only where a new one meets it.
 set eco(keep_wires) none
+
+# repair rounds on the ECO stage's routed wires (flow/scripts/repair_eco.tcl). Sign-off read
+# 0.03 ns more hold than the flow's extraction on the grade's working build (+0.099 against
+# +0.069 ns).
+set eco(repair_hold_margin_ns) 0.03
+set eco(repair_rounds) 3

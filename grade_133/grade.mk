@@ -45,26 +45,6 @@ grade-133-grt: grade-133-tree
 grade-133: grade-133-tree
 	$(grade_make) final
 
-# in the grade's tree, the clock ECO runs on the routed layout ahead of the ECO stage, which then
-# reads its database, and a second repair round on the ECO stage's routed wires after it, whose
-# database the final stage reads (scripts/tree.sh)
-ifdef GRADE_FLOW_TREE
-clock_eco_inputs = grade_133/clock_eco.tcl grade_133/extract.tcl $(COMMON) $(SDC)
-clock_eco_settings = kit design place grt cts route fill eco
-repair_eco_inputs = grade_133/repair_eco.tcl grade_133/extract.tcl $(COMMON) $(SDC)
-repair_eco_settings = kit design place grt cts route fill eco
-
-$(FLOW)/clock_eco.odb: $(FLOW)/fill.odb $(SIGNATURES)/clock_eco.sig
-	$(call run,60m,$(OPENROAD) grade_133/clock_eco.tcl,$(FLOW)/clock_eco.log)
-
-$(FLOW)/eco.odb: $(FLOW)/clock_eco.odb
-
-$(FLOW)/repair_eco.odb: $(FLOW)/eco.odb $(SIGNATURES)/repair_eco.sig
-	$(call run,90m,$(OPENROAD) grade_133/repair_eco.tcl,$(FLOW)/repair_eco.log)
-
-$(FLOW)/final.odb: $(FLOW)/repair_eco.odb
-endif
-
 # the flow through placement with its floorplan, scan and constraint checks. The grade keeps
 # release 1.x's outline, so its starting utilization is recorded and its placed one held to the
 # placement density.

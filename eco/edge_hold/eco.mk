@@ -92,7 +92,7 @@ $(ECO_FLOW)/eco.odb: $(ECO_FLOW)/route.odb $(SIGNATURES)/eco_fill.sig
 
 # the release's own final, report and GDS scripts on the ECO's folder
 $(ECO_FLOW)/final.odb: $(ECO_FLOW)/eco.odb $(SIGNATURES)/final.sig
-	$(call eco_openroad,40m,,flow/scripts/final.tcl,final)
+	$(call eco_openroad,40m,FINAL_START=$(ECO_FLOW)/eco.odb,flow/scripts/final.tcl,final)
 
 $(ECO_FLOW)/reports/final.txt: $(ECO_FLOW)/final.odb $(SIGNATURES)/report.sig
 	$(call eco_openroad,30m,,flow/scripts/final_report.tcl,final_report)

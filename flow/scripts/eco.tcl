@@ -5,7 +5,7 @@ source flow/scripts/common.tcl
 # the clock nets' among them; the router edits a kept wire only where a new one meets it.
 # Antenna repair with diodes follows on the routed wires. Record: runs/eco_incremental.rst.
 
-read_db $out/$eco(start).odb
+read_db $out/clock_eco.odb
 read_corners
 set ::clock_tree_built 1
 read_constraints
@@ -23,23 +23,7 @@ proc minutes {} {
     return [format %.1f [expr {([clock seconds] - $::eco_start) / 60.0}]]
 }
 
-# extraction with the kit's rules, read into both corners with sign-off's capacitance. It runs in an openroad of its own
-# on a database file: extract_parasitics orders every net's wire into long paths, and the
-# router reads a turn into a point with an extension in such a path as one diagonal segment
-# and stops (DRT-1010, non-orthogonal wire, at the off-track macro and port pins where its own
-# wires end with an extension). The wires this session routes must never pass the extractor.
-proc extract {odb spef} {
-    global out
-    set script $out/eco_extract.tcl
-    set handle [open $script w]
-    puts $handle [list read_db $odb]
-    puts $handle "define_process_corner -ext_model_index 0 X"
-    puts $handle [list extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules]
-    puts $handle [list write_spef $out/$spef]
-    close $handle
-    exec {*}[auto_execok openroad] -no_init -exit $script > $out/[file rootname $spef].log 2>@1
-    read_extraction $out/$spef
-}
+source flow/scripts/extract.tcl
 
 # the cells' masters and places and the nets' connections, to find what the repair changed
 proc snapshot {} {
@@ -136,7 +120,7 @@ proc set_wire_types {type {which all}} {
 remove_fillers
 global_route -start_incremental
 estimate_parasitics -global_routing
-extract $out/$eco(start).odb eco_before.spef
+extract $out/clock_eco.odb eco_before.spef
 set before [corner_slacks]
 puts "eco: before the change, extracted: $before"
 lassign [snapshot] cells_before nets_before

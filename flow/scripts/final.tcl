@@ -1,6 +1,6 @@
 source flow/scripts/common.tcl
 
-read_db $out/$final(start).odb
+read_db $::env(FINAL_START)
 read_corners
 
 check_loads final

@@ -13,13 +13,11 @@ mkdir -p "$stage/eco/edge_hold" "$stage/grade_133" "$stage/runs"
 cp -r flow "$stage/flow"
 cp Makefile design.json "$stage/"
 cp eco/edge_hold/eco.mk "$stage/eco/edge_hold/"
-cp grade_133/grade.mk grade_133/settings.tcl grade_133/extract.tcl grade_133/clock_eco.tcl grade_133/repair_eco.tcl \
-    "$stage/grade_133/"
+cp grade_133/grade.mk grade_133/settings.tcl "$stage/grade_133/"
 cp -r "$rtl" "$stage/rtl"
 cp grade_133/sdc/chert_ct.sdc grade_133/sdc/func.sdc "$stage/flow/sdc/"
 printf '\n# the 133 MHz grade\nsource grade_133/settings.tcl\n' >> "$stage/flow/config.tcl"
 
-sed -i '1i GRADE_FLOW_TREE := 1' "$stage/Makefile"
 
 # the tree's build folder is the grade's own
 mkdir -p "$tree"

@@ -9,7 +9,7 @@ set_layer_parasitics
 set_dont_use_cells
 set_routing_adjustments
 
-source grade_133/extract.tcl
+source flow/scripts/extract.tcl
 
 proc arrival {pin} {
     set value [get_property [get_pins $pin] arrival_max_rise]
@@ -261,7 +261,69 @@ foreach gate [[block] getInsts] {
     }
 }
 
-puts "clock eco: $load_moves load moves, $gate_moves gate moves, $chain_trims chain buffers removed, [dict size $touched] nets to route"
+# far subtrees
+# with no delay buffer left to take out, the latest register can still be too deep below its
+# coarse gate where its subtree lies far from the gate. In release 2.1's first layout of release
+# 1.1 the frame writer's word registers in the west strip arrived 2.03 ns after the memory gate
+# (the closure plan allows 2.0 ns): gate buffer, a first tree buffer that drives three subtrees
+# across the core, a second 820 um away, and a fine gate 660 um from that. While the latest
+# register of a coarse gate's branch arrives more than eco(clock_below_ns) after the gate, the
+# tree buffer on its path two levels below the gate's first buffer moves up onto that buffer's
+# net, up to eco(clock_level_skips) times for each gate. The subtree below it arrives earlier by
+# one buffer stage, and the ECO stage repairs the hold that this costs.
+set level_skips 0
+foreach gate [[block] getInsts] {
+    if {![string match $cts(coarse_gates) [$gate getName]] || [[$gate getMaster] getName] ne $kit(clock_gate)} continue
+    set skips 0
+    while {$skips < $eco(clock_level_skips)} {
+        set gate_arrival [arrival [[$gate findITerm CLK] getName]]
+        set latest ""
+        foreach pin [branch_registers [[$gate findITerm GCLK] getNet]] {
+            set value [arrival $pin]
+            if {$value ne "" && ($latest eq "" || $value > [lindex $latest 1])} {
+                set latest [list $pin $value]
+            }
+        }
+        lassign $latest pin value
+        set below [expr {$value - $gate_arrival}]
+        if {$below <= $eco(clock_below_ns)} break
+
+        # the tree buffers from the gate down to the register, fine gates passed through
+        set path {}
+        set net [[[block] findITerm $pin] getNet]
+        while {1} {
+            set inst [[driver_of $net] getInst]
+            if {$inst eq $gate} break
+            if {[is_buffer $inst]} {
+                set path [linsert $path 0 $inst]
+                set net [[$inst findITerm A] getNet]
+            } elseif {[[$inst getMaster] getName] eq $kit(clock_gate)} {
+                set path [linsert $path 0 fine]
+                set net [[$inst findITerm CLK] getNet]
+            } else {
+                set path {}
+                break
+            }
+        }
+        lassign $path first second third
+        if {[llength $path] < 3 || "fine" in [list $first $second $third]} break
+        set upper [[$first findITerm X] getNet]
+        if {[llength [tree_loads $upper]] >= $cts(max_fanout)} break
+        set saved [expr {[arrival [[$second findITerm X] getName]] - [arrival [[$first findITerm X] getName]]}]
+        set input [$third findITerm A]
+        set lower [$input getNet]
+        $input disconnect
+        $input connect $upper
+        dict set touched [$lower getName] $lower
+        dict set touched [$upper getName] $upper
+        incr skips
+        incr level_skips
+        puts [format "clock eco: %s moves from %s onto %s above %s, about %.3f ns below the gate now" [$third getName] \
+            [$second getName] [$first getName] $pin [expr {$below - $saved}]]
+    }
+}
+
+puts "clock eco: $load_moves load moves, $gate_moves gate moves, $chain_trims chain buffers removed, $level_skips level skips, [dict size $touched] nets to route"
 
 # the edited nets lose their wires and are routed again
 dict for {name net} $touched {
@@ -288,5 +350,5 @@ foreach gate [[block] getInsts] {
     puts [format "clock eco: %s mean %+.3f ns from the clk mean, latest %.3f ns" [$gate getName] \
         [expr {[mean $arrivals] - $clk_mean}] [tcl::mathfunc::max {*}[lmap value $arrivals { expr {$value eq "" ? [continue] : $value} }]]]
 }
-write_summary clock_eco [list load_moves $load_moves gate_moves $gate_moves chain_trims $chain_trims routed_nets [dict size $touched] \
+write_summary clock_eco [list load_moves $load_moves gate_moves $gate_moves chain_trims $chain_trims level_skips $level_skips routed_nets [dict size $touched] \
     drc_markers $markers before [join $before ,]]

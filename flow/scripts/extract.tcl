@@ -1,5 +1,8 @@
-# extraction with the kit's rules, in an openroad of its own on the database file, as in the
-# ECO stage (flow/scripts/eco.tcl), read into both corners
+# extraction with the kit's rules, read into both corners with sign-off's capacitance. It runs in
+# an openroad of its own on a database file: extract_parasitics orders every net's wire into long
+# paths, and the router reads a turn into a point with an extension in such a path as one diagonal
+# segment and stops (DRT-1010, non-orthogonal wire, at the off-track macro and port pins where its
+# own wires end with an extension). The wires a session routes must never pass the extractor.
 proc extract {odb spef} {
     global out
     set script $out/[file rootname $spef]_extract.tcl
