@@ -369,6 +369,6 @@ The grade keeps the tree structure of section Clock tree, with each SRAM clock p
 Maintenance release 2.1
 -----------------------
 
-Release 2.1 changes no clock, outline, pin or limit of any level. It brings the camera port of every level in line with the interface document (section Camera interface): a refused word in the port register counts as the word on offer only while ``cam_valid`` stays high, so a malformed word withdrawn from the place of a held last word no longer lets the true last word in while the correlator is busy. Every level therefore has a new layout. Release 1.1's level is placed and routed anew from its RTL, release 1.2's ECO runs on that layout, and the grade is placed and routed anew. Every level must rebuild byte for byte the same final netlist, DEF and GDS from its commit, at any checkout path and beside the other levels' builds. The layout thread count is 8 at every stage, set by make, and the GDS carries no time stamps. Placement and the clock tree run without ``optimize_mirroring`` at every level, since the step did not repeat its result from equal databases (record *Rebuilding the same layout*).
+Release 2.1 changes no clock, outline, pin or limit of any level. It brings the camera port of every level in line with the interface document (section Camera interface): a refused word in the port register counts as the word on offer only while ``cam_valid`` stays high, so a malformed word withdrawn from the place of a held last word no longer lets the true last word in while the correlator is busy. Every level therefore has a new layout. Release 1.1's level is placed and routed anew from its RTL, release 1.2's ECO runs on that layout, and the grade is placed and routed anew. Every level must rebuild byte for byte the same final netlist, DEF and GDS from its commit, at any checkout path and beside the other levels' builds. The layout thread count is 8 at every stage, set by make, and the GDS carries no time stamps. Placement and the clock tree run without ``optimize_mirroring`` at every level, since the step did not repeat its result from equal databases (record *Rebuilding the same layout*). Release 1.1's flow takes the grade's changes on the routed layout (the clock ECO, no ``sg13g2_buf_1`` in repairs on routed wires, and repair rounds on the ECO stage's extracted wires), because its first layout of release 2.1 missed the capacitance limit at one such buffer and the closure plan's 2.0 ns below the memory gate. The clock ECO also moves a far subtree up one tree level where no delay buffer is left to take out.
 
 Each level's views for chip integration (the abstract LEF, the Liberty models of both modes at the slow and fast corners) and the SHA-256 checksums of its final netlist, DEF and GDS are committed in ``views/`` from a build of the release commit, and the sign-off compares them with every later build. The testbench is no longer locked. Its new tests run inside the existing runs after their main body, never in the workload or idle runs, whose activity sets the power figures, so the bench keeps its twelve runs within the 40 seconds that the sign-off allows.
