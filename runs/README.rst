@@ -375,6 +375,51 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - clean (routing, LVS, DRC, antennas)
      - 955,737
+   * - `clock ECO trial with the level skip <routed_ecos.rst>`_, release 1.1's level
+     - ``clock_eco.tcl`` of cf912eb on the filled database of 46e7aeb's layout, 8 threads
+     - clock ECO; own clock-tree script passes (1.973 ns below the memory gate)
+     - -0.236 (flow, before the ECO stage)
+     - 0
+     - -0.042 fast (flow)
+     - 0
+     - 0 markers
+     - 938,607
+   * - `repair rounds counting slew, trial <routed_ecos.rst>`_, grade
+     - the working build's ``eco.odb``, 8 threads
+     - three rounds, four slew misses under the kit's limit left; not taken
+     - -0.011 (flow)
+     - 0
+     - +0.094 fast (flow)
+     - 0
+     - 0 markers
+     - 955,931
+   * - `routed-layout stages at every level <routed_ecos.rst>`_, release 1.1's level
+     - layout inputs of cf912eb, working build, 8 threads
+     - sign-off (``--record``): SIGNOFF PASS (30); own clock-tree script misses by 0.025 ns below the memory gate
+     - +0.248 (sign-off)
+     - 0
+     - +0.105 fast (sign-off)
+     - 0
+     - clean (routing, LVS, DRC, antennas)
+     - 948,507
+   * - `routed-layout stages at every level <routed_ecos.rst>`_, ECO level
+     - edge-hold ECO on that layout, 8 threads
+     - sign-off (``--record``): SIGNOFF PASS (31); own clock-tree script as at release 1.1's level
+     - +0.248 (sign-off)
+     - 0
+     - +0.105 fast (sign-off)
+     - 0
+     - clean (routing, LVS, DRC, antennas)
+     - 949,370
+   * - `routed-layout stages at every level <routed_ecos.rst>`_, grade
+     - layout inputs of cf912eb, working build, 8 threads
+     - sign-off (``--record``): SIGNOFF PASS (30); own scripts pass
+     - +0.178 (sign-off)
+     - 0
+     - +0.098 fast (sign-off)
+     - 0
+     - clean (routing, LVS, DRC, antennas)
+     - 955,882
 
 Bench figures come from ``signoff run signoff/chert_ct.toml --only lock,design,bench``.
 

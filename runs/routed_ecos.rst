@@ -122,10 +122,42 @@ clock ECO and ECO stage gave the same extracted slacks as the working build's.
 Sign-off
 --------
 
-The sign-off results of these layouts are in the README's release 2.1 table and in
-``runs/signoff.csv``. A first sign-off of release 1.1's level was stopped after its electrical
-check failed only because the pending row of the mended miss was still listed; it was run again
-in full.
+``signoff run NAME.toml -j 5 --record`` on the working build, and the own scripts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup, slow
+     - hold, fast
+     - power, IR drop
+     - own scripts
+   * - release 1.1's level
+     - SIGNOFF PASS, 30 checks
+     - +0.248 ns
+     - +0.105 ns
+     - 73.688 mW, 0.112%
+     - clock_tree FAIL (2.025 ns below the memory gate), clock_slew N/A, the other six PASS
+   * - ECO level
+     - SIGNOFF PASS, 31 checks, goals 415, 297 and 0 against 436, 312 and 0
+     - +0.248 ns
+     - +0.105 ns
+     - 73.693 mW, 0.112%
+     - clock_tree FAIL (2.025 ns), clock_slew N/A, the other six PASS
+   * - grade
+     - SIGNOFF PASS, 30 checks
+     - +0.178 ns
+     - +0.098 ns
+     - 82.880 mW, 0.107%
+     - all PASS (insertion 2.889 ns, 1.876 ns below the array gate, SRAM read lead 0.656 ns),
+       clock_slew N/A
+
+Against the first layouts, release 1.1's setup rose from +0.140 to +0.248 ns, and the grade's
+setup and hold stayed within 2 ps. A first sign-off of release 1.1's level was stopped after its
+electrical check failed only because the pending row of the mended miss was still listed; it
+was run again in full. The ECO level's frozen list came out unchanged from
+``frozen_except.py``.
 
 Release 1.1's own clock-tree script on the final layout misses by 0.025 ns:
 

@@ -2,7 +2,7 @@
 
 Chert-CT is the correlation tracker engine of a solar image-stabilization controller, built as one flat hard macro in IHP SG13G2 at 118 MHz. It stores 80 by 80 pixel camera frames in double-buffered SRAM, finds the shift of a 48 by 48 pixel reference at 225 integer positions by the sum of absolute differences in fifteen correlator lanes, refines it to a Q8.8 sub-pixel offset, predicts the next search centre with a steady-state Kalman filter and drives the tip and tilt mirror through two biquad controllers on one shared 18x18 multiply-accumulate. Configuration and status travel over an 8-bit register ring on its own 25 MHz clock.
 
-![Routed layout of release 1.1's level, release 2.1's build (layout inputs of 46e7aeb)](runs/layout.png)
+![Routed layout of release 1.1's level, release 2.1's working build (layout inputs of cf912eb)](runs/layout.png)
 
 The specification is `doc/specification.rst`, the ports, registers and ring protocol are in `doc/interface.rst`, and the design review is `doc/design_review.rst`. Runs and their records are in `runs/`.
 
@@ -14,19 +14,21 @@ Release 2.1 changes no clock, outline, pin or limit. It mends the camera port at
 
 The mend changes the RTL that every level shares, so every level has a new layout. Release 1.1's level is placed and routed anew, the edge-hold ECO runs on that layout, and the grade is placed and routed anew. Placement runs without `optimize_mirroring` at every level, the thread count is set by make for every stage, the GDS is written without time stamps, and each level's LEF, Liberty models and final-file checksums are committed in `views/` and compared by the sign-off's `rebuilt` check. The grade's camera strip spreads to the placement density before legalization (`place(strip_density)`), because the ECO stage's hold buffers had landed up to 950 µm from the port registers of a strip filled to 95%; with it the grade's ECO stage ended at +0.008 ns in the flow's extraction instead of -1.881 ns. The testbench's camera run checks the withdrawn last word in four cases, which fail on the RTL before the mend at every level.
 
-The layouts were built once, from the layout inputs of 46e7aeb, and signed off with `signoff run NAME.toml --record` at each level and the own scripts, on the working build (`runs/camera_hold.rst`). They are not yet released: no clean clone has built them twice, and three sign-off checks and own scripts miss.
+The first layouts of release 2.1 (`runs/camera_hold.rst`) missed capacitance at one net of each level and the clock-tree limits of release 1.1's memory branch. The grade's changes on the routed layout are now stages of every level's flow: a clock ECO, which since then also moves a far subtree up one tree level, an ECO stage without `sg13g2_buf_1`, and repair rounds on the ECO stage's extracted wires that repeat while a capacitance miss remains (`flow/README.rst`, section *Changes on the routed layout*; `runs/routed_ecos.rst`).
+
+The layouts below were built once, from the layout inputs of cf912eb (each level from its filled database of the layout inputs of 46e7aeb, which that commit does not change), on the working build with 8 threads, and signed off with `signoff run NAME.toml --record` at each level and the own scripts. All three levels give SIGNOFF PASS. Release 1.1's level misses the own clock-tree limit below the memory gate by 0.025 ns, and no clean clone has built these layouts twice, so release 2.1 is not yet released.
 
 | target | specification | release 1.1's level (`chert_ct`) | ECO level (`chert_ct_edge_hold`) | 133 MHz grade (`chert_ct_133`) |
 | --- | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS | FAIL, 29 passing, on electrical alone | FAIL, 30 passing with `frozen` and the ECO goals, on electrical alone | FAIL, 29 passing, on electrical alone |
-| core clock | 8.47 ns (grade 7.50 ns), slow corner with OCV | met: +0.140 ns | met: +0.140 ns | met: +0.180 ns (release 2.0: +0.298 ns) |
-| hold | met at every corner | met: +0.113 ns fast | met: +0.113 ns fast | met: +0.098 ns fast |
-| capacitance | 300 fF at most | missed: `fanout12074/X` 332.6 fF (a `sg13g2_buf_1` of the ECO stage) | missed: the same `fanout12074/X`, 332.6 fF | missed: `u_corr_seq.reference_write_data_q[59]_reg/Q` 344.9 fF |
-| clock tree | 3.0 ns insertion, 2.0 ns below the coarse gates, branch means within 0.15 ns | missed on the memory branch: 2.032 ns below its gate, mean +0.187 ns; insertion 2.776 ns | missed as at release 1.1's level: 2.032 ns below the memory gate, mean +0.186 ns | met: 2.891 ns insertion, 1.874 ns below the array gate, branch means within 0.047 ns; SRAM read lead 0.657 ns (at least 0.2) |
+| sign-off | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks with `frozen` and the ECO goals | PASS, 30 checks |
+| core clock | 8.47 ns (grade 7.50 ns), slow corner with OCV | met: +0.248 ns | met: +0.248 ns | met: +0.178 ns |
+| hold | met at every corner | met: +0.105 ns fast | met: +0.105 ns fast | met: +0.098 ns fast |
+| slew, capacitance, fanout | the kit's limits | met | met | met |
+| clock tree | 3.0 ns insertion, 2.0 ns below the coarse gates, branch means within 0.15 ns | missed below the memory gate: 2.025 ns; insertion 2.562 ns, branch means within 0.060 ns | missed as at release 1.1's level: 2.025 ns below the memory gate; branch means within 0.059 ns | met: 2.889 ns insertion, 1.876 ns below the array gate, branch means within 0.047 ns; SRAM read lead 0.656 ns (at least 0.2) |
 | loop delay, frame interval | 3,800 cycles at most | 3,663 and 3,656 cycles | 3,663 and 3,656 cycles | 3,665 and 3,660 cycles |
-| power, idle power | idle 15% of full load at most | 73.674 mW (sign-off); idle 3.9% (2.623 of 66.741 mW typical) | 73.679 mW (sign-off); idle 3.9% (2.625 of 66.746 mW typical) | 82.878 mW (sign-off); idle 4.1% (3.124 of 75.286 mW typical) |
-| utilization | 60% at most, final | 46.20% starting, 55.58% final | 46.20% starting, 55.63% final | 46.42% starting, 56.02% final |
-| static IR drop | 3% per rail | 0.102% (1.22 mV) | 0.102% (1.22 mV) | 0.107% (1.29 mV) |
+| power, idle power | idle 15% of full load at most | 73.688 mW (sign-off); idle 3.9% (2.603 of 66.752 mW typical) | 73.693 mW (sign-off); idle 3.9% (2.606 of 66.758 mW typical) | 82.880 mW (sign-off); idle 4.1% (3.124 of 75.287 mW typical) |
+| utilization | 60% at most, final | 46.20% starting, 55.59% final | 46.20% starting, 55.64% final | 46.42% starting, 56.03% final |
+| static IR drop | 3% per rail | 0.112% (1.35 mV) | 0.112% (1.35 mV) | 0.107% (1.29 mV) |
 | scan | every flip-flop, 9 chains | eight chains of 723 and one of 490 shift through | seven chains of 723, one of 724 and one of 492 shift through | six chains of 728, two of 727 and one of 492 shift through |
 | cells | ceiling 62,000 | 40,362 logic cells, 46,981 at synthesis | 40,243 logic cells, 46,863 at synthesis; 415 added, 297 removed, none moved (goals 436, 312, 0) | 40,609 logic cells, 47,247 at synthesis |
 | DRC, LVS, antennas | clean | clean | clean | clean |
@@ -38,7 +40,7 @@ The misses stand in `signoff/pending` and in *Closed and open*. The table's figu
 
 Release 2.0 is a faster speed grade of release 1.2: the same function with `clk` at 7.50 ns (133.3 MHz), in the same outline and with the same pins (`doc/specification.rst`, section *Speed grade: 133 MHz (release 2.0)*; `grade_133/README.rst`). It is a third sign-off level, `chert_ct_133` (`signoff/chert_ct_133.toml`, with the locked `signoff/chert_ct_133.limits.toml`), built beside the released levels, which stay as they are. Release 1.2's layout timed at 7.50 ns failed on 66 endpoints in six classes, and five were closed in the RTL (`runs/grade_133_release_timing.rst`). The grade's first routed layout missed the slack on camera-strip nets that the ECO stage's route detoured, and the clock-tree limits on the memory branch (`runs/grade_133_layout.rst`), which two stages of the grade's own closed: a clock ECO ahead of the ECO stage and a second repair round on the ECO stage's routed wires after it (`runs/grade_133_clock_eco.rst`).
 
-Release 2.0 is commit f63ffa5, signed off. A clean clone of it ran `make -j3 signoff SIGNOFF_FLAGS=--record` in 180.6 minutes with 8 threads for each layout and the machine to itself: SIGNOFF PASS at `chert_ct` (29 checks), `chert_ct_edge_hold` (30) and `chert_ct_133` (29), every own script passing at all three levels, and release 1.1's final netlist and DEF byte for byte as in its record. `make signoff-release` then passed at all three levels (30, 31 and 30 checks) in 24.1 minutes (`runs/release_2_0.rst`). Later commits change the README, the documents and the records, and the grade's hand-off rule (02cdaad), which no sign-off check reads. The picture is `runs/grade_133.png`, of that build.
+Release 2.0 is commit f63ffa5, signed off. A clean clone of it ran `make -j3 signoff SIGNOFF_FLAGS=--record` in 180.6 minutes with 8 threads for each layout and the machine to itself: SIGNOFF PASS at `chert_ct` (29 checks), `chert_ct_edge_hold` (30) and `chert_ct_133` (29), every own script passing at all three levels, and release 1.1's final netlist and DEF byte for byte as in its record. `make signoff-release` then passed at all three levels (30, 31 and 30 checks) in 24.1 minutes (`runs/release_2_0.rst`). Later commits change the README, the documents and the records, and the grade's hand-off rule (02cdaad), which no sign-off check reads. The grade's picture, `runs/grade_133.png`, is of release 2.1's working build of the grade.
 
 The table's figures come from that run unless a row says otherwise.
 
@@ -98,17 +100,17 @@ The RTL is frozen at commit 0c56f14. It gives 784,928 µm² of standard cells wi
 
 Closed: the specification, interface and review documents, with the design review's R1 to R12, S1 to S3, C1 to C3 and K1 to K5 for the clock-tree closure, V1 to V11 of the review of release 1.0 and E1 to E3 of the edge-hold ECO; the bit-exact model with unit tests of release 1.1 (`tests/test_model.py`) and of the edge-hold change (`tests/test_model_edge_hold.py`), and its cases; the whole RTL at full size, with one clock gate for each lane since fb23103; the self-checking testbench, whose 12 runs pass with 100% line and branch coverage at both levels (the bench check counts 16 items: the 12 runs, the design instance, the two clocks and the reset); at the ECO level its eleven edge-hold tests run inside five of those runs after release 1.1's own tests; the mutants check at both levels, with 26 of 30 caught over all modules and 19 of 20 in control logic, and SBY proofs that mutants 0, 14, 17 and 31 change no output (`make formal`, and on the patched modules `make formal-edge-hold`; `runs/mutants.rst`); the constraints by mode; the whole flow from synthesis to GDS; the edge-hold ECO as scripted stages on release 1.1's database; the clock tree against the closure plan's limits; SIGNOFF PASS at both levels with every own script passing on a clean clone; the hand-off views of both releases and their read-back; releases 1.0, 1.1 and 1.2; RTL freeze; CI. For release 2.0: the timing of release 1.2's layout at 7.50 ns with the fix for each class, the grade's RTL patch with the locked testbench passing, its constraints by mode, settings, make rules and flow tree, its layout through the final database and GDS with the clock ECO and the repair round on routed wires as stages of its own, release 2.0 itself (SIGNOFF PASS at all three levels with `--record` and `--release` on a clean clone of f63ffa5, every own script passing), its hand-off views with the pin comparison against release 1.2's LEF, the clock-tree script's SRAM read lead (seen to fail at 1.0 ns on release 1.2's layout), the mutant proofs on its RTL (`make formal-grade`), the design review's G1 to G3, and CI on all three levels.
 
-For release 2.1: the cause of the grade's build-to-build difference and its fix, the thread count set by make, the GDS without time stamps, the committed views and final-file checksums of every level with the `rebuilt` check (seen to fail on a changed checksum), the settings for the ECO and final stages' start databases in place of the grade tree's text edits, the new tests and proofs for every survivor of three mutant draws at every level, the unit tests of the edge-hold model, coverage and mutants in CI at every level, and the design review's M1 to M8.
+For release 2.1: the cause of the grade's build-to-build difference and its fix, the thread count set by make, the GDS without time stamps, the committed views and final-file checksums of every level with the `rebuilt` check (seen to fail on a changed checksum), the clock ECO and repair stages as stages of every level's flow in place of the grade tree's text edits, the new tests and proofs for every survivor of three mutant draws at every level, the unit tests of the edge-hold model, coverage and mutants in CI at every level, and the design review's M1 to M8.
 
-Also for release 2.1: the camera port's mend at every level with the bench's withdrawn-last-word cases (failing before the mend at every level), the mutant proofs rerun on the mended RTL (`make formal`, `formal-edge-hold`, `formal-grade`, `formal-grade-idle`), placement without mirroring at every level, the grade's strip spread, and new layouts of all three levels with their views committed.
+Also for release 2.1: the camera port's mend at every level with the bench's withdrawn-last-word cases (failing before the mend at every level), the mutant proofs rerun on the mended RTL (`make formal`, `formal-edge-hold`, `formal-grade`, `formal-grade-idle`), placement without mirroring at every level, the grade's strip spread, the routed-layout stages at every level with the clock ECO's level skip and repeated repair rounds, and new layouts of all three levels with their views committed and SIGNOFF PASS at each in the working build.
 
-Open: the new layouts' misses in `signoff/pending` and the own clock-tree script, and then the release run of 2.1. Release 1.1's level misses capacitance at one `sg13g2_buf_1` that its ECO stage inserted (332.6 fF) and the clock-tree limits on its memory branch (2.032 ns below the gate, mean +0.187 ns), which the grade answers with `eco(dont_use)` and its clock ECO stage; release 1.1's flow does not yet run either, and the ECO level inherits both. The grade misses capacitance at one register output (344.9 fF). The release commit must give SIGNOFF PASS at all three levels with `rebuilt` passing, from a clean clone inside `make -j3 signoff`; until then releases 1.2 (7ba9603) and 2.0 (f63ffa5) are the signed-off levels, and both keep the camera-port defect. The weaknesses below stay listed.
+Open: release 1.1's memory branch, 2.025 ns below its coarse gate on release 1.1's level and the ECO level (limit 2.0 ns), in `signoff/pending` as the own clock-tree script's misses. The clock ECO left it at 1.973 ns, and the ECO stage's route then edited 64 clock nets' kept wires and made it 0.053 ns later (`runs/routed_ecos.rst`); a margin in the clock ECO's threshold, a second level skip or a clock check after the repair stages is the next change, and it rebuilds both release levels from the clock ECO on. Then a second clean build equal to the committed views, and the release run of 2.1 from a clean clone inside `make -j3 signoff`. Until then releases 1.2 (7ba9603) and 2.0 (f63ffa5) are the released, signed-off levels, and both keep the camera-port defect. The weaknesses below stay listed.
 
 These weaknesses are known and stay open:
 
 - Mutant 91 at every level, and 21 of the draw `--seed 3`, answer a score read one core cycle sooner after a fit. The interface gives where the fit ends but not the exact answer time of a core access, so no test written from it can catch them, and they are listed misses (`runs/mutants.rst`).
 - The draw `--seed 3` catches 25 of 30 over all modules at every level, one under the bar, because the check counts proved mutants as survivors. Proofs show that 10, 11, 15, 18 and 102 change no output, and 21 is the listed miss above. Mutant 103 of `--seed 2` (104 at the ECO level) is proved for a `clk` edge in every `ring_clk` interval, which the interface's clock periods give (`runs/mutants.rst`). The default draw and `--seed 2` pass at every level.
-- The new layouts of release 2.1 were built once. That a second clean build equals them, and the committed views, is shown only for the earlier layouts (`runs/rebuild.rst`).
+- The layouts of release 2.1 were built once. That a second clean build equals them, and the committed views, is shown only for the earlier layouts (`runs/rebuild.rst`). The grade's picture and every level's views come from that working build.
 - In release 1.2 the ECO moved three existing loads behind new buffers where every copy of a signal was at the fanout limit, and the router moved wires of neighbouring nets, so the block's worst setup fell from +0.642 to +0.568 ns, now on the filter's shared adder (`runs/eco_edge_hold.rst`).
 - Known limits of the hand-off are in `doc/integration.rst`: each early model holds only beside its late one, and the CDL netlist is compared with the netlist, not with the layout.
 
