@@ -207,10 +207,13 @@ set final(image_width) 800
 set eco(clock_mean_late_ns) 0.05
 set eco(clock_reach_um) 300.0
 set eco(clock_tolerance_ns) 0.03
-# 1.95 ns, the closure plan's 2.0 ns less a margin, as a late arrival with the 5% derate
-set eco(clock_below_ns) 2.05
+# 1.90 ns as a late arrival with the 5% derate: the closure plan's 2.0 ns less room for the ECO
+# stage's route, which edits clock wires where new wires meet them and made the memory branch's
+# latest register 0.053 ns later in release 1.1's layout of 5fa8845
+set eco(clock_below_ns) 2.00
 set eco(clock_chain_trims) 3
-set eco(clock_level_skips) 1
+# one skip left that branch at 1.973 ns, over the threshold, since the move loads the upper net
+set eco(clock_level_skips) 2
 
 # change on the routed block
 # no new sg13g2_buf_1 in the repairs on routed wires: their estimates put the wire of such a

@@ -104,7 +104,7 @@ For release 2.1: the cause of the grade's build-to-build difference and its fix,
 
 Also for release 2.1: the camera port's mend at every level with the bench's withdrawn-last-word cases (failing before the mend at every level), the mutant proofs rerun on the mended RTL (`make formal`, `formal-edge-hold`, `formal-grade`, `formal-grade-idle`), placement without mirroring at every level, the grade's strip spread, the routed-layout stages at every level with the clock ECO's level skip and repeated repair rounds, and new layouts of all three levels with their views committed and SIGNOFF PASS at each in the working build.
 
-Open: release 1.1's memory branch, 2.025 ns below its coarse gate on release 1.1's level and the ECO level (limit 2.0 ns), in `signoff/pending` as the own clock-tree script's misses. The clock ECO left it at 1.973 ns, and the ECO stage's route then edited 64 clock nets' kept wires and made it 0.053 ns later (`runs/routed_ecos.rst`); a margin in the clock ECO's threshold, a second level skip or a clock check after the repair stages is the next change, and it rebuilds both release levels from the clock ECO on. Then a second clean build equal to the committed views, and the release run of 2.1 from a clean clone inside `make -j3 signoff`. Until then releases 1.2 (7ba9603) and 2.0 (f63ffa5) are the released, signed-off levels, and both keep the camera-port defect. The weaknesses below stay listed.
+Open: release 1.1's memory branch, 2.025 ns below its coarse gate on release 1.1's level and the ECO level (limit 2.0 ns), in `signoff/pending` as the own clock-tree script's misses. The clock ECO left it at 1.973 ns, and the ECO stage's route then edited 64 clock nets' kept wires and made it 0.053 ns later (`runs/routed_ecos.rst`); the clock ECO at release 1.1's level now stops 0.1 ns inside the limit, to leave room for that route, and may skip a second level (`flow/config.tcl`; the grade keeps its own values, so its layout does not change). The committed layouts were built before that change, and no layout that carries it has been built yet. Then a second clean build equal to the committed views, and the release run of 2.1 from a clean clone inside `make -j3 signoff`. Until then releases 1.2 (7ba9603) and 2.0 (f63ffa5) are the released, signed-off levels, and both keep the camera-port defect. The weaknesses below stay listed.
 
 These weaknesses are known and stay open:
 
