@@ -312,14 +312,32 @@ foreach gate [[block] getInsts] {
         set saved [expr {[arrival [[$second findITerm X] getName]] - [arrival [[$first findITerm X] getName]]}]
         set input [$third findITerm A]
         set lower [$input getNet]
+        set second_name [$second getName]
         $input disconnect
         $input connect $upper
-        dict set touched [$lower getName] $lower
         dict set touched [$upper getName] $upper
         incr skips
         incr level_skips
         puts [format "clock eco: %s moves from %s onto %s above %s, about %.3f ns below the gate now" [$third getName] \
-            [$second getName] [$first getName] $pin [expr {$below - $saved}]]
+            $second_name [$first getName] $pin [expr {$below - $saved}]]
+
+        # a tree buffer left without a load goes, with the diodes of its net, since an output
+        # that drives nothing stops the stage
+        if {[llength [tree_loads $lower]]} {
+            dict set touched [$lower getName] $lower
+            continue
+        }
+        foreach iterm [$lower getITerms] {
+            if {[is_diode [$iterm getInst]]} {
+                odb::dbInst_destroy [$iterm getInst]
+            }
+        }
+        [$second findITerm A] disconnect
+        [$second findITerm X] disconnect
+        dict unset touched [$lower getName]
+        odb::dbInst_destroy $second
+        odb::dbNet_destroy $lower
+        puts "clock eco: $second_name drives nothing now and goes"
     }
 }
 
