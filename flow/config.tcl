@@ -212,8 +212,10 @@ set eco(clock_tolerance_ns) 0.03
 # latest register 0.053 ns later in release 1.1's layout of 5fa8845
 set eco(clock_below_ns) 2.00
 set eco(clock_chain_trims) 3
-# one skip left that branch at 1.973 ns, over the threshold, since the move loads the upper net
+# two for each gate, in rounds that are each routed and extracted before the next: one skip
+# left that branch at 1.973 ns, and a second one judged in the same session ended over the limit
 set eco(clock_level_skips) 2
+set eco(clock_rounds) 3
 
 # change on the routed block
 # no new sg13g2_buf_1 in the repairs on routed wires: their estimates put the wire of such a

@@ -271,102 +271,149 @@ foreach gate [[block] getInsts] {
 # tree buffer on its path two levels below the gate's first buffer moves up onto that buffer's
 # net, up to eco(clock_level_skips) times for each gate. The subtree below it arrives earlier by
 # one buffer stage, and the ECO stage repairs the hold that this costs.
-set level_skips 0
-foreach gate [[block] getInsts] {
-    if {![string match $cts(coarse_gates) [$gate getName]] || [[$gate getMaster] getName] ne $kit(clock_gate)} continue
-    set skips 0
-    while {$skips < $eco(clock_level_skips)} {
-        set gate_arrival [arrival [[$gate findITerm CLK] getName]]
-        set latest ""
-        foreach pin [branch_registers [[$gate findITerm GCLK] getNet]] {
-            set value [arrival $pin]
-            if {$value ne "" && ($latest eq "" || $value > [lindex $latest 1])} {
-                set latest [list $pin $value]
-            }
+proc latest_below {gate} {
+    set gate_arrival [arrival [[$gate findITerm CLK] getName]]
+    set latest ""
+    foreach pin [branch_registers [[$gate findITerm GCLK] getNet]] {
+        set value [arrival $pin]
+        if {$value ne "" && ($latest eq "" || $value > [lindex $latest 1])} {
+            set latest [list $pin $value]
         }
-        lassign $latest pin value
-        set below [expr {$value - $gate_arrival}]
-        if {$below <= $eco(clock_below_ns)} break
-
-        # the tree buffers from the gate down to the register, fine gates passed through
-        set path {}
-        set net [[[block] findITerm $pin] getNet]
-        while {1} {
-            set inst [[driver_of $net] getInst]
-            if {$inst eq $gate} break
-            if {[is_buffer $inst]} {
-                set path [linsert $path 0 $inst]
-                set net [[$inst findITerm A] getNet]
-            } elseif {[[$inst getMaster] getName] eq $kit(clock_gate)} {
-                set path [linsert $path 0 fine]
-                set net [[$inst findITerm CLK] getNet]
-            } else {
-                set path {}
-                break
-            }
-        }
-        lassign $path first second third
-        if {[llength $path] < 3 || "fine" in [list $first $second $third]} break
-        set upper [[$first findITerm X] getNet]
-        if {[llength [tree_loads $upper]] >= $cts(max_fanout)} break
-        set saved [expr {[arrival [[$second findITerm X] getName]] - [arrival [[$first findITerm X] getName]]}]
-        set input [$third findITerm A]
-        set lower [$input getNet]
-        set second_name [$second getName]
-        $input disconnect
-        $input connect $upper
-        dict set touched [$upper getName] $upper
-        incr skips
-        incr level_skips
-        puts [format "clock eco: %s moves from %s onto %s above %s, about %.3f ns below the gate now" [$third getName] \
-            $second_name [$first getName] $pin [expr {$below - $saved}]]
-
-        # a tree buffer left without a load goes, with the diodes of its net, since an output
-        # that drives nothing stops the stage
-        if {[llength [tree_loads $lower]]} {
-            dict set touched [$lower getName] $lower
-            continue
-        }
-        foreach iterm [$lower getITerms] {
-            if {[is_diode [$iterm getInst]]} {
-                odb::dbInst_destroy [$iterm getInst]
-            }
-        }
-        [$second findITerm A] disconnect
-        [$second findITerm X] disconnect
-        dict unset touched [$lower getName]
-        odb::dbInst_destroy $second
-        odb::dbNet_destroy $lower
-        puts "clock eco: $second_name drives nothing now and goes"
     }
+    lassign $latest pin value
+    return [list $pin [expr {$value - $gate_arrival}]]
 }
 
-puts "clock eco: $load_moves load moves, $gate_moves gate moves, $chain_trims chain buffers removed, $level_skips level skips, [dict size $touched] nets to route"
+proc skip_level {gate pin below} {
+    global kit cts touched
+
+    # the tree buffers from the gate down to the register, fine gates passed through
+    set path {}
+    set net [[[block] findITerm $pin] getNet]
+    while {1} {
+        set inst [[driver_of $net] getInst]
+        if {$inst eq $gate} break
+        if {[is_buffer $inst]} {
+            set path [linsert $path 0 $inst]
+            set net [[$inst findITerm A] getNet]
+        } elseif {[[$inst getMaster] getName] eq $kit(clock_gate)} {
+            set path [linsert $path 0 fine]
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            return 0
+        }
+    }
+    lassign $path first second third
+    if {[llength $path] < 3 || "fine" in [list $first $second $third]} {
+        return 0
+    }
+    set upper [[$first findITerm X] getNet]
+    if {[llength [tree_loads $upper]] >= $cts(max_fanout)} {
+        return 0
+    }
+    set saved [expr {[arrival [[$second findITerm X] getName]] - [arrival [[$first findITerm X] getName]]}]
+    set input [$third findITerm A]
+    set lower [$input getNet]
+    set second_name [$second getName]
+    $input disconnect
+    $input connect $upper
+    dict set touched [$upper getName] $upper
+    puts [format "clock eco: %s moves from %s onto %s above %s, about %.3f ns below the gate now" [$third getName] \
+        $second_name [$first getName] $pin [expr {$below - $saved}]]
+
+    # a tree buffer left without a load goes, with the diodes of its net, since an output
+    # that drives nothing stops the stage
+    if {[llength [tree_loads $lower]]} {
+        dict set touched [$lower getName] $lower
+        return 1
+    }
+    foreach iterm [$lower getITerms] {
+        if {[is_diode [$iterm getInst]]} {
+            odb::dbInst_destroy [$iterm getInst]
+        }
+    }
+    [$second findITerm A] disconnect
+    [$second findITerm X] disconnect
+    dict unset touched [$lower getName]
+    odb::dbInst_destroy $second
+    odb::dbNet_destroy $lower
+    puts "clock eco: $second_name drives nothing now and goes"
+    return 1
+}
+
+proc coarse_gates {} {
+    global cts kit
+    return [lmap gate [[block] getInsts] {
+        expr {[string match $cts(coarse_gates) [$gate getName]] && [[$gate getMaster] getName] eq $kit(clock_gate) ? $gate : [continue]}
+    }]
+}
 
 # the edited nets lose their wires and are routed again
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+proc route_touched {name} {
+    global touched grt out
+    dict for {net_name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
+    global_route -end_incremental -allow_congestion -congestion_iterations $grt(congestion_iterations) \
+        -congestion_report_file $out/reports/${name}_congestion.rpt
+    return [route_detailed ${name}_drc]
 }
-global_route -end_incremental -allow_congestion -congestion_iterations $grt(congestion_iterations) \
-    -congestion_report_file $out/reports/clock_eco_congestion.rpt
-set markers [route_detailed clock_eco_drc]
-puts "clock eco: detailed route, $markers markers"
-check_placement -verbose
-global_connect
-check_loads clock_eco
-write_db $out/clock_eco.odb
 
-extract $out/clock_eco.odb clock_eco_after.spef
+# one skip a gate in each round, then the route and extraction show where the branch stands:
+# after a move the session times the moved subtree's new net without its wire, and the first
+# round's second skip on release 1.1's memory branch was judged done at 1.940 ns that the
+# extraction then put at 2.07 ns, both with the derate. Rounds end when every coarse gate is
+# within eco(clock_below_ns), its skips are used up, or eco(clock_rounds) have run.
+set level_skips 0
+set skips [dict create]
+set round 1
+set routed_nets 0
+while {1} {
+    set moved 0
+    foreach gate [coarse_gates] {
+        set name [$gate getName]
+        if {[dict exists $skips $name] && [dict get $skips $name] >= $eco(clock_level_skips)} continue
+        lassign [latest_below $gate] pin below
+        if {$below <= $eco(clock_below_ns)} continue
+        if {![skip_level $gate $pin $below]} continue
+        dict incr skips $name
+        incr level_skips
+        incr moved
+    }
+    if {$round == 1} {
+        puts "clock eco: $load_moves load moves, $gate_moves gate moves, $chain_trims chain buffers removed, $level_skips level skips, [dict size $touched] nets to route"
+    } elseif {!$moved} {
+        break
+    } else {
+        puts "clock eco: round $round, $moved level skips, [dict size $touched] nets to route"
+    }
+    incr routed_nets [dict size $touched]
+    set markers [route_touched [expr {$round == 1 ? "clock_eco" : "clock_eco_$round"}]]
+    puts "clock eco: detailed route, $markers markers"
+    check_placement -verbose
+    global_connect
+    check_loads clock_eco
+    write_db $out/clock_eco.odb
+    extract $out/clock_eco.odb [expr {$round == 1 ? "clock_eco_after.spef" : "clock_eco_after_$round.spef"}]
+    foreach gate [coarse_gates] {
+        lassign [latest_below $gate] pin below
+        puts [format "clock eco: round %d, %s latest %.3f ns below the gate at %s" $round [$gate getName] $below $pin]
+    }
+    if {!$moved || $round >= $eco(clock_rounds)} break
+    incr round
+    global_route -start_incremental
+    set touched [dict create]
+}
+
 set after [corner_slacks]
 puts "clock eco: after, extracted: $after"
 set clk_mean [mean [lmap pin $all_registers { arrival $pin }]]
-foreach gate [[block] getInsts] {
-    if {![string match $cts(coarse_gates) [$gate getName]] || [[$gate getMaster] getName] ne $kit(clock_gate)} continue
+foreach gate [coarse_gates] {
     set arrivals [lmap pin [branch_registers [[$gate findITerm GCLK] getNet]] { arrival $pin }]
     puts [format "clock eco: %s mean %+.3f ns from the clk mean, latest %.3f ns" [$gate getName] \
         [expr {[mean $arrivals] - $clk_mean}] [tcl::mathfunc::max {*}[lmap value $arrivals { expr {$value eq "" ? [continue] : $value} }]]]
 }
-write_summary clock_eco [list load_moves $load_moves gate_moves $gate_moves chain_trims $chain_trims level_skips $level_skips routed_nets [dict size $touched] \
+write_summary clock_eco [list load_moves $load_moves gate_moves $gate_moves chain_trims $chain_trims level_skips $level_skips rounds $round routed_nets $routed_nets \
     drc_markers $markers before [join $before ,]]

@@ -136,4 +136,4 @@ runs, in two lanes side by side, the 133 MHz grade's flow through placement with
 
 ## Build and sign-off
 
-The flow's stages are `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `fill`, `clock-eco`, `eco`, `repair-eco` and `final`; each writes a checkpoint database under `build/flow/` and is remade only when the contents of its inputs or settings change (`flow/README.rst`). `make eco-edge-hold` applies the patches of `eco/edge_hold/` to copies in `build/eco_edge_hold/src/`, synthesizes the patched RTL with the release's own script, and runs the ECO's stages on `build/flow/final.odb` to `build/eco_edge_hold/flow/` (`eco/edge_hold/README.rst`). `make grade-133` builds the 133 MHz grade: it applies `grade_133/rtl.patch` to release 1.2's patched RTL in `build/grade_133/src/` and runs the release's own flow scripts, with the grade's constraints and settings, in a tree of their own that writes to `build/grade_133/flow/`, with two stages of its own, the clock ECO between `fill` and `eco` and a second repair round on the ECO stage's routed wires between `eco` and `final` (`grade_133/README.rst`). With `make -j3 signoff` the layouts are built side by side. Every layout stage runs on the 8 threads that `LAYOUT_THREADS` in the Makefile sets, whatever the environment holds, because the tools repeat a layout only at one thread count, and `make signoff` prints that count and the versions of the tools and the kit first. `make views` writes each level's LEF, its Liberty models of both modes at the slow and fast corners and the SHA-256 checksums of its final netlist, DEF and GDS to `build/views/`, and `make views-commit` copies them into `views/`, which the sign-off's `rebuilt` check compares with every build (`views/README.rst`); `make signoff` fails where `views/` differs from the checked-out commit. `make signoff` builds the three levels, runs the three sign-off commands side by side and then the project's own scripts in `tests/signoff/` on each level (`make signoff-scripts`, `make signoff-scripts-edge-hold`, `make signoff-scripts-grade`); `SIGNOFF_FLAGS=--record` renews every level's rows of `runs/signoff.csv`, and `make signoff-release` runs `signoff run --release` on every level of the build at hand. From a clean checkout release 1.1 alone took 85 minutes on 8 threads at 64cad52, 49 minutes of it the layout, on a machine without other runs; at 7ba9603 the ECO level's build took 28 minutes, each sign-off command 42 and the own scripts of both levels 22 (`runs/release_1_2.rst`). `make handoff` writes the GDS, an abstract LEF with antenna data, Liberty models of both modes at the slow and fast corners (late and early), the netlist and the netlists with supplies (Verilog and CDL), SPEF at the slow and fast corners, the SDC of both modes and the scan chains to `build/handoff/`, and `make handoff-check` reads them back (`tests/handoff/README.rst`); `make handoff-edge-hold` and `make handoff-check-edge-hold` do the same for the ECO level in `build/handoff_edge_hold/`, and `make handoff-grade` and `make handoff-check-grade` for the grade in `build/grade_133/handoff/`, where the read-back also compares every pin of the grade's LEF with release 1.2's (`lef/pins_as_reference`). `make check-loads` finds outputs that drive nothing on any database, and `make formal`, `make formal-edge-hold`, `make formal-grade` and `make formal-grade-idle` run the mutant proofs.
+The flow's stages are `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `fill`, `clock-eco`, `eco`, `repair-eco` and `final`; each writes a checkpoint database under `build/flow/` and is remade only when the contents of its inputs or settings change (`flow/README.rst`). `make eco-edge-hold` applies the patches of `eco/edge_hold/` to copies in `build/eco_edge_hold/src/`, synthesizes the patched RTL with the release's own script, and runs the ECO's stages on `build/flow/final.odb` to `build/eco_edge_hold/flow/` (`eco/edge_hold/README.rst`). `make grade-133` builds the 133 MHz grade: it applies `grade_133/rtl.patch` to release 1.2's patched RTL in `build/grade_133/src/` and runs the release's own flow scripts, with the grade's constraints and settings, in a tree of their own that writes to `build/grade_133/flow/` (`grade_133/README.rst`). With `make -j3 signoff` the layouts are built side by side. Every layout stage runs on the 8 threads that `LAYOUT_THREADS` in the Makefile sets, whatever the environment holds, because the tools repeat a layout only at one thread count, and `make signoff` prints that count and the versions of the tools and the kit first. `make views` writes each level's LEF, its Liberty models of both modes at the slow and fast corners and the SHA-256 checksums of its final netlist, DEF and GDS to `build/views/`, and `make views-commit` copies them into `views/`, which the sign-off's `rebuilt` check compares with every build (`views/README.rst`); `make signoff` fails where `views/` differs from the checked-out commit. `make signoff` builds the three levels, runs the three sign-off commands side by side and then the project's own scripts in `tests/signoff/` on each level (`make signoff-scripts`, `make signoff-scripts-edge-hold`, `make signoff-scripts-grade`); `SIGNOFF_FLAGS=--record` renews every level's rows of `runs/signoff.csv`, and `make signoff-release` runs `signoff run --release` on every level of the build at hand. From a clean checkout release 1.1 alone took 85 minutes on 8 threads at 64cad52, 49 minutes of it the layout, on a machine without other runs; at 7ba9603 the ECO level's build took 28 minutes, each sign-off command 42 and the own scripts of both levels 22 (`runs/release_1_2.rst`). `make handoff` writes the GDS, an abstract LEF with antenna data, Liberty models of both modes at the slow and fast corners (late and early), the netlist and the netlists with supplies (Verilog and CDL), SPEF at the slow and fast corners, the SDC of both modes and the scan chains to `build/handoff/`, and `make handoff-check` reads them back (`tests/handoff/README.rst`); `make handoff-edge-hold` and `make handoff-check-edge-hold` do the same for the ECO level in `build/handoff_edge_hold/`, and `make handoff-grade` and `make handoff-check-grade` for the grade in `build/grade_133/handoff/`, where the read-back also compares every pin of the grade's LEF with release 1.2's (`lef/pins_as_reference`). `make check-loads` finds outputs that drive nothing on any database, and `make formal`, `make formal-edge-hold`, `make formal-grade` and `make formal-grade-idle` run the mutant proofs.
