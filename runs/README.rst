@@ -420,6 +420,33 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - clean (routing, LVS, DRC, antennas)
      - 955,882
+   * - `margin in the clock ECO alone <clock_eco_rounds.rst>`_, release 1.1's level
+     - clean clone of 415dfc6, 8 threads
+     - clock ECO; own clock-tree script 1.973 ns below the memory gate as in 5fa8845, so the build was stopped in its ECO stage
+     - −0.236 (flow)
+     - −0.236 (flow)
+     - −0.001 fast (flow)
+     - 0
+     - 0 markers
+     - not measured
+   * - `clock ECO in rounds <clock_eco_rounds.rst>`_, release 1.1's level
+     - 40a7481 on the filled database of that clone, working build, 8 threads
+     - final layout; own scripts pass (1.923 ns below the memory gate); sign-off 27 checks passed, none failed, mutants, DRC and goals unfinished at the commit
+     - +0.150 (flow)
+     - 0
+     - +0.082 fast (flow)
+     - 0
+     - 0 markers; LVS and antennas clean
+     - 950,121
+   * - `clock ECO in rounds <clock_eco_rounds.rst>`_, grade
+     - clean clone of 415dfc6, 8 threads; final files equal to the committed views of 5fa8845's build
+     - sign-off (``--record``): SIGNOFF PASS (30); own scripts pass
+     - +0.178 (sign-off)
+     - 0
+     - +0.098 fast (sign-off)
+     - 0
+     - clean (routing, LVS, DRC, antennas)
+     - 955,882
 
 Bench figures come from ``signoff run signoff/chert_ct.toml --only lock,design,bench``.
 
