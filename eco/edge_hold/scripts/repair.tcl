@@ -1,5 +1,6 @@
 source flow/scripts/common.tcl
 source eco/edge_hold/settings.tcl
+source flow/scripts/macro_diodes.tcl
 
 read_db $out/route_1.odb
 read_corners
@@ -86,14 +87,28 @@ for {set round 1} {$round <= $patch(hold_rounds)} {incr round} {
         lassign [$iterm getAvgXY] found x y
         insert_buffer -buffer_cell $patch(hold_buffer) -net [get_nets [$net getName]] -load_pins [list $pin] \
             -location [list [um $x] [um $y]] -buffer_name $name -net_name "${name}_net"
-        lappend added_nets [$net getName] "${name}_net"
+        # insert_buffer appends a number to the names that it is given: the load's new net is
+        # read back from its pin
+        set added [$iterm getNet]
+        if {$added eq "NULL" || $added eq $net} {
+            error "repair: no new net at [$iterm getName] after insert_buffer"
+        }
+        lappend added_nets [$net getName] [$added getName]
     }
     puts "repair: hold round $round, [llength $short] delay cells"
 }
 
+# a diode beside each SRAM pin whose net the repair changed (flow/scripts/macro_diodes.tcl)
 set locked [lock_placed]
+foreach inst [macro_diodes eco_edge_hold] {
+    foreach iterm [$inst getITerms] {
+        if {[signal_net [$iterm getNet]]} {
+            lappend added_nets [[$iterm getNet] getName]
+        }
+    }
+}
 foreach inst [[block] getInsts] {
-    if {[string match eco_edge_hold_hold_* [$inst getName]]} {
+    if {[string match eco_edge_hold_hold_* [$inst getName]] || [string match macro_diode_eco_edge_hold_* [$inst getName]]} {
         $inst setPlacementStatus PLACED
     }
 }

@@ -37,9 +37,13 @@ if {![llength $names]} {
 global_route -start_incremental
 set rerouted 0
 set remade 0
+set missing [lmap name $names { expr {[[block] findNet $name] eq "NULL" ? $name : [continue]} }]
+if {[llength $missing]} {
+    error "route: [llength $missing] nets of $::env(ECO_ROUTE_NETS) are not in the database: [lrange $missing 0 9]"
+}
 foreach name $names {
     set net [[block] findNet $name]
-    if {$net eq "NULL" || ![signal_net $net]} continue
+    if {![signal_net $net]} continue
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
