@@ -33,24 +33,24 @@ place_inputs = flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/
 place_settings = kit design scan floorplan place
 cts_inputs = flow/scripts/cts.tcl $(COMMON) $(SDC)
 cts_settings = kit design synth floorplan place cts
-grt_inputs = flow/scripts/grt.tcl $(COMMON) $(SDC)
-grt_settings = kit design place cts grt
+grt_inputs = flow/scripts/grt.tcl flow/scripts/macro_diodes.tcl $(COMMON) $(SDC)
+grt_settings = kit design floorplan place cts grt route
 route_inputs = flow/scripts/route.tcl flow/scripts/route_antennas.tcl $(COMMON)
 route_settings = kit design place route
 fill_inputs = flow/scripts/fill.tcl $(COMMON)
 fill_settings = kit design fill
-final_inputs = flow/scripts/final.tcl $(COMMON)
-final_settings = kit design fill final
+final_inputs = flow/scripts/final.tcl flow/scripts/macro_diodes.tcl $(COMMON)
+final_settings = kit design fill final route
 report_inputs = flow/scripts/final_report.tcl $(COMMON) $(SDC)
 report_settings = kit design place
 gds_inputs = flow/scripts/stream_gds.py flow/scripts/kit_files.tcl $(COMMON)
 gds_settings = kit design
-clock_eco_inputs = flow/scripts/clock_eco.tcl flow/scripts/extract.tcl $(COMMON) $(SDC)
-clock_eco_settings = kit design place grt cts route fill eco
-eco_inputs = flow/scripts/eco.tcl flow/scripts/extract.tcl $(COMMON) $(SDC)
-eco_settings = kit design place grt route fill eco
-repair_eco_inputs = flow/scripts/repair_eco.tcl flow/scripts/extract.tcl $(COMMON) $(SDC)
-repair_eco_settings = kit design place grt cts route fill eco
+clock_eco_inputs = flow/scripts/clock_eco.tcl flow/scripts/macro_diodes.tcl flow/scripts/extract.tcl $(COMMON) $(SDC)
+clock_eco_settings = kit design floorplan place grt cts route fill eco
+eco_inputs = flow/scripts/eco.tcl flow/scripts/macro_diodes.tcl flow/scripts/extract.tcl $(COMMON) $(SDC)
+eco_settings = kit design floorplan place grt route fill eco
+repair_eco_inputs = flow/scripts/repair_eco.tcl flow/scripts/macro_diodes.tcl flow/scripts/extract.tcl $(COMMON) $(SDC)
+repair_eco_settings = kit design floorplan place grt cts route fill eco
 
 # run a stage with its log, and show the end of the log if it fails
 run = mkdir -p $(FLOW) && timeout $(1) $(2) > $(3) 2>&1 || { tail -n 40 $(3); echo "failed: see $(3)"; exit 1; }
@@ -386,7 +386,7 @@ signoff-release:
 # verdicts, the CHECK_ variables of tests/signoff/README.rst name other inputs, and
 # CHECK_PARASITICS=placement allows an unrouted database.
 CHECKS := build/signoff_scripts
-SIGNOFF_SCRIPTS := scan-shift reset-x loop-delay idle-power utilization clock-tree no-topmetal2 clock-slew
+SIGNOFF_SCRIPTS := scan-shift reset-x loop-delay idle-power utilization clock-tree no-topmetal2 clock-slew antenna-strict
 
 # each script leaves one verdict line in CHECKS/NAME.result, and one that ends without it fails
 signoff_check = mkdir -p $(CHECKS) && { CHECK_OUT=$(CHECKS) $(2) > $(CHECKS)/$(1).log 2>&1; echo $$? > $(CHECKS)/$(1).status; }; \
@@ -434,6 +434,9 @@ signoff-no-topmetal2:
 
 signoff-clock-slew:
 	@$(call signoff_check,clock_slew,tests/signoff/clock_slew.sh)
+
+signoff-antenna-strict:
+	@$(call signoff_check,antenna_strict,tests/signoff/antenna_strict.sh)
 
 # a netlist of the placed database, to try the scripts before the layout is finished
 $(CHECKS)/place.v: $(FLOW)/place.odb tests/signoff/netlist.tcl

@@ -54,8 +54,8 @@ eco_patch_inputs = $(ECO_SCRIPTS)/patch.tcl eco/edge_hold/settings.tcl $(COMMON)
 eco_patch_settings = kit design cts
 eco_place_inputs = $(ECO_SCRIPTS)/place.tcl eco/edge_hold/settings.tcl $(COMMON)
 eco_place_settings = kit design
-eco_route_inputs = $(ECO_SCRIPTS)/route.tcl $(ECO_SCRIPTS)/repair.tcl $(ECO_SCRIPTS)/antennas.tcl eco/edge_hold/settings.tcl $(COMMON) $(SDC)
-eco_route_settings = kit design place grt route eco
+eco_route_inputs = $(ECO_SCRIPTS)/route.tcl $(ECO_SCRIPTS)/repair.tcl flow/scripts/macro_diodes.tcl $(ECO_SCRIPTS)/antennas.tcl eco/edge_hold/settings.tcl $(COMMON) $(SDC)
+eco_route_settings = kit design floorplan place grt route eco
 eco_fill_inputs = $(ECO_SCRIPTS)/fill.tcl $(COMMON)
 eco_fill_settings = kit design fill
 

@@ -1,4 +1,5 @@
 source flow/scripts/common.tcl
+source flow/scripts/macro_diodes.tcl
 
 read_db $out/fill.odb
 read_corners
@@ -395,6 +396,7 @@ while {1} {
     check_placement -verbose
     global_connect
     check_loads clock_eco
+    check_macro_diodes clock_eco
     write_db $out/clock_eco.odb
     extract $out/clock_eco.odb [expr {$round == 1 ? "clock_eco_after.spef" : "clock_eco_after_$round.spef"}]
     foreach gate [coarse_gates] {

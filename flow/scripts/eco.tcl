@@ -1,4 +1,5 @@
 source flow/scripts/common.tcl
+source flow/scripts/macro_diodes.tcl
 
 # Incremental ECO on the routed block: repair on extracted wires, legalize only what the repair
 # changed, route again only the nets whose pins changed or moved, and keep every other wire,
@@ -178,6 +179,10 @@ puts "eco: after the repair, extracted and estimated: $repaired"
 set new_cells [lmap inst [[block] getInsts] { expr {[dict exists $cells_before [$inst getName]] ? [continue] : $inst} }]
 puts "eco: repair buffers off the column: [off_column $new_cells 1] moves"
 
+# a diode beside each SRAM pin whose net the repair changed, and beside each new load of an
+# SRAM output (macro_diodes.tcl)
+set macro_diodes [llength [macro_diodes eco]]
+
 # only new and resized cells move in legalization
 set changed {}
 set locked {}
@@ -293,5 +298,5 @@ report_paths eco
 write_summary eco [list changed_cells [llength $changed] moved_cells $moved touched_nets [dict size $touched] \
     routed_nets [llength $to_route] changed_wires [llength $changed_wires] \
     clock_nets_changed [llength $clock_rewired] fixed_wires $frozen congested_global_route $congested \
-    drc_markers $markers antenna_nets_routed $antennas_routed antenna_nets $antennas diodes $diodes \
+    drc_markers $markers antenna_nets_routed $antennas_routed antenna_nets $antennas diodes $diodes macro_diodes $macro_diodes \
     antenna_rounds $antenna_rounds minutes [minutes] before [join $before ,] repaired [join $repaired ,]]

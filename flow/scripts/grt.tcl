@@ -1,4 +1,5 @@
 source flow/scripts/common.tcl
+source flow/scripts/macro_diodes.tcl
 
 read_db $out/cts.odb
 read_corners
@@ -41,7 +42,12 @@ repair_timing -hold -hold_margin $cts(hold_margin_ns) -max_buffer_percent $cts(m
 set hold_buffers [expr {[llength [[block] getInsts]] - $instances_before_hold}]
 set new_cells [lmap inst [[block] getInsts] { expr {[dict exists $cells_before [$inst getName]] ? [continue] : $inst} }]
 puts "repair buffers off the column: [off_column $new_cells 1] moves"
+
+# a diode beside each SRAM input and each input that an SRAM output drives (macro_diodes.tcl),
+# legalized with the repair's cells and routed from the start below
+set macro_diodes [llength [macro_diodes grt]]
 detailed_placement
+check_macro_diodes grt
 tee -variable rerouted [list global_route -congestion_iterations $grt(congestion_iterations) \
     -congestion_report_file $out/reports/grt_repair_congestion.rpt -allow_congestion]
 
@@ -61,7 +67,7 @@ regexp {Total wirelength: (\d+) um} $routed -> wire_length
 set violations 0
 regexp {Found (\d+) net violations} $antennas -> violations
 write_summary grt [list overflow $overflow wire_length_um $wire_length antenna_nets $violations \
-    hold_buffers $hold_buffers]
+    hold_buffers $hold_buffers macro_diodes $macro_diodes]
 
 check_loads grt
 write_db $out/grt.odb

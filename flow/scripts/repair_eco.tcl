@@ -1,4 +1,5 @@
 source flow/scripts/common.tcl
+source flow/scripts/macro_diodes.tcl
 
 read_db $out/eco.odb
 read_corners
@@ -92,6 +93,9 @@ proc repair_round {round} {
     set repaired [corner_slacks]
     puts "repair eco: round $round, after the repair, extracted and estimated: $repaired"
 
+    # a diode beside each SRAM pin whose net the round changed (macro_diodes.tcl)
+    set macro_diodes [llength [macro_diodes repair_eco_$round]]
+
     # only new and resized cells move in legalization, and a net loses its wire where a pin
     # joined or left it or a cell on it changed
     set changed 0
@@ -147,7 +151,7 @@ proc repair_round {round} {
     }
     puts "repair eco: round $round, $antennas antenna nets after $antenna_rounds rounds, $markers markers"
     filler_placement $fill(cells)
-    return [list macro_buffers $buffers changed_cells $changed routed_nets [dict size $touched] drc_markers $markers \
+    return [list macro_buffers $buffers macro_diodes $macro_diodes changed_cells $changed routed_nets [dict size $touched] drc_markers $markers \
         antenna_nets $antennas antenna_rounds $antenna_rounds repaired [join $repaired ,]]
 }
 
@@ -202,6 +206,7 @@ while {$misses > 0 && $round < $eco(repair_rounds)} {
     puts "repair eco: round $round, extracted: [corner_slacks], $misses capacitance misses"
 }
 
+check_macro_diodes repair_eco
 set after [corner_slacks]
 puts "repair eco: after $round rounds, extracted: $after, $misses capacitance misses"
 set worst 0.0
