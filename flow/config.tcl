@@ -198,10 +198,11 @@ set route(antenna_iterations) 3
 set route(antenna_margin) 30
 # a diode within this distance of each SRAM input and of each input that an SRAM output drives
 # (flow/scripts/macro_diodes.tcl). An SRAM's inputs lie on its edge, the first rows free for a
-# diode begin floorplan(halo) beyond it, and four inputs share each data bit: on release 1.1's
-# placed database of this flow, legalization put the diodes of A_DIN[60] to A_DIN[63] and their
-# mask and test inputs, at the crowded ends of the 64-bit SRAMs' edges, up to 56.0 um away.
-set route(macro_diode_um) 60.0
+# diode begin floorplan(halo) beyond it, and four inputs share each data bit: on the databases of
+# release 1.1 and the grade after the clock tree, legalization put the diodes of A_DIN[60] to
+# A_DIN[63] and their mask and test inputs, at the crowded ends of the 64-bit SRAMs' edges, up to
+# 61.0 and 62.2 um away.
+set route(macro_diode_um) 80.0
 
 # fill
 set fill(cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
