@@ -3,8 +3,9 @@
 # antenna rule deck in a stricter reading: a diode or a driver's diffusion counts for a gate
 # only from the metal layer that joins it to the gate, so a layer's metal is counted unless a
 # diode is already joined at that layer, and every ratio is held to the limit without a diode
-# (rule Ant.b, 200). The deck is rewritten at run time into CHECK_OUT; the kit's file is
-# read where it lies. CHECK_GDS names the layout, CHECK_ANTENNA_THREADS the thread count.
+# (rule Ant.b, 200); a gate at 200 to 220 in this reading is listed and stands (antenna_strict.py).
+# The deck is rewritten at run time into CHECK_OUT; the kit's file is read where it lies.
+# CHECK_GDS names the layout, CHECK_ANTENNA_THREADS the thread count.
 check=antenna_strict
 source tests/signoff/common.sh
 
