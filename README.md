@@ -2,7 +2,7 @@
 
 Chert-CT is the correlation tracker engine of a solar image-stabilization controller, built as one flat hard macro in IHP SG13G2 at 118 MHz. It stores 80 by 80 pixel camera frames in double-buffered SRAM, finds the shift of a 48 by 48 pixel reference at 225 integer positions by the sum of absolute differences in fifteen correlator lanes, refines it to a Q8.8 sub-pixel offset, predicts the next search centre with a steady-state Kalman filter and drives the tip and tilt mirror through two biquad controllers on one shared 18x18 multiply-accumulate. Configuration and status travel over an 8-bit register ring on its own 25 MHz clock.
 
-![Routed layout of release 1.1's level, release 2.1's working build (layout inputs of 40a7481)](runs/layout.png)
+![Routed layout of release 1.1's level, release 2.1's build with the SRAM pins' diodes (layout inputs of 15acbd8)](runs/layout.png)
 
 The specification is `doc/specification.rst`, the ports, registers and ring protocol are in `doc/interface.rst`, and the design review is `doc/design_review.rst`. Runs and their records are in `runs/`.
 
@@ -16,25 +16,26 @@ The mend changes the RTL that every level shares, so every level has a new layou
 
 The first layouts of release 2.1 (`runs/camera_hold.rst`) missed capacitance at one net of each level and the clock-tree limits of release 1.1's memory branch. The grade's changes on the routed layout are now stages of every level's flow: a clock ECO, which since then also moves a far subtree up one tree level, an ECO stage without `sg13g2_buf_1`, and repair rounds on the ECO stage's extracted wires that repeat while a capacitance miss remains (`flow/README.rst`, section *Changes on the routed layout*; `runs/routed_ecos.rst`). Those layouts still missed the limit below the memory gate at release 1.1's level by 0.025 ns, because the clock ECO judged its level skips in the session that made them, where a moved subtree's net has no wire. The clock ECO now makes its level skips in rounds, each routed and extracted before the next, and stops 0.1 ns inside the limit to leave room for the ECO stage's route (`runs/clock_eco_rounds.rst`).
 
-Release 1.1's level below is a working build with the layout inputs of 40a7481: its stages up to the filled database come from a clean clone of 415dfc6, whose inputs for them are the same, and the clock ECO and later stages are 40a7481's. Its views are committed, and every own script passes on it. Its `signoff run signoff/chert_ct.toml --record` had passed 27 checks, `rebuilt` among them, with none failed, when this commit was made; mutants, DRC and goals had not finished, so the table gives the flow's own figures where the sign-off's were not yet read. The grade's layout comes from that clean clone of 415dfc6, with the grade's own clock-ECO settings, and equals the committed views of the earlier working build file for file. Its sign-off there gave SIGNOFF PASS with 30 checks, `rebuilt` among them, and every own script passed, with the figures below unchanged. The ECO level was built on release 1.1's new layout in the same working build, with its `[frozen]` list unchanged, and its views are committed. Its sign-off of that layout fails the parasitics check on one net of the hold repair (`eco_edge_hold_hold_1_net12687`, with no or partial parasitics at every corner), and its other checks and own scripts had not all finished at this commit. The ECO level's column therefore gives its layout of 5fa8845, on release 1.1's earlier layout, which misses the limit below the memory gate by 0.025 ns. No `make signoff` of one commit has built all three levels from a clean checkout, so release 2.1 is not yet released.
+Two faults of those layouts are mended (`runs/macro_diodes.rst`). The ECO level's hold repair recorded the names it asked `insert_buffer` for, not the names it got, so the route of the repaired nets skipped a delay cell's output net and left it open; it now reads each new net back from its pin, and the ECO route stops on a listed net that the database does not hold. And the SRAMs' inputs could exceed the kit's antenna limit when their own metal and gates are counted and a diode joins only from the metal that reaches it, which `check_antennas` and the sign-off's antenna check do not see (the grade had `A_ADDR[0]` and `A_ADDR[1]` of the score SRAM at 229 and 227 against 200): every level now has a diode beside each SRAM input and each input that an SRAM output drives, placed in the global route stage and checked at every later stage (`flow/README.rst`), and the own script `antenna_strict` measures the final GDS in that reading.
 
-| target | specification | release 1.1's level (`chert_ct`) | ECO level (`chert_ct_edge_hold`), layout of 5fa8845 | 133 MHz grade (`chert_ct_133`) |
+All three levels were built again from an empty build folder with the layout inputs of 15acbd8, and their views are committed. Release 1.1's level has SIGNOFF PASS with 30 checks (`--record`) and every own script passing, `antenna_strict` with no gate flagged. The grade's own scripts all pass, `antenna_strict` with two gates of one register at 200.1 (a gate at 200 to 220 stands in that reading, one above fails). Its first sign-off ran before the patched testbench copies were made and failed design, bench, coverage, mutants, gatesim, power, ir and goals on the missing files, with the other 22 checks passed, DRC, LVS, routing and slack among them; it was running again at this commit. The ECO level's layout needed no hold delay cell this time (0.119 ns of hold at the least, margin 0.10 ns), so its open net is gone but the mended naming did not act in the build; it was tried on the same database with a raised margin (`runs/macro_diodes.rst`). Its sign-off and own scripts were running at this commit. No `make signoff` of one commit has built all three levels from a clean checkout, so release 2.1 is not yet released.
+
+| target | specification | release 1.1's level (`chert_ct`) | ECO level (`chert_ct_edge_hold`) | 133 MHz grade (`chert_ct_133`) |
 | --- | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS | not finished at this commit: 27 checks passed with `rebuilt` against the committed views, none failed; mutants, DRC and goals still running | PASS, 31 checks with `frozen` and the ECO goals | PASS, 30 checks |
-| core clock | 8.47 ns (grade 7.50 ns), slow corner with OCV | slack check passed; +0.150 ns in the flow's extraction | met: +0.248 ns | met: +0.178 ns |
-| hold | met at every corner | slack check passed; +0.082 ns fast in the flow's extraction | met: +0.105 ns fast | met: +0.098 ns fast |
-| slew, capacitance, fanout | the kit's limits | met | met | met |
-| clock tree | 3.0 ns insertion, 2.0 ns below the coarse gates, branch means within 0.15 ns | met: 2.481 ns insertion, 1.925 ns below the array gate and 1.923 ns below the memory gate, branch means within 0.065 ns | missed as at release 1.1's level: 2.025 ns below the memory gate; branch means within 0.059 ns | met: 2.889 ns insertion, 1.876 ns below the array gate, branch means within 0.047 ns; SRAM read lead 0.656 ns (at least 0.2) |
-| loop delay, frame interval | 3,800 cycles at most | 3,663 and 3,656 cycles | 3,663 and 3,656 cycles | 3,665 and 3,660 cycles |
-| power, idle power | idle 15% of full load at most | power check passed, figure not read; idle 3.9% (2.609 of 66.787 mW typical) | 73.693 mW (sign-off); idle 3.9% (2.606 of 66.758 mW typical) | 82.880 mW (sign-off); idle 4.1% (3.124 of 75.287 mW typical) |
-| utilization | 60% at most, final | 46.20% starting, 55.69% final | 46.20% starting, 55.64% final | 46.42% starting, 56.03% final |
-| static IR drop | 3% per rail | ir check passed, figure not read | 0.112% (1.35 mV) | 0.107% (1.29 mV) |
-| scan | every flip-flop, 9 chains | eight chains of 723 and one of 490 shift through | seven chains of 723, one of 724 and one of 492 shift through | six chains of 728, two of 727 and one of 492 shift through |
-| cells | ceiling 62,000 | size check passed; 46,981 at synthesis | 40,243 logic cells, 46,863 at synthesis; 415 added, 297 removed, none moved (goals 436, 312, 0) | 40,609 logic cells, 47,247 at synthesis |
-| DRC, LVS, antennas | clean | LVS and antennas clean; DRC not finished | clean | clean |
-| function | the interface's | bench 16 of 16, coverage 100%; mutants not finished | bench 16 of 16, coverage 100%, mutants 26 of 30 and 19 of 20 | bench 16 of 16, coverage 100%, mutants 26 of 30 and 19 of 20 |
+| sign-off | SIGNOFF PASS | PASS, 30 checks with `rebuilt` | running at this commit | not finished: first run failed on missing testbench copies (22 passed), second running |
+| core clock | 8.47 ns (grade 7.50 ns), slow corner with OCV | met: +0.253 ns | +0.083 ns in the flow's extraction | +0.224 ns (sign-off's first run); +0.028 ns in the flow's extraction |
+| hold | met at every corner | met: +0.110 ns fast | +0.083 ns fast in the flow's extraction | +0.115 ns (sign-off's first run) |
+| clock tree | 3.0 ns insertion, 2.0 ns below the coarse gates, branch means within 0.15 ns | met: 2.574 ns insertion, 1.932 ns below the array gate and 1.878 ns below the memory gate, branch means within 0.044 ns | not measured at this commit | met: 2.884 ns insertion, 1.885 ns below the memory gate, branch means within 0.072 ns; SRAM read lead 0.631 ns (at least 0.2) |
+| loop delay, frame interval | 3,800 cycles at most | 3,663 and 3,656 cycles | not measured at this commit | 3,665 and 3,660 cycles |
+| power, idle power | idle 15% of full load at most | 73.821 mW (sign-off); idle 3.9% (2.608 of 66.878 mW typical) | not measured at this commit | idle 4.1% (3.121 of 75.369 mW typical) |
+| utilization | 60% at most, final | 46.20% starting, 56.44% final | 56.44% final in the flow's report | 46.42% starting, 56.75% final |
+| static IR drop | 3% per rail | 0.111% (1.33 mV) | not measured at this commit | not measured at this commit |
+| scan | every flip-flop, 9 chains | eight chains of 723 and one of 490 shift through | not measured at this commit | six chains of 728, two of 727 and one of 492 shift through |
+| antennas | the kit's limit (200) | sign-off clean; `antenna_strict` no gate flagged | `antenna_strict` not finished at this commit | sign-off clean (first run); `antenna_strict` two gates at 200.1 |
+| DRC, LVS | clean | clean | running | clean (first run) |
+| function | the interface's | bench 16 of 16, coverage 100%, mutants passed | running | bench, coverage and mutants in the second run |
 
-The ECO level's miss stands in `signoff/pending` and in *Closed and open*. The figures of release 1.1's level and the grade come from their sign-offs and own scripts of 40a7481's working build and of the clean clone of 415dfc6 (`runs/clock_eco_rounds.rst`), and the ECO level's from the sign-off of 5fa8845's working build (`runs/routed_ecos.rst`); the releases below keep their own signed-off figures.
+The figures come from the runs of this build named in `runs/macro_diodes.rst`: the sign-off of release 1.1's level, the grade's first sign-off run, the own scripts and `antenna_strict` on the final files, and the flow's final reports where no sign-off figure was read. The releases below keep their own signed-off figures.
 
 ### Release 2.0, the 133 MHz grade
 
@@ -106,13 +107,17 @@ Also for release 2.1: the camera port's mend at every level with the bench's wit
 
 Also for release 2.1: the clock ECO's level skips in routed and extracted rounds, with which release 1.1's level meets every clock-tree limit (1.923 ns below the memory gate, was 2.025 ns), and the grade's layout built again from a clean clone equal to its committed views.
 
-Open: the ECO level on release 1.1's new layout fails the sign-off's parasitics check on one net of its hold repair (`eco_edge_hold_hold_1_net12687`), whose cause is not yet found, and its full sign-off and own scripts on that layout are not done, so its clock-tree miss of 5fa8845's layout (2.025 ns below the memory gate) and the parasitics miss stay in `signoff/pending`. Then `make signoff` of one commit from a clean checkout, with SIGNOFF PASS and every own script passing at all three levels, a second build equal to the committed views at release 1.1's level and the ECO level, and the release run of 2.1. Until then releases 1.2 (7ba9603) and 2.0 (f63ffa5) are the released, signed-off levels, and both keep the camera-port defect. The weaknesses below stay listed.
+Also for release 2.1: the ECO level's hold-repair net naming (the open net of 44602ee), the diodes beside every SRAM pin at every level with their stage checks, the own script `antenna_strict` (seen to fail on a generated inverter at ratios of 441.7 and 230.8), and release 1.1's level built again with them, SIGNOFF PASS and every own script passing.
+
+Open: the grade's and the ECO level's sign-offs of this build, which were running at this commit, and the ECO level's own scripts, so its clock-tree row of 5fa8845's layout stays in `signoff/pending`. Then `make signoff` of one commit from a clean checkout, with SIGNOFF PASS and every own script passing at all three levels, a second build equal to the committed views, and the release run of 2.1. Until then releases 1.2 (7ba9603) and 2.0 (f63ffa5) are the released, signed-off levels, and both keep the camera-port defect, and their layouts were not measured with `antenna_strict`. The weaknesses below stay listed.
 
 These weaknesses are known and stay open:
 
 - Mutant 91 at every level, and 21 of the draw `--seed 3`, answer a score read one core cycle sooner after a fit. The interface gives where the fit ends but not the exact answer time of a core access, so no test written from it can catch them, and they are listed misses (`runs/mutants.rst`).
 - The draw `--seed 3` catches 25 of 30 over all modules at every level, one under the bar, because the check counts proved mutants as survivors. Proofs show that 10, 11, 15, 18 and 102 change no output, and 21 is the listed miss above. Mutant 103 of `--seed 2` (104 at the ECO level) is proved for a `clk` edge in every `ring_clk` interval, which the interface's clock periods give (`runs/mutants.rst`). The default draw and `--seed 2` pass at every level.
-- Release 1.1's layout of release 2.1 was built once, in a working build, and the ECO level's layout and views are of 5fa8845, on release 1.1's earlier layout. The grade's layout was built twice, in the working build of 5fa8845 and in a clean clone of 415dfc6, with equal views and final files; a second build is shown for the earlier layouts of the other levels only (`runs/rebuild.rst`).
+- Every level's layout with the SRAM pins' diodes was built once, from an empty build folder; a second build is shown for earlier layouts only (`runs/rebuild.rst`).
+- The SRAM pins' diodes are held within 80 µm of their pins, not beside them in every case: legalization put some 61 to 62 µm away at the crowded ends of the 64-bit SRAMs' edges. Whether a diode joins the pin's wire below the metal that carries the net away is left to the router, and `antenna_strict` is the measure.
+- The ECO level's mended hold-repair naming was tried on one database, not exercised in the level's build, which needed no delay cell.
 - In release 1.2 the ECO moved three existing loads behind new buffers where every copy of a signal was at the fanout limit, and the router moved wires of neighbouring nets, so the block's worst setup fell from +0.642 to +0.568 ns, now on the filter's shared adder (`runs/eco_edge_hold.rst`).
 - Known limits of the hand-off are in `doc/integration.rst`: each early model holds only beside its late one, and the CDL netlist is compared with the netlist, not with the layout.
 
