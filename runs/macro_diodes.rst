@@ -120,3 +120,13 @@ final. The sign-off was started again.
 The ECO level: the flow's final report gives setup +0.083 ns and hold +0.083 ns fast in its own
 extraction, and every SRAM pin with a diode within 61.0 µm. Its sign-off and own scripts were
 started after its views were committed.
+
+Later results of the same build: the route of the 37 delay cells' nets in the trial (``route.tcl``
+on the trial's ``repair.odb``) left none of the 74 listed nets without a wire and no unrouted net
+in the block. The ECO level's own scripts all passed (insertion 2.575 ns, 1.932 ns below the
+array gate, branch means within 0.043 ns, loop 3,663 and frame 3,656 cycles, idle 3.9%,
+utilization 56.49%, chains of 723, 724 and 492), and ``antenna_strict`` flagged no gate on its GDS.
+Its sign-off passed every check that had finished but parasitics, which failed only on its
+``pending`` row: nothing failed under ``chert_ct_edge_hold:parasitics`` any more. That row and the
+clock-tree row of 5fa8845's layout were removed. The grade's second sign-off passed every check
+that had finished. DRC and goals of both had not finished when this was written.
