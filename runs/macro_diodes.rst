@@ -130,3 +130,6 @@ Its sign-off passed every check that had finished but parasitics, which failed o
 ``pending`` row: nothing failed under ``chert_ct_edge_hold:parasitics`` any more. That row and the
 clock-tree row of 5fa8845's layout were removed. The grade's second sign-off passed every check
 that had finished. DRC and goals of both had not finished when this was written.
+
+The grade's second sign-off (``--record``) ended with SIGNOFF PASS, 30 checks: setup +0.224 ns
+slow, hold +0.115 ns fast, 82.984 mW, static IR drop 0.117% (1.41 mV), 40,609 logic cells.
