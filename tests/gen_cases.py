@@ -340,11 +340,24 @@ The remaining bits are zero. ``sts_edge`` after a frame is the OR of bits 40 and
 """
 
 
+README_TAIL = """
+Layout cases
+------------
+
+``antenna_strict/bad_gds.py`` is not a testbench case and is not written by ``gen_cases.py``: it
+writes, at run time and outside the repository, a small GDS that the strict antenna check
+(``tests/signoff/antenna_strict.sh``) must fail, from the kit's standard-cell layout where it lies.
+Run it as ``$PYTHON_EXE tests/cases/antenna_strict/bad_gds.py OUT.gds`` and give ``OUT.gds`` to the
+check as ``CHECK_GDS``.
+"""
+
+
 def write_readme(output, rows):
     lines = [README_HEAD]
     for name, frames, searched, alternatives in rows:
         lines.append(f"   * - ``{name}``\n     - {frames}\n     - {searched}\n     - {alternatives}\n"
                      f"     - {CASES[name][1]}\n")
+    lines.append(README_TAIL)
     (output / "README.rst").write_text("".join(lines))
 
 
