@@ -458,7 +458,7 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 962,971
    * - `SRAM pin diodes <macro_diodes.rst>`_, grade
      - layout inputs of 15acbd8, empty build folder, 8 threads
-     - own scripts and antenna_strict pass; first sign-off failed on missing testbench copies (22 passed), second running
+     - sign-off (``--record``): SIGNOFF PASS (30, second run); own scripts and antenna_strict pass
      - +0.224
      - 0
      - +0.115 fast
@@ -467,13 +467,13 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 968,291
    * - `SRAM pin diodes <macro_diodes.rst>`_, ECO level
      - on that release 1.1 layout, 8 threads
-     - final layout and views; sign-off and own scripts running at the commit
-     - +0.083 (flow)
+     - sign-off (``--record``): SIGNOFF PASS (31); own scripts and antenna_strict pass
+     - +0.253
      - 0
-     - +0.083 fast (flow)
+     - +0.110 fast
      - 0
-     - 0 markers
-     - not measured
+     - 0 markers; LVS and antennas clean
+     - 963,830
 
 Bench figures come from ``signoff run signoff/chert_ct.toml --only lock,design,bench``.
 

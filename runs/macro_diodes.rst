@@ -102,34 +102,33 @@ under the name the database holds (``eco_edge_hold_hold_10_net12724`` and so on)
 Sign-off
 --------
 
-Release 1.1's level: ``signoff run signoff/chert_ct.toml -j 5 --record`` gave SIGNOFF PASS with
-30 checks: setup +0.253 ns slow, hold +0.110 ns fast, 73.821 mW, static IR drop 0.111%
-(1.33 mV), 40,362 logic cells. Its own scripts all passed: insertion 2.574 ns, 1.878 ns below the
-memory gate and 1.932 ns below the array gate, branch means within 0.044 ns, loop 3,663 and frame
-3,656 cycles, idle 3.9% (2.608 of 66.878 mW typical), utilization 46.20% starting and 56.44% final,
-eight chains of 723 and one of 490.
+Each level's sign-off was run on its own (``signoff run signoff/LEVEL.toml -j 5 --record``), not
+by one ``make signoff``; every own script of ``tests/signoff/`` was run on each level's final
+files.
 
-The grade: its first ``signoff run signoff/chert_ct_133.toml -j 5 --record`` started before the
-patched testbench copies of ``make eco-edge-hold-sources`` were made, and failed design, bench,
-coverage, mutants, gatesim, power, ir and goals on the missing files; its other 22 checks passed,
-with setup +0.224 ns and hold +0.115 ns. Its own scripts all passed: insertion 2.884 ns, 1.885 ns
-below the memory gate, branch means within 0.072 ns, SRAM read lead 0.631 ns, loop 3,665 and frame
-3,660 cycles, idle 4.1% (3.121 of 75.369 mW typical), utilization 46.42% starting and 56.75%
-final. The sign-off was started again.
+Release 1.1's level: SIGNOFF PASS with 30 checks: setup +0.253 ns slow, hold +0.110 ns fast,
+73.821 mW, static IR drop 0.111% (1.33 mV), 40,362 logic cells. Its own scripts all passed:
+insertion 2.574 ns, 1.878 ns below the memory gate and 1.932 ns below the array gate, branch
+means within 0.044 ns, loop 3,663 and frame 3,656 cycles, idle 3.9% (2.608 of 66.878 mW
+typical), utilization 46.20% starting and 56.44% final, eight chains of 723 and one of 490.
+``antenna_strict`` flagged no gate.
 
-The ECO level: the flow's final report gives setup +0.083 ns and hold +0.083 ns fast in its own
-extraction, and every SRAM pin with a diode within 61.0 µm. Its sign-off and own scripts were
-started after its views were committed.
+The grade: SIGNOFF PASS with 30 checks: setup +0.224 ns slow, hold +0.115 ns fast, 82.984 mW,
+static IR drop 0.117% (1.41 mV), 40,609 logic cells. This was its second run: the first started
+before the patched testbench copies of ``make eco-edge-hold-sources`` were made and failed
+design, bench, coverage, mutants, gatesim, power, ir and goals on the missing files. Its own
+scripts all passed: insertion 2.884 ns, 1.885 ns below the memory gate, branch means within
+0.072 ns, SRAM read lead 0.631 ns, loop 3,665 and frame 3,660 cycles, idle 4.1% (3.121 of
+75.369 mW typical), utilization 46.42% starting and 56.75% final. ``antenna_strict`` flagged two
+gates of ``u_rotator.broadcast_1_q[54]_reg`` at 200.1 on Metal4, which stand (200 to 220).
 
-Later results of the same build: the route of the 37 delay cells' nets in the trial (``route.tcl``
-on the trial's ``repair.odb``) left none of the 74 listed nets without a wire and no unrouted net
-in the block. The ECO level's own scripts all passed (insertion 2.575 ns, 1.932 ns below the
-array gate, branch means within 0.043 ns, loop 3,663 and frame 3,656 cycles, idle 3.9%,
-utilization 56.49%, chains of 723, 724 and 492), and ``antenna_strict`` flagged no gate on its GDS.
-Its sign-off passed every check that had finished but parasitics, which failed only on its
-``pending`` row: nothing failed under ``chert_ct_edge_hold:parasitics`` any more. That row and the
-clock-tree row of 5fa8845's layout were removed. The grade's second sign-off passed every check
-that had finished. DRC and goals of both had not finished when this was written.
-
-The grade's second sign-off (``--record``) ended with SIGNOFF PASS, 30 checks: setup +0.224 ns
-slow, hold +0.115 ns fast, 82.984 mW, static IR drop 0.117% (1.41 mV), 40,609 logic cells.
+The ECO level: SIGNOFF PASS with 31 checks, ``frozen`` among them, with the pending list empty:
+setup +0.253 ns slow, hold +0.110 ns fast, 73.825 mW, static IR drop 0.111% (1.33 mV); DRC
+0 markers, LVS and routing clean; 415 cells added, 297 removed and none moved against release
+1.1's final database. The flow's final report gave setup +0.083 ns and hold +0.083 ns fast in
+its own extraction, and every SRAM pin with a diode within 61.0 µm. Its own scripts all passed
+(insertion 2.575 ns, 1.932 ns below the array gate, branch means within 0.043 ns, loop 3,663
+and frame 3,656 cycles, idle 3.9%, utilization 56.49%, chains of 723, 724 and 492), and
+``antenna_strict`` flagged no gate. The route of the 37 delay cells' nets in the trial
+(``route.tcl`` on the trial's ``repair.odb``) left none of the 74 listed nets without a wire and
+no unrouted net in the block.
