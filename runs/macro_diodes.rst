@@ -132,3 +132,17 @@ and frame 3,656 cycles, idle 3.9%, utilization 56.49%, chains of 723, 724 and 49
 ``antenna_strict`` flagged no gate. The route of the 37 delay cells' nets in the trial
 (``route.tcl`` on the trial's ``repair.odb``) left none of the 74 listed nets without a wire and
 no unrouted net in the block.
+
+Second build from a clean clone
+-------------------------------
+
+``make -j3 signoff SIGNOFF_FLAGS=--record`` of 13ff4f7 on a clean clone with an empty ``HOME``
+(8 layout threads, while the ECO level's sign-off above shared the machine for its first hour)
+built all three levels anew. The final netlist, DEF and GDS of each level have the SHA-256
+checksums committed in ``views/``. ``signoff run signoff/chert_ct.toml -j 4`` and
+``signoff run signoff/chert_ct_133.toml -j 4`` on that clone's build, without ``--record``, gave
+SIGNOFF PASS with 31 checks each, ``record`` among them, which compares the figures with the
+rows of ``runs/signoff.csv`` recorded from the first build:
+setup +0.253 ns and hold +0.110 ns at release 1.1's level, setup +0.224 ns and hold +0.115 ns at
+the grade, 73.821 and 82.984 mW. The ``make signoff`` run itself had started its three sign-off
+commands when this was written; its results and the own scripts on the clone were not read.
