@@ -144,5 +144,8 @@ checksums committed in ``views/``. ``signoff run signoff/chert_ct.toml -j 4`` an
 SIGNOFF PASS with 31 checks each, ``record`` among them, which compares the figures with the
 rows of ``runs/signoff.csv`` recorded from the first build:
 setup +0.253 ns and hold +0.110 ns at release 1.1's level, setup +0.224 ns and hold +0.115 ns at
-the grade, 73.821 and 82.984 mW. The ``make signoff`` run itself had started its three sign-off
-commands when this was written; its results and the own scripts on the clone were not read.
+the grade, 73.821 and 82.984 mW. The three sign-off commands of the ``make signoff`` run (with
+``--record``) then gave SIGNOFF PASS: 30 checks at release 1.1's level, 31 with ``frozen`` at the
+ECO level and 30 at the grade, and their recorded figures left ``runs/signoff.csv`` unchanged. The
+own scripts that ``make signoff`` runs after them were still running when this was written and
+were not read.

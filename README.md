@@ -18,7 +18,7 @@ The first layouts of release 2.1 (`runs/camera_hold.rst`) missed capacitance at 
 
 Two faults of those layouts are mended (`runs/macro_diodes.rst`). The ECO level's hold repair recorded the names it asked `insert_buffer` for, not the names it got, so the route of the repaired nets skipped a delay cell's output net and left it open; it now reads each new net back from its pin, and the ECO route stops on a listed net that the database does not hold. And the SRAMs' inputs could exceed the kit's antenna limit when their own metal and gates are counted and a diode joins only from the metal that reaches it, which `check_antennas` and the sign-off's antenna check do not see (the grade had `A_ADDR[0]` and `A_ADDR[1]` of the score SRAM at 229 and 227 against 200): every level now has a diode beside each SRAM input and each input that an SRAM output drives, placed in the global route stage and checked at every later stage (`flow/README.rst`), and the own script `antenna_strict` measures the final GDS in that reading.
 
-All three levels were built again from an empty build folder with the layout inputs of 15acbd8, and their views are committed. Each level has SIGNOFF PASS (`--record`): release 1.1's level with 30 checks, the ECO level with 31 (`frozen` among them) and the grade with 30, and every own script passes at every level. `antenna_strict` flags no gate at release 1.1's level or the ECO level, and two gates of one register of the grade at 200.1 (a gate at 200 to 220 stands in that reading, one above fails). The ECO level's layout needed no hold delay cell this time (0.119 ns of hold at the least in the flow, margin 0.10 ns), so its open net is gone but the mended naming did not act in the build; it was tried on the same database with a raised margin, where all 37 delay cells' nets were routed (`runs/macro_diodes.rst`). The sign-off runs of this build were started level by level. A second build, `make -j3 signoff SIGNOFF_FLAGS=--record` of 13ff4f7 on a clean clone with an empty `HOME`, gave final netlists, DEFs and GDSs equal to the committed views at all three levels, and `signoff run` on that clone's release 1.1 level and grade (without `--record`) gave SIGNOFF PASS with the same figures; that `make signoff` had not reached its end at this commit, so its ECO-level sign-off and the own scripts on the clone are not yet read, and release 2.1 is not yet released.
+All three levels were built again from an empty build folder with the layout inputs of 15acbd8, and their views are committed. Each level has SIGNOFF PASS (`--record`): release 1.1's level with 30 checks, the ECO level with 31 (`frozen` among them) and the grade with 30, and every own script passes at every level. `antenna_strict` flags no gate at release 1.1's level or the ECO level, and two gates of one register of the grade at 200.1 (a gate at 200 to 220 stands in that reading, one above fails). The ECO level's layout needed no hold delay cell this time (0.119 ns of hold at the least in the flow, margin 0.10 ns), so its open net is gone but the mended naming did not act in the build; it was tried on the same database with a raised margin, where all 37 delay cells' nets were routed (`runs/macro_diodes.rst`). The sign-off runs of this build were started level by level. A second build, `make -j3 signoff SIGNOFF_FLAGS=--record` of 13ff4f7 on a clean clone with an empty `HOME`, gave final netlists, DEFs and GDSs equal to the committed views at all three levels, and its three sign-off commands gave SIGNOFF PASS (30, 31 with `frozen` at the ECO level, and 30) with recorded figures equal to those of the first build (`runs/signoff.csv` unchanged). The own scripts on that clone were still running at this commit and are not read, so release 2.1 is not yet released.
 
 | target | specification | release 1.1's level (`chert_ct`) | ECO level (`chert_ct_edge_hold`) | 133 MHz grade (`chert_ct_133`) |
 | --- | --- | --- | --- | --- |
@@ -109,7 +109,7 @@ Also for release 2.1: the clock ECO's level skips in routed and extracted rounds
 
 Also for release 2.1: the ECO level's hold-repair net naming (the open net of 44602ee), the diodes beside every SRAM pin at every level with their stage checks, the own script `antenna_strict` (seen to fail on a generated inverter at ratios of 441.7 and 230.8), and all three levels built again with them from an empty build folder (layout inputs of 15acbd8), each with SIGNOFF PASS (`--record`) and every own script passing.
 
-Open: the end of `make signoff` of 13ff4f7 on a clean clone, that is its ECO-level sign-off and the own scripts at all three levels (its three layouts equal the committed views, and its release 1.1 level and grade pass `signoff run`), and the release run of 2.1. Until then releases 1.2 (7ba9603) and 2.0 (f63ffa5) are the released, signed-off levels, and both keep the camera-port defect, and their layouts were not measured with `antenna_strict`. The weaknesses below stay listed.
+Open: the own scripts of `make signoff` of 13ff4f7 on a clean clone (its three layouts equal the committed views and its three sign-off commands pass), and the release run of 2.1. Until then releases 1.2 (7ba9603) and 2.0 (f63ffa5) are the released, signed-off levels, and both keep the camera-port defect, and their layouts were not measured with `antenna_strict`. The weaknesses below stay listed.
 
 These weaknesses are known and stay open:
 
