@@ -302,7 +302,7 @@ test-bench-lane: test-model .WAIT test-bench .WAIT test-early-synth .WAIT test-b
 	.WAIT test-bench-grade
 
 test-model: $(EDGE_HOLD)/src/bench_applied
-	KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) python3 -m pytest -q tests/test_model.py tests/test_model_edge_hold.py tests/test_scripts.py
+	$(if $(KLAYOUT_PYTHON),KLAYOUT_PYTHON=$(KLAYOUT_PYTHON)) python3 -m pytest -q tests/test_model.py tests/test_model_edge_hold.py tests/test_scripts.py
 
 test-bench:
 	signoff run signoff/chert_ct.toml --only $(BENCH_CHECKS) -j $(TEST_JOBS) --out build/signoff/ci_bench

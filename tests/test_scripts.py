@@ -2,15 +2,18 @@
 import os
 import re
 import subprocess
+import sys
 from pathlib import Path
 
 REPO = Path(__file__).resolve().parent.parent
 
 
 def python_exe():
-    """The Python that holds the klayout module, as make signoff uses it; a missing one fails."""
-    exe = os.environ.get("KLAYOUT_PYTHON") or os.environ.get("PYTHON_EXE")
-    assert exe, "neither KLAYOUT_PYTHON nor PYTHON_EXE names the Python with the klayout module"
+    """The Python with the klayout module, as make signoff names it (KLAYOUT_PYTHON, else
+    PYTHON_EXE), else this one; one that cannot import klayout fails the test."""
+    exe = os.environ.get("KLAYOUT_PYTHON") or os.environ.get("PYTHON_EXE") or sys.executable
+    found = subprocess.run([exe, "-c", "import klayout.db, klayout.rdb"], capture_output=True, text=True)
+    assert found.returncode == 0, f"{exe} cannot import klayout: {found.stderr}"
     return exe
 
 
