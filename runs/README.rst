@@ -474,6 +474,15 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - 0 markers; LVS and antennas clean
      - 963,830
+   * - `release 2.1 <release_2_1.rst>`_, all three levels
+     - 990f2d8, clean clone built from empty, 8 threads each layout; final files equal to the committed views
+     - ``--record``: SIGNOFF PASS (30, 31, 30); own scripts pass at every level, antenna_strict included; ``--release``: SIGNOFF PASS (31, 32, 31)
+     - +0.253, +0.253, +0.224
+     - 0
+     - +0.110, +0.110, +0.115 fast
+     - 0
+     - clean (routing, LVS, DRC, antennas)
+     - 962,970, 963,830, 968,290
 
 Bench figures come from ``signoff run signoff/chert_ct.toml --only lock,design,bench``.
 

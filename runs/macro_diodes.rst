@@ -146,6 +146,17 @@ rows of ``runs/signoff.csv`` recorded from the first build:
 setup +0.253 ns and hold +0.110 ns at release 1.1's level, setup +0.224 ns and hold +0.115 ns at
 the grade, 73.821 and 82.984 mW. The three sign-off commands of the ``make signoff`` run (with
 ``--record``) then gave SIGNOFF PASS: 30 checks at release 1.1's level, 31 with ``frozen`` at the
-ECO level and 30 at the grade, and their recorded figures left ``runs/signoff.csv`` unchanged. The
-own scripts that ``make signoff`` runs after them were still running when this was written and
-were not read.
+ECO level and 30 at the grade, and their recorded figures left ``runs/signoff.csv`` unchanged.
+
+A clean clone of e66a20d then ran ``make -j3 signoff`` on 8 cores with an empty ``HOME``. Its three
+layouts again equalled the committed views. Its sign-off commands were ended for lack of memory
+(23 GB, with other runs beside them) and count neither way. Its own scripts passed at every level
+(scan_shift, reset_x, loop_delay, idle_power, utilization, clock_tree, no_topmetal2; clock_slew
+N/A) except ``antenna_strict``, which failed at all three with ``klayout wrote no report``.
+KLayout 0.30.8 resolves a relative report name given to a rule deck against the input layout's
+folder, so under ``make signoff``'s relative ``CHECK_OUT`` (``build/signoff_scripts`` and its
+siblings) the report was to go to ``build/flow/build/signoff_scripts/``, which does not exist.
+Given an absolute ``CHECK_OUT`` on the same files, the script passed at release 1.1's level with no
+gate flagged and at the grade with the two gates at 200.1. The script now hands KLayout absolute
+paths (990f2d8), and ``tests/test_scripts.py`` runs it as ``make signoff`` does on the generated
+inverter; that test failed on the missing report before the change and passes after it.

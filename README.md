@@ -8,7 +8,7 @@ The specification is `doc/specification.rst`, the ports, registers and ring prot
 
 ## Targets and results
 
-### Release 2.1, maintenance (not yet released)
+### Release 2.1, maintenance
 
 Release 2.1 changes no clock, outline, pin or limit. It mends the camera port at every level so that a refused word counts as the word on offer only while `cam_valid` stays high, as the interface requires (`runs/camera_hold.rst`), it makes every level rebuild the same layout and lets the sign-off show it, and it adds the tests that the locked testbench held back during release 2.0 (`doc/specification.rst`, section *Maintenance release 2.1*; `doc/design_review.rst`, M1 to M8).
 
@@ -18,7 +18,7 @@ The first layouts of release 2.1 (`runs/camera_hold.rst`) missed capacitance at 
 
 Two faults of those layouts are mended (`runs/macro_diodes.rst`). The ECO level's hold repair recorded the names it asked `insert_buffer` for, not the names it got, so the route of the repaired nets skipped a delay cell's output net and left it open; it now reads each new net back from its pin, and the ECO route stops on a listed net that the database does not hold. And the SRAMs' inputs could exceed the kit's antenna limit when their own metal and gates are counted and a diode joins only from the metal that reaches it, which `check_antennas` and the sign-off's antenna check do not see (the grade had `A_ADDR[0]` and `A_ADDR[1]` of the score SRAM at 229 and 227 against 200): every level now has a diode beside each SRAM input and each input that an SRAM output drives, placed in the global route stage and checked at every later stage (`flow/README.rst`), and the own script `antenna_strict` measures the final GDS in that reading.
 
-All three levels were built again from an empty build folder with the layout inputs of 15acbd8, and their views are committed. Each level has SIGNOFF PASS (`--record`): release 1.1's level with 30 checks, the ECO level with 31 (`frozen` among them) and the grade with 30, and every own script passes at every level. `antenna_strict` flags no gate at release 1.1's level or the ECO level, and two gates of one register of the grade at 200.1 (a gate at 200 to 220 stands in that reading, one above fails). The ECO level's layout needed no hold delay cell this time (0.119 ns of hold at the least in the flow, margin 0.10 ns), so its open net is gone but the mended naming did not act in the build; it was tried on the same database with a raised margin, where all 37 delay cells' nets were routed (`runs/macro_diodes.rst`). The sign-off runs of this build were started level by level. A second build, `make -j3 signoff SIGNOFF_FLAGS=--record` of 13ff4f7 on a clean clone with an empty `HOME`, gave final netlists, DEFs and GDSs equal to the committed views at all three levels, and its three sign-off commands gave SIGNOFF PASS (30, 31 with `frozen` at the ECO level, and 30) with recorded figures equal to those of the first build (`runs/signoff.csv` unchanged). The own scripts on that clone were still running at this commit and are not read, so release 2.1 is not yet released.
+Release 2.1 is commit 990f2d8, signed off. A clean clone of it, with `HOME` set to an empty folder and no other run on the machine, ran `make -j3 signoff SIGNOFF_FLAGS=--record` in 144.0 minutes: all three levels were built anew with 8 threads for each layout, and each level's LEF, Liberty models and final netlist, DEF and GDS equal the committed views (layout inputs of 15acbd8). It gave SIGNOFF PASS at release 1.1's level (30 checks), the ECO level (31, `frozen` among them) and the grade (30), with recorded figures equal to those already in `runs/signoff.csv`, and every own script passed at every level, `antenna_strict` included (`clock_slew` not applicable). `make signoff-release` on the same build then gave SIGNOFF PASS at all three levels (31, 32 and 31 checks, each `record` 20 of 20) in 17.8 minutes, and the hand-off read-back passed at every level (87, 87 and 88 checks; `runs/release_2_1.rst`). `antenna_strict` flags no gate at release 1.1's level or the ECO level, and two gates of one register of the grade at 200.1 (a gate at 200 to 220 stands in that reading, one above fails). The ECO level's layout needed no hold delay cell (0.119 ns of hold at the least in the flow, margin 0.10 ns), so its open net is gone but the mended naming did not act in the build; it was tried on the same database with a raised margin, where all 37 delay cells' nets were routed (`runs/macro_diodes.rst`). Later commits change the model tests' choice of Python for `tests/test_scripts.py` (4ec2f55), which no sign-off check reads, and the README, the documents and the records.
 
 | target | specification | release 1.1's level (`chert_ct`) | ECO level (`chert_ct_edge_hold`) | 133 MHz grade (`chert_ct_133`) |
 | --- | --- | --- | --- | --- |
@@ -35,7 +35,7 @@ All three levels were built again from an empty build folder with the layout inp
 | DRC, LVS | clean | clean | clean | clean |
 | function | the interface's | bench 16 of 16, coverage 100%, mutants passed | bench, coverage, mutants and gatesim passed | bench, coverage, mutants and gatesim passed |
 
-The figures come from the runs of this build named in `runs/macro_diodes.rst`: each level's sign-off with `--record`, and the own scripts and `antenna_strict` on the final files. The releases below keep their own signed-off figures.
+The figures come from the clean-clone `make signoff` of 990f2d8 (`runs/release_2_1.rst`), whose figures and final files equal those of the first build of the same layout inputs (`runs/macro_diodes.rst`). The releases below keep their own signed-off figures.
 
 ### Release 2.0, the 133 MHz grade
 
@@ -107,9 +107,9 @@ Also for release 2.1: the camera port's mend at every level with the bench's wit
 
 Also for release 2.1: the clock ECO's level skips in routed and extracted rounds, with which release 1.1's level meets every clock-tree limit (1.923 ns below the memory gate, was 2.025 ns), and the grade's layout built again from a clean clone equal to its committed views.
 
-Also for release 2.1: the ECO level's hold-repair net naming (the open net of 44602ee), the diodes beside every SRAM pin at every level with their stage checks, the own script `antenna_strict` (seen to fail on a generated inverter at ratios of 441.7 and 230.8), and all three levels built again with them from an empty build folder (layout inputs of 15acbd8), each with SIGNOFF PASS (`--record`) and every own script passing.
+Also for release 2.1: the ECO level's hold-repair net naming (the open net of 44602ee), the diodes beside every SRAM pin at every level with their stage checks, the own script `antenna_strict` (seen to fail on a generated inverter at ratios of 441.7 and 230.8) with absolute paths for KLayout, whose test `tests/test_scripts.py` runs it as `make signoff` does (it failed before the paths were made absolute), all three levels built again with them from an empty build folder (layout inputs of 15acbd8), and release 2.1 itself: SIGNOFF PASS at all three levels with `--record` and `--release` on a clean clone of 990f2d8, every own script passing, and the hand-off views read back.
 
-Open: the own scripts of `make signoff` of 13ff4f7 on a clean clone (its three layouts equal the committed views and its three sign-off commands pass), and the release run of 2.1. Until then releases 1.2 (7ba9603) and 2.0 (f63ffa5) are the released, signed-off levels, and both keep the camera-port defect, and their layouts were not measured with `antenna_strict`. The weaknesses below stay listed.
+Open: nothing of release 2.1. Releases 1.2 (7ba9603) and 2.0 (f63ffa5) keep the camera-port defect, which release 2.1 mends at both of their levels, and their layouts were not measured with `antenna_strict`. Every ECO and metal-change script in the tree is a stage of the current build; the only script outside the build and CI is `grade_133/scripts/release_timing.tcl`, which times release 1.2's layout at 7.50 ns and was run at 8a04516 (`runs/grade_133_release_timing.rst`). The weaknesses below stay listed.
 
 These weaknesses are known and stay open:
 
@@ -128,7 +128,7 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 
     make test
 
-runs, in two lanes side by side, the 133 MHz grade's flow through placement with its floorplan, scan and constraint checks (`make grade-133-check-flow`) and `signoff run --early` on its placed database, and beside it the model's unit tests, `signoff run signoff/chert_ct.toml --only lock,design,bench,coverage,mutants` with `signoff run --early` of release 1.1 on its synthesized netlist, `signoff run signoff/chert_ct_edge_hold.toml --only lock,design,bench,coverage,mutants` on the patched copies with `signoff run --early` of the ECO level on its resynthesized netlist, and `signoff run signoff/chert_ct_133.toml --only lock,design,bench,coverage,mutants` on the grade's RTL. The released layouts do not change, so their flow runs in `make signoff` alone (`make test-flow-lane` runs release 1.1's flow through placement with its checks). The testbench that every level shares is no longer frozen, so coverage and mutants run at every level. Rehearsals of `.ci/run` from clean clones with an empty `HOME` and the lanes' default threads, 8 and 6 (`CI_GRADE_THREADS`, `CI_BENCH_THREADS`), passed at 4863446 in 22.7 minutes, at 8865cd0 in 16 minutes and at 7c7c684 in 20 minutes, each while a layout of the grade shared the machine, with coverage and mutants at every level, at 8759b8e in 13.8 minutes while a hand-off ran, at 6136e8a in 16.7 minutes and at c4ed719 in 24.7 minutes, the latter while the release run's two layouts and a sign-off shared the machine.
+runs, in two lanes side by side, the 133 MHz grade's flow through placement with its floorplan, scan and constraint checks (`make grade-133-check-flow`) and `signoff run --early` on its placed database, and beside it the model's unit tests with the test of `antenna_strict`'s paths (`tests/test_scripts.py`), `signoff run signoff/chert_ct.toml --only lock,design,bench,coverage,mutants` with `signoff run --early` of release 1.1 on its synthesized netlist, `signoff run signoff/chert_ct_edge_hold.toml --only lock,design,bench,coverage,mutants` on the patched copies with `signoff run --early` of the ECO level on its resynthesized netlist, and `signoff run signoff/chert_ct_133.toml --only lock,design,bench,coverage,mutants` on the grade's RTL. The released layouts do not change, so their flow runs in `make signoff` alone (`make test-flow-lane` runs release 1.1's flow through placement with its checks). The testbench that every level shares is no longer frozen, so coverage and mutants run at every level. Rehearsals of `.ci/run` from clean clones with an empty `HOME` and the lanes' default threads, 8 and 6 (`CI_GRADE_THREADS`, `CI_BENCH_THREADS`), passed at 4863446 in 22.7 minutes, at 8865cd0 in 16 minutes and at 7c7c684 in 20 minutes, each while a layout of the grade shared the machine, with coverage and mutants at every level, at 8759b8e in 13.8 minutes while a hand-off ran, at 6136e8a in 16.7 minutes and at c4ed719 in 24.7 minutes, the latter while the release run's two layouts and a sign-off shared the machine.
 
 | check | release 1.1 (`chert_ct`) | release 1.2 ECO level (`chert_ct_edge_hold`) | 133 MHz grade (`chert_ct_133`) |
 | --- | --- | --- | --- |
