@@ -109,7 +109,7 @@ Also for release 2.1: the clock ECO's level skips in routed and extracted rounds
 
 Also for release 2.1: the ECO level's hold-repair net naming (the open net of 44602ee), the diodes beside every SRAM pin at every level with their stage checks, the own script `antenna_strict` (seen to fail on a generated inverter at ratios of 441.7 and 230.8) with absolute paths for KLayout, whose test `tests/test_scripts.py` runs it as `make signoff` does (it failed before the paths were made absolute), all three levels built again with them from an empty build folder (layout inputs of 15acbd8), and release 2.1 itself: SIGNOFF PASS at all three levels with `--record` and `--release` on a clean clone of 990f2d8, every own script passing, and the hand-off views read back.
 
-Open: nothing of release 2.1. Releases 1.2 (7ba9603) and 2.0 (f63ffa5) keep the camera-port defect, which release 2.1 mends at both of their levels, and their layouts were not measured with `antenna_strict`. Every ECO and metal-change script in the tree is a stage of the current build; the only script outside the build and CI is `grade_133/scripts/release_timing.tcl`, which times release 1.2's layout at 7.50 ns and was run at 8a04516 (`runs/grade_133_release_timing.rst`). The weaknesses below stay listed.
+Open: nothing of release 2.1. Releases 1.2 (7ba9603) and 2.0 (f63ffa5) keep the camera-port defect, which release 2.1 mends at both of their levels, and their layouts were not measured with `antenna_strict`. Every ECO and metal-change script in the tree is a stage of the current build, so none of them runs only at an older commit. `grade_133/scripts/release_timing.tcl`, an analysis outside the build and CI, times release 1.2's layout at 7.50 ns and was run at 8a04516 (`runs/grade_133_release_timing.rst`). The weaknesses below stay listed.
 
 These weaknesses are known and stay open:
 
