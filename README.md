@@ -128,7 +128,7 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 
     make test
 
-runs, in two lanes side by side, the 133 MHz grade's flow through placement with its floorplan, scan and constraint checks (`make grade-133-check-flow`) and `signoff run --early` on its placed database, and beside it the model's unit tests with the test of `antenna_strict`'s paths (`tests/test_scripts.py`), `signoff run signoff/chert_ct.toml --only lock,design,bench,coverage,mutants` with `signoff run --early` of release 1.1 on its synthesized netlist, `signoff run signoff/chert_ct_edge_hold.toml --only lock,design,bench,coverage,mutants` on the patched copies with `signoff run --early` of the ECO level on its resynthesized netlist, and `signoff run signoff/chert_ct_133.toml --only lock,design,bench,coverage,mutants` on the grade's RTL. The released layouts do not change, so their flow runs in `make signoff` alone (`make test-flow-lane` runs release 1.1's flow through placement with its checks). The testbench that every level shares is no longer frozen, so coverage and mutants run at every level. Rehearsals of `.ci/run` from clean clones with an empty `HOME` and the lanes' default threads, 8 and 6 (`CI_GRADE_THREADS`, `CI_BENCH_THREADS`), passed at 4863446 in 22.7 minutes, at 8865cd0 in 16 minutes and at 7c7c684 in 20 minutes, each while a layout of the grade shared the machine, with coverage and mutants at every level, at 8759b8e in 13.8 minutes while a hand-off ran, at 6136e8a in 16.7 minutes at c4ed719 in 24.7 minutes, the latter while the release run's two layouts and a sign-off shared the machine, and at 3f2308c in 13.3 minutes with the machine to itself (69 model and script tests passing).
+runs, in two lanes side by side, the 133 MHz grade's flow through placement with its floorplan, scan and constraint checks (`make grade-133-check-flow`) and `signoff run --early` on its placed database, and beside it the model's unit tests with the test of `antenna_strict`'s paths (`tests/test_scripts.py`), `signoff run signoff/chert_ct.toml --only lock,design,bench,coverage,mutants` with `signoff run --early` of release 1.1 on its synthesized netlist, `signoff run signoff/chert_ct_edge_hold.toml --only lock,design,bench,coverage,mutants` on the patched copies with `signoff run --early` of the ECO level on its resynthesized netlist, and `signoff run signoff/chert_ct_133.toml --only lock,design,bench,coverage,mutants` on the grade's RTL. The released layouts do not change, so their flow runs in `make signoff` alone (`make test-flow-lane` runs release 1.1's flow through placement with its checks). The testbench that every level shares is no longer frozen, so coverage and mutants run at every level. Rehearsals of `.ci/run` from clean clones with an empty `HOME` and the lanes' default threads, 8 and 6 (`CI_GRADE_THREADS`, `CI_BENCH_THREADS`), passed at 4863446 in 22.7 minutes, at 8865cd0 in 16 minutes and at 7c7c684 in 20 minutes, each while a layout of the grade shared the machine, with coverage and mutants at every level, at 8759b8e in 13.8 minutes while a hand-off ran, at 6136e8a in 16.7 minutes, at c4ed719 in 24.7 minutes while the release run's two layouts and a sign-off shared the machine, and at 3f2308c in 13.3 minutes with the machine to itself (69 model and script tests passing).
 
 | check | release 1.1 (`chert_ct`) | release 1.2 ECO level (`chert_ct_edge_hold`) | 133 MHz grade (`chert_ct_133`) |
 | --- | --- | --- | --- |
